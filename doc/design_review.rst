@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work,
+by reviewers who had no part in it. Each finding below came with a
+failing case, and the plan was changed before the RTL was written. Later
+findings, from a second reading of the plan, follow in their own table.
+Each row names the testbench run or flow run that covers it. Testbench
+runs are named by their ``+test=`` plusarg.
+
+First review
+------------
+
+==== ============================================ ======== =============================================== ==========================================
+#    Failing case                                  Severity Fix                                             Covered by
+==== ============================================ ======== =============================================== ==========================================
+R1   After an odd access count both toggles are    high     The crossing is reset as one unit. Each end      ``reset_core``, ``reset_reg``,
+     1. A reset of one domain alone clears one              releases through its own synchronizer, held      ``reset_both`` (each reset in every cycle
+     toggle, so the parities match and a write              data has no reset, and a cut access gets no      of a read and a write, after odd and
+     is acknowledged that was never done, or an             acknowledge until both domains are out of        even access counts, access in the first
+     access nobody issued is performed.                     reset.                                           cycle after release)
+R2   A pulse above threshold in samples 2 to 7     high     One pretrigger per pulse at its charge peak,     ``peak``
+     pretriggers at 2 and again on every later              decided one sample later, with a hold-off per
+     sample, so the slot holds four samples before          strip.
+     the peak and one track fills several slots.
+R3   With the macros at the west, 46% over the     high     Utilization is taken over the placeable area     floorplan check in CI (utilization and
+     whole core puts the logic column near 70%              (core less macros and halos), and the outline    region density at the first placement),
+     at the start and beyond routable after                 follows from it.                                 trial global route before detailed routing
+     repair and the tree.
+R4   The channel between macro rows 2 and 3        high     About 110 um there, at least 60 um for the       trial global route record with overflow
+     carries about 170 nets against about 88 met3           other bands, every channel budgeted from the     per channel
+     tracks in 60 um.                                       LEF pin map.
+R5   Pedestal and threshold banks at the north     high     The banks sit beside the hit finder and are      ``pedestal``, trial global route record
+     end send 600 static nets down the column.              written over the narrow register bus. The
+                                                            formatter reads pedestals through a mux there.
+R6   Waiting for sample p+5 before copying left    medium   The copy starts at the take with the oldest      ``FIGURE capture_cycles`` in every run,
+     1 to 3 cycles of the 64-cycle capture                  sample and reads each sample after it is         ``busy``
+     budget, and a second pretrigger finished               written. A pretrigger is taken only if its
+     about 102 cycles after its own.                        capture can finish within 64 cycles.
+R7   Reading all six macros at full rate brings    medium   The slot is written sample-major and the six     every run compares every slot word with
+     in 2880 bits in 24 cycles while 64 bits a              macros are read in lockstep, one sample at a     the reference model
+     cycle leave, so about 1,500 bits must wait.            time, paced by the 64-bit path.
+R8   Window shift decoded from the key in three    medium   The window start is registered once at the       equivalence of the base against the
+     slices and the formatter spreads the clamp             window control and every user takes it from      patched RTL, ECO cell count report
+     over about 480 um and hundreds of cells.               there, so the clamp changes one input cone.
+R9   A pretrigger just after a core reset reads    medium   The ring is written from the first frame after   ``after_reset``, four-state run
+     ring samples written before the reset or               the reset and a peak must be sample 2 or later.
+     never.
+R10  Some read address pins sit on the write       medium   Read address registers at each macro's           floorplan check (orientation, west
+     edge and the west-side pins cannot be                  write-side corner, a west corridor of at least   corridor), routed design with no open
+     reached by a macro flush with the core edge.           25 um, channels budgeted from the pin map.       at a macro pin
+==== ============================================ ======== =============================================== ==========================================
+
+Second review
+-------------
+
+==== ============================================ ======== =============================================== ==========================================
+#    Failing case                                  Severity Fix or reason for none                          Covered by
+==== ============================================ ======== =============================================== ==========================================
+S1   A track whose fourth layer comes late         high     The level test looks at the sample of the peak   ``peak``
+     reaches the level in p+1 while its charge              and the one after it, and over the keys of the
+     peaked in p, so neither sample passes both             neighbouring strips, so the best key may move.
+     tests and nothing is captured.
+S2   A second pretrigger taken while a copy runs   high     A pretrigger is taken only while no capture      ``busy``
+     reloads the window start and the running               runs. The window start is loaded at the take
+     copy extracts its last samples from the                and the header and pedestal index come from
+     wrong strips.                                          the value stored with the slot.
+S3   The register port reset clears core-end       high     Each domain sees the other's reset only          ``reset_reg``, ``reset_core``; the
+     flops asynchronously while a decoded write             through its own synchronizer, as a               crossing check lists no asynchronous
+     enable is being sampled, so a threshold can            synchronous clear that blocks requests one       path from the other reset
+     be half written.                                       edge before a cleared toggle can arrive.
+S4   A peak in sample 0 or 1 after reset is        medium   The hold-off after reset counts the peak's       ``after_reset``
+     decided after the time-based hold-off ends,            sample number: a peak must be sample 2 or
+     so the window reads samples from before the            later.
+     reset.
+S5   The width and phase of ``fc_l1a`` and         medium   Both are one crossing wide, aligned to the       ``l1a``
+     ``fc_bc0`` were not defined, so an L1A can             crossings of ``adc_frame``, and are acted on
+     be lost or counted twice.                              only in the first cycle of a crossing.
+==== ============================================ ======== =============================================== ==========================================

@@ -1,0 +1,302 @@
+Thulite-CFEB interface
+======================
+
+This note gives everything that can be seen at the ports and in the
+registers of ``cfeb``. The testbench and the reference model are written
+from it, so every cycle count that a port shows is stated here once.
+
+Conventions
+-----------
+
+- All core ports are sampled and driven on the rising edge of ``clk``.
+  The register port is on ``reg_clk``.
+- *Cycle n* counts ``clk`` cycles at the pins. A value on an input pin in
+  cycle c is registered at the end of cycle c. An output said to be on the
+  pins in cycle c is driven by a flop loaded at the end of cycle c-1.
+- Multi-bit fields are unsigned unless marked signed. Signed fields are
+  two's complement.
+
+Ports
+-----
+
+=================== ===== ====== ===========================================
+Port                Dir   Width  Function
+=================== ===== ====== ===========================================
+``clk``             in    1      core clock, 80.16 MHz
+``rst_n``           in    1      core reset, active low, asynchronous assert
+``adc_data``        in    144    two strips of each layer, one word a cycle
+``adc_frame``       in    1      high with word 0 of each sample
+``fc_l1a``          in    1      level-1 accept, one bunch crossing wide
+``fc_bc0``          in    1      bunch-counter reset, one crossing wide
+``tp_valid``        out   1      trigger primitive valid, once per sample
+``tp_key``          out   4      key half-strip of the best pattern
+``tp_shape``        out   4      shape number of the best pattern
+``tp_quality``      out   3      layer count of the best pattern
+``ro_data``         out   32     readout word
+``ro_valid``        out   1      readout word valid
+``ro_last``         out   1      last word of an event (the trailer)
+``ro_ready``        in    1      readout sink ready
+``reg_clk``         in    1      register port clock, 20 MHz
+``reg_rst_n``       in    1      register port reset, active low
+``reg_req``         in    1      request, four-phase
+``reg_we``          in    1      1 for a write, 0 for a read
+``reg_addr``        in    8      register address
+``reg_wdata``       in    16     write data
+``reg_rdata``       out   16     read data, valid while ``reg_ack`` is high
+``reg_ack``         out   1      acknowledge, four-phase
+``scan_en``         in    1      scan shift enable
+``scan_mode``       in    1      scan mode, 0 in functional operation
+``scan_in``         in    8      scan chain inputs
+``scan_out``        out   8      scan chain outputs, 0 when ``scan_mode`` is 0
+=================== ===== ====== ===========================================
+
+Port timing, from the mean clock arrival at the block's registers:
+
+=========================== ========================= ===========
+Ports                       Clock                     Budget
+=========================== ========================= ===========
+``adc_data``, ``adc_frame`` ``clk``                   input 2.2 ns
+``fc_l1a``, ``fc_bc0``      ``clk``                   input 3.1 ns
+``tp_*``                    ``clk``                   output 2.8 ns
+``ro_*``                    ``clk``                   in and out 3.0 ns
+``reg_*``                   ``reg_clk``               in and out 20 ns
+``scan_*``                  both, in ``shift`` mode   in and out 20 ns
+=========================== ========================= ===========
+
+Minimum input and output delays are 0 ns. Inputs are driven by
+``sky130_fd_sc_hd__buf_4`` and outputs load 20 fF.
+
+ADC bus and samples
+-------------------
+
+A sample takes four ``clk`` cycles, words 0 to 3. ``adc_frame`` is high
+in the cycle that carries word 0. In word w, ``adc_data[24L+11:24L]`` is
+strip 2w and ``adc_data[24L+23:24L+12]`` is strip 2w+1 of layer L
+(0 to 5). Charges are unsigned 12-bit values.
+
+- Every ``adc_frame`` restarts the word count. A frame that comes early
+  discards the partial sample. A frame that does not come after word 3
+  lets the count wrap to word 0 as if it had come.
+- After ``rst_n`` is released, nothing is sampled until the first
+  ``adc_frame``. That frame's sample is sample 0 after reset.
+- A bunch crossing is two cycles. Crossing A of a sample holds words 0
+  and 1, crossing B words 2 and 3.
+
+Bunch counter and fast commands
+-------------------------------
+
+- ``fc_l1a`` and ``fc_bc0`` are held high for both cycles of one crossing
+  by the sender. The block acts only on the value in the first cycle of a
+  crossing (the cycle of word 0 or word 2). A pulse that is high only in
+  the second cycle of a crossing is ignored, and a pulse held for two
+  crossings counts twice.
+- The crossing number is 12 bits and counts 0 to 3563, then wraps to 0.
+  A crossing in which ``fc_bc0`` is seen has number 0. After a core reset
+  the first crossing (crossing A of sample 0) has number 0.
+- Fast commands before the first ``adc_frame`` after reset are ignored.
+
+Trigger primitive
+-----------------
+
+For each sample the block finds hits, counts layers for every key
+half-strip and shape, and sends the best pattern.
+
+Hits. With q the charge less the strip's pedestal (saturated at 0) and
+neighbours outside strips 0 to 7 taken as 0, strip s of layer L has a hit
+when q[s] > threshold[L], q[s] >= q[s-1] and q[s] > q[s+1]. The hit sets
+half-strip 2s+1 of that layer when q[s+1] > q[s-1], else half-strip 2s.
+
+Shapes. Key half-strips are those of layer 2 (0 to 15). Shape b of
+``NUM_SHAPES`` has the bend d(b) = 0, +1, -1, +2, -2, +3, -3, +4, -4 for
+b = 0 to 8. For key k, layer L is in the shape when a half-strip h with
+|h - c| <= 1 is set, where c = k + floor(d(b) * (L - 2) / 2) and floor
+rounds toward minus infinity. Half-strips outside 0 to 15 do not exist.
+The quality of (k, b) is the number of layers in the shape (0 to 6).
+
+Best pattern. For each key the best shape is the one of highest quality,
+the lowest b on a tie. The best key is the one of highest quality, the
+lowest k on a tie.
+
+Output. For sample n, whose word 3 is on ``adc_data`` in cycle 0,
+``tp_*`` is on the pins in cycle 10 (``TP_LATENCY``), for one cycle.
+``tp_valid`` is 1 when the best quality is at least 1. While ``tp_valid``
+is 0, ``tp_key``, ``tp_shape`` and ``tp_quality`` are 0.
+
+Pretrigger
+----------
+
+The six-layer charge of strip j in sample n, Q[j](n), is the sum of q[j]
+over the six layers (15 bits). The near quality N[j](n) is the highest
+key quality (best shape of each key) among keys 2j-2 to 2j+3 that exist.
+
+Strip j has a candidate with peak p when all of these hold:
+
+- Q[j](p-1) <= Q[j](p) > Q[j](p+1), with Q of a sample before sample 0
+  after reset taken as 0,
+- Q[j-1](p) <= Q[j](p) > Q[j+1](p), with strips outside 0 to 7 taken as 0,
+- max(N[j](p), N[j](p+1)) >= the pretrigger level,
+- p >= 2 counted from sample 0 after reset,
+- no pretrigger of strip j had a peak in p-H to p-1, where H is the
+  hold-off (0 turns the hold-off off),
+- pretriggers are enabled.
+
+Of the candidates with peak p, the one with the highest Q[j](p) is raised,
+the lowest j on a tie, and the others are counted as dropped. The raised
+pretrigger's quality is max(N[j](p), N[j](p+1)). The hold-off of a strip
+starts only from a raised pretrigger, whether it is then taken or dropped.
+
+The pretrigger is decided once sample p+1 is in. It is offered to the
+queue in cycle 12 (``PT_LATENCY``) after word 3 of sample p+1 was on
+``adc_data``. It is taken in that cycle when pretriggers are enabled, a
+slot is free and no capture is running. Otherwise it is dropped and
+counted.
+
+The peak crossing of a pretrigger is the number of crossing A of sample p.
+
+Capture
+-------
+
+A taken pretrigger with key strip j copies samples p-2 to p+5 of strips
+j-2 to j+2 in all six layers into the lowest-numbered free slot.
+
+- The window start is w = j - 2 (signed, -2 to 5). Strip positions that
+  fall outside strips 0 to 7 are written as 0.
+- The capture is busy from the cycle after the take for exactly
+  ``CAPTURE_CYCLES`` cycles, given in the specification. A pretrigger
+  offered while it is busy is dropped. ``CAPTURE_CYCLES`` is at most 64.
+- The capture length in cycles, from the take to the last slot write, is
+  kept in register ``CAPTURE_LAST`` and its largest value since reset or
+  clear in ``CAPTURE_MAX``.
+
+Slots and L1A match
+-------------------
+
+- A slot is allocated when its pretrigger is taken. Its age in an L1A
+  crossing Y is (Y - X) mod 3564, where X is its peak crossing.
+- An L1A seen in crossing Y matches the allocated, unmatched slot whose
+  age is in [``L1A_LATENCY``, ``L1A_LATENCY`` + ``L1A_WINDOW`` - 1]. Where
+  several match, the one of greatest age (the oldest) is taken and the
+  others stay open. An L1A that matches no slot is counted as unmatched.
+- A matched slot joins the readout queue at once, so events leave in L1A
+  order. The formatter starts it only after its capture has ended.
+- An unmatched slot is freed in the first cycle of the crossing in which
+  its age reaches ``L1A_LATENCY + L1A_WINDOW``, or when its capture ends
+  if that is later. An L1A in the last crossing of the window matches.
+- A read-out slot is freed in the cycle after its trailer is transferred.
+- A slot freed in cycle t can be taken by a pretrigger offered in cycle t
+  or later.
+
+Event format
+------------
+
+An event is 92 words: a header, 90 data words and a trailer. A word is
+transferred in a cycle where ``ro_valid`` and ``ro_ready`` are both 1.
+``ro_last`` is 1 with the trailer only. While ``ro_valid`` is 0,
+``ro_data`` and ``ro_last`` are 0. ``ro_valid`` does not fall, and the
+word does not change, until the word is transferred.
+
+Header:
+
+========= ====================================================
+Bits      Field
+========= ====================================================
+31:28     4'hA
+27:24     window start w, signed
+23:21     key strip j
+20:18     pretrigger quality
+17:12     0
+11:0      peak crossing number X
+========= ====================================================
+
+Data. The 2880 data bits are a stream, least significant bit first, of
+12-bit strip values in this order: sample p-2 to p+5, in each sample
+layer 0 to 5, in each layer strip position 0 to 4 (strip w+i). Bit b of
+the stream is bit b mod 32 of data word b / 32. A value is the charge
+less the pedestal of its layer and strip, saturated at 0, and 0 for a
+position outside strips 0 to 7.
+
+Trailer: bits 31:28 are 4'hF, bits 27:16 are 0 and bits 15:0 are the
+CRC-16 of the header and the 90 data words. The CRC has polynomial
+0x1021, initial value 0xFFFF, no reflection and no final inversion, and
+takes each word most significant bit first.
+
+Readout rate. With ``ro_ready`` held at 1 and events queued, the header of
+each event follows the previous event's header by at most 128 cycles.
+
+Register port
+-------------
+
+A four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with
+``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until
+``reg_ack`` rises. The block performs the access in the core domain and
+raises ``reg_ack``. For a read, ``reg_rdata`` holds the data while
+``reg_ack`` is high and is 0 otherwise. The host then drops ``reg_req``
+and the block drops ``reg_ack`` one ``reg_clk`` cycle later. The host may
+raise ``reg_req`` again once ``reg_ack`` is low.
+
+A write takes effect at the end of the core cycle in which it is
+performed. A core function that uses the register in that same cycle
+sees the old value, and from the next cycle the new one.
+
+Register map
+------------
+
+Unlisted addresses read 0 and ignore writes. Writes to read-only
+registers are ignored. Bits not listed read 0.
+
+========== =============== ==== ======= =====================================
+Address    Name            Acc  Reset   Bits
+========== =============== ==== ======= =====================================
+0x00       ``ID``          R    0xCFEB  15:0 block identifier
+0x01       ``CONTROL``     RW   0       0 pretrigger enable
+0x02       ``PT_LEVEL``    RW   4       2:0 pretrigger level (layers)
+0x03       ``PT_HOLDOFF``  RW   4       3:0 hold-off H in samples
+0x04       ``L1A_LATENCY`` RW   64      7:0 latency in crossings
+0x05       ``L1A_WINDOW``  RW   3       3:0 window in crossings (0 as 1)
+0x06       ``STATUS``      R    0       7:0 slot allocated, 8 capture busy,
+                                        12:9 readout queue depth
+0x07       ``PT_COUNT``    R    0       15:0 pretriggers taken
+0x08       ``DROP_COUNT``  R    0       15:0 pretriggers dropped
+0x09       ``L1A_COUNT``   R    0       15:0 L1As seen
+0x0A       ``L1A_MISS``    R    0       15:0 L1As that matched no slot
+0x0B       ``EVENT_COUNT`` R    0       15:0 events whose trailer left
+0x0C       ``CLEAR``       W    -       a write clears 0x07 to 0x0B and
+                                        0x0E
+0x0D       ``CAPTURE_LAST`` R   0       6:0 cycles of the last capture
+0x0E       ``CAPTURE_MAX`` R    0       6:0 longest capture since clear
+0x10-0x15  ``THRESHOLD``   RW   0xFFF   11:0 threshold of layer 0 to 5
+0x40-0x6F  ``PEDESTAL``    RW   0       11:0 pedestal of layer L strip s
+                                        at 0x40 + 8L + s
+========== =============== ==== ======= =====================================
+
+Counters saturate at 0xFFFF. A counter event and a ``CLEAR`` write in the
+same cycle leave the counter at 0.
+
+Resets
+------
+
+``rst_n`` resets the core domain. It clears the sample phase, the trigger
+pipeline, every slot, the readout queue, the formatter, the counters and
+the registers (to the values above). ``tp_valid``, ``ro_valid`` and
+``ro_last`` are 0 from the cycle it is asserted. The history and event
+buffer memories keep their contents, and no capture reads a word written
+before the reset.
+
+``reg_rst_n`` resets the register port front end. The core keeps running,
+and its registers keep their values.
+
+The crossing between the two clocks is reset as one unit. While either
+reset is asserted no access is performed, ``reg_ack`` is 0, and an access
+cut by the reset is neither performed nor acknowledged. When both resets
+are released, a ``reg_req`` that is still high is served once as a new
+access. No reset of one domain changes the other domain's flops
+asynchronously: each domain sees the other's reset through its own
+synchronizer.
+
+Each reset must be held low for at least 150 ns (three ``reg_clk``
+periods), which covers both synchronizers and the crossing. After
+``rst_n`` is released the core registers accept accesses once the
+release has passed the synchronizers, and an access started in the first
+``reg_clk`` cycle after the release is served.
+
+In ``shift`` mode (``scan_mode`` = 1) both resets are held released.
