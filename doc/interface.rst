@@ -77,6 +77,10 @@ strip 2w and ``adc_data[24L+23:24L+12]`` is strip 2w+1 of layer L
 - Every ``adc_frame`` restarts the word count. A frame that comes early
   discards the partial sample. A frame that does not come after word 3
   lets the count wrap to word 0 as if it had come.
+- In operation ``adc_frame`` comes every fourth cycle. An irregular frame
+  moves the crossings and sample times that the slots and the running
+  capture were timed against, so events captured or matched across it
+  are not defined.
 - After ``rst_n`` is released, nothing is sampled until the first
   ``adc_frame``. That frame's sample is sample 0 after reset.
 - A bunch crossing is two cycles. Crossing A of a sample holds words 0
@@ -162,8 +166,8 @@ j-2 to j+2 in all six layers into the lowest-numbered free slot.
 - The window start is w = j - 2 (signed, -2 to 5). Strip positions that
   fall outside strips 0 to 7 are written as 0.
 - The capture is busy from the cycle after the take for exactly
-  ``CAPTURE_CYCLES`` cycles, given in the specification. A pretrigger
-  offered while it is busy is dropped. ``CAPTURE_CYCLES`` is at most 64.
+  ``CAPTURE_CYCLES`` = 55 cycles, and its last slot write is in the
+  55th. A pretrigger offered while it is busy is dropped.
 - The capture length in cycles, from the take to the last slot write, is
   kept in register ``CAPTURE_LAST`` and its largest value since reset or
   clear in ``CAPTURE_MAX``.
@@ -175,8 +179,8 @@ Slots and L1A match
   crossing Y is (Y - X) mod 3564, where X is its peak crossing.
 - An L1A seen in crossing Y matches the allocated, unmatched slot whose
   age is in [``L1A_LATENCY``, ``L1A_LATENCY`` + ``L1A_WINDOW`` - 1]. Where
-  several match, the one of greatest age (the oldest) is taken and the
-  others stay open. An L1A that matches no slot is counted as unmatched.
+  several match, the one of greatest age (the oldest) is taken, the
+  lowest slot number on equal ages, and the others stay open. An L1A that matches no slot is counted as unmatched.
 - A matched slot joins the readout queue at once, so events leave in L1A
   order. The formatter starts it only after its capture has ended.
 - An unmatched slot is freed in the first cycle of the crossing in which
@@ -286,10 +290,15 @@ before the reset.
 and its registers keep their values.
 
 The crossing between the two clocks is reset as one unit. While either
-reset is asserted no access is performed, ``reg_ack`` is 0, and an access
-cut by the reset is neither performed nor acknowledged. When both resets
-are released, a ``reg_req`` that is still high is served once as a new
-access. No reset of one domain changes the other domain's flops
+reset is asserted no access is performed and ``reg_ack`` is 0. An access
+cut by a reset is not acknowledged. It is not performed either, unless
+the core had already performed it before the reset reached the crossing:
+a write can then have taken effect although the host saw no
+acknowledge, so the host must rewrite after a reset. An acknowledge that
+had already reached the port side when the reset came may show as a
+``reg_ack`` pulse of one ``reg_clk`` cycle, and the access was then
+performed. When both resets are released, a ``reg_req`` that is still
+high is served once as a new access. No reset of one domain changes the other domain's flops
 asynchronously: each domain sees the other's reset through its own
 synchronizer.
 
