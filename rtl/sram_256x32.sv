@@ -1,0 +1,41 @@
+// Memory of 256 words by 32 bits with one write port and one registered read port.
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        we,
+  input  logic [7:0]  waddr,
+  input  logic [31:0] wdata,
+  input  logic        re,
+  input  logic [7:0]  raddr,
+  output logic [31:0] rdata
+);
+
+  logic        read_pending;
+  logic [31:0] macro_dout;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (!we),
+    .web0   (!we),
+    .wmask0 (4'hF),
+    .addr0  (waddr),
+    .din0   (wdata),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (!re),
+    .addr1  (raddr),
+    .dout1  (macro_dout)
+  );
+
+  // READ DATA REGISTER
+  // The macro drives dout1 after the falling edge, so it is taken at the next rising edge.
+  always_ff @(posedge clk) begin
+    read_pending <= re;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      rdata <= macro_dout;
+    end
+  end
+
+endmodule
