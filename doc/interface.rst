@@ -183,9 +183,15 @@ Slots and L1A match
   lowest slot number on equal ages, and the others stay open. An L1A that matches no slot is counted as unmatched.
 - A matched slot joins the readout queue at once, so events leave in L1A
   order. The formatter starts it only after its capture has ended.
-- An unmatched slot is freed in the first cycle of the crossing in which
-  its age reaches ``L1A_LATENCY + L1A_WINDOW``, or when its capture ends
-  if that is later. An L1A in the last crossing of the window matches.
+- An unmatched slot is freed in the first cycle of the first crossing in
+  which its age is at least ``L1A_LATENCY + L1A_WINDOW``, or when its
+  capture ends if that is later. A slot is then closed for good, and an
+  L1A in the last crossing of the window still matches.
+- A pretrigger is taken in the second cycle of the crossing in which its
+  slot's age is 9, after that crossing's L1A was acted on, so the first
+  age at which an L1A can match is 10. With ``L1A_LATENCY`` below 10 the
+  first crossings of the window are lost, and with ``L1A_LATENCY +
+  L1A_WINDOW`` of 10 or less no L1A can match.
 - A read-out slot is freed in the cycle after its trailer is transferred.
 - A slot freed in cycle t can be taken by a pretrigger offered in cycle t
   or later.
