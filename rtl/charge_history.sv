@@ -68,11 +68,22 @@ module charge_history (
   end
 
   // WINDOW BUS
-  always_comb begin
-    window = 60'd0;
-    for (int layer = 0; layer < LAYERS; layer++) begin
-      window = window | layer_window[layer];
+  // Only the selected slice drives a nonzero window. The merge runs as a chain
+  // from the west column (layers 0 and 3) to the east column (layers 2 and 5)
+  // so that one 60-bit bus, not six, runs along the read channel.
+  logic [59:0] column_window [LAYERS / 2];
+  logic [59:0] chain_window [LAYERS / 2];
+
+  for (genvar column = 0; column < LAYERS / 2; column++) begin : g_column
+    assign column_window[column] = layer_window[column] | layer_window[column + LAYERS / 2];
+
+    if (column == 0) begin : g_first
+      assign chain_window[column] = column_window[column];
+    end else begin : g_next
+      assign chain_window[column] = chain_window[column - 1] | column_window[column];
     end
   end
+
+  assign window = chain_window[LAYERS / 2 - 1];
 
 endmodule
