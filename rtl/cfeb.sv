@@ -1,6 +1,6 @@
 // Digital core of the 48-strip cathode strip chamber front end.
 module cfeb #(
-  parameter int NUM_SHAPES = 5
+  parameter int NUM_SHAPES = 9
 ) (
   input  logic         clk,
   input  logic         rst_n,
