@@ -1,0 +1,160 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+BUILD_DIR ?= build/cfeb
+THREADS ?= 4
+CORE_PERIOD = 12.475
+export BUILD_DIR THREADS CORE_PERIOD
+
+include tools/tools.mk
+-include tb/tb.mk
+-include tools/sim.mk
+-include model/model.mk
+
+.DEFAULT_GOAL := synth
+
+# INPUTS
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES = constraints/cfeb_func.sdc constraints/cfeb_shift.sdc constraints/cfeb_interfaces.sdc
+MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+VIEW_FILES = $(foreach macro,$(MACROS),$(BUILD_DIR)/views/$(macro).lef $(BUILD_DIR)/views/$(macro)_TT_1p8V_25C.lib)
+FLOW_COMMON = flow/settings.tcl $(SDC_FILES) $(VIEW_FILES)
+NETLIST = $(BUILD_DIR)/synth/cfeb.v
+STAMPS = $(BUILD_DIR)/stamps
+LOGS = $(BUILD_DIR)/logs
+
+INPUTS_views = scripts/sram_views.tcl
+INPUTS_synth = design.json $(DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(VIEW_FILES)
+INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)
+INPUTS_place = $(BUILD_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+INPUTS_cts = $(BUILD_DIR)/2_place.odb flow/cts.tcl $(FLOW_COMMON)
+INPUTS_groute = $(BUILD_DIR)/3_cts.odb flow/groute.tcl $(FLOW_COMMON)
+INPUTS_route = $(BUILD_DIR)/4_groute.odb flow/route.tcl $(FLOW_COMMON)
+INPUTS_final = $(BUILD_DIR)/5_route.odb flow/final.tcl $(FLOW_COMMON)
+INPUTS_gds = $(BUILD_DIR)/6_final.def scripts/gds_merge.py $(VIEW_FILES)
+
+# CONTENT STAMPS
+# A stage is redone when the digest of its inputs changes, not when a date does.
+# The stamp is rewritten only when the digest differs, so an input that is built
+# again with the same content leaves the later stages alone.
+$(STAMPS)/%.sum: FORCE $$(INPUTS_$$*)
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# VIEWS
+$(VIEW_FILES) &: $(STAMPS)/views.sum
+	tclsh scripts/sram_views.tcl $(BUILD_DIR)/views
+
+# SYNTHESIS
+$(NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS)
+	rm -rf $(BUILD_DIR)/synth
+	$(SYNTHESIZE) netlist $(BUILD_DIR)/synth $(BUILD_DIR)/views constraints/cfeb_func.sdc $(DESIGN_FILES) 2>&1 | tee $(LOGS)/synth.log
+	$(SYNTHESIZE) units $(BUILD_DIR)/synth $(BUILD_DIR)/views constraints/cfeb_func.sdc $(DESIGN_FILES) > $(LOGS)/synth_units.log 2>&1
+	@cat $(BUILD_DIR)/synth/units.rpt
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own, so any
+# stage can be restarted alone.
+define layout_stage
+$(BUILD_DIR)/$(2).odb: $(STAMPS)/$(1).sum
+	@mkdir -p $(LOGS)
+	rm -f $(BUILD_DIR)/$(2).odb
+	$(PLACE_AND_ROUTE) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
+endef
+
+$(eval $(call layout_stage,floorplan,1_floorplan))
+$(eval $(call layout_stage,place,2_place))
+$(eval $(call layout_stage,cts,3_cts))
+$(eval $(call layout_stage,groute,4_groute))
+$(eval $(call layout_stage,route,5_route))
+$(eval $(call layout_stage,final,6_final))
+
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final_ss_100C_1v60.spef: $(BUILD_DIR)/6_final.odb
+
+$(BUILD_DIR)/cfeb.gds: $(STAMPS)/gds.sum
+	python3 scripts/gds_merge.py $(BUILD_DIR)/6_final.def $@ 2>&1 | tee $(LOGS)/gds.log
+
+.PHONY: views synth floorplan place cts groute route final gds
+views: $(VIEW_FILES)
+synth: $(NETLIST)
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+place: $(BUILD_DIR)/2_place.odb
+cts: $(BUILD_DIR)/3_cts.odb
+groute: $(BUILD_DIR)/4_groute.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/cfeb.gds
+
+# EQUIVALENCE
+# A stage's netlist is proved equal to the RTL. Without a stage named, the
+# latest netlist that exists is taken.
+LAST_STAGE = $(lastword synth $(basename $(notdir $(wildcard $(BUILD_DIR)/2_place.v $(BUILD_DIR)/6_final.v))))
+
+$(BUILD_DIR)/2_place.v $(BUILD_DIR)/2_place.def: $(BUILD_DIR)/2_place.odb
+
+.PHONY: equiv
+equiv: equiv-$$(LAST_STAGE)
+
+equiv-%: $(BUILD_DIR)/%.v
+	$(EQUIVALENCE) $< $(BUILD_DIR)/equiv/$* $(BUILD_DIR)/views $(BUILD_DIR)/synth/stages $(DESIGN_FILES) 2>&1 | tee $(LOGS)/equiv_$*.log
+
+equiv-synth: $(NETLIST)
+	$(EQUIVALENCE) $< $(BUILD_DIR)/equiv/synth $(BUILD_DIR)/views $(BUILD_DIR)/synth/stages $(DESIGN_FILES) 2>&1 | tee $(LOGS)/equiv_synth.log
+
+# CHECKS
+.PHONY: early place-check floorplan-check
+early: $(BUILD_DIR)/2_place.odb
+	signoff run signoff/cfeb.toml --early $(BUILD_DIR)/2_place.def
+
+# Fails on an unconstrained endpoint, a macro off its legal place or a supply
+# pin left unconnected in the placed design.
+place-check: $(BUILD_DIR)/2_place.odb
+	for mode in func shift; do \
+	  SDC=constraints/cfeb_$$mode.sdc DATABASE=$(BUILD_DIR)/2_place.odb $(PLACE_AND_ROUTE) scripts/place_check.tcl \
+	    2>&1 | tee $(LOGS)/place_check_$$mode.log || exit 1; \
+	done
+
+FLOORPLAN_CHECK = $(firstword $(wildcard scripts/floorplan_check.*))
+
+floorplan-check: $(BUILD_DIR)/2_place.odb
+	test -n "$(FLOORPLAN_CHECK)"
+ifeq ($(suffix $(FLOORPLAN_CHECK)),.py)
+	python3 $(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/floorplan_check.log
+else
+	$(PLACE_AND_ROUTE) $(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/floorplan_check.log
+endif
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	signoff run signoff/cfeb.toml --only lock,design,bench,mutants
+	$(MAKE) place
+	$(MAKE) place-check
+	$(MAKE) equiv-2_place
+	$(MAKE) early
+	$(MAKE) floorplan-check
+
+# SIGN-OFF
+# Own checks that the sign-off command does not make are added to OWN_CHECKS by
+# the makefiles included above.
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/cfeb.toml
+	$(MAKE) floorplan-check $(OWN_CHECKS)
+
+# HAND-OFF AND ECO
+-include flow/handoff.mk
+-include eco/eco.mk
+
+.PHONY: tool-versions clean
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,21 @@
+# CLOCKS
+create_clock -name clk -period 12.475 [get_ports clk]
+create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
+
+# TEST CONTROLS
+# Functional operation holds the scan mode low.
+set_case_analysis 0 [get_ports scan_mode]
+
+# The layout flow sets ::scan_free and leaves the scan enable and chain inputs
+# open, so that the shift paths get their hold repair in the same pass.
+if {![info exists ::scan_free] || !$::scan_free} {
+    # Functional operation holds the scan enable low.
+    set_case_analysis 0 [get_ports scan_en]
+    # The chain inputs only reach scan data pins, which the flops ignore while
+    # the scan enable is low, so they are held too and carry no budget.
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+}
+
+# INTERFACES
+source constraints/cfeb_interfaces.sdc
+
