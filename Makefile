@@ -158,3 +158,10 @@ tool-versions:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# PICTURES
+# The committed pictures are reduced to a few colours to keep them small.
+.PHONY: picture-placed
+picture-placed: $(BUILD_DIR)/2_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture_placed.log 2>&1
+	convert doc/images/cfeb_placed.png -colors 8 doc/images/cfeb_placed.png

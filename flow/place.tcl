@@ -1,0 +1,195 @@
+source flow/settings.tcl
+
+# DESIGN
+read_db $build_dir/1_floorplan.odb
+read_libraries
+read_sdc $func_sdc
+set_rc
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $report_dir/place
+
+# ROUTING LAYERS
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_clock_layer
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL PLACEMENT
+# The target density is five points above the utilization (cells and taps over
+# the core less the keep-outs), which spreads the logic almost evenly and leaves
+# room for repair and the clock tree. It is never below 0.4, because a sparser
+# spread pushed cells into the channels and overflowed them. Routability mode is
+# left off, because it packs the rest of the cells to make room for the swollen
+# ones.
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set core [$block getCoreArea]
+set placeable [expr {double([$core dx]) * [$core dy]}]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    set placeable [expr {$placeable - double([$box dx]) * [$box dy]}]
+  }
+}
+set utilization [expr {$cell_area / $placeable}]
+set density [format %.2f [expr {max(0.4, $utilization + 0.05)}]]
+puts [format "utilization %.1f%%, target density %s" [expr {100 * $utilization}] $density]
+
+# WINDOW CONTROL
+# The copy engine's window start register is kept within 20 um of the ECO
+# reserve, which the floorplan left as one-row hard blockages, so that the
+# clamp of the ECO revision lands beside the register that it drives.
+set reserve {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box dy] <= [expr {3 * $dbu}]} {
+    if {$reserve eq ""} {
+      set reserve [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $reserve x0 y0 x1 y1
+    set reserve [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+set window_flops {}
+foreach inst [$block getInsts] {
+  if {[string match *u_copy*window_start* [$inst getName]]} {
+    lappend window_flops $inst
+  }
+}
+if {$reserve eq "" || [llength $window_flops] == 0} {
+  error "no ECO reserve or no window start register found"
+}
+lassign $reserve x0 y0 x1 y1
+set margin [expr {20 * $dbu}]
+set region [odb::dbRegion_create $block window_control]
+odb::dbBox_create $region [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region window_control]
+foreach inst $window_flops {
+  $group addInst $inst
+}
+puts "window control: [llength $window_flops] flops beside the ECO reserve"
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+global_placement -timing_driven -density $density
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $density
+
+# REPAIR
+# scan_en reaches every flop, and the fanout limit makes repair give it a tree.
+estimate_parasitics -placement
+set_max_fanout 20 [current_design]
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "$floating supply pins are not connected"
+}
+set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+puts "scan_en drives $scan_enable_loads pins"
+if {$scan_enable_loads > 20} {
+  error "scan_en is not buffered ($scan_enable_loads loads)"
+}
+
+write_db $build_dir/2_place.odb
+write_def $build_dir/2_place.def
+write_verilog $build_dir/2_place.v
+
+# TIMING
+# Setup is bound by the slow corner in both modes.
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/place/func_setup.rpt
+set func_wns [sta::worst_slack -max]
+set func_tns [sta::total_negative_slack -max]
+
+set_mode shift
+read_sdc $shift_sdc
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/place/shift_setup.rpt
+set shift_wns [sta::worst_slack -max]
+set shift_tns [sta::total_negative_slack -max]
+
+set summary [open $report_dir/place/timing.rpt w]
+foreach {mode wns tns} [list func $func_wns $func_tns shift $shift_wns $shift_tns] {
+  set line [format "%-6s WNS %8.3f ns  TNS %10.3f ns" $mode $wns $tns]
+  puts $line
+  puts $summary $line
+}
+close $summary
+
+# TRIAL GLOBAL ROUTE
+# Report only, after the database is written: overflow in each macro channel.
+global_route -allow_congestion -congestion_report_file $report_dir/place/congestion.rpt
+
+set rows [dict create]
+set stack_x0 1e12
+set stack_x1 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set stack_x0 [expr {min($stack_x0, [$box xMin])}]
+  set stack_x1 [expr {max($stack_x1, [$box xMax])}]
+  dict lappend rows [$box yMin] [list [$box yMin] [$box yMax]]
+}
+set extents [lmap y [lsort -integer [dict keys $rows]] { lindex [dict get $rows $y] 0 }]
+set core [$block getCoreArea]
+set channels [dict create \
+  "south band" [list [$core xMin] [$core yMin] $stack_x1 [lindex $extents 0 0]] \
+  "rows 1-2" [list [$core xMin] [lindex $extents 0 1] $stack_x1 [lindex $extents 1 0]] \
+  "rows 2-3" [list [$core xMin] [lindex $extents 1 1] $stack_x1 [lindex $extents 2 0]] \
+  "north band" [list [$core xMin] [lindex $extents 2 1] $stack_x1 [$core yMax]] \
+  "west corridor" [list [$core xMin] [lindex $extents 0 0] $stack_x0 [lindex $extents 2 1]] \
+  "logic column" [list $stack_x1 [$core yMin] [$core xMax] [$core yMax]] \
+]
+set overflow [dict map {name box} $channels { expr 0 }]
+set channel [open $report_dir/place/congestion.rpt]
+while {[gets $channel line] >= 0} {
+  if {[regexp {congestion:(\d+)} $line -> tracks]} {
+    set excess $tracks
+  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    set x [expr {($x0 + $x1) / 2 * $dbu}]
+    set y [expr {($y0 + $y1) / 2 * $dbu}]
+    dict for {name box} $channels {
+      lassign $box bx0 by0 bx1 by1
+      if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} {
+        dict incr overflow $name $excess
+        break
+      }
+    }
+  }
+}
+close $channel
+set summary [open $report_dir/place/channel_overflow.rpt w]
+dict for {name tracks} $overflow {
+  set line [format "%-14s overflow %5d tracks" $name $tracks]
+  puts $line
+  puts $summary $line
+}
+close $summary

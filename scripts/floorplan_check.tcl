@@ -1,0 +1,450 @@
+source flow/settings.tcl
+
+set def_file $build_dir/2_place.def
+if {[info exists ::env(CHECK_DEF)]} {
+  set def_file $::env(CHECK_DEF)
+}
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $def_file
+
+set db [ord::get_db]
+set tech [$db getTech]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc verdict {ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS  $text"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  if {$width <= 0 || $height <= 0} {
+    return 0.0
+  }
+  return [expr {$width * $height}]
+}
+
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+set core [box_um [$block getCoreArea]]
+set die [box_um [$block getDieArea]]
+lassign $core core_x0 core_y0 core_x1 core_y1
+lassign $die die_x0 die_y0 die_x1 die_y1
+
+# MACROS
+set history [dict create]
+set buffers [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq $history_macro && ([regexp -nocase {layer[^0-9]{0,3}([0-5])} $name -> layer] || [regexp {\[([0-5])\]} $name -> layer])} {
+    dict set history $layer $inst
+  } elseif {$master eq $buffer_macro && [regexp -nocase {(low|high)} $name -> half]} {
+    dict set buffers [string tolower $half] $inst
+  }
+}
+verdict [expr {[dict size $history] == 6 && [dict size $buffers] == 2}] "six history macros and two event buffers found by master and path"
+if {[dict size $history] != 6 || [dict size $buffers] != 2} {
+  exit 1
+}
+
+set macros [concat [dict values $history] [dict values $buffers]]
+set grid [$tech getManufacturingGrid]
+foreach inst $macros {
+  lassign [$inst getLocation] x y
+  set box [box_um [$inst getBBox]]
+  set on_grid [expr {$x % $grid == 0 && $y % $grid == 0}]
+  set inside [expr {[lindex $box 0] >= $core_x0 && [lindex $box 1] >= $core_y0 && [lindex $box 2] <= $core_x1 && [lindex $box 3] <= $core_y1}]
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  verdict [expr {$on_grid && $inside && $fixed}] "[$inst getName] fixed inside the core on the manufacturing grid"
+}
+
+# MACRO ROWS AND ORIENTATION
+proc macro_y {inst} {
+  return [lindex [$inst getLocation] 1]
+}
+proc macro_x {inst} {
+  return [lindex [$inst getLocation] 0]
+}
+set row1 [lmap layer {0 1 2} { dict get $history $layer }]
+set row2 [lmap layer {3 4 5} { dict get $history $layer }]
+set row3 [list [dict get $buffers low] [dict get $buffers high]]
+foreach {row orientation} [list $row1 R0 $row2 MX $row3 R0] {
+  foreach inst $row {
+    verdict [expr {[$inst getOrient] eq $orientation}] "[$inst getName] in [$inst getOrient], planned $orientation"
+  }
+}
+set rows_ok 1
+foreach layer {0 1 2} {
+  set lower [dict get $history $layer]
+  set upper [dict get $history [expr {$layer + 3}]]
+  if {[macro_x $lower] != [macro_x $upper] || [macro_y $lower] != [macro_y [lindex $row1 0]] || [macro_y $upper] != [macro_y [lindex $row2 0]]} {
+    set rows_ok 0
+  }
+  if {$layer > 0 && [macro_x $lower] <= [macro_x [dict get $history [expr {$layer - 1}]]]} {
+    set rows_ok 0
+  }
+}
+if {!([macro_y [lindex $row1 0]] < [macro_y [lindex $row2 0]] && [macro_y [lindex $row2 0]] < [macro_y [lindex $row3 0]])} {
+  set rows_ok 0
+}
+if {[macro_y [lindex $row3 0]] != [macro_y [lindex $row3 1]] || [macro_x [lindex $row3 0]] >= [macro_x [lindex $row3 1]]} {
+  set rows_ok 0
+}
+verdict $rows_ok "history columns hold layers L and L+3, rows 1 to 3 from south to north"
+
+# The read data edge (dout1) of every history macro faces the channel between rows 1 and 2.
+set read_ok 1
+foreach inst [concat $row1 $row2] {
+  set iterm [$inst findITerm "dout1\[0\]"]
+  set box [$iterm getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inst_box [$inst getBBox]
+  set facing_up [expr {$pin_y > ([$inst_box yMin] + [$inst_box yMax]) / 2}]
+  if {($inst in $row1) != $facing_up} {
+    set read_ok 0
+  }
+}
+verdict $read_ok "read data of all six history macros faces the channel between rows 1 and 2"
+
+# REGIONS
+set stack_x0 [tcl::mathfunc::min {*}[lmap inst $macros { lindex [box_um [$inst getBBox]] 0 }]]
+set stack_x1 [tcl::mathfunc::max {*}[lmap inst $macros { lindex [box_um [$inst getBBox]] 2 }]]
+set row_extent [dict create]
+foreach {name row} [list 1 $row1 2 $row2 3 $row3] {
+  dict set row_extent $name [list \
+    [tcl::mathfunc::min {*}[lmap inst $row { lindex [box_um [$inst getBBox]] 1 }]] \
+    [tcl::mathfunc::max {*}[lmap inst $row { lindex [box_um [$inst getBBox]] 3 }]]]
+}
+lassign [dict get $row_extent 1] row1_y0 row1_y1
+lassign [dict get $row_extent 2] row2_y0 row2_y1
+lassign [dict get $row_extent 3] row3_y0 row3_y1
+
+set corridor [expr {$stack_x0 - $core_x0}]
+verdict [expr {$corridor >= 25.0 - 1e-6}] [format "west corridor %.2f um (at least 25)" $corridor]
+
+set regions [dict create \
+  "logic column" [list $stack_x1 $core_y0 $core_x1 $core_y1] \
+  "south band" [list $core_x0 $core_y0 $stack_x1 $row1_y0] \
+  "rows 1-2" [list $core_x0 $row1_y1 $stack_x1 $row2_y0] \
+  "rows 2-3" [list $core_x0 $row2_y1 $stack_x1 $row3_y0] \
+  "north band" [list $core_x0 $row3_y1 $stack_x1 $core_y1] \
+  "beside macros" [list $core_x0 $row1_y0 $stack_x1 $row1_y1] \
+  "beside macros 2" [list $core_x0 $row2_y0 $stack_x1 $row2_y1] \
+  "beside macros 3" [list $core_x0 $row3_y0 $stack_x1 $row3_y1] \
+]
+foreach {name low high} [list "south band" 0 1 "rows 1-2" 1 2 "rows 2-3" 2 3 "north band" 3 4] {
+  set box [dict get $regions $name]
+  puts [format "      channel %-10s %7.2f um" $name [expr {[lindex $box 3] - [lindex $box 1]}]]
+}
+
+# KEEP-OUTS
+set hard {}
+set soft {}
+foreach blockage [$block getBlockages] {
+  set box [box_um [$blockage getBBox]]
+  if {[$blockage isSoft]} {
+    lappend soft $box
+  } else {
+    lappend hard $box
+  }
+}
+set row_height 2.72
+foreach inst $macros {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set covered 0
+  foreach box $hard {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 <= $x0 - 4.6 && $by0 <= $y0 - 2 * $row_height + 1e-6 && $bx1 >= $x1 + 4.6 && $by1 >= $y1 + 2 * $row_height - 1e-6} {
+      set covered 1
+    }
+  }
+  verdict $covered "[$inst getName] has a keep-out of at least two rows and ten sites on every side"
+}
+verdict [expr {[llength $soft] >= 3}] "[llength $soft] soft blockages at channel mouths and the ECO reserve"
+
+# UTILIZATION AND DENSITY
+# Standard cells and taps over the core less the macros and their keep-outs.
+set cell_area 0.0
+set region_cells [dict map {name box} $regions { expr 0.0 }]
+set placed 1
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![$inst isPlaced]} {
+    set placed 0
+    continue
+  }
+  set box [box_um [$inst getBBox]]
+  set x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+  set y [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+  dict for {name region} $regions {
+    lassign $region rx0 ry0 rx1 ry1
+    if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+      dict set region_cells $name [expr {[dict get $region_cells $name] + $area}]
+      break
+    }
+  }
+}
+
+proc free_area {region} {
+  global hard
+  lassign $region x0 y0 x1 y1
+  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  foreach box $hard {
+    set area [expr {$area - [overlap $region $box]}]
+  }
+  return $area
+}
+
+set placeable [free_area $core]
+set utilization [expr {$cell_area / $placeable}]
+puts [format "      utilization %.1f%% (%.0f um2 of cells and taps over %.0f um2)" [expr {100 * $utilization}] $cell_area $placeable]
+verdict [expr {$utilization <= 0.55}] "utilization over the core less keep-outs at most 55% before the clock tree"
+
+if {$placed} {
+  set beside [expr {[dict get $region_cells "beside macros"] + [dict get $region_cells "beside macros 2"] + [dict get $region_cells "beside macros 3"]}]
+  set beside_area [expr {[free_area [dict get $regions "beside macros"]] + [free_area [dict get $regions "beside macros 2"]] + [free_area [dict get $regions "beside macros 3"]]}]
+  dict set region_cells "beside macros" $beside
+  foreach name {"logic column" "south band" "rows 1-2" "rows 2-3" "north band" "beside macros"} {
+    if {$name eq "beside macros"} {
+      set area $beside_area
+    } else {
+      set area [free_area [dict get $regions $name]]
+    }
+    set density [expr {$area > 0 ? [dict get $region_cells $name] / $area : 0.0}]
+    verdict [expr {$density <= 0.62}] [format "density %-14s %5.1f%% of %8.0f um2 (at most 62%%)" $name [expr {100 * $density}] $area]
+  }
+}
+
+# PINS
+set edges {
+  adc_*   south
+  scan_*  north
+  fc_*    north
+  clk     north
+  rst_n   north
+  reg_*   north
+  tp_*    east
+  ro_*    east
+}
+set misplaced {}
+set adc_positions {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set layers [lsort -unique [lmap bpin [$bterm getBPins] { [[lindex [$bpin getBoxes] 0] getTechLayer] getName }]]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      set pin_box [box_um [lindex [$bpin getBoxes] 0]]
+      if {!([lindex $pin_box 0] == $die_x0 || [lindex $pin_box 2] == $die_x1) || $layers ne "met5"} {
+        lappend misplaced $name
+      }
+    }
+    continue
+  }
+  set edge ""
+  foreach {pattern side} $edges {
+    if {[string match $pattern $name]} {
+      set edge $side
+      break
+    }
+  }
+  lassign [box_um $box] x0 y0 x1 y1
+  switch $edge {
+    south { set ok [expr {$y0 == $die_y0}] }
+    north { set ok [expr {$y1 == $die_y1}] }
+    east  { set ok [expr {$x1 == $die_x1}] }
+    default { set ok 0 }
+  }
+  if {!$ok} {
+    lappend misplaced $name
+  }
+  if {[regexp {^adc_data\[(\d+)\]$} $name -> bit]} {
+    lappend adc_positions [list $bit $x0]
+  }
+}
+verdict [expr {[llength $misplaced] == 0}] "every pin on its interface's edge, supplies on met5 at the west and east edges ([llength $misplaced] misplaced: [lrange $misplaced 0 4])"
+set in_order 1
+set previous -1
+foreach entry [lsort -integer -index 0 $adc_positions] {
+  if {[lindex $entry 1] <= $previous} {
+    set in_order 0
+  }
+  set previous [lindex $entry 1]
+}
+verdict [expr {$in_order && [llength $adc_positions] == 144}] "ADC pins in bit order, west to east, under the logic column"
+
+# ROUTING LAYERS
+set top_routing [[$tech findLayer $max_layer] getRoutingLevel]
+set high_signals {}
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > $top_routing} {
+          lappend high_signals [$net getName]
+        }
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_routing} {
+      lappend high_signals [$net getName]
+      break
+    }
+  }
+}
+verdict [expr {[llength $high_signals] == 0}] "no signal pin or wire above $max_layer ([llength $high_signals] nets)"
+
+# SCAN CHAINS
+# Each chain is followed from scan_in[i] through SCD and Q, and through any
+# repair buffers, to the gate that drives scan_out[i].
+proc is_repeater {inst} {
+  return [regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal|clkdlybuf)_} [[$inst getMaster] getName]]
+}
+
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[is_repeater $inst]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Shift loads of a net: SCD pins and scan_out gates, found through buffers.
+proc shift_loads {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend loads $iterm
+      } elseif {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {$pin eq "A" && [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
+        foreach bterm [[[$inst findITerm X] getNet] getBTerms] {
+          if {[string match scan_out* [$bterm getName]]} {
+            lappend loads $bterm
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set stitched 0
+set chain_lengths {}
+set chains_ok 1
+for {set index 0} {$index < 8} {incr index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set domain [expr {$index < 7 ? "clk" : "reg_clk"}]
+  set length 0
+  set tail ""
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    set loads [shift_loads $net]
+    set net "NULL"
+    if {[llength $loads] != 1} {
+      puts "      chain $index: [llength $loads] shift loads after $length flops"
+      break
+    }
+    set load [lindex $loads 0]
+    if {[string match "*BTerm*" $load]} {
+      set tail [$load getName]
+      break
+    }
+    set inst [$load getInst]
+    if {[clock_port [$inst findITerm CLK]] ne $domain} {
+      set chains_ok 0
+      puts "      chain $index: [$inst getName] is not clocked by $domain"
+    }
+    incr length
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {$tail ne "scan_out\[$index\]" || $length == 0} {
+    set chains_ok 0
+    puts "      chain $index: not closed from scan_in to scan_out after $length flops"
+  }
+  lappend chain_lengths $length
+  incr stitched $length
+}
+verdict [expr {$chains_ok && $stitched == $scan_flops}] "8 chains, domains not mixed, every scan flop once ($stitched of $scan_flops, lengths $chain_lengths)"
+set core_lengths [lrange $chain_lengths 0 6]
+verdict [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 2}] "core chains balanced"
+
+if {$failures > 0} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: passed"
