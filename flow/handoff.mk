@@ -1,0 +1,33 @@
+# HAND-OFF
+# Both revisions are handed over from their final databases, each into a
+# handoff folder beside them. SPEF comes first, because the constraints look up
+# their reference registers with it, and the timing models read both.
+ECO_DIR ?= build/cfeb_eco
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES = func shift
+HANDOFF_INPUTS = flow/handoff.tcl scripts/handoff_sdc.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+
+define handoff_views
+	rm -rf $(1)/handoff
+	mkdir -p $(1)/handoff $(1)/logs
+	cp $(1)/cfeb.gds $(1)/handoff/cfeb.gds
+	HANDOFF_DATABASE=$(1)/6_final.odb HANDOFF_DIR=$(1)/handoff \
+	  $(PLACE_AND_ROUTE) flow/handoff.tcl 2>&1 | tee $(1)/logs/handoff_views.log
+	HANDOFF_DATABASE=$(1)/6_final.odb HANDOFF_DIR=$(1)/handoff \
+	  $(PLACE_AND_ROUTE) scripts/handoff_sdc.tcl 2>&1 | tee $(1)/logs/handoff_sdc.log
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_DATABASE=$(1)/6_final.odb HANDOFF_DIR=$(1)/handoff HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	      $(PLACE_AND_ROUTE) flow/handoff.tcl 2>&1 | tee $(1)/logs/handoff_$${mode}_$$corner.log || exit 1; \
+	  done; \
+	done
+	cd $(1)/handoff && sha256sum * > cfeb.sha256
+	ls -l $(1)/handoff
+endef
+
+.PHONY: handoff handoff-eco
+handoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/cfeb.gds $(HANDOFF_INPUTS)
+	$(call handoff_views,$(BUILD_DIR))
+
+handoff-eco: $(ECO_DIR)/6_final.odb $(ECO_DIR)/cfeb.gds $(HANDOFF_INPUTS)
+	$(call handoff_views,$(ECO_DIR))
