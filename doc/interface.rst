@@ -82,7 +82,9 @@ strip 2w and ``adc_data[24L+23:24L+12]`` is strip 2w+1 of layer L
   capture were timed against, so events captured or matched across it
   are not defined.
 - After ``rst_n`` is released, nothing is sampled until the first
-  ``adc_frame``. That frame's sample is sample 0 after reset.
+  ``adc_frame``. That frame's sample is sample 0 after reset. The release
+  passes a two-flop synchronizer, so a frame in the first four cycles
+  after ``rst_n`` rises may be missed, and the sender should wait longer.
 - A bunch crossing is two cycles. Crossing A of a sample holds words 0
   and 1, crossing B words 2 and 3.
 
@@ -223,7 +225,8 @@ Data. The 2880 data bits are a stream, least significant bit first, of
 layer 0 to 5, in each layer strip position 0 to 4 (strip w+i). Bit b of
 the stream is bit b mod 32 of data word b / 32. A value is the charge
 less the pedestal of its layer and strip, saturated at 0, and 0 for a
-position outside strips 0 to 7.
+position outside strips 0 to 7. The pedestal is the one in the bank when
+the word is read out, not when it was captured.
 
 Trailer: bits 31:28 are 4'hF, bits 27:16 are 0 and bits 15:0 are the
 CRC-16 of the header and the 90 data words. The CRC has polynomial
@@ -264,7 +267,8 @@ Address    Name            Acc  Reset   Bits
 0x04       ``L1A_LATENCY`` RW   64      7:0 latency in crossings
 0x05       ``L1A_WINDOW``  RW   3       3:0 window in crossings (0 as 1)
 0x06       ``STATUS``      R    0       7:0 slot allocated, 8 capture busy,
-                                        12:9 readout queue depth
+                                        12:9 matched slots not yet taken by
+                                        the formatter
 0x07       ``PT_COUNT``    R    0       15:0 pretriggers taken
 0x08       ``DROP_COUNT``  R    0       15:0 pretriggers dropped
 0x09       ``L1A_COUNT``   R    0       15:0 L1As seen
@@ -279,7 +283,8 @@ Address    Name            Acc  Reset   Bits
                                         at 0x40 + 8L + s
 ========== =============== ==== ======= =====================================
 
-Counters saturate at 0xFFFF. A counter event and a ``CLEAR`` write in the
+Counters saturate at 0xFFFF. ``CAPTURE_LAST`` and ``CAPTURE_MAX`` are
+updated within three cycles after a capture's last slot write. A counter event and a ``CLEAR`` write in the
 same cycle leave the counter at 0.
 
 Resets
