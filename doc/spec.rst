@@ -1,0 +1,328 @@
+Thulite-CFEB specification
+==========================
+
+Thulite-CFEB is the digital core of a 48-strip cathode strip chamber
+front end. It takes six layers of eight strips from the ADC block at
+20.04 MS/s, finds local charge tracks and sends the best one to the
+trigger link every sample, keeps a 4 us charge history, copies a window
+of that history into an event slot on each pretrigger, and reads accepted
+events out with pedestals subtracted. It is one flat level, ``cfeb``, on
+sky130hd with eight SRAM macros. The ECO revision ``cfeb_eco`` is the
+same level with the edge-window clamp.
+
+What is seen at the ports and in the registers is given in the interface
+note (Thulite-CFEB interface), and this document does not repeat it. Here
+we describe how the block is built, and derive its main sizes and margins.
+
+Clocks, resets and modes
+------------------------
+
+=========== ========== ========= =================================================
+Clock       Frequency  Period    Use
+=========== ========== ========= =================================================
+``clk``     80.16 MHz  12.475 ns core, twice the bunch clock
+``reg_clk`` 20 MHz     50 ns     register port front end, asynchronous to ``clk``
+=========== ========== ========= =================================================
+
+- A sample is four ``clk`` cycles and a bunch crossing two. Both are
+  clock enables from a word counter that ``adc_frame`` aligns. There is
+  no generated or divided clock.
+- The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+  20 MHz and ``scan_en`` and ``scan_mode`` are 1. Chains 0 to 6 hold the
+  ``clk`` domain and chain 7 the ``reg_clk`` domain.
+- ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
+  through a two-flop reset synchronizer in their own domain. ``scan_mode``
+  holds both released.
+- Each domain also sees the other domain's reset, through a reset
+  synchronizer and one more flop, as a synchronous clear of its end of
+  the register crossing. That clear arrives one edge before a toggle that
+  the other reset has cleared can pass the two-flop toggle synchronizer,
+  so no access is started by a reset, and no flop of a running domain
+  changes asynchronously because of the other domain's reset.
+- Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
+  ``clock_gate`` wrapper, with the test enable on ``scan_en``. They gate
+  the pedestal and threshold banks, and the copy and formatter datapaths.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must reach both ends of the crossing. The own domain is cleared
+at once. The other domain's synchronous clear needs one edge of that
+domain's clock while the reset is still asserted, plus the capture edge
+of the reset synchronizer, so at most two periods of the slower clock
+(100 ns). We specify 150 ns (three ``reg_clk`` periods, twelve ``clk``
+cycles), which leaves a third period for the clock edges to fall anywhere
+in the pulse.
+
+Units
+-----
+
+============================= ============================================== =========================================================
+Unit                          Modules                                        Job
+============================= ============================================== =========================================================
+Input packer                  ``input_packer``                               pin registers, word counter, crossing counter, 576-bit
+                                                                             sample register, history writes
+Charge history                ``charge_history``, ``sram_256x32``,           six history macros, one per layer, with a read slice
+                              ``read_slice``                                 beside each
+Hit and pattern finder        ``trigger_unit``, ``strip_banks``,             pedestal and threshold banks, hits and half-strips,
+                              ``hit_finder``, ``pattern_finder``,            layer counts per key and shape, best pattern, pretrigger
+                              ``pretrigger``
+Queue manager                 ``capture_unit``, ``queue_manager``,           slot table, L1A match, readout queue, copy engine and the
+                              ``copy_engine``, ``sram_512x32``               two event buffers
+Readout formatter             ``readout_formatter``                          pedestal subtraction, CRC-16, valid/ready stream
+Register port                 ``register_port``, ``register_file``           request/acknowledge crossing, register map, counters
+Wrappers                      ``reset_sync``, ``sync_2ff``, ``clock_gate``,  reset and data synchronizers, clock gates, scan outputs
+                              ``scan_port``
+============================= ============================================== =========================================================
+
+Input packer
+~~~~~~~~~~~~
+
+The packer registers ``adc_data`` and ``adc_frame`` at the pins. Three
+words are held in an assembly register, and with word 3 the whole
+sample (48 strips of 12 bits) is loaded into the sample register, from
+which the hit finder works for four cycles. The same sample is written
+to the history as three 32-bit words per layer at address 3r + w, where
+r is the ring slot (0 to 79, 4 us) and w the word. Only 240 of the 256
+words of each macro are used. The ring is written from the first
+``adc_frame`` after a reset.
+
+Hit and pattern finder
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hit finder subtracts the pedestal of every strip, compares with the
+layer's threshold and the two neighbours, and sets one half-strip bit
+per hit. The pattern finder counts, for each of the 16 key half-strips of
+layer 2 and each of ``NUM_SHAPES`` shapes, the layers with a hit inside
+the shape, picks the best shape of each key, and then the best key in two
+stages of four. The shapes are straight lines across the six layers with
+bends of 0, +-1 to +-4 half-strips over two layers, three half-strips
+wide in each layer.
+
+Pretrigger
+~~~~~~~~~~
+
+A pulse stays above threshold for several samples, so a rule on quality
+alone would fire on each of them and place the window early. The block
+instead follows the six-layer charge of each strip in time and raises
+one pretrigger at the charge peak, once the next sample shows the fall.
+The level test looks at the peak sample and the one after it, and at
+the keys of the strip and its neighbours, because a late layer can
+bring the quality up one sample after the peak and the best key can move
+to the next strip. The strip must also be the largest among its
+neighbours, so one track spread over two strips raises one pretrigger.
+A hold-off per strip blocks a second pretrigger from a ringing pulse. A
+peak must be sample 2 or later after a reset, so the window never reaches
+a ring word written before the reset.
+
+Capture
+~~~~~~~
+
+A pretrigger is taken only when a slot is free and no capture runs. The
+copy engine then loads the window start (the key strip less 2) into one
+register, reads the six history macros in lockstep one sample (three
+words) at a time from p-2 to p+5, extracts the five-strip window in the
+read slice beside each macro, and packs the 360 bits of a sample into a
+bit stream that leaves 64 bits a cycle into the event buffers. Only this
+64-bit path runs along the channel to the copy engine.
+
+The slot entry, the header's window start and the formatter's pedestal
+index all come from the value stored with the slot, so the ECO revision
+changes the input of one register.
+
+Slots, L1A match and readout order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight slots of 64 word pairs are held in the two event buffers, slot s at
+addresses 64s to 64s+63. A slot is allocated at the take, held for the
+L1A latency and window counted from its peak crossing, and then either
+joins the readout queue at its L1A or is freed. The formatter reads the
+queue head once its capture has ended, and frees the slot after the
+trailer has left. The lifecycle was model-checked at two slots before the
+queue manager was integrated (Thulite-CFEB slot protocol models).
+
+Readout formatter
+~~~~~~~~~~~~~~~~~
+
+The formatter reads a slot's 45 word pairs, unpacks the 12-bit values,
+subtracts the pedestals of the stored window through the pedestal mux at
+the banks (saturating at 0), repacks them, and sends header, 90 data
+words and trailer at one word a cycle. The CRC-16 is updated 32 bits a
+cycle.
+
+Register port
+~~~~~~~~~~~~~
+
+A four-phase request on ``reg_clk`` is captured into held address and
+data registers and crosses as a toggle through a two-flop synchronizer.
+The core performs the access, holds the read data and returns an
+acknowledge toggle. The held registers have no reset and are stable while
+their toggle crosses.
+
+Derived sizes and margins
+-------------------------
+
+Trigger path
+~~~~~~~~~~~~
+
+Word 3 of a sample is on ``adc_data`` in cycle 0, and the trigger
+primitive must be on ``tp_*`` by cycle 14. The table gives what is
+registered at the end of each cycle.
+
+===== ====================================== ======================================
+Cycle Primitive path                         Pretrigger path
+===== ====================================== ======================================
+0     input register (word 3)
+1     sample register (576 bits)
+2     pedestal-subtracted charge
+3     hits and half-strip bits               three-layer partial sums per strip
+4     layer count per key and shape          six-layer charge Q[j]
+5     best shape, first half                 Q against the next sample, neighbours
+6     best shape, each key's quality
+7     best of 16, first two levels           near quality N[j]
+8     best of 16, last two levels            candidates of the previous sample
+9     ``tp_*`` output register               selection, 8 to 4
+10    ``tp_*`` on the pins                   selection, 4 to 2
+11                                           selection, 2 to 1, hold-off update
+===== ====================================== ======================================
+
+The primitive latency is 10 cycles, which leaves 4 of the 14 for timing
+repair. With nine shapes a one-stage best shape would take well over six
+cell levels, so it takes two stages, and the hits and half-strip bits
+share one. The pretrigger of peak p is decided with sample p+1 and is on
+the queue's input in cycle 12 after word 3 of p+1.
+
+Capture time
+~~~~~~~~~~~~
+
+Every capture runs the same schedule, counted in cycles after the take.
+The six history macros are read in lockstep in three of every six cycles
+from cycle 1 to 48, each slice loads a sample's window every six cycles,
+one layer window (60 bits) enters the packer in each of cycles 7 to 54,
+and the 45 slot writes fall between cycles 8 and 55. The capture length
+is therefore 55 cycles, against the 64 allowed. Sample p+5 is complete in
+the history at the end of cycle 6 after the take and is first read in
+cycle 43, a margin of 37 cycles. A schedule that does not depend on the
+data keeps the take rule simple: the queue only needs to know that no
+capture runs.
+
+Readout rate
+~~~~~~~~~~~~
+
+An event is 92 words. The formatter works on one layer group of a sample
+(60 bits) at a time, so each group uses one pedestal window, and keeps a
+four-word output queue. With ``ro_ready`` held high the next header
+follows the previous one after 100 cycles, against the 128 required. The
+next event is taken once the trailer has entered the output queue, and
+events do not overlap in the formatter.
+
+Size
+~~~~
+
+The plan expected about 37,000 cells and made ``NUM_SHAPES`` the sizing
+parameter. Each shape costs about 330 cells, so the whole range from 3 to
+9 shapes moves the design by only about 2,100 cells. We set
+``NUM_SHAPES`` to 9, which comes nearest, and correct the planned size to
+29,000 cells rather than pad the design. The first synthesis of the full
+design at 9 shapes gave the figures below, from the hierarchical count
+that the synthesis script makes besides the flat netlist.
+
+============================= =======
+Unit                          Cells
+============================= =======
+Input packer                  3,385
+Charge history with slices    3,343
+Queue manager                 2,372
+Copy engine                   1,095
+Strip banks                   1,386
+Hit finder                    5,562
+Pattern finder                3,447
+Pretrigger                    2,242
+Readout formatter             4,001
+Register file                 1,127
+Register port                 206
+Top level and wrappers        465
+Total                         28,830
+============================= =======
+
+The flat netlist has 28,998 cells, of which 7,524 are registers.
+
+Floorplan
+---------
+
+The outline is set by the macro stack. The eight macros stand in three
+rows at the west: row 1 holds the history macros of layers 0 to 2 (R0),
+row 2 those of layers 3 to 5 (MX), and row 3 the two event buffers (R0).
+Each history column holds layers L and L+3, so the read data of all six
+history macros faces the channel between rows 1 and 2, where the read
+slices sit. No macro is rotated, because their pins are on met4 at the
+top and bottom edges and on met3 at the sides.
+
+Keep-outs and channels are sized from the LEF pin map. A keep-out is as
+deep as the tracks needed to escape the pins on that edge, and a channel
+carries its nets on met1 to met4 between the keep-outs of the two rows.
+
+================== ===== ============ ==========
+Channel            Nets  Keep-outs    Width
+================== ===== ============ ==========
+south band         110   24.48 um     64.48 um
+rows 1 and 2       383   2 x 8.16 um  178.53 um
+rows 2 and 3       178   2 x 24.48 um 88.96 um
+north band         67    21.76 um     61.76 um
+west corridor      17                 25.30 um
+================== ===== ============ ==========
+
+The channel between rows 1 and 2 is budgeted for every window flop of
+the six slices, because the placer is free to put the slice registers
+anywhere along it. The slices merge their windows column by column, so
+the bus that runs along the channel to the copy engine is 60 bits wide.
+
+================================ ============================
+Figure                           Value
+================================ ============================
+macro stack                      1585.16 x 1618.38 um
+core                             2276.08 x 1618.40 um
+die                              2296.32 x 1640.16 um (1.4:1)
+logic column                     690.92 um wide
+standard cells with scan flops   371,206 um2
+macros                           1,713,352 um2
+keep-outs                        231,326 um2
+start utilization                23.1%
+================================ ============================
+
+Utilization is the standard-cell area (scan flops and taps included) over
+the placeable area, which is the core less the macros and their
+keep-outs. At 29,000 cells the logic needs far less than the 0.36 mm2
+below which the macro stack sets the outline, so the start is 23.1%
+instead of 46%. We report it and do not pad the design.
+
+The logic column east of the stack holds, from south to north, the input
+registers, hit finder and banks over the ADC pins, the pattern finder
+beside the ``tp_*`` pins, the queue manager, and the register file and
+formatter beside the ``ro_*`` pins. Soft blockages keep the placer out of
+the channel mouths, and a 60 by 27 um area beside the copy engine's
+window control is kept free for the ECO's cells.
+
+Pins are placed by script from the port list: the 145 ADC pins in layer
+order along the south edge under the logic column, the fast commands,
+clock, resets, register port and scan on the north edge, and the trigger
+primitive and readout stream on the east edge.
+
+Power
+-----
+
+VDD and VSS rails run on met1, with met4 vertical and met5 horizontal
+straps. The met5 straps cross the macros and join their met4 rings. The
+block's supply pins are the met5 strap ends on the west and east edges,
+where the chip grid joins it, and the IR analysis is fed only there. The
+static drop must stay within 3% per rail with 5 mW per SRAM macro.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan, and the
+chains are stitched by location after a first global placement: chains 0
+to 6 hold the 7,476 ``clk`` flops (1,068 each) and chain 7 the 48
+``reg_clk`` flops. No chain mixes domains or ends on a synchronizer's
+first stage. ``scan_en`` gets a buffer tree. The scan outputs pass
+through AND cells with ``scan_mode``, so they are low in functional mode.
