@@ -148,6 +148,25 @@ signoff: gds
 	signoff run signoff/cfeb.toml
 	$(MAKE) floorplan-check $(OWN_CHECKS)
 
+# OWN CHECKS ON THE FINAL LAYOUT
+# Insertion delay, skew and clock slew at every corner and mode, a scan shift
+# through every chain of the placed and final netlists, and the four-state run.
+.PHONY: clock-check scan-check-place scan-check-final picture-final
+clock-check: $(BUILD_DIR)/6_final.odb
+	openroad -no_init -exit scripts/clock_check.tcl 2>&1 | tee $(LOGS)/clock_check.log
+
+scan-check-place: $(BUILD_DIR)/2_place.v
+	python3 scripts/scan_shift_sim.py $(BUILD_DIR)/2_place.v 2>&1 | tee $(LOGS)/scan_place.log
+
+scan-check-final: $(BUILD_DIR)/6_final.v
+	python3 scripts/scan_shift_sim.py $(BUILD_DIR)/6_final.v 2>&1 | tee $(LOGS)/scan_final.log
+
+picture-final: $(BUILD_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_final_picture.tcl > $(LOGS)/picture_final.log 2>&1
+	convert doc/images/cfeb_layout.png -colors 8 doc/images/cfeb_layout.png
+
+OWN_CHECKS += clock-check scan-check-place scan-check-final sim-fourstate
+
 # HAND-OFF AND ECO
 -include flow/handoff.mk
 -include eco/eco.mk

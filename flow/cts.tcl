@@ -1,0 +1,386 @@
+source flow/settings.tcl
+
+read_db $build_dir/2_place.odb
+read_libraries
+read_sdc $func_sdc
+set_rc
+set_dont_use $dont_use
+set stage_reports $report_dir/cts
+file mkdir $stage_reports
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+# CLOCK TREE LIMITS
+# The tree's inner nets may be slower than its leaves, which keeps the number
+# of levels down across the die. The leaves aim at 0.24 ns at the slow corner,
+# which keeps the register clock pins under 0.15 ns at the typical one.
+set latency_limit 3.5        ;# ns at the slow and fast corners, where the chip balances its neighbours
+set skew_limit 0.25          ;# ns, the port registers must stay within 2% of the period of the mean
+set tree_slew 0.40           ;# ns at the slow corner
+set sink_slew 0.30           ;# ns at the slow corner, the builder aims at 4/5 of it
+set root_buffer sky130_fd_sc_hd__clkbuf_16
+set tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set leaf_size 32
+set leaf_diameter 120        ;# um
+set segment_length 250       ;# um of clock wire that one buffer drives at the leaf slew
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc is_register {cell} {
+  expr {[get_property $cell is_sequential] && ![get_property $cell is_memory] && ![get_property $cell is_clock_gate]}
+}
+
+proc register_clock_pin {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} { return $pin }
+  }
+  return ""
+}
+
+# Cells between a clock net and its source, nearest first. A clock gate is
+# followed through its clock pin.
+proc clock_path {net} {
+  set path {}
+  while {$net ne ""} {
+    set driver ""
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} { set driver $pin }
+    }
+    if {$driver eq ""} break
+    set cell [get_property $driver instance]
+    lappend path $cell
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] > 1} {
+      set inputs [lmap pin $inputs { expr {[get_property $pin is_clock] ? $pin : [continue]} }]
+    }
+    set net [expr {[llength $inputs] ? [get_property [lindex $inputs 0] net] : ""}]
+  }
+  return $path
+}
+
+proc is_gated {net} {
+  foreach cell [clock_path $net] {
+    if {[get_property $cell is_clock_gate]} { return 1 }
+  }
+  return 0
+}
+
+proc rise_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+proc stats {values} {
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
+}
+
+# SRAM PORT PARTNERS
+# Each SRAM port is balanced with the registers that feed its address and data
+# or take its read data, found by the port number in the pin names. The read
+# data leave on the falling edge, so a late read clock comes straight off that
+# half-cycle path, and an early write clock off the hold of the inputs. A port
+# with partners within a leaf diameter of its pin is taken off the clock net
+# while the trees are built, and then gets a leaf buffer of its own beside a
+# partner leaf. With all sixteen ports left on the net the builder added levels
+# for them and the whole tree arrived 0.3 ns later. A port far from its
+# partners stays on the net, so that the builder runs a branch out to it.
+set macro_ports {}
+foreach cell [get_cells *] {
+  if {![get_property $cell is_memory]} continue
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_clock] && [get_property $pin net] ne ""} {
+      dict set macro_ports [get_full_name $pin] [list $pin {}]
+    }
+  }
+}
+
+dict for {port entry} $macro_ports {
+  set clock_pin [lindex $entry 0]
+  regexp {(\d+)$} [get_property $clock_pin lib_pin_name] -> number
+  set partners {}
+  foreach pin [get_pins -of_objects [get_property $clock_pin instance]] {
+    if {![regexp {^[a-z]+(\d+)(\[\d+\])?$} [get_property $pin lib_pin_name] -> pin_port]} continue
+    if {$pin_port ne $number || [get_property $pin is_clock] || [get_property $pin net] eq ""} continue
+    if {[get_property $pin direction] eq "input"} {
+      set found [get_fanin -to $pin -startpoints_only -flat]
+    } else {
+      set found [get_fanout -from $pin -endpoints_only -flat]
+    }
+    foreach other $found {
+      if {[get_property $other is_port]} continue
+      set cell [get_property $other instance]
+      if {[is_register $cell]} { dict set partners [get_full_name $cell] $cell }
+    }
+  }
+  set nearest 1e30
+  foreach cell [dict values $partners] {
+    set nearest [expr {min($nearest, [distance [pin_location $clock_pin] [pin_location [register_clock_pin $cell]]])}]
+  }
+  set near [expr {$nearest <= $leaf_diameter * $dbu}]
+  dict set macro_ports $port [list $clock_pin [dict values $partners] $near]
+  if {$near} {
+    [sta::sta_to_db_pin $clock_pin] disconnect
+  }
+  puts [format "%-32s %d partner registers, the nearest %.0f um away%s" $port [dict size $partners] \
+    [expr {$nearest / double($dbu)}] [expr {$near ? "" : ", stays on the tree"}]]
+}
+
+# CLOCK TREES
+set_placement_padding -masters $tie_cell -left 1 -right 1
+clock_tree_synthesis \
+  -root_buf $root_buffer \
+  -buf_list $tree_buffers \
+  -sink_clustering_size $leaf_size \
+  -sink_clustering_max_diameter $leaf_diameter \
+  -max_skew $skew_limit \
+  -max_slew $tree_slew \
+  -max_sink_slew $sink_slew \
+  -apply_ndr root_only
+
+# small clock domains
+# A clock of a few registers can be left without a tree, driven from its port
+# alone. It gets one buffer.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [get_nets -of_objects $source]
+    set sinks 0
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "input" && [is_register [get_property $pin instance]]} { incr sinks }
+    }
+    if {$sinks > 0} {
+      puts "[get_full_name $source] drives $sinks registers directly, buffering"
+      insert_buffer -net [get_full_name $net] -buffer_cell [lindex $tree_buffers 1] \
+        -buffer_name [get_full_name $clock]_root_buffer -net_name [get_full_name $clock]_root
+    }
+  }
+}
+
+# SRAM CLOCKS
+# Each port taken off gets a leaf buffer of its own beside the leaf buffer of
+# its partner registers that lies nearest to its pin, fed from the same net so
+# that it arrives with them. A gated leaf would stop the SRAM with its registers.
+set free_leaves {}
+set gated_leaves {}
+foreach cell [all_registers -edge_triggered] {
+  if {![is_register $cell]} continue
+  set pin [register_clock_pin $cell]
+  if {$pin eq "" || [get_property $pin net] eq ""} continue
+  set net [get_full_name [get_property $pin net]]
+  if {[dict exists $gated_leaves $net]} continue
+  if {![dict exists $free_leaves $net] && [is_gated [get_property $pin net]]} {
+    dict set gated_leaves $net 1
+    continue
+  }
+  dict lappend free_leaves $net $pin
+}
+
+proc nearest_leaf {here nets} {
+  global free_leaves
+  set best ""
+  set best_distance 1e30
+  foreach net $nets {
+    foreach sink [dict get $free_leaves $net] {
+      set gap [distance $here [pin_location $sink]]
+      if {$gap < $best_distance} {
+        set best $net
+        set best_distance $gap
+      }
+    }
+  }
+  list $best $best_distance
+}
+
+dict for {port entry} $macro_ports {
+  lassign $entry clock_pin partners near
+  if {!$near} continue
+  set here [pin_location $clock_pin]
+  set candidates {}
+  foreach cell $partners {
+    set net [get_full_name [get_property [register_clock_pin $cell] net]]
+    if {[dict exists $free_leaves $net]} { dict set candidates $net 1 }
+  }
+  lassign [nearest_leaf $here [dict keys $candidates]] best best_distance
+  if {$best_distance > $leaf_diameter * $dbu} {
+    lassign [nearest_leaf $here [dict keys $free_leaves]] best best_distance
+  }
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set leaf_net [sta::sta_to_db_net [get_nets $best]]
+
+  # A longer way gets a chain of such buffers, spread evenly so that no piece
+  # of the wire is longer than a segment.
+  set start_buffer [[$leaf_net getFirstOutput] getInst]
+  set source_net [[$start_buffer findITerm A] getNet]
+  set span [distance [$start_buffer getLocation] $here]
+  set count [expr {max(1, int(ceil(double($span) / ($segment_length * $dbu))) - 1)}]
+  lassign [$start_buffer getLocation] start_x start_y
+  lassign $here end_x end_y
+  set name [string map {/ _ . _} $port]
+  set master [[ord::get_db] findMaster [lindex $tree_buffers end]]
+  for {set index 1} {$index <= $count} {incr index} {
+    set buffer [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer_$index]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation \
+      [expr {$start_x + ($end_x - $start_x) * $index / ($count + 1)}] \
+      [expr {$start_y + ($end_y - $start_y) * $index / ($count + 1)}]
+    $buffer setPlacementStatus PLACED
+    set source_net $net
+  }
+  $iterm connect $source_net
+  puts [format "%-32s %d buffers from beside %s, %.1f um away" \
+    $port $count [$start_buffer getName] [expr {$span / double($dbu)}]]
+}
+# The builder gives a port that stayed on the net a leaf buffer of its own,
+# sized for the slow corner's leaf slew. Its long wire keeps the slew up at the
+# typical corner too, so that buffer gets the strongest size.
+set strongest [[ord::get_db] findMaster [lindex $tree_buffers end]]
+dict for {port entry} $macro_ports {
+  lassign $entry clock_pin partners near
+  if {$near} continue
+  set driver [[sta::sta_to_db_net [get_property $clock_pin net]] getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+    [$driver getInst] swapMaster $strongest
+  }
+}
+global_connect
+detailed_placement
+
+# TIMING WITH THE TREE
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TREE REPORT
+set port_registers {}
+foreach pin [get_fanout -from [get_ports {adc_* fc_* ro_ready}] -endpoints_only -flat] {
+  dict set port_registers [get_full_name [get_property $pin instance]] [get_property $pin instance]
+}
+foreach pin [get_fanin -to [get_ports {tp_* ro_data* ro_valid ro_last}] -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    dict set port_registers [get_full_name [get_property $pin instance]] [get_property $pin instance]
+  }
+}
+
+set latency_fault 0
+set summary [open $stage_reports/clock_tree.rpt w]
+foreach corner $corners {
+  foreach clock [all_clocks] {
+    set values {}
+    set sram_values {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [rise_arrival $pin $corner]
+      if {$arrival eq ""} continue
+      if {[get_property [get_property $pin instance] is_memory]} {
+        lappend sram_values $arrival
+      } elseif {[is_register [get_property $pin instance]]} {
+        lappend values $arrival
+      }
+    }
+    if {![llength $values]} continue
+    lassign [stats $values] low mean high
+    set line [format "%-14s %-8s %5d registers  min %.3f  mean %.3f  max %.3f  spread %.3f ns" \
+      $corner [get_full_name $clock] [llength $values] $low $mean $high [expr {$high - $low}]]
+    if {[llength $sram_values]} {
+      append line [format ", %d SRAM pins %.3f to %.3f ns" [llength $sram_values] \
+        [tcl::mathfunc::min {*}$sram_values] [tcl::mathfunc::max {*}$sram_values]]
+      set high [tcl::mathfunc::max $high {*}$sram_values]
+    }
+    puts $line
+    puts $summary $line
+    if {$high > $latency_limit && $corner in [list $setup_corner $hold_corner]} { set latency_fault 1 }
+    if {[get_full_name $clock] eq "clk"} { dict set clock_means $corner $mean }
+  }
+  set offsets {}
+  dict for {name cell} $port_registers {
+    lappend offsets [expr {[rise_arrival [register_clock_pin $cell] $corner] - [dict get $clock_means $corner]}]
+  }
+  set line [format "%-14s %d port registers from %+.3f to %+.3f ns of the clk mean" $corner \
+    [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  puts $line
+  puts $summary $line
+}
+
+# SRAM ports against their partners
+foreach corner [list $setup_corner $hold_corner] {
+  dict for {port entry} $macro_ports {
+    lassign $entry clock_pin partners
+    set values {}
+    foreach cell $partners {
+      lappend values [rise_arrival [register_clock_pin $cell] $corner]
+    }
+    set own [rise_arrival $clock_pin $corner]
+    if {[llength $values]} {
+      lassign [stats $values] low mean high
+      set line [format "%-14s %-32s %.3f ns, partners %.3f to %.3f (mean %.3f)" $corner $port $own $low $high $mean]
+    } else {
+      set line [format "%-14s %-32s %.3f ns, no partner registers" $corner $port $own]
+    }
+    puts $line
+    puts $summary $line
+  }
+}
+
+# gated branches against the core mean
+foreach cell [get_cells *] {
+  if {![get_property $cell is_clock_gate]} continue
+  set values {}
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach pin [get_fanout -from $output -flat] {
+      if {[get_property $pin is_register_clock]} { lappend values [rise_arrival $pin $setup_corner] }
+    }
+  }
+  if {![llength $values]} continue
+  lassign [stats $values] low mean high
+  set line [format "%-14s gate %-40s %4d registers, mean %+.3f ns from the core mean" \
+    $setup_corner [get_full_name $cell] [llength $values] [expr {$mean - [dict get $clock_means $setup_corner]}]]
+  puts $line
+  puts $summary $line
+}
+close $summary
+
+report_cts -out_file $stage_reports/cts.rpt
+foreach corner $corners {
+  report_clock_skew -scenes $corner > $stage_reports/skew_$corner.rpt
+}
+if {$latency_fault} {
+  error "insertion delay over $latency_limit ns, see $stage_reports/clock_tree.rpt"
+}
+
+# TIMING REPAIR
+# Setup first at the slow corner, then hold with a margin, which binds at the
+# fast corner. Shift paths are repaired too because the scan enable is free.
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_worst_slack -max > $stage_reports/slack.rpt
+report_worst_slack -min >> $stage_reports/slack.rpt
+report_tns >> $stage_reports/slack.rpt
+report_tns -min >> $stage_reports/slack.rpt
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 > $stage_reports/setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 > $stage_reports/hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_reports/electrical.rpt
+report_design_area
+
+write_db $build_dir/3_cts.odb
+write_def $build_dir/3_cts.def
