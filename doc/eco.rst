@@ -1,0 +1,177 @@
+Edge-window clamp ECO
+=====================
+
+The ECO revision ``cfeb_eco`` keeps the five-strip capture window inside
+the band. In the base revision the window start is w = j - 2 for key strip
+j, so a key near either edge gives a window that crosses strip 0 or 7, and
+the missing strips are filled with zeros. In the ECO revision the start is
+clamped to 0 to 3, the window covers strips 0 to 4 or 3 to 7, and the
+event header carries the clamped start. Both revisions are delivered until
+the rule is approved.
+
+=========== ========== =================== ========= ==============
+Key strip j Base start Base strips         ECO start ECO strips
+=========== ========== =================== ========= ==============
+0           -2         0 to 2, two zeros   0         0 to 4
+1           -1         0 to 3, one zero    0         0 to 4
+2 to 5      j - 2      j - 2 to j + 2      j - 2     j - 2 to j + 2
+6           4          4 to 7, one zero    3         3 to 7
+7           5          5 to 7, two zeros   3         3 to 7
+=========== ========== =================== ========= ==============
+
+The frozen RTL and scripts are not changed, so the base database can be
+rebuilt at any time. The ECO is made of these files:
+
+- ``eco/edge_window_clamp.patch`` clamps the input of the window start
+  register in ``rtl/copy_engine.sv``.
+- ``eco/edge_window_clamp_bench.patch`` gives the reference model the
+  clamped start, which sets both the header field and the window
+  contents that the testbench expects.
+- ``flow/eco.tcl`` applies the change to the routed base database.
+- ``eco/eco.mk`` holds the targets ``eco-rtl``, ``eco-synth``,
+  ``eco-cone``, ``eco``, ``eco-equiv`` and ``eco-signoff``.
+- ``signoff/cfeb_eco.toml`` is the sign-off configuration, with the locked
+  limits of the base revision, and ``designs/cfeb_eco.json`` points at the
+  patched sources, which ``make eco-rtl`` writes to
+  ``build/cfeb_eco/src``.
+
+Why one register changes
+------------------------
+
+The window start is registered once, at the window control in the copy
+engine (``u_capture.u_copy.window_start``), when a pretrigger is taken.
+The read slices' shift and zero fill, the slot entry, the header's start
+field and the formatter's pedestal index all read that register and never
+the key. The clamp therefore only changes the register's input. The zero
+fill and the signed pedestal index stay in the netlist, and in the ECO
+revision they only ever see starts of 0 to 3.
+
+The patch writes the clamp as an ``always_comb`` in front of the existing
+load. The enable and the hold path of the register are not touched, so a
+held value is the same in both revisions. The ECO adds no flop.
+
+Cone check
+----------
+
+``make eco-cone`` compares the base netlist with the netlist of the
+patched RTL, register by register from the same start state. It passes
+only if every difference is a data input of the window start register.
+
+=========================== ==============================================
+Compare points              17,543 (outputs, register inputs, macro pins)
+Points that differ          4
+Where they differ           data inputs of ``u_capture.u_copy.window_start[0]`` to ``[3]``
+=========================== ==============================================
+
+Every output, every other register and every macro pin is unchanged.
+
+The ECO script
+--------------
+
+``make eco`` runs ``flow/eco.tcl`` on ``build/cfeb/6_final.odb`` and
+writes ``build/cfeb_eco/6_final.odb``, ``.def`` and ``.v`` and the GDS.
+Incremental global routing is started first, so that the router follows
+every netlist change. The steps are:
+
+#. Find the four window start flops and the three ``pt_strip`` flops by
+   name, and trace the data input cone of the window start flops back to
+   registers. Within the cone, find the gates whose every load is in the
+   cone, and the nets that carry a strip bit through buffers and
+   inverters.
+#. Insert the clamp in front of the existing start arithmetic. Clamping
+   the key strip to 2 to 5 maps j - 2 onto 0 to 3, and the clamped strip
+   is ``{s2, ~s2, majority(s0, s1, s2)}``. Every pin of the cone's own
+   gates that reads ``s0`` or ``s1``, or a complement, is moved to the
+   clamped bit. The clamp cells read the strip bits from the buffered
+   copies nearest to the cone, so that the strip flops get no new long
+   branch. A
+   strip gate that also serves other logic would be copied, not changed,
+   and gates left without a load are removed.
+#. Remove the reserve's one-row blockages beside the window control, put
+   the new cells at the point of the reserve nearest to the cells they
+   connect to, and take out the fill around them.
+#. Size each new cell up until the placement estimate of its output slew
+   is under 0.5 ns. The estimate read about a fifth below extraction, and
+   the limit is 0.75 ns.
+#. Add the new cells to the window control's placement group, which the
+   legalizer requires inside the group's region, lock every other cell
+   and legalize.
+#. Remove the wires of each net whose pins changed, end the incremental
+   global route, and route in detail. Antennas are checked and repaired
+   with a new detailed route, up to three times.
+#. Fill, connect the supplies, write the outputs and report the cells
+   added, removed, resized and moved against the limit of 200
+   (``reports/cells.rpt``), the rewired pins (``reports/cone.rpt``) and
+   the paths through the clamp (``reports/clamp_paths.rpt``).
+
+Because the clamp sits on the strip bits before the enable mux, the held
+value of each flop still comes from its own output. A clamp on the flop's
+data net after the mux would also clamp a held value, which the patched
+RTL does not do.
+
+Equivalence
+-----------
+
+``make eco-equiv`` runs two proofs, with the scan enable held low and the
+scan outputs left out:
+
+- the ECO netlist against the patched RTL, with the same script that
+  proves the base netlist against its RTL,
+- the ECO netlist against the netlist of the patched RTL, register by
+  register.
+
+Results
+-------
+
+On the current base database the script moved four cone pins onto the
+clamp and removed the wires of three nets.
+
+=========================== ======================================
+Cells added                 2 (``maj3_4``, ``inv_1``)
+Cells removed               0
+Cells resized               0
+Cells moved                 0
+Added and moved             2 of 200
+Fill                        22 cells taken out, 223 placed
+Router violations           0
+Antenna violations          0
+Clamp paths, estimate       setup +8.02 ns, hold +0.72 ns
+Equivalence to patched RTL  equivalent
+Register by register        equivalent, 17,543 points
+=========================== ======================================
+
+The testbench passes every run on the patched RTL with the bench patch
+(sign-off's bench check, 16 of 16 items). With the base bench the
+patched RTL fails the edge and workload runs at the first event whose
+key is at a band edge (header start 0 seen, -2 expected), so the bench
+sees the change.
+
+On a trial layout, a first version of the script that read the strip
+bits straight from the strip flops into a ``maj3_1`` broke the slew and
+capacitance limits on the long branch to the reserve. The nearest-copy
+and sizing steps above come from that.
+
+Sign-off
+--------
+
+A whole run of ``signoff/cfeb_eco.toml`` on this database passed 24
+checks, among them equiv, rtl, bench, gatesim, frozen (ports, pins, pin
+order, outline, clock tree and placement unchanged), slack, lvs and the
+goals (``cells_added + cells_moved`` = 2, at most 200). Every check that
+failed also fails in the base revision's own sign-off run of the same
+database, with the same findings, so none of them comes from the ECO:
+
+============ =========================================================
+Check        Finding
+============ =========================================================
+drc          three npc.2 spacings, away from the reserve
+parasitics   four clock nets with partial parasitics
+power, ir    the parasitics name a clock net that the layout lacks
+electrical   two scan port pins over the slew limit, port buffers
+mutants      25 of 30 caught (83%, the bar is 85%), base 24 of 30
+record       no row for ``cfeb-eco`` in the run record yet
+============ =========================================================
+
+The ECO is applied again, and its sign-off repeated, on each new base
+database. Its row in the run record is written once the base revision's
+is.

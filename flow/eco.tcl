@@ -1,0 +1,627 @@
+source flow/settings.tcl
+
+set eco_dir build/cfeb_eco
+if {[info exists ::env(ECO_DIR)]} {
+  set eco_dir $::env(ECO_DIR)
+}
+set eco_reports $eco_dir/reports
+file mkdir $eco_reports
+
+read_db $build_dir/6_final.odb
+read_libraries
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_rc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Global routing follows every netlist change from here on.
+global_route -start_incremental
+
+# START POINT
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set start_cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] [$master getType]]
+}
+
+# NETLIST QUERIES
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Flops, latches, clock gates and macros end the cone. Delay cells do not.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {__(s?e?df|s?dlclkp|dl[xr])} [$master getName]]}
+}
+
+proc pin_key {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_signal {iterm} {
+  expr {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"}
+}
+
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[is_signal $iterm] && [$iterm isInputSignal]} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Buffers pass a strip bit on unchanged and inverters complement it.
+proc polarity_change {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {__(inv|clkinv|clkinvlp|bufinv)_} $name]} {
+    return 1
+  }
+  if {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_} $name]} {
+    return 0
+  }
+  return ""
+}
+
+# WINDOW START REGISTER AND STRIP REGISTER
+set start_flops {}
+set strip_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_capture\.u_copy\.window_start\\?\[(\d)\\?\]} $name]} {
+    lappend start_flops $inst
+  } elseif {[regexp {^u_trigger\.u_pretrigger\.pt_strip\\?\[(\d)\\?\]} $name -> bit]} {
+    set strip_q($bit) [[$inst findITerm Q] getNet]
+    dict set strip_nets $strip_q($bit) [list $bit 0]
+  }
+}
+if {[llength $start_flops] != 4 || [dict size $strip_nets] != 3} {
+  error "expected 4 window start flops and 3 strip flops, found [llength $start_flops] and [dict size $strip_nets]"
+}
+set load_pins [dict create]
+foreach flop $start_flops {
+  dict set load_pins [pin_key [$flop findITerm D]] 1
+}
+
+# INPUT CONE
+# Gates between the data pins of the window start flops and any register or port.
+set cone [dict create]
+set pending [lmap flop $start_flops { [$flop findITerm D] getNet }]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[is_register $inst] || [dict exists $cone [$inst getName]]} {
+    continue
+  }
+  dict set cone [$inst getName] $inst
+  lappend pending {*}[input_nets $inst]
+}
+
+# Gates of the cone whose every load lies in the cone or on a window start data pin.
+set own [dict create {*}$cone]
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {name inst} $own {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set shared [expr {[llength [$net getBTerms]] > 0}]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![dict exists $own [[$load getInst] getName]] && ![dict exists $load_pins [pin_key $load]]} {
+          set shared 1
+        }
+      }
+      if {$shared} {
+        dict unset own $name
+        set changed 1
+      }
+    }
+  }
+}
+
+# Strip bits through buffers and inverters, and the gates that depend on a strip bit.
+set strip_dependent [dict create]
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {name inst} $cone {
+    if {[dict exists $strip_dependent $name]} {
+      continue
+    }
+    set inputs [input_nets $inst]
+    set dependent 0
+    foreach net $inputs {
+      set driver [net_driver $net]
+      if {[dict exists $strip_nets $net] || ($driver ne "NULL" && [dict exists $strip_dependent [[$driver getInst] getName]])} {
+        set dependent 1
+      }
+    }
+    if {!$dependent} {
+      continue
+    }
+    dict set strip_dependent $name $inst
+    set changed 1
+    set inversion [polarity_change $inst]
+    if {$inversion ne "" && [llength $inputs] == 1 && [dict exists $strip_nets [lindex $inputs 0]]} {
+      lassign [dict get $strip_nets [lindex $inputs 0]] bit polarity
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set strip_nets [$iterm getNet] [list $bit [expr {$polarity ^ $inversion}]]
+        }
+      }
+    }
+  }
+}
+puts [format "window start cone: %d gates, %d of them only in the cone, %d reading the key strip" \
+  [dict size $cone] [dict size $own] [dict size $strip_dependent]]
+
+# CLAMP
+# Clamping the key strip to 2..5 in front of the existing start arithmetic
+# gives a start of 0..3, with the register's enable and hold path untouched.
+# The clamped strip is {s2, ~s2, majority(s0, s1, s2)}.
+set created {}
+proc new_cell {master_name name near} {
+  global block db created
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  $inst setLocation {*}[$near getLocation]
+  $inst setPlacementStatus PLACED
+  lappend created $inst
+  return $inst
+}
+
+proc connect_power {inst} {
+  global block
+  foreach {pin net} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
+    [$inst findITerm $pin] connect [$block findNet $net]
+  }
+}
+
+# The clamp reads each strip bit from the copy nearest to the cone, so that
+# the strip flops, whose buffered nets already reach the cone, get no new long
+# branch. Copies driven inside the cone's own gates are left out, because
+# those gates will carry the clamped bits.
+proc strip_source {bit} {
+  global strip_nets own cone_x cone_y
+  set best ""
+  dict for {net label} $strip_nets {
+    set driver [[net_driver $net] getInst]
+    if {$label ne [list $bit 0] || [dict exists $own [$driver getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $cone_x) + abs($y - $cone_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A clamped bit and its complement are made only when a pin needs them. Bit 2
+# is the strip bit itself.
+proc clamped_net {bit polarity} {
+  global block strip_q clamped
+  if {[info exists clamped($bit,$polarity)]} {
+    return $clamped($bit,$polarity)
+  }
+  set anchor [[net_driver $strip_q(0)] getInst]
+  switch $bit,$polarity {
+    0,0 {
+      set net [odb::dbNet_create $block eco_clamped_strip_0]
+      set cell [new_cell sky130_fd_sc_hd__maj3_1 eco_clamp_majority $anchor]
+      foreach pin {A B C} strip_bit {0 1 2} {
+        [$cell findITerm $pin] connect [strip_source $strip_bit]
+      }
+      [$cell findITerm X] connect $net
+    }
+    0,1 {
+      set net [odb::dbNet_create $block eco_clamped_strip_0_n]
+      set cell [new_cell sky130_fd_sc_hd__inv_1 eco_clamp_inverter_0 $anchor]
+      [$cell findITerm A] connect [clamped_net 0 0]
+      [$cell findITerm Y] connect $net
+    }
+    1,0 {
+      set net [odb::dbNet_create $block eco_clamped_strip_1]
+      set cell [new_cell sky130_fd_sc_hd__inv_1 eco_clamp_inverter_1 $anchor]
+      [$cell findITerm A] connect [strip_source 2]
+      [$cell findITerm Y] connect $net
+    }
+    1,1 {
+      set net [strip_source 2]
+    }
+  }
+  set clamped($bit,$polarity) $net
+  return $net
+}
+
+# Pins of the cone that read a strip bit from outside its own gates. A shared
+# gate in between is copied, so that the original keeps serving its other loads.
+set boundary {}
+dict for {name inst} $own {
+  if {![dict exists $strip_dependent $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![is_signal $iterm] || ![$iterm isInputSignal]} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL" || [dict exists $own [[$driver getInst] getName]]} {
+      continue
+    }
+    if {[dict exists $strip_nets [$iterm getNet]] || [dict exists $strip_dependent [[$driver getInst] getName]]} {
+      lappend boundary $iterm
+    }
+  }
+}
+
+set cone_x 0
+set cone_y 0
+foreach iterm $boundary {
+  lassign [[$iterm getInst] getLocation] x y
+  incr cone_x $x
+  incr cone_y $y
+}
+set cone_x [expr {$cone_x / max(1, [llength $boundary])}]
+set cone_y [expr {$cone_y / max(1, [llength $boundary])}]
+
+set cone_report [open $eco_reports/cone.rpt w]
+dict for {name inst} $own {
+  puts $cone_report "own [expr {[dict exists $strip_dependent $name] ? {strip} : {-}}] $name [[$inst getMaster] getName]"
+}
+set touched [dict create]
+set rewired 0
+set copies 0
+while {[llength $boundary]} {
+  set boundary [lassign $boundary iterm]
+  set net [$iterm getNet]
+  dict set touched [$net getName] 1
+  if {[dict exists $strip_nets $net]} {
+    lassign [dict get $strip_nets $net] bit polarity
+    if {$bit == 2} {
+      continue
+    }
+    set target [clamped_net $bit $polarity]
+    puts $cone_report "rewired [pin_key $iterm] [$net getName] -> [$target getName]"
+    $iterm disconnect
+    $iterm connect $target
+    dict set touched [$target getName] 1
+    incr rewired
+    continue
+  }
+  set original [[net_driver $net] getInst]
+  incr copies
+  puts $cone_report "copied [$original getName] [[$original getMaster] getName] for [pin_key $iterm]"
+  set copy [new_cell [[$original getMaster] getName] eco_clamp_copy_$copies $original]
+  foreach pin [$original getITerms] {
+    if {![is_signal $pin]} {
+      continue
+    }
+    set pin_net [$pin getNet]
+    set copy_pin [$copy findITerm [[$pin getMTerm] getName]]
+    if {[$pin isOutputSignal]} {
+      if {$pin_net eq $net} {
+        set copy_net [odb::dbNet_create $block eco_clamp_copy_${copies}_out]
+        $iterm disconnect
+        $iterm connect $copy_net
+        $copy_pin connect $copy_net
+        dict set touched [$copy_net getName] 1
+      }
+      continue
+    }
+    $copy_pin connect $pin_net
+    dict set touched [$pin_net getName] 1
+    set driver [net_driver $pin_net]
+    if {[dict exists $strip_nets $pin_net] || ($driver ne "NULL" && [dict exists $strip_dependent [[$driver getInst] getName]])} {
+      lappend boundary $copy_pin
+    }
+  }
+}
+foreach inst $created {
+  connect_power $inst
+}
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    if {[is_signal $iterm]} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+puts "clamp: $rewired pins moved to the clamped strip, $copies shared gates copied"
+
+# DEAD GATES
+set removed_gates 0
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {name inst} $cone {
+    set output_net NULL
+    foreach iterm [$inst getITerms] {
+      if {[is_signal $iterm] && [$iterm isOutputSignal]} {
+        set output_net [$iterm getNet]
+      }
+    }
+    if {$output_net eq "NULL"} {
+      continue
+    }
+    set loads [llength [$output_net getBTerms]]
+    foreach load [$output_net getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} {
+      continue
+    }
+    foreach net [input_nets $inst] {
+      dict set touched [$net getName] 1
+    }
+    puts $cone_report "removed $name [[$inst getMaster] getName]"
+    dict unset cone $name
+    odb::dbInst_destroy $inst
+    if {$output_net ne "NULL"} {
+      dict unset touched [$output_net getName]
+      odb::dbNet_destroy $output_net
+    }
+    incr removed_gates
+    set changed 1
+  }
+}
+puts "clamp: $removed_gates gates left without loads removed"
+close $cone_report
+
+# PLACEMENT
+# The reserve beside the window control is held by one-row blockages, which
+# are removed. Each new cell goes to the point of the reserve nearest to the
+# cells it connects to, and the fill around that point is taken out. Every
+# other cell is locked while the legalizer runs.
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set reserve {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$blockage getInstance] eq "NULL" && [$box dy] == $row_height} {
+    if {![llength $reserve]} {
+      set reserve [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $reserve x0 y0 x1 y1
+      set reserve [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    odb::dbBlockage_destroy $blockage
+  }
+}
+if {[llength $reserve]} {
+  lassign $reserve reserve_x0 reserve_y0 reserve_x1 reserve_y1
+  puts [format "reserve: (%.2f %.2f) to (%.2f %.2f)" \
+    [expr {double($reserve_x0) / $dbu}] [expr {double($reserve_y0) / $dbu}] [expr {double($reserve_x1) / $dbu}] [expr {double($reserve_y1) / $dbu}]]
+} else {
+  puts "reserve: none found, new cells go beside the cells they connect to"
+}
+
+set clear_x [expr {10 * $dbu}]
+set clear_boxes {}
+foreach inst $created {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![is_signal $iterm]} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$other getInst] getLocation] other_x other_y
+      incr x $other_x
+      incr y $other_y
+      incr count
+    }
+  }
+  set x [expr {$x / max(1, $count)}]
+  set y [expr {$y / max(1, $count)}]
+  if {[llength $reserve]} {
+    set x [expr {min(max($x, $reserve_x0), $reserve_x1 - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, $reserve_y0), $reserve_y1 - $row_height)}]
+  }
+  $inst setLocation $x $y
+  lappend clear_boxes [list [expr {$x - $clear_x}] [expr {$y - $row_height}] [expr {$x + $clear_x}] [expr {$y + 2 * $row_height}]]
+}
+
+set fill_taken 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach clear $clear_boxes {
+    lassign $clear x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr fill_taken
+      break
+    }
+  }
+}
+puts "placement: $fill_taken fill cells taken out"
+
+# DRIVE STRENGTH
+# A clamp cell may drive a long wire out of the reserve into the cone. Each one
+# is sized up until the placement estimate of its output slew is under 0.5 ns,
+# because that estimate read a fifth below extraction against the 0.75 ns limit.
+estimate_parasitics -placement
+set slew_target 0.5
+foreach inst $created {
+  set name [$inst getName]
+  regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  foreach larger {2 4 8} {
+    if {[get_property $output slew_max] <= $slew_target} {
+      break
+    }
+    if {$larger <= $size || [$db findMaster $family$larger] eq "NULL"} {
+      continue
+    }
+    replace_cell $name $family$larger
+    estimate_parasitics -placement
+  }
+  puts [format "drive: %s %s, output slew %.3f ns" $name [[$inst getMaster] getName] [get_property $output slew_max]]
+}
+
+# The window start flops are kept beside the reserve by a placement group. The
+# legalizer puts no other cell into a group's region, so the new cells join it.
+set group [[lindex $start_flops 0] getGroup]
+if {$group ne "NULL"} {
+  foreach inst $created {
+    $group addInst $inst
+  }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $created $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# Only the nets whose pins changed lose their wires. The rest keep theirs, and
+# the router joins the new pieces to them.
+set wires_destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wires_destroyed
+  }
+}
+puts "routing: wires of $wires_destroyed nets removed"
+global_route -end_incremental
+
+set eco_route_reports $eco_reports/route
+file mkdir $eco_route_reports
+detailed_route \
+  -bottom_routing_layer $min_layer \
+  -top_routing_layer $max_layer \
+  -output_drc $eco_route_reports/drc.rpt \
+  -verbose 1
+
+# Rerouted nets can break the antenna rule again, so repair and route until clean.
+for {set round 1} {$round <= 3} {incr round} {
+  set antenna_count [check_antennas -report_file $eco_route_reports/antenna_$round.rpt]
+  puts "antenna round $round: $antenna_count violations"
+  if {$antenna_count == 0} {
+    break
+  }
+  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+  detailed_route \
+    -bottom_routing_layer $min_layer \
+    -top_routing_layer $max_layer \
+    -output_drc $eco_route_reports/drc.rpt \
+    -verbose 1
+}
+
+# FILL
+filler_placement -prefix ECO_FILL_ $fill_cells
+global_connect
+check_placement -verbose
+
+# CELL COUNT
+# Fill is counted apart, since it only follows the cells.
+set added {}
+set resized {}
+set moved {}
+set present [dict create]
+set fill_added 0
+set fill_removed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  dict set present $name 1
+  set is_fill [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+  if {![dict exists $start_cells $name]} {
+    if {$is_fill} {
+      incr fill_added
+    } else {
+      lappend added "$name $master"
+    }
+    continue
+  }
+  lassign [dict get $start_cells $name] start_master start_location start_orient
+  if {$master ne $start_master} {
+    lappend resized "$name $start_master $master"
+  }
+  if {[$inst getLocation] ne $start_location || [$inst getOrient] ne $start_orient} {
+    lappend moved "$name $master"
+  }
+}
+set removed {}
+dict for {name record} $start_cells {
+  lassign $record start_master start_location start_orient start_type
+  if {[dict exists $present $name]} {
+    continue
+  }
+  if {$start_type eq "CORE_SPACER"} {
+    incr fill_removed
+  } else {
+    lappend removed "$name $start_master"
+  }
+}
+set cell_limit 200
+set channel [open $eco_reports/cells.rpt w]
+foreach {title entries} [list added $added removed $removed resized $resized moved $moved] {
+  puts $channel "$title [llength $entries]"
+  foreach entry $entries {
+    puts $channel "  $entry"
+  }
+}
+puts $channel "fill added $fill_added, fill removed $fill_removed"
+set summary [format "ECO cells: %d added, %d removed, %d resized, %d moved; added and moved %d of %d" \
+  [llength $added] [llength $removed] [llength $resized] [llength $moved] [expr {[llength $added] + [llength $moved]}] $cell_limit]
+puts $channel $summary
+close $channel
+puts $summary
+if {[llength $added] + [llength $moved] > $cell_limit} {
+  error "the ECO adds or moves more than $cell_limit cells"
+}
+
+# OUTPUTS
+write_db $eco_dir/6_final.odb
+write_def $eco_dir/6_final.def
+write_verilog $eco_dir/6_final.v
+
+# TIMING
+estimate_parasitics -global_routing
+set clamp_nets [get_nets -quiet eco_clamped_strip_*]
+if {[llength $clamp_nets]} {
+  report_checks -path_delay min_max -through $clamp_nets -format full_clock_expanded > $eco_reports/clamp_paths.rpt
+}
+report_worst_slack -max > $eco_reports/slack.rpt
+report_worst_slack -min >> $eco_reports/slack.rpt
+report_tns >> $eco_reports/slack.rpt
+report_tns -min >> $eco_reports/slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_reports/electrical.rpt
