@@ -225,7 +225,7 @@ dict for {port entry} $macro_ports {
   set count [expr {max(1, int(ceil(double($span) / ($segment_length * $dbu))) - 1)}]
   lassign [$start_buffer getLocation] start_x start_y
   lassign $here end_x end_y
-  set name [string map {/ _ . _} $port]
+  set name [string map {/ _ . _ \[ _ \] _ \\ _} $port]
   set master [[ord::get_db] findMaster [lindex $tree_buffers end]]
   for {set index 1} {$index <= $count} {incr index} {
     set buffer [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer_$index]

@@ -610,6 +610,14 @@ set column_x1 [expr {$core_x1 - 20.0}]
 spread_pins [dict get $edge_ports south] $pin_ver_layer south $column_x0 $column_x1 $met2_pitch 0.23
 spread_pins [dict get $edge_ports north] $pin_ver_layer north $column_x0 $column_x1 $met2_pitch 0.23
 
+# The clock pin stands at the middle of the north edge, not over the logic
+# column. The latest clock sinks are the history macros' clock pins at the west
+# end of the stack, and the tree has to be balanced to them, so the pin goes
+# where the longest way to a sink is shortest.
+set clock_x [expr {0.23 + round(($die_width / 2.0 - 0.23) / $met2_pitch) * $met2_pitch}]
+place_pin -pin_name clk -layer $pin_ver_layer -location [list $clock_x [expr {$die_height - 0.5}]] \
+  -pin_size {0.3 1.0} -force_to_die_boundary
+
 set trigger [lsearch -all -inline [dict get $edge_ports east] tp_*]
 set readout [lsearch -all -inline [dict get $edge_ports east] ro_*]
 set height [expr {$core_y1 - $core_y0}]

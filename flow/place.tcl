@@ -85,6 +85,18 @@ global_placement -timing_driven -density $density
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $density
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own. buffer_ports skips ports that
+# the functional constraints hold constant, so scan_mode and the scan outputs
+# get theirs by name.
+buffer_ports -inputs -outputs
+insert_buffer -net scan_mode -buffer_cell sky130_fd_sc_hd__buf_4 \
+  -buffer_name scan_mode_port_buffer -net_name scan_mode_port
+foreach chain {0 1 2 3 4 5 6 7} {
+  insert_buffer -net "scan_out\[$chain\]" -buffer_cell sky130_fd_sc_hd__buf_4 \
+    -buffer_name scan_out_port_buffer_$chain -net_name scan_out_gate_$chain
+}
+
 # REPAIR
 # scan_en reaches every flop, and the fanout limit makes repair give it a tree.
 estimate_parasitics -placement

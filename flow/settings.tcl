@@ -37,6 +37,7 @@ set fill_cells {
   sky130_fd_sc_hd__fill_4
   sky130_fd_sc_hd__fill_8
 }
+# and2_0 is barred because a neighbour one site away breaks npc.2.
 set dont_use {
   sky130_fd_sc_hd__probe_*
   sky130_fd_sc_hd__probec_*
@@ -44,6 +45,7 @@ set dont_use {
   sky130_fd_sc_hd__dfbb*
   sky130_fd_sc_hd__edf*
   sky130_fd_sc_hd__sedf*
+  sky130_fd_sc_hd__and2_0
 }
 
 # CORNERS
