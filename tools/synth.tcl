@@ -18,6 +18,8 @@ read_lef $views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 # CELLS
 # Flops are kept to those with a scan twin, because the scan swap in layout maps
 # each one by name. Latches and clock gates only come from the RTL wrappers.
+# and2_0 is barred because its poly cut lies so near its edge that a neighbour
+# one site away breaks npc.2, as the first DRC run showed.
 set_dont_use {
     sky130_fd_sc_hd__probe_*
     sky130_fd_sc_hd__probec_*
@@ -31,6 +33,7 @@ set_dont_use {
     sky130_fd_sc_hd__clkdlybuf*
     sky130_fd_sc_hd__dlygate*
     sky130_fd_sc_hd__dlymetal*
+    sky130_fd_sc_hd__and2_0
 }
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
 
