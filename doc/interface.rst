@@ -166,7 +166,10 @@ A taken pretrigger with key strip j copies samples p-2 to p+5 of strips
 j-2 to j+2 in all six layers into the lowest-numbered free slot.
 
 - The window start is w = j - 2 (signed, -2 to 5). Strip positions that
-  fall outside strips 0 to 7 are written as 0.
+  fall outside strips 0 to 7 are written as 0. In the ECO revision the
+  start is clamped to 0 to 3, so the window always lies inside the band,
+  and the header carries the clamped start (Thulite-CFEB edge-window
+  clamp ECO).
 - The capture is busy from the cycle after the take for exactly
   ``CAPTURE_CYCLES`` = 55 cycles, and its last slot write is in the
   55th. A pretrigger offered while it is busy is dropped.
