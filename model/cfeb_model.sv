@@ -330,7 +330,7 @@ package cfeb_model_pkg;
           result.low = count_low[addr - 'h07];
           result.high = count_high[addr - 'h07];
         end
-        // The length registers may be loaded a few cycles after the last slot write.
+        // The length registers are loaded up to three cycles after the last slot write, and every capture is 55 long.
         'h0d: begin
           if (first_take < 0) begin
             result.low = 0;
@@ -340,7 +340,9 @@ package cfeb_model_pkg;
             result.high = CAPTURE_CYCLES;
           end else begin
             result.low = 0;
-            result.high = CAPTURE_CYCLES;
+            result.high = 0;
+            result.has_other = 1;
+            result.other = 16'(CAPTURE_CYCLES);
           end
         end
         'h0e: begin
@@ -352,7 +354,9 @@ package cfeb_model_pkg;
             result.high = CAPTURE_CYCLES;
           end else begin
             result.low = 0;
-            result.high = CAPTURE_CYCLES;
+            result.high = 0;
+            result.has_other = 1;
+            result.other = 16'(CAPTURE_CYCLES);
           end
         end
         default: begin
@@ -693,7 +697,7 @@ package cfeb_model_pkg;
           crossing_of_word0 = crossing;
         end
         foreach (slot_state[slot]) begin
-          if (slot_state[slot] == SLOT_OPEN && !slot_closed[slot] && slot_age(slot) == l1a_latency + window_crossings()) begin
+          if (slot_state[slot] == SLOT_OPEN && !slot_closed[slot] && slot_age(slot) >= l1a_latency + window_crossings()) begin
             slot_closed[slot] = 1;
             if (cycle >= slot_take[slot] + CAPTURE_CYCLES) begin
               slot_state[slot] = SLOT_FREE;

@@ -119,6 +119,7 @@ module cfeb_tb;
     int delay [6];
     int right;                            // charge share of the right neighbour, in percent
     int left;
+    bit narrow;                           // three samples at 50, 100 and 50 percent, on the strip alone
   endclass
 
   chamber_pulse      pulses [$];
@@ -149,6 +150,12 @@ module cfeb_tb;
   bit          next_queued = 0;
   int          event_cycles_max = -1;
   int          events_read = 0;
+
+  // Best shapes that the model expected on tp_*, a bit per shape for each key
+  int          shapes_seen [16];
+
+  // Set by any ro_valid, for cases that send no L1A
+  bit          readout_seen = 0;
 
   // Latency and capture figures
   int          latency_seen = -1;
@@ -199,7 +206,12 @@ module cfeb_tb;
           charge += $urandom_range(noise_max, 0);
         end
         foreach (pulses[index]) begin
-          if (pulses[index].layers[layer]) begin
+          if (pulses[index].layers[layer] && pulses[index].narrow) begin
+            step = number - pulses[index].start;
+            if (strip == pulses[index].strip && step >= 0 && step < 3) begin
+              charge += (step == 1) ? pulses[index].amplitude : pulses[index].amplitude / 2;
+            end
+          end else if (pulses[index].layers[layer]) begin
             step = number - pulses[index].start - pulses[index].delay[layer];
             if (step >= 0 && step < 8) begin
               charge += pulses[index].amplitude * profile(step) / 100
@@ -232,11 +244,17 @@ module cfeb_tb;
     pulse.layers = layers;
     pulse.right = right;
     pulse.left = left;
+    pulse.narrow = 0;
     for (int layer = 0; layer < 6; layer++) begin
       pulse.offset[layer] = (slope * (layer - 2)) / 2;
       pulse.delay[layer] = 0;
     end
     pulses.push_back(pulse);
+  endfunction
+
+  function automatic void add_narrow_pulse(int start, int strip, int amplitude);
+    add_pulse(start, strip, amplitude);
+    pulses[pulses.size() - 1].narrow = 1;
   endfunction
 
   function automatic void delay_layers(int layers, int delay);
@@ -334,6 +352,9 @@ module cfeb_tb;
     if (scan_out !== 8'b0) begin
       fail($sformatf("scan_out %h outside scan mode", scan_out));
     end
+    if (expected.valid) begin
+      shapes_seen[expected.key] |= 1 << expected.shape;
+    end
     if ({tp_valid, tp_key, tp_shape, tp_quality} !== expected) begin
       fail($sformatf("tp_* seen valid %b key %0d shape %0d quality %0d, expected valid %b key %0d shape %0d quality %0d",
                      tp_valid, tp_key, tp_shape, tp_quality, expected.valid, expected.key, expected.shape,
@@ -358,6 +379,7 @@ module cfeb_tb;
       end
     end
     if (ro_valid === 1'b1) begin
+      readout_seen = 1;
       if (!model.reading) begin
         if (!model.event_available()) begin
           fail($sformatf("ro_valid with no accepted event queued (data %h)", ro_data));
@@ -941,9 +963,20 @@ module cfeb_tb;
   endtask
 
   // PEAK RULE
+  // Half-strips hit in layers 0 to 5 (-1 for none) that make key k the best key with the bent shape in the last
+  // column, a shape that no key differing from k in one bit has as its best.
+  int bent_tracks [15][7] = '{
+    '{-1,  4,  1,  2,  2,  2, 3}, '{ 4,  4,  1, -1,  3, -1, 8}, '{ 4,  2,  1,  6,  2,  6, 2},
+    '{ 6, -1,  6,  3,  1, -1, 4}, '{ 2,  1,  3,  8,  7,  8, 5}, '{ 3,  7,  5,  7,  6,  2, 3},
+    '{ 7,  8,  7,  5, -1,  3, 4}, '{ 5,  9,  8, -1, 11,  4, 4}, '{ 8,  9,  9, -1,  8,  6, 2},
+    '{ 7,  8,  6, -1, 11,  9, 1}, '{ 8, 14, 11, 14,  8, 12, 1}, '{ 8, 13, 10,  8,  9,  7, 6},
+    '{ 9, 12, 14, 14, 11, 14, 3}, '{10, -1, 14, 13, 10, 10, 4}, '{-1, 13, 14, 14, 13, 11, 2}
+  };
+
   task automatic test_peak();
     int start;
     int raised;
+    int half;
     noise_max = 4;
     set_trigger(80, 4, 4);
     write_reg('h04, 40);
@@ -960,6 +993,21 @@ module cfeb_tb;
           wait_sample(start + 8);
         end
       end
+    end
+
+    // Every key but 15 as the best key with a bent shape
+    foreach (bent_tracks[key]) begin
+      shapes_seen[key] = 0;
+      start = ahead();
+      for (int layer = 0; layer < 6; layer++) begin
+        half = bent_tracks[key][layer];
+        if (half >= 0) begin
+          add_pulse(start, half / 2, 800, 1 << layer, 0, half[0] ? 60 : 10, half[0] ? 10 : 60);
+        end
+      end
+      wait_sample(start + 8);
+      expect_model(shapes_seen[key][bent_tracks[key][6]],
+                   $sformatf("key %0d best with shape %0d", key, bent_tracks[key][6]));
     end
     wait_cycles(40);
     write_reg('h01, 1);
@@ -1013,14 +1061,25 @@ module cfeb_tb;
     wait_sample(start + 18);
     expect_model(model.raised_peak.size() == raised + 2, "hold-off of three samples lets the second peak through");
     drain();
-    write_reg('h03, 5);
-    raised = model.raised_peak.size();
-    start = ahead();
-    add_pulse(start, 6, 800);
-    add_pulse(start + 5, 6, 800);
-    wait_sample(start + 19);
-    expect_model(model.raised_peak.size() == raised + 1, "hold-off of five samples blocks a peak five samples later");
+
+    // Hold-off on every strip: a peak H samples after a raised one is blocked, and one H+1 samples after is raised
+    for (int holdoff = 5; holdoff <= 10; holdoff += 5) begin
+      write_reg('h03, holdoff);
+      for (int strip = 0; strip < 8; strip++) begin
+        for (int extra = 0; extra < 2; extra++) begin
+          raised = model.raised_peak.size();
+          start = ahead();
+          add_pulse(start, strip, 800);
+          add_pulse(start + holdoff + extra, strip, 800);
+          wait_sample(start + holdoff + extra + 14);
+          expect_model(model.raised_peak.size() == raised + 1 + extra,
+                       $sformatf("hold-off %0d on strip %0d with peaks %0d samples apart", holdoff, strip,
+                                 holdoff + extra));
+        end
+      end
+    end
     drain();
+    read_counters();
     write_reg('h03, 0);
     start = ahead();
     add_pulse(start, 2, 800);
@@ -1186,6 +1245,37 @@ module cfeb_tb;
     while (model.taken_peak.size() == taken) @(negedge clk);
   endtask
 
+  // Nine narrow pulses with a window that ends before the take, so every slot must be freed when its capture ends.
+  // The slot pipeline model found this case when the close compared the age for equality with the window end.
+  task automatic test_window_before_take();
+    int taken;
+    core_reset();
+    stream_hold = 1;
+    wait_cycles(10);
+    noise_max = 0;
+    set_thresholds('h020);
+    write_reg('h02, 4);
+    write_reg('h03, 4);
+    write_reg('h04, 4);
+    write_reg('h05, 3);
+    write_reg('h01, 1);
+    for (int pulse = 0; pulse < 9; pulse++) begin
+      add_narrow_pulse(3 + 32 * pulse, 3, 'h200);
+    end
+    readout_seen = 0;
+    taken = model.taken_peak.size();
+    stream_hold = 0;
+    wait_word(261, 3);
+    wait_cycles(200);
+    expect_model(model.taken_peak.size() == taken + 9 && model.taken_peak[taken + 8] == 260, "nine pretriggers taken");
+    expect_counter('h07, 9);
+    expect_counter('h08, 0);
+    expect_counter('h09, 0);
+    expect_counter('h0b, 0);
+    expect_counter('h06, 0);
+    if (readout_seen) fail("ro_valid rose with no L1A sent");
+  endtask
+
   task automatic test_l1a();
     int start;
     int peak;
@@ -1269,6 +1359,8 @@ module cfeb_tb;
     l1a_target.push_back((crossing + 21) % NUM_CROSSINGS);
     drain();
     expect_counter('h0b, 5);
+
+    test_window_before_take();
     read_counters();
     report_capture();
   endtask
