@@ -137,6 +137,10 @@ dict for {port entry} $macro_ports {
 }
 
 # CLOCK TREES
+# The tree is built balanced, without looking at the data paths. Built with
+# timing, it spent skew on purpose and its latency moved between 3.4 and 4.2 ns
+# at ss for placements that differed only slightly, while setup has over 1 ns
+# to spare without it.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 clock_tree_synthesis \
   -root_buf $root_buffer \
@@ -146,7 +150,8 @@ clock_tree_synthesis \
   -max_skew $skew_limit \
   -max_slew $tree_slew \
   -max_sink_slew $sink_slew \
-  -apply_ndr root_only
+  -apply_ndr root_only \
+  -no_timing
 
 # small clock domains
 # A clock of a few registers can be left without a tree, driven from its port
