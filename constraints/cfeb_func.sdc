@@ -3,12 +3,13 @@ create_clock -name clk -period 12.475 [get_ports clk]
 create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
 
 # TEST CONTROLS
-# Functional operation holds the scan mode low.
-set_case_analysis 0 [get_ports scan_mode]
-
-# The layout flow sets ::scan_free and leaves the scan enable and chain inputs
-# open, so that the shift paths get their hold repair in the same pass.
+# The layout flow sets ::scan_free and leaves the test controls and chain
+# inputs open, so that the shift paths get their hold repair in the same pass
+# and the long scan_mode net is repaired like any other. Repair skips a net
+# that case analysis holds, and sign-off still limits its slew.
 if {![info exists ::scan_free] || !$::scan_free} {
+    # Functional operation holds the scan mode low.
+    set_case_analysis 0 [get_ports scan_mode]
     # Functional operation holds the scan enable low.
     set_case_analysis 0 [get_ports scan_en]
     # The chain inputs only reach scan data pins, which the flops ignore while
