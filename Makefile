@@ -133,7 +133,7 @@ endif
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
-	signoff run signoff/cfeb.toml --only lock,design,bench,mutants
+	signoff run signoff/cfeb.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) place-check
 	$(MAKE) equiv-2_place

@@ -326,3 +326,78 @@ to 6 hold the 7,476 ``clk`` flops (1,068 each) and chain 7 the 48
 ``reg_clk`` flops. No chain mixes domains or ends on a synchronizer's
 first stage. ``scan_en`` gets a buffer tree. The scan outputs pass
 through AND cells with ``scan_mode``, so they are low in functional mode.
+
+Clock tree
+----------
+
+The clock pin stands at the middle of the north edge. The latest sinks
+are the history macros' clock pins and the read slices at the west end of
+the stack, and the tree is balanced to them, so the pin goes where the
+longest way to a sink is shortest (about 2.8 mm).
+
+- The tree is built balanced, without looking at the data paths, from
+  ``clkbuf_16`` and ``clkbuf_8`` cells, with leaves of up to 32 sinks
+  within 120 um, a 0.25 ns skew limit, 0.40 ns slew inside the tree and
+  0.30 ns at the sinks at ss (the register clock pins then stay under
+  0.15 ns at tt). The root nets get a non-default rule.
+- An SRAM clock pin with partner registers within 120 um gets a leaf
+  buffer of its own beside the nearest partner leaf, fed from the same
+  net, so that it arrives with them. The others stay on the tree.
+- The ``reg_clk`` tree has 48 sinks and a single level.
+- Insertion delay must stay at or below 3.5 ns at ss and ff, where the
+  chip balances the ADC block and the serializers. The tree stage stops
+  when its estimate is over, and the own clock check reads the extracted
+  layout at every corner and mode.
+
+The tree builder's latency moved by up to 0.7 ns between placements that
+differed only slightly (Runs, r06), so the margin below the 3.5 ns limit
+is about 0.1 ns and must be checked again after any change to the
+placement.
+
+Sign-off configuration
+----------------------
+
+``signoff/cfeb.toml`` includes the locked limits. Timing is checked flat,
+because the design is one level, in ``func`` and ``shift`` at
+``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95`` with 5% OCV and
+0.2 ns setup and 50 ps hold uncertainty. The SRAMs have typical views
+only, so they carry a 10% derate, and every figure that rests on them is
+an estimate.
+
+- The register port crossings are bounded by ``set_max_delay
+  -ignore_clock_latency`` of one ``clk`` period with ``set_false_path
+  -hold``, on the toggles into their first synchronizer stage and on the
+  held access and read data. The toggles are listed as synchronizers and
+  the held data as qualified crossings.
+- The resets are listed as reset crossings in ``func``.
+- Scan is inserted after synthesis, so the equivalence and RTL checks
+  hold ``scan_en`` at 0 and leave the scan ports out.
+- The IR analysis is fed only at the met5 strap ends on the west and east
+  edges, with 5 mW for each SRAM macro.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 38b5103. Later RTL changes need a reason
+from a report, a review or a failing test. Before the freeze, the
+edge-window clamp was applied to a copy and compared with the base: only
+the data inputs of the window-start register differ (Thulite-CFEB
+edge-window clamp ECO).
+
+================ =====================================
+Frozen figure    Value
+================ =====================================
+die              2296.32 x 1640.16 um, 3,766,300 um2
+core             2276.08 x 1618.40 um, 3,683,608 um2
+start            23.1% of the placeable area
+================ =====================================
+
+ECO revision
+------------
+
+The edge-window clamp is a patch in ``eco/`` and a script on the routed
+base database. It clamps the window-start register's input to 0 to 3,
+and everything else follows from that register. The ECO adds its cells
+in the area reserved beside the window control, and is proved equal to
+the patched RTL and signed off with the same limits and a ``[frozen]``
+table (Thulite-CFEB edge-window clamp ECO).

@@ -1,7 +1,7 @@
-r05: the clock tree built without timing
+r06: the clock tree built without timing
 ========================================
 
-After the r04 fixes and the barred ``and2_0``, the full rebuild passed
+After the r04 fixes and the barred ``and2_0``, the full rebuild of r05 passed
 every flow stage, but the own clock check on the extracted layout read
 3.584 ns at ss for the latest register, a gated pedestal register, over
 the 3.5 ns limit. The flow's estimate at the tree stage had been 3.446 ns.
@@ -46,3 +46,7 @@ west end of the stack in more stages (path depth up to 13).
 
 The five builds above were made side by side in throw-away folders from
 the same placed database; only the chosen setting is in the flow.
+
+The make flow at acc0144, at four threads, rebuilt the same tree (2932.8
+to 3416.3 ps at the tree stage) and the same slack, so the build repeats
+at a fixed thread count.

@@ -1,0 +1,35 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at ss (setup) and
+ff (hold) from extracted parasitics where the stage reached routing, and
+from placement estimates otherwise. Overflow is the global route's, in
+tracks. DRC is the router's count, or the sign-off deck's where a
+sign-off run was made. Cell area excludes macros, fill and taps.
+
+==== ========= =================== ========= ======= ========= ============ ======== ============
+Run  Commit    Stage reached       WNS (ns)  TNS     Hold (ns) Overflow     DRC      Cell area
+==== ========= =================== ========= ======= ========= ============ ======== ============
+r01  before    trial global route  +0.646    0       not run   81           not run  not read
+     38b5103
+r02  38b5103   GDS                 +1.00     0       +0.06     0 (56 with   0        not read
+                                                               old cuts)
+r03  35daf5d   sign-off            +1.094    0       +0.054    0            3        436,840 um2
+r04  6ee3d90   GDS                 +1.15     0       +0.08     0            0        not read
+r05  5eb4f80   sign-off            +1.054    0       +0.046    0            0        436,347 um2
+r06  acc0144   GDS                 +0.99     0       +0.05     0            0        not read
+==== ========= =================== ========= ======= ========= ============ ======== ============
+
+r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
+
+Records:
+
+- `r01: trial placement of the first netlist <r01_trial_placement.rst>`_
+- `r02: first placement, clock tree and route <r02_first_route.rst>`_
+- `r03: first whole sign-off run <r03_first_signoff.rst>`_
+- `r04: port buffers and the clock pin <r04_clock_pin.rst>`_
+- `r05: second whole sign-off run <r05_second_signoff.rst>`_
+- `r06: the clock tree built without timing <r06_clock_tree_build.rst>`_
+
+``signoff.csv`` holds the main figures of the last whole sign-off run,
+written by ``signoff run --record``.
