@@ -144,9 +144,14 @@ ci:
 # Own checks that the sign-off command does not make are added to OWN_CHECKS by
 # the makefiles included above.
 .PHONY: signoff
+# Every part runs even when an earlier one fails, and the target fails if any
+# did. The ECO revision follows the base, since it starts from its database.
 signoff: gds
-	signoff run signoff/cfeb.toml
-	$(MAKE) floorplan-check $(OWN_CHECKS)
+	status=0; \
+	signoff run signoff/cfeb.toml || status=1; \
+	$(MAKE) floorplan-check $(OWN_CHECKS) || status=1; \
+	$(MAKE) eco-equiv eco-signoff || status=1; \
+	exit $$status
 
 # OWN CHECKS ON THE FINAL LAYOUT
 # Insertion delay, skew and clock slew at every corner and mode, a scan shift

@@ -386,9 +386,23 @@ proc shift_loads {net} {
           }
         }
       } elseif {$pin eq "A" && [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
-        foreach bterm [[[$inst findITerm X] getNet] getBTerms] {
-          if {[string match scan_out* [$bterm getName]]} {
-            lappend loads $bterm
+        # The gate's output reaches its port through the port buffer.
+        set gate_nets [list [[$inst findITerm X] getNet]]
+        while {[llength $gate_nets] > 0} {
+          set gate_nets [lassign $gate_nets gate_net]
+          foreach bterm [$gate_net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+              lappend loads $bterm
+            }
+          }
+          foreach gate_load [$gate_net getITerms] {
+            if {[$gate_load isInputSignal] && [is_repeater [$gate_load getInst]]} {
+              foreach output [[$gate_load getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                  lappend gate_nets [$output getNet]
+                }
+              }
+            }
           }
         }
       }
