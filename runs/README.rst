@@ -18,6 +18,7 @@ r03  35daf5d   sign-off            +1.094    0       +0.054    0            3   
 r04  6ee3d90   GDS                 +1.15     0       +0.08     0            0        not read
 r05  5eb4f80   sign-off            +1.054    0       +0.046    0            0        436,347 um2
 r06  acc0144   GDS                 +0.99     0       +0.05     0            0        not read
+r07  acc0144   sign-off, PASS      +1.107    0       +0.058    0            0        437,465 um2
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
@@ -30,6 +31,7 @@ Records:
 - `r04: port buffers and the clock pin <r04_clock_pin.rst>`_
 - `r05: second whole sign-off run <r05_second_signoff.rst>`_
 - `r06: the clock tree built without timing <r06_clock_tree_build.rst>`_
+- `r07: sign-off passes on the base revision <r07_signoff_pass.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record``.
