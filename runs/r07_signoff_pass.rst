@@ -38,3 +38,29 @@ buffers), the clock check at every corner and mode, the scan shift
 through all eight chains of the placed and final netlists, and the
 four-state run. The power and IR figures rest on the SRAMs' typical
 views and 5 mW for each macro, so they are estimates.
+
+Mutant survivors
+----------------
+
+Four of the 30 mutants over all modules and three of the 20 in control
+logic survived. The bars are met, and each survivor was replayed and
+traced. By our reading none of them can change a port, but the
+sign-off command could not prove it, so they stay listed:
+
+- ``strip_banks.sv:110``, one bit of the pedestal window mux stuck at 0:
+  it needs a window start of -4, and the start only takes -2 to 5.
+- ``charge_history.sv:31``, ``macro_re`` of layer 1 not reset: one extra
+  read of address 0 in the first cycle of a reset, always overwritten by
+  a fresh read before a slice uses it.
+- ``scan_port.sv:10``, ``scan_mode`` inverted at one scan output gate: in
+  the RTL the gate's other input is tied to 0.
+- ``readout_formatter.sv:218``, ``extract_valid`` not reset: it can
+  reload two datapath registers once during a reset, and both are loaded
+  again before use.
+- ``queue_manager.sv:216``, ``age`` not reset: the age of a free slot is
+  never read, and a take loads it.
+- ``queue_manager.sv:267``, ``start_pending`` stuck at 1: the slot entry
+  of the capturing slot is rewritten with the value it already holds.
+- ``queue_manager.sv:311``, ``any_match`` stuck at 1: it rewrites the
+  readout queue's tail entry, which is unused unless all eight slots are
+  queued, and then with the value it holds.
