@@ -43,7 +43,7 @@ Mutant survivors
 ----------------
 
 Four of the 30 mutants over all modules and three of the 20 in control
-logic survived. The bars are met, and each survivor was replayed and
+logic survived. The bars are met, and each survivor was
 traced. By our reading none of them can change a port, but the
 sign-off command could not prove it, so they stay listed:
 
