@@ -485,6 +485,68 @@ foreach inst $created {
   puts [format "drive: %s %s, output slew %.3f ns" $name [[$inst getMaster] getName] [get_property $output slew_max]]
 }
 
+# SOURCE BUFFERS
+# The clamp's inputs hang a branch from each strip copy to the reserve. Where
+# that branch takes the slew at a clamp input over the target, a buffer beside
+# the copy's driver takes over the clamp's pins, so that the driver sees one
+# short load and the buffer drives the branch. The first sign-off of the ECO
+# found 1.9 ns at the majority cell's input without it.
+set source_buffers {}
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    if {![is_signal $iterm] || [$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {[string match eco_* [$net getName]] || $driver eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {![info exists source_copy([$net getName])]} {
+      if {[get_property $pin slew_max] <= $slew_target} {
+        continue
+      }
+      set index [llength $source_buffers]
+      set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_8] eco_strip_buffer_$index]
+      $buffer setLocation {*}[[$driver getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      connect_power $buffer
+      set copy [odb::dbNet_create $block eco_strip_copy_$index]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $copy
+      set source_copy([$net getName]) $copy
+      dict set touched [$net getName] 1
+      dict set touched [$copy getName] 1
+      lappend source_buffers $buffer
+    }
+    $iterm connect $source_copy([$net getName])
+  }
+}
+foreach buffer $source_buffers {
+  lassign [$buffer getLocation] x y
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $x - $clear_x && [$box xMin] < $x + $clear_x && [$box yMax] > $y - $row_height && [$box yMin] < $y + 2 * $row_height} {
+      odb::dbInst_destroy $inst
+      incr fill_taken
+    }
+  }
+}
+estimate_parasitics -placement
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    if {[is_signal $iterm] && ![$iterm isOutputSignal]} {
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      puts [format "input: %s/%s slew %.3f ns" [$inst getName] [[$iterm getMTerm] getName] [get_property $pin slew_max]]
+    }
+  }
+}
+puts "source buffers: [llength $source_buffers]"
+
 # The window start flops are kept beside the reserve by a placement group. The
 # legalizer puts no other cell into a group's region, so the new cells join it.
 set group [[lindex $start_flops 0] getGroup]
@@ -496,7 +558,7 @@ if {$group ne "NULL"} {
 
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $created $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $created $inst] < 0 && [lsearch -exact $source_buffers $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
