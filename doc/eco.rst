@@ -120,58 +120,64 @@ scan outputs left out:
 - the ECO netlist against the netlist of the patched RTL, register by
   register.
 
+Source buffers
+--------------
+
+The clamp's inputs read the strip bits from the copies nearest to the
+cone, but those copies are still far from the reserve. In the first ECO
+sign-off run the branch to the reserve gave 1.914 ns of slew at the
+majority cell's input and 148.8 fF on a strip flop's output, against
+0.75 ns and 115.4 fF. The script now puts a ``buf_8`` beside the driver of
+each strip copy whose branch would be slower than 0.5 ns at the clamp
+input, and moves the clamp's pins onto it. These three buffers stand
+beside the strip flops, not in the reserve, because their job is to
+carry the long branch from there.
+
 Results
 -------
 
-On the current base database the script moved four cone pins onto the
-clamp and removed the wires of three nets.
+On the base database of the signed-off run (Runs, r07) the script
+rewired the cone's pins onto the clamp and removed the wires of five
+nets.
 
 =========================== ======================================
-Cells added                 2 (``maj3_4``, ``inv_1``)
+Cells added                 6: ``maj3_1``, ``inv_1``, ``inv_8``, three ``buf_8``
 Cells removed               0
 Cells resized               0
 Cells moved                 0
-Added and moved             2 of 200
-Fill                        22 cells taken out, 223 placed
+Added and moved             6 of 200
+Fill                        68 cells taken out, 266 placed
 Router violations           0
 Antenna violations          0
-Clamp paths, estimate       setup +8.02 ns, hold +0.72 ns
+Clamp paths, extracted      setup +7.88 ns, hold +0.73 ns
 Equivalence to patched RTL  equivalent
 Register by register        equivalent, 17,543 points
 =========================== ======================================
 
-The testbench passes every run on the patched RTL with the bench patch
-(sign-off's bench check, 16 of 16 items). With the base bench the
-patched RTL fails the edge and workload runs at the first event whose
-key is at a band edge (header start 0 seen, -2 expected), so the bench
-sees the change.
+The slack figures come from the script's own reports after routing. The
+sign-off run below times the design afresh.
 
-On a trial layout, a first version of the script that read the strip
-bits straight from the strip flops into a ``maj3_1`` broke the slew and
-capacitance limits on the long branch to the reserve. The nearest-copy
-and sizing steps above come from that.
+The testbench passes every run on the patched RTL with the bench patch.
+With the base bench the patched RTL fails the edge and workload runs at
+the first event whose key is at a band edge (header start 0 seen, -2
+expected), so the bench sees the change.
 
 Sign-off
 --------
 
-A whole run of ``signoff/cfeb_eco.toml`` on this database passed 24
-checks, among them equiv, rtl, bench, gatesim, frozen (ports, pins, pin
-order, outline, clock tree and placement unchanged), slack, lvs and the
-goals (``cells_added + cells_moved`` = 2, at most 200). Every check that
-failed also fails in the base revision's own sign-off run of the same
-database, with the same findings, so none of them comes from the ECO:
+A whole run of ``signoff/cfeb_eco.toml`` on this database ended in
+SIGNOFF PASS with 30 checks (Runs, r08). The ``frozen`` check found ports,
+pins, pin order, outline, clock tree and placement unchanged, and the
+goal on added and moved cells read 6 of 200.
 
-============ =========================================================
-Check        Finding
-============ =========================================================
-drc          three npc.2 spacings, away from the reserve
-parasitics   four clock nets with partial parasitics
-power, ir    the parasitics name a clock net that the layout lacks
-electrical   two scan port pins over the slew limit, port buffers
-mutants      25 of 30 caught (83%, the bar is 85%), base 24 of 30
-record       no row for ``cfeb-eco`` in the run record yet
-============ =========================================================
+::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF PASS cfeb-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    cells_added=6 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=11
+    setup_slack_ns=1.1069 hold_slack_ns=0.0577 ir_drop_pct=0.288
 
 The ECO is applied again, and its sign-off repeated, on each new base
-database. Its row in the run record is written once the base revision's
-is.
+database.

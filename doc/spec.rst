@@ -245,7 +245,9 @@ Top level and wrappers        465
 Total                         28,830
 ============================= =======
 
-The flat netlist has 28,998 cells, of which 7,524 are registers.
+The flat netlist had 28,998 cells, of which 7,524 are registers. The
+netlist of the signed-off layout has 29,984 cells by the sign-off count,
+after ``and2_0`` was barred and the constraints changed.
 
 Floorplan
 ---------
