@@ -37,7 +37,7 @@ described in [runs/](runs/README.rst).
 | Power on the workload, tt | none | 112.2 mW, of which 67.4 mW in the macros (*estimate*) | r07 |
 | Cells | about 37,000 planned | 29,984 synthesized at `NUM_SHAPES` = 9; the plan is corrected to 29,000 | r07 |
 | Start utilization (cells and taps over core less macros and keep-outs) | 46% | 23.2%: the macro stack sets the outline | r07 build |
-| Placed timing at ss | WNS within 0.62 ns | func +0.737 ns, shift +22.85 ns, TNS 0 | r07 build |
+| Placed timing at ss | WNS no worse than -0.62 ns | func +0.737 ns, shift +22.85 ns, TNS 0 | r07 build |
 | Trial global route after placement | reported | 87 tracks over the placement's layer cuts (70 in the logic column, 16 between macro rows 1 and 2) | r07 build |
 | Global route before detailed routing | no overflow | 0 | r07 build |
 | DRC and LVS | clean | 0 DRC markers, 170 of 170 LVS items | r07 |
