@@ -14,8 +14,11 @@ database.
 
 **Status: both revisions signed off.** `signoff run` gave SIGNOFF PASS
 on the base revision (run r07) and on the ECO revision (run r08), and the
-project's own checks passed on the base layout. Timing is flat, because
-the design is one level.
+project's own checks passed on the base layout. `make signoff` on a clean
+checkout of commit `d254a21` rebuilt both revisions to GDS and ended with
+SIGNOFF PASS for `cfeb` (30 checks, the record check included) and for
+`cfeb-eco` (31 checks), with every own check passing. Timing is flat,
+because the design is one level.
 
 ## Targets and results
 
@@ -67,7 +70,7 @@ Closed:
 - The slot lifecycle is model-checked at two slots (`make model`).
 - Hand-off views of both revisions are built by `make handoff
   handoff-eco`.
-- CI (`make ci`) passed on a clean clone in 456 s.
+- CI (`make ci`) passed on a clean clone of `c918d9b` in 456 s.
 
 Open, and known weaknesses:
 
