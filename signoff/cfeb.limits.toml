@@ -85,3 +85,11 @@ max = 64
 [[goal]]
 figure = "bench_max_trigger_latency" # last input word to trigger primitive
 max = 14
+
+# OUTLINE
+# Frozen at RTL freeze: 371,206 um2 of cells with scan flops and taps at 46% of
+# the core less 1,713,352 um2 of macros and 231,326 um2 of keep-outs, 1.4:1,
+# plus the 10 um die margin.
+[[goal]]
+figure = "die_area_um2"
+max = 2830000
