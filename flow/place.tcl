@@ -13,9 +13,7 @@ file mkdir $report_dir/place
 
 # ROUTING LAYERS
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_clock_layer
-dict for {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing_adjustments
 
 # GLOBAL PLACEMENT
 # The target density is five points above the utilization (cells and taps over
@@ -50,7 +48,7 @@ puts [format "utilization %.1f%%, target density %s" [expr {100 * $utilization}]
 set reserve {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box dy] <= [expr {3 * $dbu}]} {
+  if {![$blockage isSoft] && [$box dy] <= [expr {3 * $dbu}] && [$box dx] <= [expr {100 * $dbu}]} {
     if {$reserve eq ""} {
       set reserve [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -77,6 +75,33 @@ foreach inst $window_flops {
   $group addInst $inst
 }
 puts "window control: [llength $window_flops] flops beside the ECO reserve"
+
+# ADC PIN REGISTERS
+# The registers that take the ADC bus stand in a band along the south edge of
+# the logic column, over their pins. Placed freely, some went 500 um north, and
+# the delay cells that hold repair puts on the inputs then drove that wire at
+# 0.9 ns against the 0.75 ns limit.
+set stack_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set stack_east [expr {max($stack_east, [[$inst getBBox] xMax])}]
+  }
+}
+set pin_band [expr {40 * $dbu}]
+set region [odb::dbRegion_create $block adc_registers]
+odb::dbBox_create $region [expr {$stack_east + 20 * $dbu}] [$core yMin] [$core xMax] [expr {[$core yMin] + $pin_band}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region adc_registers]
+set adc_flops 0
+foreach inst [$block getInsts] {
+  if {[string match {*u_packer.adc_word*} [$inst getName]]} {
+    $group addInst $inst
+    incr adc_flops
+  }
+}
+if {$adc_flops != 144} {
+  error "expected 144 ADC pin registers, found $adc_flops"
+}
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -density $density

@@ -88,6 +88,25 @@ set pin_ver_layer met2
 # and the detailed router. The floorplan budgets its channels with the same.
 set layer_adjustments {met1 0.6 met2 0.2 met3 0.2 met4 0.15}
 
+# The channels' routing strips have no rows, so met1 is free there too.
+set strip_adjustment 0.2
+
+proc set_routing_adjustments {} {
+  global layer_adjustments strip_adjustment
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set property [odb::dbStringProperty_find [ord::get_db_block] routing_strips]
+  if {$property eq "NULL"} {
+    error "the floorplan left no routing_strips property"
+  }
+  foreach box [split [$property getValue] ","] {
+    foreach layer {met1 met3} {
+      set_global_routing_region_adjustment $box -layer $layer -adjustment $strip_adjustment
+    }
+  }
+}
+
 # PARASITICS
 # Wire estimates use the platform's per-layer values, which were fitted to
 # extraction, scaled at each corner by the ratio of that corner's extraction rules
