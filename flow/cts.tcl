@@ -10,13 +10,12 @@ file mkdir $stage_reports
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 # CLOCK TREE LIMITS
-# The tree's inner nets may be slower than its leaves, which keeps the number
-# of levels down across the die. The leaves aim at 0.24 ns at the slow corner,
-# which keeps the register clock pins under 0.15 ns at the typical one.
+# The leaves aim at 0.25 ns at the slow corner. At 0.30 the leaf nets were
+# slow enough to put the gated registers 0.08 ns over the insertion delay limit,
+# and at 0.22 and 0.20 the builder added a level and the tree came out later.
 set latency_limit 3.5        ;# ns at the slow and fast corners, where the chip balances its neighbours
 set skew_limit 0.25          ;# ns, the port registers must stay within 2% of the period of the mean
-set tree_slew 0.40           ;# ns at the slow corner
-set sink_slew 0.30           ;# ns at the slow corner, the builder aims at 4/5 of it
+set tree_slew 0.30           ;# ns at the slow corner
 set root_buffer sky130_fd_sc_hd__clkbuf_16
 set tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set leaf_size 32
@@ -140,18 +139,46 @@ dict for {port entry} $macro_ports {
 # The tree is built balanced, without looking at the data paths. Built with
 # timing, it spent skew on purpose and its latency moved between 3.4 and 4.2 ns
 # at ss for placements that differed only slightly, while setup has over 1 ns
-# to spare without it.
-set_placement_padding -masters $tie_cell -left 1 -right 1
-clock_tree_synthesis \
+# to spare without it. Without timing the builder's depth still moves by up to
+# three levels between placements that differ a little (3.12 to 3.86 ns at the
+# same leaf slew), so the tree is built at a few leaf slews around 0.25 ns and
+# the first one whose latest register is within the aim is kept, or else the
+# earliest of them. Routing added 0.15 to 0.25 ns to the builder's latency.
+#
+# A clock gate of a pedestal or threshold word is a leaf of the tree, at the
+# strongest size, and drives its dozen registers itself. Behind a buffer of
+# their own these registers were a level later than the rest and the latest
+# sinks of the tree. Half the levels get the wider wire of the non-default
+# rule, which took 0.09 ns off the routed latency.
+set latency_aim 3.3          ;# ns at ss, a margin to the limit for routing and the ECO
+set sink_slews {0.25 0.27 0.23 0.29}
+set small_group 16           ;# registers behind a gate that is a leaf
+set leaf_gate sky130_fd_sc_hd__sdlclkp_4
+set tree_options [list \
   -root_buf $root_buffer \
   -buf_list $tree_buffers \
   -sink_clustering_size $leaf_size \
   -sink_clustering_max_diameter $leaf_diameter \
   -max_skew $skew_limit \
   -max_slew $tree_slew \
-  -max_sink_slew $sink_slew \
-  -apply_ndr root_only \
-  -no_timing
+  -apply_ndr half \
+  -no_timing]
+
+set leaf_gates {}
+foreach cell [get_cells *] {
+  if {![get_property $cell is_clock_gate]} continue
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] > $small_group} continue
+  lappend leaf_gates $cell
+  replace_cell $cell $leaf_gate
+}
+puts "clock gates as leaves: [llength $leaf_gates]"
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+source tools/clock_tree.tcl
+lassign [build_clock_tree $tree_options $sink_slews $latency_aim $leaf_gates] sink_slew best_latency
+puts [format "tree kept: leaf slew %.2f ns, latest register %.3f ns at ss" $sink_slew $best_latency]
+
 
 # small clock domains
 # A clock of a few registers can be left without a tree, driven from its port
@@ -224,8 +251,18 @@ dict for {port entry} $macro_ports {
 
   # A longer way gets a chain of such buffers, spread evenly so that no piece
   # of the wire is longer than a segment.
+  # The chain starts as many levels above the leaf as it has buffers, so that
+  # it arrives with the leaf's registers.
   set start_buffer [[$leaf_net getFirstOutput] getInst]
   set source_net [[$start_buffer findITerm A] getNet]
+  set span [distance [$start_buffer getLocation] $here]
+  set count [expr {max(1, int(ceil(double($span) / ($segment_length * $dbu))) - 1)}]
+  for {set level 1} {$level < $count} {incr level} {
+    set driver [$source_net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+    set start_buffer [$driver getInst]
+    set source_net [[$start_buffer findITerm A] getNet]
+  }
   set span [distance [$start_buffer getLocation] $here]
   set count [expr {max(1, int(ceil(double($span) / ($segment_length * $dbu))) - 1)}]
   lassign [$start_buffer getLocation] start_x start_y
