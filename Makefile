@@ -29,8 +29,8 @@ INPUTS_views = scripts/sram_views.tcl
 INPUTS_synth = design.json $(DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(VIEW_FILES)
 INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)
 INPUTS_place = $(BUILD_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
-INPUTS_cts = $(BUILD_DIR)/2_place.odb flow/cts.tcl $(FLOW_COMMON)
-INPUTS_groute = $(BUILD_DIR)/3_cts.odb flow/groute.tcl $(FLOW_COMMON)
+INPUTS_cts = $(BUILD_DIR)/2_place.odb flow/cts.tcl tools/clock_tree.tcl $(FLOW_COMMON)
+INPUTS_groute = $(BUILD_DIR)/3_cts.odb flow/groute.tcl tools/route_messages.tcl $(FLOW_COMMON)
 INPUTS_route = $(BUILD_DIR)/4_groute.odb flow/route.tcl $(FLOW_COMMON)
 INPUTS_final = $(BUILD_DIR)/5_route.odb flow/final.tcl $(FLOW_COMMON)
 INPUTS_gds = $(BUILD_DIR)/6_final.def scripts/gds_merge.py $(VIEW_FILES)
@@ -122,13 +122,12 @@ place-check: $(BUILD_DIR)/2_place.odb
 
 FLOORPLAN_CHECK = $(firstword $(wildcard scripts/floorplan_check.*))
 
-floorplan-check: $(BUILD_DIR)/2_place.odb
+floorplan-check: $(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/2_place.odb
 	test -n "$(FLOORPLAN_CHECK)"
-ifeq ($(suffix $(FLOORPLAN_CHECK)),.py)
-	python3 $(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/floorplan_check.log
-else
-	$(PLACE_AND_ROUTE) $(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/floorplan_check.log
-endif
+	status=0; \
+	CHECK_STAGE=floorplan $(PLACE_AND_ROUTE) $(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/floorplan_check_outline.log || status=1; \
+	CHECK_STAGE=place $(PLACE_AND_ROUTE) $(FLOORPLAN_CHECK) 2>&1 | tee $(LOGS)/floorplan_check.log || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
@@ -170,7 +169,13 @@ picture-final: $(BUILD_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_final_picture.tcl > $(LOGS)/picture_final.log 2>&1
 	convert doc/images/cfeb_layout.png -colors 8 doc/images/cfeb_layout.png
 
-OWN_CHECKS += clock-check scan-check-place scan-check-final sim-fourstate
+# The feed points of both sign-off configurations must be the ones that the
+# grid stage writes, so that a stale list never feeds the IR analysis.
+.PHONY: power-sources-check
+power-sources-check: $(BUILD_DIR)/1_floorplan.odb
+	python3 scripts/power_sources_check.py $(BUILD_DIR) 2>&1 | tee $(LOGS)/power_sources_check.log
+
+OWN_CHECKS += clock-check scan-check-place scan-check-final sim-fourstate power-sources-check
 
 # HAND-OFF AND ECO
 -include flow/handoff.mk

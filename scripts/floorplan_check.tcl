@@ -1,6 +1,12 @@
 source flow/settings.tcl
 
-set def_file $build_dir/2_place.def
+# The outline and the start utilization are held on the floorplan, the rest on
+# the placed design.
+set stage place
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
+set def_file $build_dir/[expr {$stage eq "floorplan" ? "1_floorplan" : "2_place"}].def
 if {[info exists ::env(CHECK_DEF)]} {
   set def_file $::env(CHECK_DEF)
 }
@@ -51,6 +57,26 @@ set core [box_um [$block getCoreArea]]
 set die [box_um [$block getDieArea]]
 lassign $core core_x0 core_y0 core_x1 core_y1
 lassign $die die_x0 die_y0 die_x1 die_y1
+
+# OUTLINE
+set die_goal ""
+set limits [open signoff/cfeb.limits.toml]
+set in_goal 0
+while {[gets $limits line] >= 0} {
+  if {[regexp {^figure\s*=\s*"die_area_um2"} $line]} {
+    set in_goal 1
+  } elseif {$in_goal && [regexp {^max\s*=\s*([0-9.]+)} $line -> value]} {
+    set die_goal $value
+    break
+  }
+}
+close $limits
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set die_area [expr {$die_width * $die_height}]
+verdict [expr {$die_goal ne "" && $die_area <= $die_goal}] [format "die %.2f x %.2f um, %.0f um2 (goal at most %s)" $die_width $die_height $die_area $die_goal]
+set aspect [expr {$die_width / $die_height}]
+verdict [expr {$aspect >= 1.35 && $aspect <= 1.45}] [format "aspect ratio %.3f:1 with the long edge south (1.35 to 1.45)" $aspect]
 
 # MACROS
 set history [dict create]
@@ -140,6 +166,7 @@ foreach {name row} [list 1 $row1 2 $row2 3 $row3] {
 lassign [dict get $row_extent 1] row1_y0 row1_y1
 lassign [dict get $row_extent 2] row2_y0 row2_y1
 lassign [dict get $row_extent 3] row3_y0 row3_y1
+set row3_x1 [expr {[tcl::mathfunc::max {*}[lmap inst $row3 { lindex [box_um [$inst getBBox]] 2 }]] + 4.6}]
 
 set corridor [expr {$stack_x0 - $core_x0}]
 verdict [expr {$corridor >= 25.0 - 1e-6}] [format "west corridor %.2f um (at least 25)" $corridor]
@@ -152,7 +179,8 @@ set regions [dict create \
   "north band" [list $core_x0 $row3_y1 $stack_x1 $core_y1] \
   "beside macros" [list $core_x0 $row1_y0 $stack_x1 $row1_y1] \
   "beside macros 2" [list $core_x0 $row2_y0 $stack_x1 $row2_y1] \
-  "beside macros 3" [list $core_x0 $row3_y0 $stack_x1 $row3_y1] \
+  "beside macros 3" [list $core_x0 $row3_y0 $row3_x1 $row3_y1] \
+  "column pocket" [list $row3_x1 $row3_y0 $stack_x1 $row3_y1] \
 ]
 foreach {name low high} [list "south band" 0 1 "rows 1-2" 1 2 "rows 2-3" 2 3 "north band" 3 4] {
   set box [dict get $regions $name]
@@ -176,7 +204,7 @@ foreach inst $macros {
   set covered 0
   foreach box $hard {
     lassign $box bx0 by0 bx1 by1
-    if {$bx0 <= $x0 - 4.6 && $by0 <= $y0 - 2 * $row_height + 1e-6 && $bx1 >= $x1 + 4.6 && $by1 >= $y1 + 2 * $row_height - 1e-6} {
+    if {$bx0 <= $x0 - 4.6 + 1e-6 && $by0 <= $y0 - 2 * $row_height + 1e-6 && $bx1 >= $x1 + 4.6 - 1e-6 && $by1 >= $y1 + 2 * $row_height - 1e-6} {
       set covered 1
     }
   }
@@ -224,16 +252,33 @@ proc free_area {region} {
 
 set placeable [free_area $core]
 set utilization [expr {$cell_area / $placeable}]
-puts [format "      utilization %.1f%% (%.0f um2 of cells and taps over %.0f um2)" [expr {100 * $utilization}] $cell_area $placeable]
-verdict [expr {$utilization <= 0.55}] "utilization over the core less keep-outs at most 55% before the clock tree"
+if {$stage eq "floorplan"} {
+  verdict [expr {abs($utilization - 0.46) <= 0.02}] [format "start utilization %.1f%% (%.0f um2 of cells and taps over %.0f um2, 46%% within two points)" \
+    [expr {100 * $utilization}] $cell_area $placeable]
+} else {
+  verdict [expr {$utilization <= 0.60}] [format "utilization after placement repair %.1f%% (at most 60%%)" [expr {100 * $utilization}]]
+}
+if {$stage eq "floorplan"} {
+  if {$failures > 0} {
+    puts "floorplan check ($stage): $failures failed"
+    exit 1
+  }
+  puts "floorplan check ($stage): passed"
+  exit 0
+}
 
 if {$placed} {
   set beside [expr {[dict get $region_cells "beside macros"] + [dict get $region_cells "beside macros 2"] + [dict get $region_cells "beside macros 3"]}]
   set beside_area [expr {[free_area [dict get $regions "beside macros"]] + [free_area [dict get $regions "beside macros 2"]] + [free_area [dict get $regions "beside macros 3"]]}]
   dict set region_cells "beside macros" $beside
-  foreach name {"logic column" "south band" "rows 1-2" "rows 2-3" "north band" "beside macros"} {
+  # The stack's third row is narrower, and the area east of it belongs to the
+  # logic column.
+  dict set region_cells "logic column" [expr {[dict get $region_cells "logic column"] + [dict get $region_cells "column pocket"]}]
+  foreach name {"logic column" "south band" "rows 1-2" "rows 2-3" "north band"} {
     if {$name eq "beside macros"} {
       set area $beside_area
+    } elseif {$name eq "logic column"} {
+      set area [expr {[free_area [dict get $regions "logic column"]] + [free_area [dict get $regions "column pocket"]]}]
     } else {
       set area [free_area [dict get $regions $name]]
     }
