@@ -65,11 +65,11 @@
       "+test=reset_both",
       "+test=peak",
       "+test=pedestal",
-      "+test=busy",
-      "+test=edge",
-      "+test=after_reset",
+      "+test=busy,drop_saturation",
+      "+test=edge,edge_window",
+      "+test=after_reset,reset_capture,reset_readout",
       "+test=backpressure",
-      "+test=l1a",
+      "+test=l1a,frame",
       "+test=registers"
     ]
   },

@@ -70,23 +70,17 @@ ADC bus and samples
 -------------------
 
 A sample takes four ``clk`` cycles, words 0 to 3. ``adc_frame`` is high
-in the cycle that carries word 0. In word w, ``adc_data[24L+11:24L]`` is
-strip 2w and ``adc_data[24L+23:24L+12]`` is strip 2w+1 of layer L
-(0 to 5). Charges are unsigned 12-bit values.
+in the cycle that carries word 0, every fourth cycle. In word w,
+``adc_data[24L+11:24L]`` is strip 2w and ``adc_data[24L+23:24L+12]`` is
+strip 2w+1 of layer L (0 to 5). Charges are unsigned 12-bit values.
 
-- Every ``adc_frame`` restarts the word count. A frame that comes early
-  discards the partial sample. A frame that does not come after word 3
-  lets the count wrap to word 0 as if it had come.
-- In operation ``adc_frame`` comes every fourth cycle. An irregular frame
-  moves the crossings and sample times that the slots and the running
-  capture were timed against, so events captured or matched across it
-  are not defined.
 - After ``rst_n`` is released, nothing is sampled until the first
-  ``adc_frame``. That frame's sample is sample 0 after reset. The release
-  passes a two-flop synchronizer, so a frame in the first four cycles
-  after ``rst_n`` rises may be missed, and the sender should wait longer.
+  ``adc_frame`` that the core takes (see Resets). That frame's sample is
+  sample 0 after reset.
 - A bunch crossing is two cycles. Crossing A of a sample holds words 0
   and 1, crossing B words 2 and 3.
+- A frame that comes early, late or not at all is handled as given in
+  Frames out of period.
 
 Bunch counter and fast commands
 -------------------------------
@@ -286,9 +280,17 @@ Address    Name            Acc  Reset   Bits
                                         at 0x40 + 8L + s
 ========== =============== ==== ======= =====================================
 
-Counters saturate at 0xFFFF. ``CAPTURE_LAST`` and ``CAPTURE_MAX`` are
-updated within three cycles after a capture's last slot write. A counter event and a ``CLEAR`` write in the
-same cycle leave the counter at 0.
+``CAPTURE_LAST`` and ``CAPTURE_MAX`` are updated within three cycles
+after a capture's last slot write.
+
+Every counter stops at 0xFFFF and keeps that value until a ``CLEAR``
+write or a core reset. ``DROP_COUNT`` can grow by more than one in a
+cycle, and a step that would pass 0xFFFF leaves it at 0xFFFF. The
+candidates that a raised pretrigger beat are counted in the cycle in
+which it is offered, and the pretrigger itself, if it is dropped, one
+cycle later, so a read can return the count between the two steps. A
+counter event and a ``CLEAR`` write in the same cycle leave the counter
+at 0.
 
 Resets
 ------
@@ -297,8 +299,30 @@ Resets
 pipeline, every slot, the readout queue, the formatter, the counters and
 the registers (to the values above). ``tp_valid``, ``ro_valid`` and
 ``ro_last`` are 0 from the cycle it is asserted. The history and event
-buffer memories keep their contents, and no capture reads a word written
-before the reset.
+buffer memories keep their contents, and in a regular stream no capture
+reads a word written before the reset.
+
+A core reset in mid-traffic ends what was under way:
+
+- A running capture is abandoned and its slot freed. Its event is never
+  sent.
+- An event on the readout port is cut off. ``ro_valid`` falls when
+  ``rst_n`` is asserted, whether or not the word on ``ro_data`` was
+  transferred, and no further word of that event or of any event queued
+  before the reset is sent. The sink must drop an event that ends
+  without a trailer.
+- After the release the first word on ``ro_data`` is the header of an
+  event whose pretrigger came after the release.
+
+The release passes the two-flop synchronizer, so the core stays in reset
+for two more cycles. Cycle 1 is the cycle that ends with the first rising
+edge of ``clk`` to register ``rst_n`` high. The core ignores
+``adc_frame``, ``adc_data``, ``fc_l1a``, ``fc_bc0`` and ``ro_ready`` in
+cycles 1 and 2 and takes them from cycle 3 on. A frame in cycle 1 or 2 is
+lost together with the fast commands sent with it, and the next frame
+starts sample 0. The sender can't know which edge registers the release
+first, so it should send the first frame in the fourth cycle after
+``rst_n`` rises or later.
 
 ``reg_rst_n`` resets the register port front end. The core keeps running,
 and its registers keep their values.
@@ -323,3 +347,60 @@ release has passed the synchronizers, and an access started in the first
 ``reg_clk`` cycle after the release is served.
 
 In ``shift`` mode (``scan_mode`` = 1) both resets are held released.
+
+Frames out of period
+--------------------
+
+The word count follows ``adc_frame``, so the block keeps running through
+a frame that comes at the wrong time and realigns at the next one.
+
+============== ===========================================================
+Case           What the block does
+============== ===========================================================
+Early frame    A frame before word 3 restarts the count at word 0. The
+               words since the previous frame are a cut sample and are
+               dropped.
+Missing frame  With no frame in the cycle after word 3, the count wraps to
+               word 0 as if the frame had come.
+Late frame     A missing frame followed by a frame 1 to 3 cycles later.
+               The words in between are a cut sample and are dropped.
+============== ===========================================================
+
+Samples and crossings follow from the count:
+
+- A sample exists once its word 3 is in. Samples are numbered in the
+  order in which they complete. A cut sample gives no trigger primitive,
+  and the peak rule and the capture window skip it, so the sample after
+  it is the next sample in both.
+- Every word 0 and every word 2 starts a crossing, whether the word came
+  with a frame or by the wrap. An early or late frame can therefore give
+  a crossing of one cycle, or an extra crossing. Crossing numbers, slot
+  ages and the L1A window count these crossings, and the fast commands
+  are taken in the first cycle of each, so an ``fc_l1a`` held for two
+  cycles over a crossing of one cycle counts twice.
+- A slot takes part in the L1A match and in the window close from the
+  first crossing that starts after the cycle of its take. In a regular
+  stream that is the next crossing. With irregular frames a crossing can
+  start in the take cycle itself, and that crossing does not see the new
+  slot.
+
+Cut samples and late samples also reach the captures, because the copy
+engine reads the history on a fixed schedule. It reads word k (0 to 2) of
+window sample p-2+i (i = 0 to 7) in cycle 6i+k after the take, and sees
+the history as the words on ``adc_data`` before that cycle left it. The
+history words of a sample are written as its words 1 to 3 come in, also
+for a cut sample, whose words the next sample then overwrites.
+
+- A window sample whose word 3 is on ``adc_data`` no later than cycle
+  6i+1 after the take is captured as sent.
+- If word 3 comes in cycle 6i+3 or later, the window holds the history
+  words as they were when read. These are the words of the sample 80
+  before it, words of a cut sample written since, or, within 80 samples
+  of a core reset, words written before the reset.
+- If word 3 comes in cycle 6i+2, the read meets the write and the value
+  is not defined.
+
+Samples p-2 to p+1 are in the history before the take. In a regular
+stream sample p+2 is complete 33 cycles before its limit and the later
+samples with more to spare, so a window is captured as sent as long as the
+words dropped after sample p+1 take no more than 33 cycles.

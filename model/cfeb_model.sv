@@ -13,7 +13,10 @@ package cfeb_model_pkg;
   parameter int NUM_CROSSINGS  = 3564;
   parameter int EVENT_WORDS    = 92;
   parameter int DATA_WORDS     = 90;
-  parameter int HISTORY        = 64;     // samples kept for the peak rule and the capture
+  parameter int HISTORY        = 64;     // samples kept for the peak rule
+  parameter int RING_SLOTS     = 80;
+  parameter int RING_WORDS     = 240;
+  parameter int RESET_SYNC_CYCLES = 2;   // cycles after the release that the core still ignores
 
   // COUNTER INDICES
   parameter int COUNT_PT    = 0;
@@ -98,6 +101,7 @@ package cfeb_model_pkg;
     int          count_high [5];
     int          count_since [5];
     int          count_step [5];
+    int          count_later [5];          // events of the next cycle
     bit          clear_open;
     int          clear_cycle;              // cycle a clear window last opened
     int          clear_close_cycle;
@@ -110,11 +114,15 @@ package cfeb_model_pkg;
     sample_t     partial;
     int          crossing;
     int          crossing_of_word0;
-    sample_t     history [HISTORY];
     int          crossing_a [HISTORY];
     int          charge_sum [HISTORY][8];
     int          near_quality [HISTORY][8];
     int          last_raised [8];
+
+    // HISTORY RING, KEPT THROUGH A RESET LIKE THE MACROS
+    logic [191:0] ring [RING_WORDS];       // layer L at [32L +: 32]
+    bit          ring_written [RING_WORDS];
+    int          ring_slot;
 
     // HIT AND PATTERN WORK
     int          q [6][8];
@@ -149,6 +157,14 @@ package cfeb_model_pkg;
     int          free_due [$];
     int          free_slot [$];
 
+    // HISTORY READS OF THE RUNNING CAPTURE
+    int          read_due [$];
+    int          read_slot [$];
+    int          read_offset [$];
+    int          read_word [$];
+    int          read_number [$];
+    logic [191:0] read_words [NUM_SLOTS][3];
+
     // EVENT ON THE READOUT PINS
     bit          reading;
     int          word_index;
@@ -167,9 +183,28 @@ package cfeb_model_pkg;
     int          tp_samples;              // samples with a valid best_pattern
     int          first_tp_word3;           // cycle of word 3 of the first such sample
     int          lost_candidates;
+    int          late_samples;             // window samples read before their word 3 was in
+    int          unwritten_reads;          // history words read that nothing wrote
 
     function new();
+      foreach (ring[address]) begin
+        ring[address] = '0;
+        ring_written[address] = 0;
+      end
       reset();
+    endfunction
+
+    function void clear_logs();
+      raised_peak.delete();
+      raised_strip.delete();
+      raised_quality.delete();
+      taken_peak.delete();
+      taken_strip.delete();
+      taken_cycle.delete();
+      taken_slot.delete();
+      taken_crossing.delete();
+      lost_candidates = 0;
+      late_samples = 0;
     endfunction
 
     // RESET
@@ -187,6 +222,7 @@ package cfeb_model_pkg;
         count_high[index] = 0;
         count_since[index] = 0;
         count_step[index] = 0;
+        count_later[index] = 0;
       end
       clear_open = 0;
       clear_cycle = -1000000;
@@ -220,6 +256,12 @@ package cfeb_model_pkg;
       first_take = -1000000;
       free_due.delete();
       free_slot.delete();
+      read_due.delete();
+      read_slot.delete();
+      read_offset.delete();
+      read_word.delete();
+      read_number.delete();
+      ring_slot = 0;
       reading = 0;
       word_index = 0;
     endfunction
@@ -385,7 +427,8 @@ package cfeb_model_pkg;
           count_since[index] += count_step[index];
           count_low[index] = 0;
         end
-        count_step[index] = 0;
+        count_step[index] = count_later[index];
+        count_later[index] = 0;
       end
     endfunction
 
@@ -465,23 +508,70 @@ package cfeb_model_pkg;
     endfunction
 
     // CAPTURE DATA
-    function void fill_slot(int slot, int number);
-      int offset;
+    // The copy reads word k of window sample i in cycle 6i + k after the take, before the
+    // history writes of that cycle, like the macros' read port.
+    function void schedule_reads(int slot, int peak, int take);
+      for (int offset = 0; offset < 8; offset++) begin
+        for (int part = 0; part < 3; part++) begin
+          read_due.push_back(take + 6 * offset + part);
+          read_slot.push_back(slot);
+          read_offset.push_back(offset);
+          read_word.push_back(part);
+          read_number.push_back(peak - 2 + offset);
+        end
+      end
+    endfunction
+
+    function void history_reads();
+      int address;
+      int part;
+      while (read_due.size() > 0 && read_due[0] <= cycle) begin
+        part = read_word[0];
+        address = 3 * (read_number[0] % RING_SLOTS) + part;
+        if (!ring_written[address]) begin
+          unwritten_reads++;
+        end
+        read_words[read_slot[0]][part] = ring[address];
+        if (part == 2) begin
+          if (read_number[0] >= sample) begin
+            late_samples++;
+          end
+          fill_slot(read_slot[0], read_offset[0]);
+        end
+        void'(read_due.pop_front());
+        void'(read_slot.pop_front());
+        void'(read_offset.pop_front());
+        void'(read_word.pop_front());
+        void'(read_number.pop_front());
+      end
+    endfunction
+
+    function void fill_slot(int slot, int offset);
       int strip;
       int index;
       int value;
-      offset = number - (slot_peak[slot] - 2);
-      if (offset < 0 || offset > 7) begin
-        return;
-      end
+      logic [95:0] layer_sample;
       for (int layer = 0; layer < 6; layer++) begin
+        layer_sample = {read_words[slot][2][32 * layer +: 32], read_words[slot][1][32 * layer +: 32],
+                        read_words[slot][0][32 * layer +: 32]};
         for (int position = 0; position < 5; position++) begin
           strip = slot_strip[slot] - 2 + position;
           index = (offset * 6 + layer) * 5 + position;
-          value = (strip >= 0 && strip <= 7) ? charge_of(history[number % HISTORY], layer, strip) : 0;
+          value = (strip >= 0 && strip <= 7) ? int'(layer_sample[12 * strip +: 12]) : 0;
           slot_raw[slot][12 * index +: 12] = 12'(value);
         end
       end
+    endfunction
+
+    // History word k of a layer holds bits 32k to 32k+31 of its sample and is written with ADC
+    // word k+1, also for a sample that a frame later cuts short.
+    function void history_write();
+      int address;
+      address = 3 * ring_slot + word - 1;
+      for (int layer = 0; layer < 6; layer++) begin
+        ring[address][32 * layer +: 32] = partial[96 * layer + 32 * (word - 1) +: 32];
+      end
+      ring_written[address] = 1;
     endfunction
 
     // SAMPLE COMPLETE
@@ -498,7 +588,6 @@ package cfeb_model_pkg;
       int right;
 
       index = sample % HISTORY;
-      history[index] = partial;
       crossing_a[index] = crossing_of_word0;
 
       best_pattern = find_patterns(partial);
@@ -523,12 +612,6 @@ package cfeb_model_pkg;
           end
         end
         near_quality[index][strip] = near_best;
-      end
-
-      foreach (slot_state[slot]) begin
-        if (slot_state[slot] != SLOT_FREE) begin
-          fill_slot(slot, sample);
-        end
       end
 
       // Peak rule for the previous sample, now that its successor is in
@@ -597,9 +680,7 @@ package cfeb_model_pkg;
         slot_strip[slot] = strip;
         slot_quality[slot] = quality;
         slot_raw[slot] = '0;
-        for (int number = peak - 2; number < sample; number++) begin
-          fill_slot(slot, number);
-        end
+        schedule_reads(slot, peak, cycle);
         last_take = cycle;
         if (first_take < 0) begin
           first_take = cycle;
@@ -611,7 +692,9 @@ package cfeb_model_pkg;
         taken_crossing.push_back(slot_crossing[slot]);
         count(COUNT_PT, 1);
       end else begin
-        count(COUNT_DROP, 1);
+        // The lost candidates are counted in the offer cycle and the dropped pretrigger one cycle later, so a read
+        // can see the count between the two.
+        count_later[COUNT_DROP] += 1;
       end
     endfunction
 
@@ -719,14 +802,20 @@ package cfeb_model_pkg;
         void'(offer_lost.pop_front());
       end
 
+      history_reads();
+
       // Sample assembly
       if (live) begin
         for (int layer = 0; layer < 6; layer++) begin
           partial[12 * (8 * layer + 2 * word) +: 12] = adc[24 * layer +: 12];
           partial[12 * (8 * layer + 2 * word + 1) +: 12] = adc[24 * layer + 12 +: 12];
         end
+        if (word != 0) begin
+          history_write();
+        end
         if (word == 3) begin
           finish_sample();
+          ring_slot = (ring_slot + 1) % RING_SLOTS;
         end
       end
 

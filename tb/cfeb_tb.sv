@@ -98,16 +98,30 @@ module cfeb_tb;
 
   // STIMULUS STATE
   int          sample_number = 0;        // sample on the bus, counted from the first frame after reset
-  int          word = 3;
+  int          word = 3;                  // negative while filler words go out ahead of a frame
+  int          sample_words = 4;
   bit          stream_on = 0;
   int          release_cycles = 0;
+  int          release_wait = 8;          // cycles after the release before the stream starts
+  int          release_edges = 0;         // rising clk edges since rst_n rose
+  int          first_frame_edge = 0;      // edge that registered the first frame after the release
+  bit          frame_sent = 0;
   sample_t     bus_sample;
+  sample_t     sent_samples [256];
+  int          checker_amplitude = 0;     // strips alternate high and low in space and time
   bit          skip_frames = 0;           // leave out some frames after the first
   bit          stream_hold = 0;           // no frames until the test is configured
   bit          early_commands = 0;        // fast commands while no frame has come
   bit          reset_seen = 0;
   int          baseline [6][8];
   int          noise_max = 0;
+
+  // Frames out of period, by bus sample
+  int          cut_words [int];           // words sent before the next frame comes early
+  int          late_words [int];          // words between the last word 3 and this sample's frame
+  int          burst_frames [int];        // frames in consecutive cycles ahead of this sample
+  bit          missing_frame [int];
+  bit          filler_frames = 0;
 
   // Pulses on the chamber
   class chamber_pulse;
@@ -133,12 +147,13 @@ module cfeb_tb;
   int          l1a_hold = 0;
   bit          fc_second_l1a = 0;
   bit          fc_second_bc0 = 0;
+  bit          fc_second_cycle = 0;
   bit          auto_l1a = 0;
   int          auto_skip_percent = 0;
   int          auto_seen = 0;
 
   // Readout sink
-  int          ready_mode = 0;            // 0 always, 1 random, 2 long stretches
+  int          ready_mode = 0;            // 0 always, 1 random, 2 long stretches, 3 every other cycle
   int          ready_left = 0;
 
   // Readout checks
@@ -150,6 +165,11 @@ module cfeb_tb;
   bit          next_queued = 0;
   int          event_cycles_max = -1;
   int          events_read = 0;
+  int          pins_word = 0;             // index of the event word on ro_data
+  logic [31:0] event_words [EVENT_WORDS];
+  int          events_done = 0;
+  int          event_peak = 0;
+  int          event_strip = 0;
 
   // Best shapes that the model expected on tp_*, a bit per shape for each key
   int          shapes_seen [16];
@@ -204,6 +224,9 @@ module cfeb_tb;
         charge = baseline[layer][strip];
         if (noise_max > 0) begin
           charge += $urandom_range(noise_max, 0);
+        end
+        if (checker_amplitude > 0 && (strip + number) % 2 == 0) begin
+          charge += checker_amplitude + 16 * strip;
         end
         foreach (pulses[index]) begin
           if (pulses[index].layers[layer] && pulses[index].narrow) begin
@@ -304,7 +327,9 @@ module cfeb_tb;
       l1a_target.delete();
       stream_on = 0;
       release_cycles = 0;
+      frame_sent = 0;
       word = 3;
+      sample_words = 4;
       sample_number = 0;
       previous_valid = 0;
       previous_ready = 0;
@@ -314,12 +339,20 @@ module cfeb_tb;
       adc_data = '0;
       fc_l1a = 1'b0;
       fc_bc0 = 1'b0;
+      fc_second_cycle = 0;
       ro_ready = 1'b0;
+    end else if (release_edges < RESET_SYNC_CYCLES) begin
+      // The reset synchronizer still holds the core, so what is driven now is not taken at the next edge.
+      model.reset();
+      check_quiet_outputs();
+      drive_inputs();
+      previous_ready = ro_ready;
     end else begin
       check_trigger_outputs();
       check_readout_outputs();
       drive_inputs();
       if (ro_valid && ro_ready && model.reading) begin
+        note_transfer();
         model.word_transferred();
       end
       previous_ready = ro_ready;
@@ -334,6 +367,21 @@ module cfeb_tb;
   always @(negedge rst_n) begin
     reset_seen = 1;
   end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_edges <= 0;
+    end else if (release_edges < 1000) begin
+      release_edges <= release_edges + 1;
+    end
+  end
+
+  function automatic void note_transfer();
+    event_words[model.word_index] = ro_data;
+    if (model.word_index == EVENT_WORDS - 1) begin
+      events_done++;
+    end
+  endfunction
 
   function automatic void check_quiet_outputs();
     if (!checks_on) return;
@@ -389,6 +437,7 @@ module cfeb_tb;
         end
       end
       if (model.reading) begin
+        pins_word = model.word_index;
         expected = model.current_word();
         if (ro_data !== expected) begin
           fail($sformatf("event %0d word %0d seen %h expected %h", events_read, model.word_index, ro_data, expected));
@@ -420,6 +469,8 @@ module cfeb_tb;
       end
     end
     header_cycle = cycle;
+    event_peak = model.slot_peak[model.readout_queue[0]];
+    event_strip = model.slot_strip[model.readout_queue[0]];
     ready_held = 1;
     next_queued = model.readout_queue.size() > 1
                   && model.slot_take[model.readout_queue[1]] + CAPTURE_CYCLES < cycle + EVENT_WORDS;
@@ -429,58 +480,85 @@ module cfeb_tb;
   // INPUTS FOR THE CURRENT CYCLE
   function automatic void drive_inputs();
     bit frame;
+    bit live;
     bit crossing_start;
+    int next_word;
     int number;
 
     // ADC bus
     frame = 0;
     if (!stream_on && !stream_hold) begin
       release_cycles++;
-      if (release_cycles >= 8) begin
+      if (release_cycles >= release_wait) begin
         stream_on = 1;
         word = 3;
+        sample_words = 4;
       end
     end
     if (stream_on) begin
-      word = (word + 1) % 4;
-      if (word == 0) begin
+      word++;
+      if (word >= sample_words) begin
         if (model.started) begin
           sample_number++;
         end
         prune_pulses();
         bus_sample = make_sample(sample_number);
-        frame = !model.started || !skip_frames || ($urandom_range(3, 0) != 0);
+        sent_samples[sample_number % 256] = bus_sample;
+        sample_words = cut_words.exists(sample_number) ? cut_words[sample_number] : 4;
+        word = 0;
+        filler_frames = 0;
+        if (late_words.exists(sample_number)) begin
+          word = -late_words[sample_number];
+        end
+        if (burst_frames.exists(sample_number)) begin
+          word = -burst_frames[sample_number];
+          filler_frames = 1;
+        end
       end
-      adc_data = bus_word(bus_sample, word);
+      if (word < 0) begin
+        frame = filler_frames;
+        for (int part = 0; part < 5; part++) begin
+          adc_data[32 * part +: 32] = $urandom & 32'h0fff0fff;
+        end
+      end else begin
+        if (word == 0) begin
+          frame = !model.started
+                  || (!missing_frame.exists(sample_number) && (!skip_frames || $urandom_range(3, 0) != 0));
+        end
+        adc_data = bus_word(bus_sample, word);
+      end
     end else begin
       adc_data = '0;
     end
     adc_frame = frame;
+    if (frame && !frame_sent) begin
+      frame_sent = 1;
+      first_frame_edge = release_edges + 1;
+    end
 
-    // Fast commands, held for both cycles of a crossing
-    crossing_start = stream_on && (word == 0 || word == 2);
+    // Fast commands, held for both cycles of a crossing as the block counts them
+    live = frame || model.started;
+    next_word = frame ? 0 : (model.word + 1) % 4;
+    crossing_start = live && (next_word == 0 || next_word == 2);
     if (crossing_start) begin
-      fc_l1a = 0;
-      fc_bc0 = 0;
-      fc_second_l1a = 0;
-      fc_second_bc0 = 0;
-      if (model.started || frame) begin
-        fc_bc0 = bc0_request;
-        bc0_request = 0;
-        number = next_crossing(frame, fc_bc0);
-        if (has_target(number) || l1a_request || l1a_hold > 0) begin
-          fc_l1a = 1;
-        end
-        l1a_request = 0;
-        if (l1a_hold > 0) l1a_hold--;
-        fc_second_l1a = second_cycle_l1a;
-        fc_second_bc0 = second_cycle_bc0;
-        second_cycle_l1a = 0;
-        second_cycle_bc0 = 0;
-      end
-    end else if (stream_on) begin
+      fc_bc0 = bc0_request;
+      bc0_request = 0;
+      number = next_crossing(frame, fc_bc0);
+      fc_l1a = has_target(number) || l1a_request || l1a_hold > 0;
+      l1a_request = 0;
+      if (l1a_hold > 0) l1a_hold--;
+      fc_second_l1a = second_cycle_l1a;
+      fc_second_bc0 = second_cycle_bc0;
+      second_cycle_l1a = 0;
+      second_cycle_bc0 = 0;
+      fc_second_cycle = 1;
+    end else if (fc_second_cycle) begin
       fc_l1a = fc_l1a | fc_second_l1a;
       fc_bc0 = fc_bc0 | fc_second_bc0;
+      fc_second_cycle = 0;
+    end else if (stream_on) begin
+      fc_l1a = 0;
+      fc_bc0 = 0;
     end else begin
       fc_l1a = early_commands;
       fc_bc0 = early_commands;
@@ -490,6 +568,7 @@ module cfeb_tb;
     case (ready_mode)
       0: ro_ready = 1;
       1: ro_ready = ($urandom_range(2, 0) != 0);
+      3: ro_ready = !ro_ready;
       default: begin
         if (ready_left == 0) begin
           ro_ready = !ro_ready;
@@ -606,7 +685,32 @@ module cfeb_tb;
     return good;
   endfunction
 
+  // One process performs every access, so that each caller holds only the request below. Verilator would otherwise
+  // copy the whole handshake into every call site and take many minutes to compile the bench.
+  bit          host_request = 0;
+  bit          host_we;
+  int          host_addr;
+  logic [15:0] host_wdata;
+  logic [15:0] host_rdata;
+
+  initial begin : register_host
+    forever begin
+      wait (host_request);
+      serve_access(host_we, host_addr, host_wdata, host_rdata);
+      host_request = 0;
+    end
+  end
+
   task automatic reg_access(bit we, int addr, logic [15:0] data, output logic [15:0] rdata);
+    host_we = we;
+    host_addr = addr;
+    host_wdata = data;
+    host_request = 1;
+    wait (!host_request);
+    rdata = host_rdata;
+  endtask
+
+  task automatic serve_access(bit we, int addr, logic [15:0] data, output logic [15:0] rdata);
     int waited;
     @(negedge reg_clk);
     while (reg_ack === 1'b1) @(negedge reg_clk);
@@ -1421,6 +1525,384 @@ module cfeb_tb;
     end
   endtask
 
+  // CORE RESET IN MID-TRAFFIC
+  // rst_n is held for the minimum length and released just after a rising or a falling clk edge. The stream restarts
+  // release_wait cycles later with both fast commands on its first frame, and the register port is used in its first
+  // reg_clk cycle.
+  task automatic reset_with_accesses(int frame_cycle, bit after_edge, bit late_release, bit write_first);
+    logic [15:0] value;
+    if (after_edge) begin
+      @(posedge clk);
+      #1;
+    end else begin
+      #2;
+    end
+    rst_n = 0;
+    release_wait = frame_cycle;
+    l1a_request = 1;
+    bc0_request = 1;
+    #150;
+    if (late_release) begin
+      @(negedge clk);
+    end else begin
+      @(posedge clk);
+    end
+    #1;
+    rst_n = 1;
+    if (write_first) begin
+      write_reg('h03, 9);
+      read_reg('h03, value);
+    end else begin
+      read_reg('h06, value);
+    end
+    read_reg('h09, value);
+    release_wait = 8;
+    expect_model(first_frame_edge == frame_cycle + late_release,
+                 $sformatf("first frame at edge %0d after the release", frame_cycle + late_release));
+  endtask
+
+  // One event after the reset. The L1A on the first frame counts only if the core was already out of reset.
+  task automatic event_after_reset(int strip);
+    int start;
+    int early;
+    early = (first_frame_edge > RESET_SYNC_CYCLES) ? 1 : 0;
+    set_trigger(60, 4, 4);
+    write_reg('h04, 30);
+    start = ahead();
+    add_pulse(start, strip, 1300);
+    wait_sample(start + 14);
+    drain();
+    expect_counter('h07, 1);
+    expect_counter('h08, 0);
+    expect_counter('h09, 1 + early);
+    expect_counter('h0a, early);
+    expect_counter('h0b, 1);
+  endtask
+
+  task automatic wait_until_cycle(int number);
+    do begin
+      @(negedge clk);
+      #1;
+    end while (cycle < number);
+  endtask
+
+  // CORE RESET DURING A CAPTURE
+  task automatic test_reset_capture();
+    int points [$] = '{1, 28, 55};
+    int taken;
+    int start;
+    noise_max = 3;
+    set_trigger(60, 4, 4);
+    write_reg('h04, 30);
+    auto_l1a = 1;
+    ready_mode = 1;
+    wait_cycles(100);
+    foreach (points[index]) begin
+      taken = model.taken_peak.size();
+      start = ahead();
+      add_pulse(start, 2 + 2 * index, 1400);
+      while (model.taken_peak.size() == taken) @(negedge clk);
+      wait_until_cycle(model.last_take + points[index]);
+      expect_model(model.capture_busy() == 1, $sformatf("core reset in cycle %0d of a capture", points[index]));
+      reset_with_accesses(index + 1, 0, 0, index[0]);
+      event_after_reset(3 + index);
+    end
+    read_counters();
+    report_capture();
+  endtask
+
+  // CORE RESET DURING A READOUT
+  // The sink toggles ro_ready every cycle. The reset comes while a word waits for the sink, or just after a word
+  // was taken, at the header, a middle word and the trailer. A second pulse follows the first, and its pretrigger is
+  // taken by the time the middle word is on the port.
+  task automatic test_reset_readout();
+    int points [3] = '{0, 45, 91};
+    int cases [$] = '{0, 1, 2, 3, 4, 5};
+    int start;
+    int done;
+    noise_max = 3;
+    set_trigger(60, 4, 4);
+    write_reg('h04, 30);
+    auto_l1a = 1;
+    ready_mode = 3;
+    wait_cycles(100);
+    foreach (cases[index]) begin
+      done = model.taken_peak.size();
+      start = ahead();
+      add_pulse(start, 1 + index, 1300);
+      add_pulse(start + 15, 6 - index, 1500);
+      do begin
+        @(negedge clk);
+        #1;
+      end while (!(ro_valid === 1'b1 && pins_word == points[index % 3] && ro_ready == (index >= 3)));
+      expect_model(model.taken_peak.size() >= done + ((points[index % 3] > 0) ? 2 : 1),
+                   $sformatf("pretriggers taken by word %0d of the first event", points[index % 3]));
+      reset_with_accesses(3 - index % 3, index >= 3, index % 2 == 1, index % 3 == 1);
+      event_after_reset(4);
+    end
+    read_counters();
+    report_capture();
+  endtask
+
+  // DROP_COUNT AT SATURATION
+  // Four strips peak in every sample, so each sample drops three candidates and usually the raised pretrigger.
+  task automatic test_drop_saturation();
+    logic [15:0] value;
+    write_reg('h02, 0);
+    write_reg('h03, 0);
+    write_reg('h01, 1);
+    checker_amplitude = 300;
+    while (model.count_high[COUNT_DROP] < 'hff00) begin
+      wait_cycles(4000);
+      read_reg('h08, value);
+    end
+    while (model.count_low[COUNT_DROP] < 'hffff) begin
+      read_reg('h08, value);
+    end
+    repeat (3) begin
+      wait_cycles(300);
+      expect_counter('h08, 'hffff);
+    end
+    read_reg('h07, value);
+    expect_model(model.lost_candidates > 3 * model.taken_peak.size(), "lost candidates in the drop count");
+
+    // CLEAR starts the count again
+    write_reg('h0c, 0);
+    read_reg('h08, value);
+    if (value > 16'h0100) fail($sformatf("DROP_COUNT %h just after CLEAR", value));
+    checker_amplitude = 0;
+    drain();
+    read_reg('h08, value);
+    if (value == 16'h0000 || value > 16'h0400) fail($sformatf("DROP_COUNT %h after CLEAR and more drops", value));
+    read_counters();
+    report_capture();
+  endtask
+
+  // FRAMES OUT OF PERIOD
+  // Each case is one pulse with an irregular frame at sample p+offset, where p is the pulse's peak on the bus. An early
+  // frame comes amount cycles early and cuts the sample before it, a late one comes amount cycles after the wrap, a
+  // missing frame is left out for amount samples, and a burst is amount frames in consecutive cycles.
+  string       frame_kind [$];
+  int          frame_offset [$];
+  int          frame_amount [$];
+  int          frame_late [$];
+
+  function automatic void add_frame_case(string kind, int offset, int amount, int late = 0);
+    frame_kind.push_back(kind);
+    frame_offset.push_back(offset);
+    frame_amount.push_back(amount);
+    frame_late.push_back(late);
+  endfunction
+
+  task automatic frame_case(int index);
+    int start;
+    int taken;
+    int done;
+    int late;
+    int peak;
+    int offset;
+    taken = model.taken_peak.size();
+    done = events_done;
+    late = model.late_samples;
+    start = ahead(4);
+    peak = start + 2;
+    offset = frame_offset[index];
+    add_pulse(start, 1 + index % 6, 1200);
+    case (frame_kind[index])
+      "early": cut_words[peak + offset - 1] = 4 - frame_amount[index];
+      "late": late_words[peak + offset] = frame_amount[index];
+      "missing": begin
+        for (int count = 0; count < frame_amount[index]; count++) missing_frame[peak + offset + count] = 1;
+      end
+      default: burst_frames[peak + offset] = frame_amount[index];
+    endcase
+
+    // Crossing numbers restart during some of the cases
+    if (index % 5 == 2) bc0_request = 1;
+    wait_sample(start + 16);
+    drain();
+    expect_model(model.taken_peak.size() == taken + 1 && events_done == done + 1,
+                 $sformatf("one event with a %s frame (%0d) at sample p%s%0d", frame_kind[index], frame_amount[index],
+                           (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset));
+    expect_model(model.late_samples == late + frame_late[index],
+                 $sformatf("%0d window samples read before they were in", frame_late[index]));
+  endtask
+
+  task automatic test_frame();
+    set_pedestals(30);
+    noise_max = 4;
+    set_trigger(60, 4, 4);
+    write_reg('h04, 100);
+    write_reg('h05, 8);
+    auto_l1a = 1;
+    ready_mode = 1;
+    frame_kind.delete();
+    frame_offset.delete();
+    frame_amount.delete();
+    frame_late.delete();
+    for (int amount = 1; amount <= 3; amount++) begin
+      add_frame_case("early", -1, amount);
+      add_frame_case("early", 1, amount);
+      add_frame_case("early", 3, amount);
+      add_frame_case("early", 6, amount);
+      add_frame_case("late", -1, amount);
+      add_frame_case("late", 2, amount);
+      add_frame_case("late", 5, amount);
+    end
+    add_frame_case("missing", 0, 1);
+    add_frame_case("missing", 3, 1);
+    add_frame_case("missing", 1, 3);
+
+    // Frames in consecutive cycles after sample p+1 hold back the rest of the window. Sample p+2 is read in cycles
+    // 24 to 26 after the take, and with 35 such frames its word 3 comes after that.
+    add_frame_case("burst", 2, 33, 0);
+    add_frame_case("burst", 2, 35, 1);
+
+    // Every ring slot written before the first window
+    wait_sample(90);
+    foreach (frame_kind[index]) begin
+      frame_case(index);
+    end
+    read_counters();
+    report_capture();
+  endtask
+
+  // WINDOW START AND PEDESTAL INDEX AT THE BAND EDGES
+  // Pedestals step by 50 from strip to strip, so a pedestal taken from the wrong strip shows in every value.
+  int edge_starts [8] = '{-2, -1, 0, 1, 2, 3, 4, 5};
+
+  function automatic int edge_pedestal(int layer, int strip);
+    return 20 + 50 * strip + 5 * layer;
+  endfunction
+
+  task automatic test_edge_window();
+    int keys [$] = '{0, 1, 6, 7, 3};
+    int done;
+    int start;
+    int waited;
+    int window;
+    int strip;
+    int raw;
+    int expected;
+    int offset;
+    int layer;
+    logic [2879:0] stream;
+    noise_max = 0;
+    for (int index = 0; index < 48; index++) begin
+      write_reg('h40 + index, edge_pedestal(index / 8, index % 8));
+    end
+    set_trigger(200, 4, 4);
+    write_reg('h04, 30);
+    auto_l1a = 1;
+
+    // The charge at rest changes only once every pedestal is written, so the bench knows each hit decision
+    for (int index = 0; index < 48; index++) begin
+      baseline[index / 8][index % 8] = edge_pedestal(index / 8, index % 8) + 120 + 7 * (index % 8);
+    end
+    wait_cycles(100);
+    foreach (keys[key]) begin
+      done = events_done;
+      start = ahead();
+      add_pulse(start, keys[key], 1500);
+      waited = 0;
+      while (events_done == done && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      expect_model(events_done == done + 1 && event_strip == keys[key], $sformatf("event with key strip %0d", keys[key]));
+
+      // Header
+      window = edge_starts[keys[key]];
+      if (event_words[0][27:24] !== 4'(window) || event_words[0][23:21] !== 3'(keys[key])) begin
+        fail($sformatf("key strip %0d: header %h, expected window start %0d", keys[key], event_words[0], window));
+      end
+
+      // Data, from the samples sent and the pedestals written
+      for (int data_word = 0; data_word < DATA_WORDS; data_word++) begin
+        stream[32 * data_word +: 32] = event_words[data_word + 1];
+      end
+      for (int index = 0; index < 240; index++) begin
+        offset = index / 30;
+        layer = (index / 5) % 6;
+        strip = window + index % 5;
+        expected = 0;
+        if (strip >= 0 && strip <= 7) begin
+          raw = charge_of(sent_samples[(event_peak - 2 + offset) % 256], layer, strip);
+          expected = (raw > edge_pedestal(layer, strip)) ? raw - edge_pedestal(layer, strip) : 0;
+        end
+        if (int'(stream[12 * index +: 12]) != expected) begin
+          fail($sformatf("key strip %0d window sample %0d layer %0d position %0d: %0d, expected %0d", keys[key],
+                         offset, layer, index % 5, stream[12 * index +: 12], expected));
+        end
+      end
+    end
+    drain();
+    read_counters();
+    report_capture();
+  endtask
+
+  // TEST LISTS
+  // A run may name several tests, separated by commas. Every test after the first starts from both resets and the
+  // bench's defaults, as in a run of its own.
+  task automatic restart();
+    traffic_on = 0;
+    auto_l1a = 0;
+    auto_skip_percent = 0;
+    random_l1a_percent = 0;
+    skip_frames = 0;
+    stream_hold = 0;
+    early_commands = 0;
+    ready_mode = 0;
+    noise_max = 0;
+    checker_amplitude = 0;
+    release_wait = 8;
+    l1a_hold = 0;
+    l1a_request = 0;
+    bc0_request = 0;
+    second_cycle_l1a = 0;
+    second_cycle_bc0 = 0;
+    traffic_gap_min = 11;
+    traffic_gap_max = 16;
+    traffic_strip_max = 7;
+    cut_words.delete();
+    late_words.delete();
+    burst_frames.delete();
+    missing_frame.delete();
+    foreach (baseline[layer, strip]) baseline[layer][strip] = 0;
+    rst_n = 0;
+    reg_rst_n = 0;
+    #200;
+    rst_n = 1;
+    reg_rst_n = 1;
+    wait_cycles(20);
+    model.clear_logs();
+    auto_seen = 0;
+    readout_seen = 0;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":        test_workload();
+      "reset_core":      test_reset(1, 0);
+      "reset_reg":       test_reset(0, 1);
+      "reset_both":      test_reset(1, 1);
+      "peak":            test_peak();
+      "pedestal":        test_pedestal();
+      "busy":            test_busy();
+      "edge":            test_edge();
+      "edge_window":     test_edge_window();
+      "after_reset":     test_after_reset();
+      "reset_capture":   test_reset_capture();
+      "reset_readout":   test_reset_readout();
+      "backpressure":    test_backpressure();
+      "l1a":             test_l1a();
+      "frame":           test_frame();
+      "registers":       test_registers();
+      "drop_saturation": test_drop_saturation();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // WATCHDOG
   initial begin
     #(4ms);
@@ -1430,24 +1912,21 @@ module cfeb_tb;
   end
 
   initial begin
+    int first;
     void'($value$plusargs("test=%s", test_name));
     foreach (baseline[layer, strip]) baseline[layer][strip] = 0;
     start_up();
-    case (test_name)
-      "workload":     test_workload();
-      "reset_core":   test_reset(1, 0);
-      "reset_reg":    test_reset(0, 1);
-      "reset_both":   test_reset(1, 1);
-      "peak":         test_peak();
-      "pedestal":     test_pedestal();
-      "busy":         test_busy();
-      "edge":         test_edge();
-      "after_reset":  test_after_reset();
-      "backpressure": test_backpressure();
-      "l1a":          test_l1a();
-      "registers":    test_registers();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        if (first > 0) restart();
+        run_test(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    if (model.unwritten_reads > 0) begin
+      fail($sformatf("%0d history words read by a capture were never written", model.unwritten_reads));
+    end
     if (latency_seen >= 0) begin
       $display("FIGURE trigger_latency %0d", latency_seen);
       if (latency_seen > 14) fail($sformatf("trigger latency %0d cycles", latency_seen));

@@ -9,7 +9,9 @@ TB_RTL    = $(wildcard rtl/*.sv)
 TB_MODELS = $(wildcard tb/models/*.v)
 TB_FILES  = model/cfeb_model.sv tb/cfeb_tb.sv $(TB_MODELS) $(TB_RTL)
 
-TB_RUNS = workload reset_core reset_reg reset_both peak pedestal busy edge after_reset backpressure l1a registers
+# A run may hold several tests, separated by commas, because the sign-off bench takes at most twelve runs.
+TB_RUNS = workload reset_core reset_reg reset_both peak pedestal busy,drop_saturation edge,edge_window \
+  after_reset,reset_capture,reset_readout backpressure l1a,frame registers
 
 TB_BINARY = $(TB_BUILD)/obj/Vcfeb_tb
 
@@ -30,7 +32,7 @@ sim: $(TB_BINARY)
 	  $(TB_BINARY) +test=$$run +period_ns=$(TB_PERIOD) > $(TB_BUILD)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(TB_BUILD)/$$run.log | tail -n 1); \
-	  printf '%-14s %-12s %6.2f s\n' $$run "$$result" $$(echo "$$end - $$start" | bc); \
+	  printf '%-40s %-12s %6.2f s\n' $$run "$$result" $$(echo "$$end - $$start" | bc); \
 	  grep '^FIGURE' $(TB_BUILD)/$$run.log | sed 's/^/  /'; \
 	  if [ "$$result" != "BENCH PASS" ] || grep -q '%Error\|BENCH FAIL' $(TB_BUILD)/$$run.log; then failed=1; fi; \
 	done; \
