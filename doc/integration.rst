@@ -22,39 +22,75 @@ revision's to ``build/cfeb_eco/handoff/``. Both read the final routed
 database of their revision and build it first if needed. The two folders
 hold the same set of files.
 
-============================== ===================================================
-File                           Contents
-============================== ===================================================
-``cfeb.gds``                   merged layout with the standard cells and SRAMs,
-                               pin shapes also drawn on the metal's drawing layer
-``cfeb.lef``                   abstract with size, pins, antenna data and
-                               obstructions
-``cfeb.v``                     routed netlist without fill and tap cells, for
-                               timing and simulation
-``cfeb_pg.v``                  routed netlist with every cell and the supply
-                               connections, for LVS
-``cfeb_<corner>.spef``         extracted parasitics, for flat timing of the chip
-``cfeb_<mode>_<corner>.lib``   timing model of the block as one cell
-``cfeb_<mode>.sdc``            constraints of each mode in one file
-``cfeb_pins.txt``              pin order
-``cfeb.sha256``                checksums of the files above
-============================== ===================================================
+============================== ================================== ==================================
+File                           Contents                           Use at the chip
+============================== ================================== ==================================
+``cfeb.gds``                   merged layout with the standard    merged into the chip's GDS for
+                               cells and SRAMs, pin shapes also   DRC, LVS and tape-out
+                               drawn on the metal's drawing layer
+``cfeb.lef``                   abstract with size, pins, antenna  floorplan, placement, routing and
+                               data and obstructions              the chip's antenna check
+``cfeb.v``                     routed netlist without fill and    flat timing and gate-level
+                               tap cells                          simulation of the chip
+``cfeb_pg.v``                  routed netlist with every cell and LVS of the chip
+                               the supply connections
+``cfeb_<corner>.spef``         extracted parasitics               flat timing, with ``cfeb.v``
+``cfeb_<mode>_<corner>.lib``   timing model of the block as one   timing of the chip with the block
+                               cell                               as a macro
+``cfeb_<mode>.sdc``            constraints of each mode in one    flat timing, and the source of the
+                               file                               block's own exceptions
+``cfeb_pins.txt``              pin order                          pad ring, neighbours and the chip's
+                                                                  met5 grid
+``cfeb.sha256``                checksums of the files above       acceptance of a delivery
+============================== ================================== ==================================
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
 The parasitics are extracted with the sky130A rules for maximum, nominal
 and minimum interconnect at those corners in turn. The modes are ``func``
 and ``shift``.
 
-Each timing model is written in a session with only its own corner loaded,
-because a model written with several corners loaded takes the slow
-corner's clock-to-output at the fast corner too. The models are written
-without the driving cell of the constraints, because the chip drives the
-ports with its own cells and the driver's delay would otherwise be part of
-every arc.
-
 Use the ``func`` models for functional timing and the ``shift`` models for
 scan shift. They are not two corners of one cell, because each mode holds
 the test controls at its own values and so has its own set of arcs.
+
+The hand-off constraints stand alone. The layout flow leaves the clocks
+ideal until the tree is built and the test controls free. The hand-off
+files resolve both switches as the sign-off reads the routed block, with
+the clocks propagated and, in ``func``, ``scan_mode``, ``scan_en`` and the
+chain inputs held at 0. They source no other file.
+
+Timing models
+-------------
+
+Each model is written in a session with only its own corner loaded,
+because a model written with several corners loaded takes the slow
+corner's clock-to-output at the fast corner too. The models are timed
+from the hand-off constraints with two differences:
+
+- No driving cell. The chip drives the ports with its own cells, and the
+  driver's delay would otherwise be part of every arc.
+- No clock uncertainty. The chip applies its own.
+
+Every arc counts from the ``clk`` or ``reg_clk`` pin, so it holds the
+block's clock latency at the slew that the chip delivers to that pin.
+
+The models hold the block's on-chip variation derates (5% on cells and
+nets, 10% on the SRAMs). The model writer keeps them in the input checks
+but leaves them out of the clock-to-output arcs, which it writes the same
+with and without them. ``flow/handoff.tcl`` therefore scales each
+clock-to-output table by the design-wide derates of the constraints, the
+late group by 1.05 and the early group (the one with an ``sdf_cond``) by
+0.95. The late group must serve late paths and the early group early
+ones. The chip should not derate the ``cfeb`` cell again. The
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs stay without
+derates, as the insertion delay is counted.
+
+The resets are bounded inside the block by ``set_max_delay`` without clock
+latency, which no model can hold. Their ``func`` arcs are ordinary setup
+checks against the clock pin: the wire and setup time of the first
+synchronizer stage less that stage's clock latency. ``rst_n`` has arcs
+against both clocks and ``reg_rst_n`` against ``reg_clk``. In ``shift``
+they have none, because ``scan_mode`` holds both resets released.
 
 Pin order
 ---------
@@ -74,8 +110,10 @@ y_um     centre of the shape, from the lower left corner of the block
 ======== ==================================================================
 
 Edges are listed south, east, north and west. South and north pins are
-counted from the west end, east and west pins from the south end. A supply
-port has one line for each strap end.
+counted from the west end, east and west pins from the south end, by the
+centre of the shape. A supply port has one line for each strap end. Two
+overlapping shapes make up each strap end, together 3.2 um deep, so its
+centre lies 1.6 um inside the edge.
 
 Signal pins are on met2 on the south and north edges and on met3 on the
 east edge. The west edge carries only supply pins.
@@ -146,8 +184,14 @@ and ``ff`` corners. The chip clocks the ADC block and the serializers at
 system-synchronously. The chip's tree must therefore add the difference
 between 3.5 ns and the block's insertion delay ahead of the ``clk`` pin.
 The models give the block's own figure at each corner as the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``. The
-measured insertion delay and skew are in the results table of the README.
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, from
+the pin to the earliest and the latest register or SRAM clock pin, without
+derates. The clock check counts the same delay from the input of the
+constraints' driving cell (``sky130_fd_sc_hd__buf_4``) ahead of the pin,
+so its figure also holds that cell's delay. The measured insertion delay
+and skew are in the results table of the README, and ``make
+handoff-check`` prints both ends of each clock's tree as the models hold
+them.
 
 Once ``clk`` is balanced this way, the port budgets above count from the
 same clock edge as the neighbours' registers. A block clocked early or
@@ -171,10 +215,10 @@ access after a release is served.
   ``rst_n`` is asserted, and ``reg_ack`` is 0 while either reset is
   asserted.
 - The block bounds the wire from each reset pin to its synchronizers to
-  one ``clk`` period and has no hold check on it. The ``func`` models show
-  that bound as setup arcs of ``rst_n`` and ``reg_rst_n`` against the
-  clocks. The chip can time them so or keep its own rule for asynchronous
-  resets.
+  one ``clk`` period, without clock latency, and has no hold check on it.
+  The models cannot hold that bound (see Timing models). The chip should
+  keep its own rule for asynchronous resets, or time the bound flat from
+  the hand-off constraints.
 - ``scan_mode`` holds both resets released, so the chip's reset sources
   do not disturb scan shift.
 
@@ -233,7 +277,9 @@ applied to the routed base block as a script and adds or moves at most
 outline are the same in both.
 
 - The outline, pins, pin order and obstructions of the two abstracts are
-  the same, so the chip's floorplan and grid serve either revision.
+  the same, so the chip's floorplan and grid serve either revision. In
+  the build checked below, ``cfeb.lef``, ``cfeb_pins.txt`` and both
+  constraint files of the two revisions are the same byte for byte.
 - GDS, netlists, parasitics and timing models differ, and are swapped
   together.
 - The choice follows the readout unpacker of the off-detector trigger
@@ -248,15 +294,107 @@ Limits of the views
 
 - The SRAM macros have typical views only (``tt``, 1.8 V, 25 C). The
   ``ss`` and ``ff`` models use those views with a 10% derate on the
-  macros. Every figure that rests on an SRAM path is an estimate.
-- The models contain the block's on-chip variation derates (5% on cells
-  and nets, 10% on the SRAMs). The chip should not derate the ``cfeb``
-  cell again.
+  macros, and every figure that rests on them is an estimate. No port's
+  path reaches an SRAM, so the port arcs do not. The
+  ``min_clock_tree_path`` of ``clk`` at ``ss`` and ``tt`` ends at an SRAM
+  clock pin, and the load of that pin comes from the typical view, so that
+  arc is an estimate. The ``minimum_period`` arc covers every path inside
+  the block, those through the SRAMs included. In the build checked below
+  it is set at ``ss`` by a path from the pedestal bank into the hit
+  finder, which passes no SRAM.
 - The models hold the boundary arcs only. Paths from register to register
   inside the block, including the register port crossing, are timed by
   the block's own sign-off and are not repeated in them.
-- ``tp_shape[3]`` is constant in this build and ``reg_wdata[15:12]`` are
-  not read, and these pins have no arcs.
+- ``reg_wdata[15:12]`` are not read, and ``scan_en`` and ``scan_mode`` are
+  held in both modes. In ``func`` the scan chain ports are held as well.
+  These pins have no arcs.
 - The models carry no power tables.
 - The abstract has no inner wiring. An LVS of the chip must use the GDS
   and ``cfeb_pg.v``, because an LVS from the abstract reports false opens.
+
+Read-back check
+---------------
+
+``make handoff-check`` reads the base revision's views back, and ``make
+handoff-check-eco`` the ECO revision's. Each builds nothing and fails on a
+missing or empty view, a line it cannot parse, a missing section or any
+difference below. It runs in OpenROAD, so the timing is redone by a timer
+other than the router's.
+
+- Every view is present, begins as its format does, and matches
+  ``cfeb.sha256``, which lists exactly these views. ``cfeb.gds`` is the
+  layout's own GDS.
+- The constraints source nothing, hold no condition, read no flow
+  variable, create both clocks and propagate them.
+- The abstract's size is the die's. Its pins equal the final DEF's in
+  name, direction and use, and on every layer the union of each pin's
+  shapes equals the layout's, so layer, edge and position agree. Every
+  shape lies on an edge, no obstruction covers a pin, and every routing
+  layer is closed.
+- Every line of ``cfeb_pins.txt`` is one merged shape of the DEF, with its
+  edge, layer and centre to 1 nm, the edges come in the stated order and
+  each edge is numbered from 1 along it.
+- Each model is the library ``cfeb_<mode>_<corner>`` with one cell
+  ``cfeb``, the nominal temperature and voltage of its corner, and one pin
+  for each port of ``cfeb.v`` with its direction.
+- For each corner and mode, in a session of its own, the block is timed
+  from ``cfeb.v``, that corner's SPEF and the mode's hand-off constraints,
+  as the models are written (see Timing models), with each port against
+  one clock at a time. Every setup and hold arc of an input, both
+  clock-to-output groups of an output and the clock tree arcs are
+  compared with the timer, rise and fall, at two points: no slew and no
+  load, which falls on the first entry of every table, and 0.1 ns slew
+  with 20 fF load, between entries. An arc that one side has and the other
+  lacks fails as well. The clock pins' ``min_pulse_width`` and
+  ``minimum_period`` arcs are not compared.
+
+The two timers' delay calculators differ a little. On the views below the
+model and the timer differed by at most 4.5 ps on the ``func`` arcs and
+by 10.7 ps on a ``scan_out`` arc at ``ss`` (0.2% of 5.7 ns). We allow
+5 ps plus 0.5% of the timer's figure, which is three times the largest of
+these. It still fails on a derate left out (5% of an arc, about 28 ps on
+the shortest clock-to-output arc, 0.55 ns from ``reg_clk`` to ``reg_ack``
+at ``ff``) and on a table entry changed by 0.1 ns, both seen below. A
+model of another corner is off by far more, since the insertion delay of
+``clk`` alone is 3.26 ns at ``ss`` and 1.81 ns at ``tt``.
+
+The check was run on both revisions built from an earlier outline of the
+layout (die 2296.32 by 1640.16 um), after ``make handoff handoff-eco``:
+
+========== ====== ====== =============== =============== ===============
+Revision   Pins   Pin    Arcs compared   Largest         Result
+                  lines  per corner      difference
+                         (func, shift)
+========== ====== ====== =============== =============== ===============
+base       261    497    1888, 2008      10.7 ps         pass
+ECO        261    497    1888, 2008      10.6 ps         pass
+========== ====== ====== =============== =============== ===============
+
+On the views as first written, the check failed in three places, and
+``flow/handoff.tcl`` and ``scripts/handoff_sdc.tcl`` were changed:
+
+- The constraints propagated the clocks only when a flow variable was
+  set, so a chip's session timed the routed block with ideal clocks, and
+  the case analysis of the test controls hung on a second variable.
+- Every clock-to-output arc lacked the derates, by up to 0.29 ns at
+  ``ss`` (``ro_data[10]`` rising: 4.368 ns late and 4.366 ns early in the
+  model, against 4.585 ns and 4.149 ns in the timer), while every input
+  check agreed.
+- The pin table numbered the east edge by the lower end of each shape,
+  which in three places put a supply pin ahead of a signal pin whose
+  centre lies lower.
+
+It was also seen to fail on a copy with one pin moved in the abstract,
+with one entry of a model changed, with a SPEF removed, and with a line
+that it cannot parse in the abstract and in a model.
+
+Acceptance
+----------
+
+The views of both revisions are ready for the chip owner's acceptance,
+which takes place outside this repository. What we checked is the list
+above, on the build named there. The layout will change before the
+hand-off, and the views of the final layout must pass ``make handoff
+handoff-eco handoff-check handoff-check-eco`` before they are sent. The
+GDS is checked only as the layout's own file, and the netlists, SPEF and
+constraints only as far as the timing comparison reads them.

@@ -25,9 +25,25 @@ define handoff_views
 	ls -l $(1)/handoff
 endef
 
-.PHONY: handoff handoff-eco
+.PHONY: handoff handoff-eco handoff-check handoff-check-eco
 handoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/cfeb.gds $(HANDOFF_INPUTS)
 	$(call handoff_views,$(BUILD_DIR))
 
 handoff-eco: $(ECO_DIR)/6_final.odb $(ECO_DIR)/cfeb.gds $(HANDOFF_INPUTS)
 	$(call handoff_views,$(ECO_DIR))
+
+# READ-BACK CHECK
+# The views are read back against the final layout and timed again, one
+# corner and mode a session. The check reads what is in the folder and builds
+# nothing, so a missing view fails it.
+define handoff_check
+	mkdir -p $(1)/logs
+	HANDOFF_DIR=$(1)/handoff HANDOFF_LAYOUT=$(1) \
+	  openroad -no_init -exit scripts/handoff_check.tcl 2>&1 | tee $(1)/logs/handoff_check.log
+endef
+
+handoff-check:
+	$(call handoff_check,$(BUILD_DIR))
+
+handoff-check-eco:
+	$(call handoff_check,$(ECO_DIR))

@@ -29,14 +29,55 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
     }
   }
   close $model_channel
-
-  # The layout flow leaves the test controls free. The models hold them as
-  # the sign-off does, so that each mode keeps only its own arcs.
-  set ::scan_free 0
-  set ::clock_tree_built 1
   read_sdc $model_sdc
   file delete $model_sdc
-  write_timing_model -library_name cfeb_${mode}_$corner -cell_name cfeb $handoff_dir/cfeb_${mode}_$corner.lib
+  set model_file $handoff_dir/cfeb_${mode}_$corner.lib
+  write_timing_model -library_name cfeb_${mode}_$corner -cell_name cfeb $model_file
+
+  # OUTPUT DERATES
+  # The model writer keeps the timing derates in the input checks but leaves
+  # them out of the clock-to-output arcs, which come out the same with and
+  # without them. Those arcs are scaled here by the design-wide derates of the
+  # constraints, the early groups (the ones with an sdf_cond) by the early
+  # derate and the others by the late one. Transitions and the clock tree arcs
+  # stay as written, since the insertion delay is counted without derates.
+  foreach kind {early late} {
+    if {[llength [regexp -all -inline -line "^set_timing_derate -$kind (\\S+)\$" $constraints]] != 2} {
+      error "cfeb_$mode.sdc should set one design-wide $kind derate"
+    }
+    regexp -line "^set_timing_derate -$kind (\\S+)\$" $constraints -> derate($kind)
+  }
+  set channel [open $model_file]
+  set model [split [read -nonewline $channel] "\n"]
+  close $channel
+  set timing_type ""
+  set kind late
+  set factor ""
+  set scaled 0
+  set channel [open $model_file w]
+  foreach line $model {
+    regexp {^\s*timing_type\s*:\s*(\w+)} $line -> timing_type
+    if {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+      set timing_type ""
+      set kind late
+    } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+      set kind early
+    } elseif {[regexp {^\s*cell_(rise|fall)\s*\(} $line] && ![string match *clock_tree_path $timing_type]} {
+      set factor $derate($kind)
+      incr scaled
+    } elseif {$factor ne "" && [regexp {^\s*\}} $line]} {
+      set factor ""
+    } elseif {$factor ne "" && ![regexp {^\s*index_} $line]} {
+      set parts [split $line "\""]
+      for {set i 1} {$i < [llength $parts]} {incr i 2} {
+        lset parts $i [join [lmap value [split [lindex $parts $i] ,] { format %.5f [expr {$value * $factor}] }] ,]
+      }
+      set line [join $parts "\""]
+    }
+    puts $channel $line
+  }
+  close $channel
+  puts "cfeb_${mode}_$corner.lib: $scaled delay tables scaled by the derates $derate(early) and $derate(late)"
 } else {
   # NETLISTS
   # Fill and tap cells have no timing view, so the timing netlist leaves them
@@ -129,17 +170,22 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
   close $channel
 
   # PIN ORDER
-  # South and north pins count from the west, east and west pins from the south.
+  # South and north pins count from the west, east and west pins from the south,
+  # by the centre of the shape. A supply pin can start below a signal pin whose
+  # centre lies lower.
   set table [open $handoff_dir/cfeb_pins.txt w]
   puts $table [format "%-16s %-6s %5s %-6s %10s %10s" pin edge order layer x_um y_um]
   foreach edge {south east north west} {
-    set along [expr {$edge in {south north} ? 3 : 4}]
-    set order 0
-    foreach pin [lsort -integer -index $along [lsearch -all -inline -index 1 $pins $edge]] {
+    set centres {}
+    foreach pin [lsearch -all -inline -index 1 $pins $edge] {
       lassign $pin name edge layer x0 y0 x1 y1
-      incr order
-      puts $table [format "%-16s %-6s %5d %-6s %10.3f %10.3f" $name $edge $order [$layer getName] \
-        [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+      set centre [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+      lappend centres [list [lindex $centre [expr {$edge in {south north} ? 0 : 1}]] $name [$layer getName] {*}$centre]
+    }
+    set order 0
+    foreach entry [lsort -real -index 0 $centres] {
+      lassign $entry along name layer x y
+      puts $table [format "%-16s %-6s %5d %-6s %10.3f %10.3f" $name $edge [incr order] $layer $x $y]
     }
   }
   close $table

@@ -30,34 +30,63 @@ foreach clock [all_clocks] {
 
 # EXPANSION
 # Sourced files are copied in place, except the sign-off helper, whose
-# lookups are replaced by the registers found above.
-proc expand {path references} {
-  set text ""
-  set channel [open $path]
-  while {[gets $channel line] >= 0} {
+# lookups are replaced by the registers found above. The layout flow's
+# switches are resolved with the values set above (clocks propagated, test
+# controls held), so that the chip's scripts need no flow variables. The
+# comment above a switch speaks of the flow and goes with it.
+
+proc expand {lines references} {
+  set result {}
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
     if {[regexp {^\s*source\s+(\S+)} $line -> included]} {
       if {[string match /opt/signoff/* $included]} {
-        append text "# Budgets count from the mean clock arrival at the block's registers. Each\n"
-        append text "# clock's register below is the one nearest that mean at every corner.\n"
+        lappend result "# Budgets count from the mean clock arrival at the block's registers. Each"
+        lappend result "# clock's register below is the one nearest that mean at every corner."
         continue
       }
-      append text [expand $included $references]
+      set channel [open $included]
+      lappend result {*}[expand [split [read -nonewline $channel] "\n"] $references]
+      close $channel
+      continue
+    }
+    if {[regexp {^(\s*)if \{(.*)\} \{\s*$} $line -> indent condition]} {
+      set end [lsearch -exact -start $index [lmap body $lines { string trimright $body }] "$indent\}"]
+      if {$end < 0} {
+        error "no end of the condition: $line"
+      }
+      set body [lrange $lines $index+1 $end-1]
+      if {[lsearch -regexp $body {^\s*\}\s*else}] >= 0} {
+        error "a condition with an else branch is not resolved: $line"
+      }
+      while {[llength $result] && [regexp {^\s*#} [lindex $result end]] &&
+             ![regexp {^# [A-Z0-9 ]+$} [lindex $result end]]} {
+        set result [lrange $result 0 end-1]
+      }
+      if {[uplevel #0 [list expr $condition]]} {
+        set depth [expr {[string length [lindex [regexp -inline {^\s*} [lindex $body 0]] 0]] - [string length $indent]}]
+        set body [lmap body_line $body { regsub "^[string repeat { } $depth]" $body_line "" }]
+        lappend result {*}[expand $body $references]
+      }
+      set index $end
       continue
     }
     while {[regexp {\[at_mean_arrival (\w+)\]} $line match clock]} {
       if {![dict exists $references $clock]} {
-        error "$path: no reference register for $clock"
+        error "no reference register for $clock"
       }
       set line [string map [list $match [dict get $references $clock]] $line]
     }
-    append text $line "\n"
+    lappend result $line
   }
-  close $channel
-  return $text
+  return $result
 }
 
 foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
+  set channel [open $sdc]
+  set lines [split [read -nonewline $channel] "\n"]
+  close $channel
   set channel [open $handoff_dir/cfeb_$mode.sdc w]
-  puts -nonewline $channel [expand $sdc $references]
+  puts $channel [join [expand $lines $references] "\n"]
   close $channel
 }
