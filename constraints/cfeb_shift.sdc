@@ -5,12 +5,11 @@ create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
 
 # CLOCK SLEW
 # The trees are built to this slew at the slow corner. Their leaves aim at
-# 0.25 ns and their inner nets reach about 0.45 ns, and the clock gates that
-# drive their dozen registers themselves reach 0.6 ns. The tree builder gets its
-# own aims and does not see the limit, because with it in view the tree came
-# out 0.3 to 0.7 ns later.
+# 0.20 to 0.23 ns and their inner nets reach about 0.45 ns. The tree builder
+# gets its own aims and does not see the limit, because with it in view the
+# tree came out 0.3 to 0.7 ns later.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_max_transition 0.65 -clock_path [all_clocks]
+    set_max_transition 0.50 -clock_path [all_clocks]
 }
 
 # TEST CONTROLS

@@ -140,45 +140,53 @@ dict for {port entry} $macro_ports {
 # timing, it spent skew on purpose and its latency moved between 3.4 and 4.2 ns
 # at ss for placements that differed only slightly, while setup has over 1 ns
 # to spare without it. Without timing the builder's depth still moves by up to
-# three levels between placements that differ a little (3.12 to 3.86 ns at the
-# same leaf slew), so the tree is built at a few leaf slews around 0.25 ns and
-# the first one whose latest register is within the aim is kept, or else the
-# earliest of them. Routing added 0.15 to 0.25 ns to the builder's latency.
-#
-# A clock gate of a pedestal or threshold word is a leaf of the tree, at the
-# strongest size, and drives its dozen registers itself. Behind a buffer of
-# their own these registers were a level later than the rest and the latest
-# sinks of the tree. Half the levels get the wider wire of the non-default
-# rule, which took 0.09 ns off the routed latency.
-set latency_aim 3.3          ;# ns at ss, a margin to the limit for routing and the ECO
-set sink_slews {0.25 0.27 0.23 0.29}
-set small_group 16           ;# registers behind a gate that is a leaf
-set leaf_gate sky130_fd_sc_hd__sdlclkp_4
+# three levels with small changes of the placement or of its own settings
+# (3.12 to 3.86 ns at ss for the same settings, and 3.27 to 4.7 ns over leaf
+# slews of 0.25 to 0.29 ns and leaf spans of 100 to 160 um on one placement).
+# So the tree is built as trials at leaf slews, spans and sizes around 0.25 ns,
+# 120 um and 32 sinks, each judged on a global route of the whole design, and the first
+# whose latest sink is within the aim is kept, or else the earliest. The
+# builder's own figure came out 0.15 to 0.28 ns under the routed one, while
+# the global route's was within 0.02 ns of it. Half the levels get the wider
+# wire of the non-default rule, which took 0.09 ns off the routed latency.
+# Leaf slews above 0.27 ns put register clock pins over 0.15 ns at tt.
+set latency_aim 3.35         ;# ns at ss on global routes
 set tree_options [list \
   -root_buf $root_buffer \
   -buf_list $tree_buffers \
-  -sink_clustering_size $leaf_size \
-  -sink_clustering_max_diameter $leaf_diameter \
   -max_skew $skew_limit \
   -max_slew $tree_slew \
   -apply_ndr half \
   -no_timing]
-
-set leaf_gates {}
-foreach cell [get_cells *] {
-  if {![get_property $cell is_clock_gate]} continue
-  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-  if {[llength [get_pins -of_objects $net -filter "direction == input"]] > $small_group} continue
-  lappend leaf_gates $cell
-  replace_cell $cell $leaf_gate
+set trials {}
+foreach size [list $leaf_size 24] {
+  foreach diameter [list $leaf_diameter 100 140 160 80] {
+    foreach slew {0.25 0.27 0.23} {
+      lappend trials [list -sink_clustering_size $size -sink_clustering_max_diameter $diameter -max_sink_slew $slew]
+    }
+  }
 }
-puts "clock gates as leaves: [llength $leaf_gates]"
+
+proc routed_latency {} {
+  global min_layer max_layer min_clock_layer max_clock_layer setup_corner
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_clock_layer
+  foreach {layer adjustment} {met1 0.15 met2 0.05 met3 0.05 met4 0.0} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set latest 0.0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set arrival [rise_arrival $pin $setup_corner]
+    if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+  }
+  return $latest
+}
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 source tools/clock_tree.tcl
-lassign [build_clock_tree $tree_options $sink_slews $latency_aim $leaf_gates] sink_slew best_latency
-puts [format "tree kept: leaf slew %.2f ns, latest register %.3f ns at ss" $sink_slew $best_latency]
-
+lassign [build_clock_tree $tree_options $trials $latency_aim routed_latency] kept best_latency
+puts [format "tree kept: %s, latest sink %.3f ns at ss on global routes" $kept $best_latency]
 
 # small clock domains
 # A clock of a few registers can be left without a tree, driven from its port

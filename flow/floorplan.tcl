@@ -698,13 +698,15 @@ tapcell -distance 14 -tapcell_master $tap_cell
 
 # ECO RESERVE
 # The window start register of the copy engine sits where the read channel
-# opens onto the logic column. An empty area of 60 x 27 um beside it holds the
+# opens onto the logic column. An empty area of 59.8 x 27.2 um beside it holds the
 # edge-window clamp of the ECO revision, which deletes these blockages first.
 # They are hard, because the placer fills a soft blockage, and they leave out
 # the taps, which the legalizer will not have under a blockage.
 set reserve_x0 [dbu [snap_up [expr {$strip_east + 10.0}] $core_x0 $site_width]]
 set reserve_y0 [dbu [snap_up [expr {($row1_y + $history_height + $row2_y) / 2.0 - 13.6}] $core_y0 $row_height]]
-set reserve_x1 [expr {$reserve_x0 + [dbu 60.0]}]
+# Its width is a whole number of sites. Ending 0.2 um off the site grid, it left
+# a sliver that no filler fits, and the wells on either side broke nwell.2a.
+set reserve_x1 [expr {$reserve_x0 + [dbu [expr {130 * $site_width}]]}]
 set reserve_y1 [expr {$reserve_y0 + [dbu [expr {10 * $row_height}]]}]
 set reserve_taps {}
 foreach inst [$block getInsts] {
@@ -729,7 +731,7 @@ for {set y $reserve_y0} {$y < $reserve_y1} {incr y [dbu $row_height]} {
     set blocked_area [expr {$blocked_area + [um [expr {$x1 - $x0}]] * $row_height}]
   }
 }
-note [format "ECO reserve at (%.2f %.2f), 60.0 x %.2f um, %d taps kept" [um $reserve_x0] [um $reserve_y0] [expr {10 * $row_height}] [llength $reserve_taps]]
+note [format "ECO reserve at (%.2f %.2f), %.2f x %.2f um, %d taps kept" [um $reserve_x0] [um $reserve_y0] [um [expr {$reserve_x1 - $reserve_x0}]] [expr {10 * $row_height}] [llength $reserve_taps]]
 
 # PINS
 # Every port is given its edge by interface. The ADC bus lies in bit order (so
@@ -809,11 +811,12 @@ set column_x1 [expr {$core_x1 - 20.0}]
 spread_pins [dict get $edge_ports south] $pin_ver_layer south $column_x0 $column_x1 $met2_pitch 0.23
 spread_pins [dict get $edge_ports north] $pin_ver_layer north $column_x0 $column_x1 $met2_pitch 0.23
 
-# The clock pin stands at the middle of the north edge, not over the logic
-# column. The latest clock sinks are the history macros' clock pins at the west
-# end of the stack, and the tree has to be balanced to them, so the pin goes
-# where the longest way to a sink is shortest.
-set clock_x [expr {0.23 + round(($die_width / 2.0 - 0.23) / $met2_pitch) * $met2_pitch}]
+# The clock pin stands on the north edge over the vertical routing strip at the
+# stack's east edge. From there the trunk runs down the strip, past every
+# channel's mouth, with the logic column beside it. From the middle of the
+# north edge it had to find its way round the event buffers, and the trees came
+# out 0.2 ns later on the same placement.
+set clock_x [expr {0.23 + round(($strip_east - 0.23) / $met2_pitch) * $met2_pitch}]
 place_pin -pin_name clk -layer $pin_ver_layer -location [list $clock_x [expr {$die_height - 0.5}]] \
   -pin_size {0.3 1.0} -force_to_die_boundary
 
