@@ -252,63 +252,117 @@ after ``and2_0`` was barred and the constraints changed.
 Floorplan
 ---------
 
-The outline is set by the macro stack. The eight macros stand in three
-rows at the west: row 1 holds the history macros of layers 0 to 2 (R0),
-row 2 those of layers 3 to 5 (MX), and row 3 the two event buffers (R0).
-Each history column holds layers L and L+3, so the read data of all six
-history macros faces the channel between rows 1 and 2, where the read
-slices sit. No macro is rotated, because their pins are on met4 at the
-top and bottom edges and on met3 at the sides.
+The eight macros stand in three rows at the west: row 1 holds the history
+macros of layers 0 to 2 (R0), row 2 those of layers 3 to 5 (MX), and row 3
+the two event buffers (R0). Each history column holds layers L and L+3, so
+the read data of all six history macros faces the channel between rows 1
+and 2, where the read slices sit. No macro is rotated, because their pins
+are on met4 at the top and bottom edges and on met3 at the sides. The logic
+column stands east of the stack. ``flow/floorplan.tcl`` derives every size
+below by query from the netlist, the LEF pin map and the locked limits, and
+writes the figures to ``reports/floorplan/floorplan.rpt``.
 
-Keep-outs and channels are sized from the LEF pin map. A keep-out is as
-deep as the tracks needed to escape the pins on that edge, and a channel
-carries its nets on met1 to met4 between the keep-outs of the two rows.
+Outline
+~~~~~~~
 
-================== ===== ============ ==========
-Channel            Nets  Keep-outs    Width
-================== ===== ============ ==========
-south band         110   24.48 um     64.48 um
-rows 1 and 2       383   2 x 8.16 um  178.53 um
-rows 2 and 3       178   2 x 24.48 um 88.96 um
-north band         67    21.76 um     61.76 um
-west corridor      17                 25.30 um
-================== ===== ============ ==========
+Utilization is the standard-cell area (scan flops at their scan twin's
+area, and taps) over the placeable area, which is the core less the
+macros, their keep-outs, the gaps between macros, the west corridor and
+the channels' routing strips. The outline is 1.4:1 with the long edge
+south. It is solved from 46% together with the channels, and the locked
+die area of at most 2,830,000 um2 bounds it.
 
-The channel between rows 1 and 2 is budgeted for every window flop of
-the six slices, because the placer is free to put the slice registers
-anywhere along it. The slices merge their windows column by column, so
-the bus that runs along the channel to the copy engine is 60 bits wide.
+========================================= ===================================
+Figure                                    Value
+========================================= ===================================
+standard cells with scan flops and taps   374,389 um2 at the floorplan, 388,096 um2 with taps
+macros                                    1,713,352 um2
+outline solved at 46%                     2.93 mm2, routing strips at 0.67 of their nets
+die at the goal                           1990.88 x 1419.84 um, 2,826,731 um2, 1.402:1
+core                                      1970.64 x 1398.08 um
+macro rows                                1,211.54 um of the core height
+keep-outs, gaps, corridor and strips      267,444 um2
+start utilization                         50.1%
+logic column                              457.24 um wide
+========================================= ===================================
 
-================================ ============================
-Figure                           Value
-================================ ============================
-macro stack                      1585.16 x 1618.38 um
-core                             2276.08 x 1618.40 um
-die                              2296.32 x 1640.16 um (1.4:1)
-logic column                     690.92 um wide
-standard cells with scan flops   371,206 um2
-macros                           1,713,352 um2
-keep-outs                        231,326 um2
-start utilization                23.1%
-================================ ============================
+Sized this way the channels need more area than the plan's estimate of
+231,326 um2 of keep-outs, so 46% gives a die of 2.93 mm2, over the goal.
+The die is set to the goal, the routing strips share the height that is
+left in proportion to their nets (0.50 of what they need at the floorplan's
+track count), and the start is 50.1%, outside the two points that the
+floorplan check allows. The routing strips took what was left because the
+global route, not the estimate, decides whether a channel fits (Runs, r09).
 
-Utilization is the standard-cell area (scan flops and taps included) over
-the placeable area, which is the core less the macros and their
-keep-outs. At 29,000 cells the logic needs far less than the 0.36 mm2
-below which the macro stack sets the outline, so the start is 23.1%
-instead of 46%. We report it and do not pad the design.
+Channels
+~~~~~~~~
 
-The logic column east of the stack holds, from south to north, the input
-registers, hit finder and banks over the ADC pins, the pattern finder
-beside the ``tp_*`` pins, the queue manager, and the register file and
-formatter beside the ``ro_*`` pins. Soft blockages keep the placer out of
-the channel mouths, and a 60 by 27 um area beside the copy engine's
-window control is kept free for the ECO's cells.
+A channel is, from each macro edge outward, the pin access keep-out, a
+strip of rows for the cells that serve the pins, and a routing strip
+without rows for the nets that run along the channel. Its busiest
+cross-section is the mouth at the logic column, where every such net
+passes. A register that serves a macro pin sits at that pin, so the net
+between them takes no track along the channel. The history macros' read
+data and read address are registered at the pins (read slices and read
+address registers at the macros' south-east corners), so the read
+channel carries the 60-bit window bus and the slice controls and every
+write-side channel the shared read address. The other nets along a
+channel are counted by query from the macro pins that face it, a pin on a
+side going with the channel nearer to it.
+
+- Keep-outs are two rows in front of an edge with signal pins, one row in
+  front of an edge without, and ten sites beside a side with pins. The
+  east column's east side gets a 10 um vertical routing strip, because the
+  nets of every channel turn north or south there.
+- Cell strips are two rows on each history macro's write edge (read
+  address registers and repair buffers) and six rows on each side of the
+  read channel, from the slices' 26,560 um2 at 60%.
+- Routing strips carry their nets on met1 and met3 at a global route
+  adjustment of 0.2, 3.53 tracks per um. A cell strip's own wiring is
+  budgeted as half its height again of routing strip.
+- The gaps between the macros of a row hold no rows and are 24.38 um wide,
+  from the pins of the two sides that face them. With rows, the placer
+  filled 40 um gaps with slice logic and their vertical layers ran 30 to
+  55% over. The gap between the event buffers is the only way between
+  channel 2-3 and the north band west of the logic column, and is twice as
+  wide.
+- The west corridor is 25.30 um and carries the ``addr0``, ``csb0``,
+  ``web0`` and event buffer ``clk0`` pins of the west column.
+
+============== ===== ========== ========== ================= ==========
+Channel        Nets  Keep-outs  Cell rows  Routing (needed)  Width
+============== ===== ========== ========== ================= ==========
+south band     115   5.44 um    5.44 um    10.88 (35.30) um  27.52 um
+rows 1 and 2   90    10.88 um   32.64 um   21.76 (41.82) um  71.70 um
+rows 2 and 3   196   10.88 um   10.88 um   32.64 (60.97) um  59.56 um
+north band     68    5.44 um    5.44 um    10.88 (21.99) um  27.76 um
+============== ===== ========== ========== ================= ==========
+
+The widths include each SRAM's raise onto the 6.9 um grid and one row of
+routing strip moved from the south band to each of the read channel and
+channel 2-3, where the first global routes ran a track over while the
+south band used 62 to 71% of its met3. The south band takes what the
+rounding leaves.
+
+Logic column and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The logic column holds, from south to north, the ADC pin registers, hit
+finder and banks over the ADC pins, the pattern finder beside the
+``tp_*`` pins, the queue manager, and the register file and formatter
+beside the ``ro_*`` pins. The 144 ADC pin registers are held in a 40 um
+band along the column's south edge, over their pins, because placed
+freely some went 500 um north and their hold delay cells drove that wire
+past the slew limit. Soft blockages keep the first 40 um of each cell
+strip at the channel mouths for repair buffers, and a 60 by 27 um area
+beside the copy engine's window start register, where the read channel
+opens onto the column, is kept free for the ECO's cells.
 
 Pins are placed by script from the port list: the 145 ADC pins in layer
 order along the south edge under the logic column, the fast commands,
-clock, resets, register port and scan on the north edge, and the trigger
-primitive and readout stream on the east edge.
+resets, register port and scan on the north edge over the column, the
+clock pin at the middle of the north edge, and the trigger primitive and
+readout stream on the east edge.
 
 Power
 -----
@@ -332,29 +386,35 @@ through AND cells with ``scan_mode``, so they are low in functional mode.
 Clock tree
 ----------
 
-The clock pin stands at the middle of the north edge. The latest sinks
-are the history macros' clock pins and the read slices at the west end of
-the stack, and the tree is balanced to them, so the pin goes where the
-longest way to a sink is shortest (about 2.8 mm).
+The clock pin stands at the middle of the north edge, where the longest
+way to a sink is shortest. The tree is built balanced, without looking at
+the data paths, from ``clkbuf_16`` and ``clkbuf_8`` cells, with leaves of
+up to 32 sinks within 120 um and a 0.25 ns skew limit. Half its levels
+get a wide non-default rule.
 
-- The tree is built balanced, without looking at the data paths, from
-  ``clkbuf_16`` and ``clkbuf_8`` cells, with leaves of up to 32 sinks
-  within 120 um, a 0.25 ns skew limit, 0.40 ns slew inside the tree and
-  0.30 ns at the sinks at ss (the register clock pins then stay under
-  0.15 ns at tt). The root nets get a non-default rule.
+- The 54 clock gates of 16 registers or fewer (pedestal and threshold
+  words) are leaves of the tree at ``sdlclkp_4`` and drive their registers
+  themselves. Behind a buffer of their own these registers were a level
+  later than the rest.
+- The builder's depth moved by up to three levels between placements
+  that differed a little (3.12 to 3.86 ns at ss for the same settings,
+  Runs, r09). The tree is therefore built at leaf slews of 0.25, 0.27,
+  0.23 and 0.29 ns in turn, and the first whose latest register is within
+  3.3 ns at ss is kept, or else the earliest. Routing added 0.15 to
+  0.25 ns to the builder's figure.
 - An SRAM clock pin with partner registers within 120 um gets a leaf
-  buffer of its own beside the nearest partner leaf, fed from the same
-  net, so that it arrives with them. The others stay on the tree.
+  buffer, or a chain of them, from the nearest free leaf. The chain starts
+  as many levels above that leaf as it has buffers, so that it arrives
+  with the leaf's registers. The others stay on the tree.
 - The ``reg_clk`` tree has 48 sinks and a single level.
 - Insertion delay must stay at or below 3.5 ns at ss and ff, where the
-  chip balances the ADC block and the serializers. The tree stage stops
-  when its estimate is over, and the own clock check reads the extracted
-  layout at every corner and mode.
-
-The tree builder's latency moved by up to 0.7 ns between placements that
-differed only slightly (Runs, r06), so the margin below the 3.5 ns limit
-is about 0.1 ns and must be checked again after any change to the
-placement.
+  chip balances the ADC block and the serializers. Both modes limit the
+  slew on clock paths to 0.65 ns once the tree stands: the leaves aim at
+  0.25 ns, the inner nets reach about 0.45 ns, and the gates that drive
+  their registers themselves reach 0.6 ns at ss. The tree builder does not
+  see that limit, because with it the tree came out 0.3 to 0.7 ns later.
+  ``make clock-check`` reads insertion delay, skew and the slew at every
+  pin of the tree at every corner and mode of the extracted layout.
 
 Sign-off configuration
 ----------------------
@@ -386,12 +446,17 @@ edge-window clamp was applied to a copy and compared with the base: only
 the data inputs of the window-start register differ (Thulite-CFEB
 edge-window clamp ECO).
 
+The first layout's outline was set by the macro stack (die 2296.32 x
+1640.16 um, 3,766,300 um2, start 23.1%) and signed off as run r07. It was
+replaced by the outline of the floorplan section, which the locked die
+area of 2,830,000 um2 bounds.
+
 ================ =====================================
 Frozen figure    Value
 ================ =====================================
-die              2296.32 x 1640.16 um, 3,766,300 um2
-core             2276.08 x 1618.40 um, 3,683,608 um2
-start            23.1% of the placeable area
+die              1990.88 x 1419.84 um, 2,826,731 um2
+core             1970.64 x 1398.08 um, 2,755,101 um2
+start            50.1% of the placeable area
 ================ =====================================
 
 ECO revision

@@ -20,6 +20,9 @@ r05  5eb4f80   sign-off            +1.054    0       +0.046    0            0   
 r06  acc0144   GDS                 +0.99     0       +0.05     0            0        not read
 r07  acc0144   sign-off, PASS      +1.107    0       +0.058    0            0        437,465 um2
 r08  4cf8e07   ECO sign-off, PASS  +1.107    0       +0.058    0            0        437,535 um2
+r09  a30597b   GDS, die at the     +0.48     0       +0.09     2 edges, all 0        not read
+               goal                                            with free
+                                                               tracks
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
@@ -34,6 +37,7 @@ Records:
 - `r06: the clock tree built without timing <r06_clock_tree_build.rst>`_
 - `r07: sign-off passes on the base revision <r07_signoff_pass.rst>`_
 - `r08: the ECO revision signed off <r08_eco_signoff.rst>`_
+- `r09: the stack at the die goal <r09_new_outline.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record``.
