@@ -523,6 +523,10 @@ foreach inst $created {
     $iterm connect $source_copy([$net getName])
   }
 }
+# A source buffer beside its driver needs a gap of its own width in the rows
+# around it. In the logic column at the smaller outline the fill within 10 um
+# left no such gap, so the fill goes from a wider window there.
+set clear_source_x [expr {30 * $dbu}]
 foreach buffer $source_buffers {
   lassign [$buffer getLocation] x y
   foreach inst [$block getInsts] {
@@ -530,7 +534,7 @@ foreach buffer $source_buffers {
       continue
     }
     set box [$inst getBBox]
-    if {[$box xMax] > $x - $clear_x && [$box xMin] < $x + $clear_x && [$box yMax] > $y - $row_height && [$box yMin] < $y + 2 * $row_height} {
+    if {[$box xMax] > $x - $clear_source_x && [$box xMin] < $x + $clear_source_x && [$box yMax] > $y - 3 * $row_height && [$box yMin] < $y + 4 * $row_height} {
       odb::dbInst_destroy $inst
       incr fill_taken
     }
