@@ -6,7 +6,9 @@ by reviewers who had no part in it. Each finding below came with a
 failing case, and the plan was changed before the RTL was written. Later
 findings, from a second reading of the plan, follow in their own table.
 Each row names the testbench run or flow run that covers it. Testbench
-runs are named by their ``+test=`` plusarg.
+runs are named by test, and the bench groups several tests into one
+``+test=`` plusarg where the sign-off command's twelve runs would not
+hold them all.
 
 First review
 ------------
@@ -77,3 +79,58 @@ S5   The width and phase of ``fc_l1a`` and         medium   Both are one crossin
      ``fc_bc0`` were not defined, so an L1A can             crossings of ``adc_frame``, and are acted on
      be lost or counted twice.                              only in the first cycle of a crossing.
 ==== ============================================ ======== =============================================== ==========================================
+
+Floorplan review
+----------------
+
+The first layout followed the plan's outline estimate. The outline was
+then derived again from the channels, and that plan was read by a
+reviewer who had no part in it and got only the requirements and the
+specification. R11 is the finding from the first layout, F1 to F8 those
+of that reading.
+
+==== ============================================ ======== =============================================== ==========================================
+#    Failing case                                  Severity Fix or reason for none                          Covered by
+==== ============================================ ======== =============================================== ==========================================
+R11  The plan's outline estimate sized channels    high     The outline is derived from 46% with the         floorplan check (die against the goal,
+     by the pins on their edges and let the                 measured cell area and bounded by the locked     aspect ratio, start utilization, region
+     macro stack set it: a die of 2,296 by                  die goal. Channels are sized by the nets that    densities), global route record with
+     1,640 um at 23.1%, a 178.5 um read channel             run along them, with registers at the pins       overflow by channel (Runs, r09),
+     and empty corners in the logic column.                 they serve.                                      ``die_area_um2`` in every sign-off run
+F1   By the plan's own track count the south       high     None in the layout. The count credits the        global route by channel (Runs, r09):
+     band's 10.88 um routing strip holds 38 of              routing strip alone, while the router also       south band at 80% of met1 and 77% of
+     its 115 nets, and the row moved out of it              uses met3 over the cell strips. The row moves    met3, no edge over its tracks
+     took 19 tracks from the tightest channel.              were made on the router's usage.
+F2   Channel 2-3 holds about 165 tracks by the     high     None in the layout, for the same reason. The     global route by channel (Runs, r09):
+     plan's full-width count for 196 to 201                 pin-based count overstates what the router       channel 2-3 at 76% of met1 and 66% of
+     nets, and the plan's own first route                   sees, because the write data of the macros       met3
+     disagrees with its counts.                             ahead thins out along the channel; the
+                                                            channel was sized on the router's usage.
+F3   The nets of every channel turn at the mouth   high     The 10 um east strip and the smaller cuts of     global route (2 to 9 edges over the
+     into the logic column, where the east strip            the routing stage closed the column's edge;      adjusted capacity, all with free
+     gives about 26 vertical tracks and the                 routing strips reaching into the column were     tracks), detailed route without
+     column's own rows take half the rest.                  not tried.                                       violations (Runs, r09)
+F4   A tree at 3.29 ns by the builder passes the   high     Trials are judged on a global route of the       ``make clock-check`` on the extracted
+     3.3 ns aim and routes to 3.54 ns, and when             whole design (within 0.02 ns of the routed       layout, every sink at every corner and
+     no trial passes the earliest is kept, however          figure), the clock pin moved over the east       mode; ``make signoff`` fails above
+     late.                                                  strip, the tree stage stops above 3.5 ns and     3.5 ns
+                                                            the clock check fails the sign-off target.
+F5   The locked 2.83 mm2 die cannot reach 46%      high     None in the repository: the die goal is          floorplan check, ``signoff/pending``
+     under the plan's definition, which gives               locked. The die is kept at the goal and the
+     50.1%, and the plan's solve needs 2.93 mm2.            start utilization stands in the pending list.
+F6   Gates that drive their bank registers as      medium   Gates no longer drive their registers as         ``make clock-check``, sign-off clock
+     leaves put those registers a gate later and            leaves. Tried, they also broke the sign-off      slew at tt
+     at 0.6 ns of slew against a 0.65 ns limit.             limit of 150 ps at tt on 600 pins.
+F7   The north band count leaves out the event     low      The count takes every pin that faces the band,   global route by channel (Runs, r09):
+     buffers' read address and the clock root.              side pins by the channel nearer to them; the     north band at 99% of met1 and 91% of
+                                                            clock trunk now runs in the east strip.          met3, no edge over its tracks
+F8   Smaller faults in the text: the core area,    low      Corrected in the specification.                  none needed
+     the cell strip rule, the window bus width,
+     where the read address registers stand, and
+     the size of the ECO area.
+==== ============================================ ======== =============================================== ==========================================
+
+The reviewer found no fault in the outline arithmetic, the read channel,
+the gaps and corridor, the logic column's density after repair and the
+tree (59 to 62% by its estimate), the pins, the ECO area or the power
+feed.

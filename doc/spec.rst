@@ -123,8 +123,9 @@ copy engine then loads the window start (the key strip less 2) into one
 register, reads the six history macros in lockstep one sample (three
 words) at a time from p-2 to p+5, extracts the five-strip window in the
 read slice beside each macro, and packs the 360 bits of a sample into a
-bit stream that leaves 64 bits a cycle into the event buffers. Only this
-64-bit path runs along the channel to the copy engine.
+bit stream that leaves 64 bits a cycle into the event buffers. The slices
+merge their windows column by column, so one 60-bit window bus runs along
+the read channel to the copy engine.
 
 The slot entry, the header's window start and the formatter's pedestal
 index all come from the value stored with the slot, so the ECO revision
@@ -275,7 +276,7 @@ die area of at most 2,830,000 um2 bounds it.
 ========================================= ===================================
 Figure                                    Value
 ========================================= ===================================
-standard cells with scan flops and taps   374,389 um2 at the floorplan, 388,096 um2 with taps
+standard cells with scan flops           374,389 um2, 388,096 um2 with the taps
 macros                                    1,713,352 um2
 outline solved at 46%                     2.93 mm2, routing strips at 0.67 of their nets
 die at the goal                           1990.88 x 1419.84 um, 2,826,731 um2, 1.402:1
@@ -303,10 +304,11 @@ without rows for the nets that run along the channel. Its busiest
 cross-section is the mouth at the logic column, where every such net
 passes. A register that serves a macro pin sits at that pin, so the net
 between them takes no track along the channel. The history macros' read
-data and read address are registered at the pins (read slices and read
-address registers at the macros' south-east corners), so the read
-channel carries the 60-bit window bus and the slice controls and every
-write-side channel the shared read address. The other nets along a
+data and read address are registered at the pins (read slices on the
+read edge, read address registers at each macro's write-side east
+corner, where most ``addr1`` pins are), so the read channel carries the
+60-bit window bus and the slice controls and every write-side channel the
+shared read address. The other nets along a
 channel are counted by query from the macro pins that face it, a pin on a
 side going with the channel nearer to it.
 
@@ -314,9 +316,12 @@ side going with the channel nearer to it.
   front of an edge without, and ten sites beside a side with pins. The
   east column's east side gets a 10 um vertical routing strip, because the
   nets of every channel turn north or south there.
-- Cell strips are two rows on each history macro's write edge (read
-  address registers and repair buffers) and six rows on each side of the
-  read channel, from the slices' 26,560 um2 at 60%.
+- Cell strips are two rows on each macro edge outside the read channel
+  (read address registers, repair buffers and the first cells of the
+  nets) and six rows on each side of the read channel, from the slices'
+  26,560 um2 at 60%. Without rows on the event buffers' edges the logic
+  column alone took the cells and the global route overflowed by tens of
+  thousands of tracks.
 - Routing strips carry their nets on met1 and met3 at a global route
   adjustment of 0.2, 3.53 tracks per um. A cell strip's own wiring is
   budgeted as half its height again of routing strip.
@@ -354,15 +359,15 @@ beside the ``ro_*`` pins. The 144 ADC pin registers are held in a 40 um
 band along the column's south edge, over their pins, because placed
 freely some went 500 um north and their hold delay cells drove that wire
 past the slew limit. Soft blockages keep the first 40 um of each cell
-strip at the channel mouths for repair buffers, and a 60 by 27 um area
+strip at the channel mouths for repair buffers, and an area of ten rows by 59.8 um
 beside the copy engine's window start register, where the read channel
 opens onto the column, is kept free for the ECO's cells.
 
 Pins are placed by script from the port list: the 145 ADC pins in layer
 order along the south edge under the logic column, the fast commands,
 resets, register port and scan on the north edge over the column, the
-clock pin at the middle of the north edge, and the trigger primitive and
-readout stream on the east edge.
+clock pin on the north edge over the stack's east strip, and the trigger
+primitive and readout stream on the east edge.
 
 Power
 -----
@@ -386,22 +391,24 @@ through AND cells with ``scan_mode``, so they are low in functional mode.
 Clock tree
 ----------
 
-The clock pin stands at the middle of the north edge, where the longest
-way to a sink is shortest. The tree is built balanced, without looking at
-the data paths, from ``clkbuf_16`` and ``clkbuf_8`` cells, with leaves of
-up to 32 sinks within 120 um and a 0.25 ns skew limit. Half its levels
-get a wide non-default rule.
+The clock pin stands on the north edge over the vertical routing strip at
+the stack's east edge, so that the trunk runs down that strip past every
+channel's mouth with the logic column beside it. From the middle of the
+north edge the trunk had to find its way round the event buffers, and the
+trees came out about 0.2 ns later on the same placement. The tree is built
+balanced, without looking at the data paths, from ``clkbuf_16`` and
+``clkbuf_8`` cells with a 0.25 ns skew limit. Half its levels get a wide
+non-default rule, which took 0.09 ns off the routed latency.
 
-- The 54 clock gates of 16 registers or fewer (pedestal and threshold
-  words) are leaves of the tree at ``sdlclkp_4`` and drive their registers
-  themselves. Behind a buffer of their own these registers were a level
-  later than the rest.
-- The builder's depth moved by up to three levels between placements
-  that differed a little (3.12 to 3.86 ns at ss for the same settings,
-  Runs, r09). The tree is therefore built at leaf slews of 0.25, 0.27,
-  0.23 and 0.29 ns in turn, and the first whose latest register is within
-  3.3 ns at ss is kept, or else the earliest. Routing added 0.15 to
-  0.25 ns to the builder's figure.
+- The builder's depth moves by up to three levels with small changes of
+  the placement or of its own settings (Runs, r09). The tree is therefore
+  built as trials over leaf sizes of 32 and 24 sinks, leaf spans of 80 to
+  160 um and leaf slews of 0.23 to 0.27 ns at ss, each judged on a global
+  route of the whole design. The first trial whose latest sink is within
+  3.35 ns at ss is kept, or else the earliest. The global route's figure
+  came within 0.02 ns of the routed one, while the builder's own was 0.15
+  to 0.28 ns low.
+- Leaf slews above 0.27 ns put register clock pins over 0.15 ns at tt.
 - An SRAM clock pin with partner registers within 120 um gets a leaf
   buffer, or a chain of them, from the nearest free leaf. The chain starts
   as many levels above that leaf as it has buffers, so that it arrives
@@ -409,12 +416,12 @@ get a wide non-default rule.
 - The ``reg_clk`` tree has 48 sinks and a single level.
 - Insertion delay must stay at or below 3.5 ns at ss and ff, where the
   chip balances the ADC block and the serializers. Both modes limit the
-  slew on clock paths to 0.65 ns once the tree stands: the leaves aim at
-  0.25 ns, the inner nets reach about 0.45 ns, and the gates that drive
-  their registers themselves reach 0.6 ns at ss. The tree builder does not
-  see that limit, because with it the tree came out 0.3 to 0.7 ns later.
-  ``make clock-check`` reads insertion delay, skew and the slew at every
-  pin of the tree at every corner and mode of the extracted layout.
+  slew on clock paths to 0.50 ns once the tree stands. The leaves aim at
+  0.18 to 0.22 ns and the inner nets reach about 0.45 ns at ss. The tree
+  builder does not see that limit, because with it the tree came out 0.3
+  to 0.7 ns later. ``make clock-check`` reads insertion delay, skew and
+  the slew at every pin of the tree at every corner and mode of the
+  extracted layout, and fails where one is over.
 
 Sign-off configuration
 ----------------------
@@ -455,7 +462,7 @@ area of 2,830,000 um2 bounds.
 Frozen figure    Value
 ================ =====================================
 die              1990.88 x 1419.84 um, 2,826,731 um2
-core             1970.64 x 1398.08 um, 2,755,101 um2
+core             1970.64 x 1398.08 um, 2,755,112 um2
 start            50.1% of the placeable area
 ================ =====================================
 

@@ -104,26 +104,39 @@ Clock tree
 ----------
 
 The tree builder's latency at ss moved between 3.12 and 3.86 ns for the
-same settings over the placements of these tries, and by up to 0.2 ns
-when only the leaf slew aim changed. Routing added 0.15 to 0.25 ns to its
-figure. Three changes brought the routed tree under the limit:
+same settings over the placements of these tries, and from 3.27 to 4.7 ns
+over its leaf settings on one placement. Its own figure came out 0.15 to
+0.28 ns under the routed one. These were tried on the way:
 
-=========================================== ================ ================
-Tree                                        Builder, ss (ns) Routed, ss (ns)
-=========================================== ================ ================
-leaf slew 0.25 ns, root-only wide rule      3.431            3.668
-half the levels on the wide rule            3.431            3.579
-small gates as leaves at sdlclkp_4          3.262            3.408
-=========================================== ================ ================
+============================================= ================ ================
+Tree                                          Builder, ss (ns) Routed, ss (ns)
+============================================= ================ ================
+leaf slew 0.25 ns, root-only wide rule        3.431            3.668
+half the levels on the wide rule              3.431            3.579
+small gates as leaves at sdlclkp_4            3.262            3.408
+best of nine trials, by the builder's figure  3.267            3.544
+============================================= ================ ================
 
-With gates as leaves, 39 register clock pins of three threshold and
-pedestal words reached 0.594 ns, their registers being up to 420 um apart.
-A buffer behind such gates put their registers 0.2 ns late (3.618 ns),
-moving the gates to their registers raised the slew to 0.573 ns at 52
-pins, and copies of the gates made the tree 3.59 to 4.35 ns. The clock
-path limit is 0.65 ns in both modes. Putting that limit in the tree
-builder's view made its trees 0.3 to 0.7 ns later, so it applies once the
-tree stands.
+With gates as leaves, the first whole sign-off run on that layout failed
+its clock check: 600 register clock pins over 150 ps at tt (340.6 ps at
+the worst), the registers of a gate lying up to 420 um apart. A buffer
+behind the widest groups, moving the gates to their registers, or copies
+of the gates each made the tree later or the slew worse, so gates went
+back to having trees of their own.
+
+The trials are now judged on a global route of the whole design, whose
+latency was within 0.02 ns of the routed one (3.555 against 3.544 ns). On
+the placement of the reserve change every one of 30 trials came out at
+3.58 ns or later. With the clock pin moved from the middle of the north
+edge to the strip at the stack's east edge, the trials of the same
+placement ranged from 3.37 ns up, and the kept tree (32 sinks, 160 um,
+0.23 ns) routed to 3.318 ns at ss and 1.204 ns at ff, with register clock
+pins at most 0.127 ns at tt and no pin of the tree over 0.409 ns at ss.
+The pin was also tried over the gap between the event buffers (3.48 ns),
+and 1,650 and 1,760 um from the west edge (3.34 and 3.69 ns).
+
+Putting the 0.50 ns clock path limit in the tree builder's view made its
+trees 0.3 to 0.7 ns later, so it applies once the tree stands.
 
 Not checked here
 ----------------
