@@ -389,12 +389,17 @@ puts "clamp: $removed_gates gates left without loads removed"
 close $cone_report
 
 # PLACEMENT
-# The reserve beside the window control is held by one-row blockages, which
-# are removed. Each new cell goes to the point of the reserve nearest to the
-# cells it connects to, and the fill around that point is taken out. Every
-# other cell is locked while the legalizer runs.
+# The reserve beside the window control was held by one-row blockages, which
+# the final stage lifted to fill its rows and kept in the block's eco_reserve
+# property; any that are left are removed. Each new cell goes to the point of
+# the reserve nearest to the cells it connects to, and the fill around that
+# point is taken out. Every other cell is locked while the legalizer runs.
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 set reserve {}
+set reserve_property [odb::dbStringProperty_find $block eco_reserve]
+if {$reserve_property ne "NULL"} {
+  set reserve [$reserve_property getValue]
+}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {![$blockage isSoft] && [$blockage getInstance] eq "NULL" && [$box dy] == $row_height} {

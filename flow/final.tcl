@@ -9,6 +9,28 @@ set stage_reports $report_dir/final
 file mkdir $stage_reports
 
 # FILL
+# The ECO reserve's one-row blockages are lifted and its rows filled like any
+# other, because left empty they put its taps' wells closer than 1.27 um to
+# their neighbours' (nwell.2a). The ECO finds the reserve in the block's
+# eco_reserve property instead.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set reserve {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$blockage getInstance] eq "NULL" && [$box dy] == $row_height} {
+    if {![llength $reserve]} {
+      set reserve [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $reserve x0 y0 x1 y1
+    set reserve [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+if {![llength $reserve]} {
+  error "no ECO reserve blockages found"
+}
+odb::dbStringProperty_create $block eco_reserve [join $reserve " "]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
