@@ -2,19 +2,19 @@ name,figure,value
 cfeb,bench_capture_cycles,55
 cfeb,bench_event_cycles,100
 cfeb,bench_trigger_latency,10
-cfeb,cell_area_um2,437465
-cfeb,core_area_um2,3.68361e+06
-cfeb,die_area_um2,3.76633e+06
+cfeb,cell_area_um2,447414
+cfeb,core_area_um2,2.75511e+06
+cfeb,die_area_um2,2.82673e+06
 cfeb,excepted_endpoints,174
 cfeb,exceptions,13
-cfeb,hold_slack_ns,0.057745
+cfeb,hold_slack_ns,0.084714
 cfeb,max_delays_ns,62.475
 cfeb,period_ns,12.475
-cfeb,power_mw,112.236
-cfeb,setup_slack_ns,1.10694
+cfeb,power_mw,113.641
+cfeb,setup_slack_ns,0.73925
 cfeb,synth_cells,29984
 cfeb,timed_endpoints,32946
-cfeb,wire_length_um,2.58744e+06
+cfeb,wire_length_um,2.72258e+06
 cfeb-eco,bench_capture_cycles,55
 cfeb-eco,bench_event_cycles,100
 cfeb-eco,bench_trigger_latency,10
