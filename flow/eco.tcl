@@ -497,6 +497,7 @@ foreach inst $created {
 # short load and the buffer drives the branch. The first sign-off of the ECO
 # found 1.9 ns at the majority cell's input without it.
 set source_buffers {}
+set near_load [expr {40 * $dbu}]
 foreach inst $created {
   foreach iterm [$inst getITerms] {
     if {![is_signal $iterm] || [$iterm isOutputSignal]} {
@@ -524,6 +525,21 @@ foreach inst $created {
       dict set touched [$net getName] 1
       dict set touched [$copy getName] 1
       lappend source_buffers $buffer
+
+      # The driver keeps only its near loads, and the buffer takes the far
+      # ones too. At the die goal a strip flop that already drove a load
+      # 156 um away reached 0.97 ns of slew with the buffer added beside it.
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal] || [$load getInst] eq $buffer} {
+          continue
+        }
+        lassign [[$load getInst] getLocation] load_x load_y
+        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $near_load} {
+          $load connect $copy
+          puts "source buffer [$buffer getName] takes over [[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+      }
     }
     $iterm connect $source_copy([$net getName])
   }
