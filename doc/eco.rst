@@ -136,31 +136,38 @@ carry the long branch from there.
 Results
 -------
 
-On the base database of the signed-off run (Runs, r07) the script
-rewired the cone's pins onto the clamp and removed the wires of five
-nets.
+On the base database at the die goal (Runs, r10) the script rewired the
+cone's pins onto the clamp and removed the wires of five nets. The
+clamp's inverters were not needed there, because the cone already held
+the complements it reads.
 
 =========================== ======================================
-Cells added                 6: ``maj3_1``, ``inv_1``, ``inv_8``, three ``buf_8``
+Cells added                 4: ``maj3_4``, three ``buf_8``
 Cells removed               0
 Cells resized               0
 Cells moved                 0
-Added and moved             6 of 200
-Fill                        68 cells taken out, 266 placed
+Added and moved             4 of 200
+Fill                        267 cells taken out, 261 placed
 Router violations           0
 Antenna violations          0
-Clamp paths, extracted      setup +7.88 ns, hold +0.73 ns
+Clamp paths, extracted      setup +7.31 ns, hold +0.93 ns
 Equivalence to patched RTL  equivalent
 Register by register        equivalent, 17,543 points
+Cone check                  4 of 17,543 points differ, all data inputs of the window start register
 =========================== ======================================
 
 The slack figures come from the script's own reports after routing. The
-sign-off run below times the design afresh.
+sign-off run below times the design afresh. At the die goal the logic
+column is denser, and the fill within 10 um of a strip driver left no gap
+as wide as a ``buf_8``, so the script now clears fill within 30 um and
+three rows of each source buffer.
 
-The testbench passes every run on the patched RTL with the bench patch.
-With the base bench the patched RTL fails the edge and workload runs at
-the first event whose key is at a band edge (header start 0 seen, -2
-expected), so the bench sees the change.
+The testbench passes every run on the patched RTL with the bench patch,
+including the band-edge checks of the ``edge_window`` test (keys 0 and 1
+give start 0, keys 6 and 7 give start 3, with the header's start field and
+every value against the pedestal of the clamped strip). With the base
+bench the patched RTL fails at the first event whose key is at a band
+edge, so the bench sees the change.
 
 Sign-off
 --------

@@ -356,19 +356,23 @@ these. It still fails on a derate left out (5% of an arc, about 28 ps on
 the shortest clock-to-output arc, 0.55 ns from ``reg_clk`` to ``reg_ack``
 at ``ff``) and on a table entry changed by 0.1 ns, both seen below. A
 model of another corner is off by far more, since the insertion delay of
-``clk`` alone is 3.26 ns at ``ss`` and 1.81 ns at ``tt``.
+``clk`` alone averages 3.13 ns at ``ss`` and 1.72 ns at ``tt``.
 
-The check was run on both revisions built from an earlier outline of the
-layout (die 2296.32 by 1640.16 um), after ``make handoff handoff-eco``:
+The check was run on both revisions of the layout at the die goal (die
+1990.88 by 1419.84 um, commit ac9321b), after ``make handoff
+handoff-eco``:
 
 ========== ====== ====== =============== =============== ===============
 Revision   Pins   Pin    Arcs compared   Largest         Result
                   lines  per corner      difference
                          (func, shift)
 ========== ====== ====== =============== =============== ===============
-base       261    497    1888, 2008      10.7 ps         pass
-ECO        261    497    1888, 2008      10.6 ps         pass
+base       261    463    1888, 2008      12.2 ps         pass
+ECO        261    463    1888, 2008      12.2 ps         pass
 ========== ====== ====== =============== =============== ===============
+
+The largest difference is on a ``scan_out`` arc at ``ss`` in shift mode,
+within the tolerance of 5 ps and 0.5% of the timer's 5.7 ns.
 
 On the views as first written, the check failed in three places, and
 ``flow/handoff.tcl`` and ``scripts/handoff_sdc.tcl`` were changed:
@@ -393,8 +397,8 @@ Acceptance
 
 The views of both revisions are ready for the chip owner's acceptance,
 which takes place outside this repository. What we checked is the list
-above, on the build named there. The layout will change before the
-hand-off, and the views of the final layout must pass ``make handoff
-handoff-eco handoff-check handoff-check-eco`` before they are sent. The
-GDS is checked only as the layout's own file, and the netlists, SPEF and
-constraints only as far as the timing comparison reads them.
+above, on the build named there. The GDS is checked only as the layout's
+own file, and the netlists, SPEF and constraints only as far as the
+timing comparison reads them. The base revision's start utilization
+misses the specification's figure (50.1% against 46%), which changes no
+view but is listed as open.

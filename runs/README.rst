@@ -23,6 +23,9 @@ r08  4cf8e07   ECO sign-off, PASS  +1.107    0       +0.058    0            0   
 r09  a30597b   GDS, die at the     +0.48     0       +0.09     2 edges, all 0        not read
                goal                                            with free
                                                                tracks
+r10  ac9321b   sign-off, PASS      +0.739    0       +0.085    3 edges, all 0        447,414 um2
+                                                               with free
+                                                               tracks
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
@@ -38,6 +41,7 @@ Records:
 - `r07: sign-off passes on the base revision <r07_signoff_pass.rst>`_
 - `r08: the ECO revision signed off <r08_eco_signoff.rst>`_
 - `r09: the stack at the die goal <r09_new_outline.rst>`_
+- `r10: sign-off of the base revision at the die goal <r10_signoff_new_outline.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record``.

@@ -18,17 +18,17 @@ cfeb,wire_length_um,2.72258e+06
 cfeb-eco,bench_capture_cycles,55
 cfeb-eco,bench_event_cycles,100
 cfeb-eco,bench_trigger_latency,10
-cfeb-eco,cell_area_um2,437535
-cfeb-eco,core_area_um2,3.68361e+06
-cfeb-eco,die_area_um2,3.76633e+06
-cfeb-eco,eco_cells,6
+cfeb-eco,cell_area_um2,447473
+cfeb-eco,core_area_um2,2.75511e+06
+cfeb-eco,die_area_um2,2.82673e+06
+cfeb-eco,eco_cells,4
 cfeb-eco,excepted_endpoints,174
 cfeb-eco,exceptions,13
-cfeb-eco,hold_slack_ns,0.05774
+cfeb-eco,hold_slack_ns,0.084714
 cfeb-eco,max_delays_ns,62.475
 cfeb-eco,period_ns,12.475
-cfeb-eco,power_mw,112.499
-cfeb-eco,setup_slack_ns,1.10693
+cfeb-eco,power_mw,113.954
+cfeb-eco,setup_slack_ns,0.73928
 cfeb-eco,synth_cells,28991
 cfeb-eco,timed_endpoints,32946
-cfeb-eco,wire_length_um,2.58926e+06
+cfeb-eco,wire_length_um,2.72504e+06

@@ -12,43 +12,46 @@ database.
 
 ![Routed layout](doc/images/cfeb_layout.png)
 
-**Status: both revisions signed off.** `signoff run` gave SIGNOFF PASS
-on the base revision (run r07) and on the ECO revision (run r08), and the
-project's own checks passed on the base layout. `make signoff` on a clean
-checkout of commit `d254a21` rebuilt both revisions to GDS and ended with
-SIGNOFF PASS for `cfeb` (30 checks, the record check included) and for
-`cfeb-eco` (31 checks), with every own check passing. Timing is flat,
-because the design is one level.
+**Status: release 1.0 is not signed off.** `signoff run` gives SIGNOFF
+PASS on both revisions at the specification's outline, the die goal
+included (runs r10 and r11), and every own check passes except the
+floorplan check's start utilization, which reads 50.1% against 46% within
+two points. That miss stands in `signoff/pending`, so the release bars
+(`signoff run --release`, nothing may be open) are not met. The
+figures below come from the layout of commit `ac9321b` (the RTL frozen at
+`38b5103`), which commit `9bd9ea6` and later rebuild unchanged. Timing is
+flat, because the design is one level.
 
 ## Targets and results
 
-Figures from sign-off run r07 on the layout of commit `acc0144` (the
-RTL frozen at `38b5103`), unless the row names another run. Runs are
-described in [runs/](runs/README.rst).
+Runs are described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off (`signoff run signoff/cfeb.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r07 |
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.2 ns uncertainty, 12.475 ns | slack >= 0 | +1.107 ns func, +23.12 ns shift, TNS 0 | r07 |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.058 ns | r07 |
-| Clock insertion delay at ss and ff | <= 3.5 ns | 3.402 ns at ss, 1.254 ns at ff (latest register, own clock check) | r07 |
-| Clock pin slew at tt | <= 150 ps | 128 ps | r07 |
-| Trigger latency from the last input word | <= 14 cycles | 10 cycles | r07 (bench) |
-| Capture of one pretrigger | <= 64 cycles | 55 cycles | r07 (bench) |
-| Readout, header to header | <= 128 cycles | 100 cycles | r07 (bench) |
-| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.29% (*estimate*) | r07 |
-| Power on the workload, tt | none | 112.2 mW, of which 67.4 mW in the macros (*estimate*) | r07 |
-| Cells | about 37,000 planned | 29,984 synthesized at `NUM_SHAPES` = 9; the plan is corrected to 29,000 | r07 |
-| Start utilization (cells and taps over core less macros and keep-outs) | 46% | 23.2%: the macro stack sets the outline | r07 build |
-| Placed timing at ss | WNS no worse than -0.62 ns | func +0.737 ns, shift +22.85 ns, TNS 0 | r07 build |
-| Trial global route after placement | reported | 87 tracks over the placement's layer cuts (70 in the logic column, 16 between macro rows 1 and 2) | r07 build |
-| Global route before detailed routing | no overflow | 0 | r07 build |
-| DRC and LVS | clean | 0 DRC markers, 170 of 170 LVS items | r07 |
-| Line and branch coverage | >= 90% | 100% and 99.7% | r07 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | r07 |
-| Die and core | 1.4:1, long edge south | die 2296.32 x 1640.16 um, core 2276.08 x 1618.40 um | r07 |
-| ECO cells added and moved | <= 200 | 6 added, 0 moved, 0 removed, 0 resized | r08 |
-| ECO revision sign-off (`signoff run signoff/cfeb_eco.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks, setup +1.107 ns, hold +0.058 ns | r08 |
+| Sign-off (`signoff run signoff/cfeb.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r10 |
+| Die area | <= 2,830,000 um2 | 1990.88 x 1419.84 um, 2,826,731 um2 | r10 |
+| Aspect ratio, long edge south | about 1.4:1 | 1.402:1 | r10 |
+| Core | | 1970.64 x 1398.08 um, 2,755,112 um2 | r10 |
+| Start utilization by the specification's definition | 46% (own check: within two points) | 50.1%, in `signoff/pending` | r09 |
+| Global route before detailed routing, by channel | no overflow | south band, rows 1-2, rows 2-3, north band, gaps, corridor: 0; logic column: 3 edges over the adjusted capacity, all with free tracks (usage by channel in r09) | r10 |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.2 ns uncertainty, 12.475 ns | slack >= 0 | +0.739 ns func, +22.36 ns shift, TNS 0 | r10 |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.085 ns | r10 |
+| Clock insertion delay, latest sink (own clock check) | <= 3.5 ns at ss and ff | 3.318 ns at ss, 1.814 ns at tt, 1.204 ns at ff | r10 |
+| Clock slew at register clock pins (own clock check) | <= 0.50 ns, the SDC's clock path limit | 0.204 ns at ss, 0.127 ns at tt, 0.093 ns at ff | r10 |
+| Clock slew at any pin of the tree (own clock check) | <= 0.50 ns | 0.409 ns at ss, 0.245 ns at tt, 0.171 ns at ff | r10 |
+| Clock slew at register clock pins, sign-off | <= 150 ps at tt | 125.8 ps | r10 |
+| Trigger latency from the last input word | <= 14 cycles | 10 cycles | r10 (bench) |
+| Capture of one pretrigger | <= 64 cycles | 55 cycles | r10 (bench) |
+| Readout, header to header | <= 128 cycles | 100 cycles | r10 (bench) |
+| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.27% (*estimate*) | r10 |
+| Power on the workload, tt | none | 113.6 mW, of which 67.4 mW in the macros (*estimate*) | r10 |
+| Cells | about 37,000 planned | 29,984 synthesized at `NUM_SHAPES` = 9; the plan is corrected to 29,000 | r10 |
+| DRC and LVS | clean | 0 DRC markers, 189 of 189 LVS items | r10 |
+| Line and branch coverage | >= 90% | 100% and 100% | r10 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | r10 |
+| ECO cells added and moved | <= 200 | 4 added, 0 moved, 0 removed, 0 resized | r11 |
+| ECO revision sign-off (`signoff run signoff/cfeb_eco.toml`) | SIGNOFF PASS | see r11 | r11 |
+| Hand-off views read back (`make handoff-check handoff-check-eco`) | pass | pass, largest difference 12.2 ps (scan_out at ss) | r10, r11 |
 
 Figures marked *estimate* rest on the SRAMs' typical-only timing views,
 which carry a 10% derate at every corner.
@@ -57,42 +60,48 @@ which carry a 10% derate at every corner.
 
 Closed:
 
-- The base revision is signed off: `signoff run signoff/cfeb.toml` gave
-  SIGNOFF PASS on every check, both modes, all three corners (r07), and
-  the own checks of `make signoff` passed on the same layout (floorplan
-  and scan check, clock insertion delay and slew at every corner and
-  mode, scan shift through all eight chains of the placed and final
-  netlists, the four-state run).
-- The ECO revision is applied by `flow/eco.tcl` on the routed base
-  database with six added cells and none moved, proved equal to the
-  patched RTL and register by register to its netlist, and signed off
-  with the same limits and a `[frozen]` table (SIGNOFF PASS, r08).
-- The slot lifecycle is model-checked at two slots (`make model`).
+- The base revision passes `signoff run signoff/cfeb.toml` on every
+  check, both modes and all three corners, at the die goal (r10). The
+  first layout, at the old outline of 3.77 mm2, passed as r07.
+- The clock tree is within 3.5 ns at ss and ff on the extracted layout,
+  and both modes limit the clock path slew, which `make clock-check` reads
+  at every pin of the tree at every corner and mode.
+- The feed points of both sign-off configurations are the new outline's,
+  and `make signoff` fails where they differ from the grid stage's list.
+- The ECO revision is applied by `flow/eco.tcl` on the new routed base,
+  proved equal to the patched RTL and register by register to its
+  netlist; only the data inputs of the window start register differ from
+  the base (r11).
+- A core reset in mid-capture and mid-readout, `DROP_COUNT` at
+  saturation, and `adc_frame` early, late and missing are specified in the
+  interface and tested.
 - Hand-off views of both revisions are built by `make handoff
-  handoff-eco`.
-- CI (`make ci`) passed on a clean clone of `c918d9b` in 456 s.
+  handoff-eco` and read back by `make handoff-check handoff-check-eco`.
+- The slot lifecycle is model-checked at two slots (`make model`).
 
 Open, and known weaknesses:
 
-- The margin of the clock insertion delay is about 0.1 ns at ss. The tree
-  builder's latency moved by up to 0.7 ns between placements that
-  differed only slightly (runs/r06), so any change to the placement must
-  be checked again by `make clock-check`; the tree stage stops when its
-  estimate is over 3.5 ns.
-- The design has 29,984 cells against about 37,000 planned. `NUM_SHAPES`
-  is at the top of its range, and the specification corrects the planned
-  size instead of padding it. The locked limits' `cells` figure rests on
-  the old estimate; it is an upper bound and does not bind here.
-- The macro stack sets the outline, so placement starts at 23.2% instead
-  of 46%.
+- Start utilization is 50.1%, outside 46% within two points. The channels
+  that route need 267,444 um2 of keep-outs, gaps and routing strips, more
+  than the 231,326 um2 that the die goal was derived with, so 46% would
+  need a 2.93 mm2 die (runs/r09, `signoff/pending`). Release 1.0 is
+  therefore not declared.
+- The tree builder's latency moves by up to three levels with small
+  changes of the placement or its settings. The tree stage keeps the
+  earliest of 30 trials judged on global routes; any change to the
+  placement must be checked again by `make clock-check`.
+- The logic column runs close to the router's capacity: 2 to 9 gcell
+  edges over the adjusted capacity after every placement, all with free
+  tracks, and the router's tightest area at 116% of what detailed routing
+  can fill.
+- The design has 29,984 cells against about 37,000 planned; the locked
+  `cells` figure rests on the old estimate and does not bind.
 - The power, IR and SRAM timing figures rest on the SRAMs' typical-only
   views and are estimates.
 - Seven mutants survive that, by our tracing, no port can show
   (runs/r07); the bars are met.
-- Not tested: irregular `adc_frame` (the interface leaves it undefined),
-  a core reset during a capture, counter saturation of `DROP_COUNT`. The
-  register-port reset crossing is tested in zero-delay simulation only;
-  the argument for its synchronizer ordering is in the RTL comments.
+- The register-port reset crossing is tested in zero-delay simulation
+  only.
 - The chip owner has not yet accepted the abstracts.
 
 ## Building and testing
@@ -105,7 +114,7 @@ It runs `signoff run signoff/cfeb.toml --only lock,design,bench,coverage,mutants
 the flow through placement with its checks for unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, the
 equivalence of the placed netlist with the RTL, `signoff run --early` on
-the placed DEF, and the floorplan check.
+the placed DEF, and the floorplan check of the placed design.
 
 Other targets:
 
@@ -115,9 +124,10 @@ Other targets:
 | `make sim-fourstate`, `make sim-random` | the four-state run and the random-start reset runs |
 | `make model` | the Murphi models of the slot lifecycle (needs the `rumur` package; not in CI) |
 | `make gds` | synthesis, floorplan, placement, clock tree, routing, final database and GDS |
-| `make signoff` | everything to GDS, then `signoff run signoff/cfeb.toml` and the own checks |
+| `make signoff` | everything to GDS, then `signoff run signoff/cfeb.toml`, the own checks, and the ECO revision with its sign-off |
 | `make eco eco-signoff` | the ECO on the routed base database and its sign-off |
-| `make handoff handoff-eco` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC and pin order |
+| `make handoff handoff-eco` | GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC and pin order |
+| `make handoff-check handoff-check-eco` | reads the hand-off views back against the layout and its timing |
 
 The build needs the sign-off command `signoff`, Verilator, Icarus
 Verilog, OpenROAD, KLayout, and the synthesis, layout, simulation and
