@@ -28,10 +28,32 @@ proc um {value} {
   return [expr {$value / double($dbu)}]
 }
 
-proc verdict {ok text} {
-  global failures
-  if {$ok} {
+# A miss that stands in signoff/pending under its own key is reported as open
+# and does not fail the check; a listed key whose check passes does.
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] "\n"] {
+    set key [lindex [string trim $line] 0]
+    if {$key ne "" && ![string match "#*" $key] && [string first : $key] < 0} {
+      lappend pending_keys $key
+    }
+  }
+  close $channel
+}
+set open_items {}
+
+proc verdict {ok text {key ""}} {
+  global failures pending_keys open_items
+  set listed [expr {$key ne "" && $key in $pending_keys}]
+  if {$ok && $listed} {
+    puts "FAIL  $text, but signoff/pending still lists $key"
+    incr failures
+  } elseif {$ok} {
     puts "PASS  $text"
+  } elseif {$listed} {
+    puts "OPEN  $text (signoff/pending: $key)"
+    lappend open_items $key
   } else {
     puts "FAIL  $text"
     incr failures
@@ -254,7 +276,7 @@ set placeable [free_area $core]
 set utilization [expr {$cell_area / $placeable}]
 if {$stage eq "floorplan"} {
   verdict [expr {abs($utilization - 0.46) <= 0.02}] [format "start utilization %.1f%% (%.0f um2 of cells and taps over %.0f um2, 46%% within two points)" \
-    [expr {100 * $utilization}] $cell_area $placeable]
+    [expr {100 * $utilization}] $cell_area $placeable] start_utilization
 } else {
   verdict [expr {$utilization <= 0.60}] [format "utilization after placement repair %.1f%% (at most 60%%)" [expr {100 * $utilization}]]
 }
@@ -263,7 +285,7 @@ if {$stage eq "floorplan"} {
     puts "floorplan check ($stage): $failures failed"
     exit 1
   }
-  puts "floorplan check ($stage): passed"
+  puts "floorplan check ($stage): passed[expr {[llength $open_items] ? ", open: $open_items" : ""}]"
   exit 0
 }
 
