@@ -172,19 +172,20 @@ edge, so the bench sees the change.
 Sign-off
 --------
 
-A whole run of ``signoff/cfeb_eco.toml`` on this database ended in
-SIGNOFF PASS with 30 checks (Runs, r08). The ``frozen`` check found ports,
-pins, pin order, outline, clock tree and placement unchanged, and the
-goal on added and moved cells read 6 of 200.
+``make signoff`` on a clean checkout rebuilt the ECO on the new base and
+``signoff/cfeb_eco.toml`` ended in SIGNOFF PASS with 30 checks (Runs,
+r11). The ``frozen`` check found ports, pins, pin order, outline, clock
+tree and placement unchanged, and the goal on added and moved cells read
+4 of 200.
 
 ::
 
     PASS  frozen       6 of 6 items passed
     PASS  electrical   19 of 19 items passed
-    PASS  goals        4 of 4 items passed
-    SIGNOFF PASS cfeb-eco: 30 passed; not applicable: rebuilt, levels, faults, record
-    cells_added=6 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=11
-    setup_slack_ns=1.1069 hold_slack_ns=0.0577 ir_drop_pct=0.288
+    PASS  goals        5 of 5 items passed
+    SIGNOFF PASS cfeb-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    cells_added=4 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=35
 
-The ECO is applied again, and its sign-off repeated, on each new base
-database.
+On the old outline the same script added six cells and signed off as run
+r08. The ECO is applied again, and its sign-off repeated, on each new
+base database.

@@ -26,6 +26,9 @@ r09  a30597b   GDS, die at the     +0.48     0       +0.09     2 edges, all 0   
 r10  ac9321b   sign-off, PASS      +0.739    0       +0.085    3 edges, all 0        447,414 um2
                                                                with free
                                                                tracks
+r11  55802e7   clean make signoff, +0.740    0       +0.085    3 edges, all 0        447,470 um2
+               both PASS                                       with free
+                                                               tracks
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
@@ -42,6 +45,7 @@ Records:
 - `r08: the ECO revision signed off <r08_eco_signoff.rst>`_
 - `r09: the stack at the die goal <r09_new_outline.rst>`_
 - `r10: sign-off of the base revision at the die goal <r10_signoff_new_outline.rst>`_
+- `r11: the ECO revision on the new base, and make signoff on a clean checkout <r11_eco_new_base.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record``.

@@ -12,15 +12,16 @@ database.
 
 ![Routed layout](doc/images/cfeb_layout.png)
 
-**Status: release 1.0 is not signed off.** `signoff run` gives SIGNOFF
-PASS on both revisions at the specification's outline, the die goal
-included (runs r10 and r11), and every own check passes except the
-floorplan check's start utilization, which reads 50.1% against 46% within
-two points. That miss stands in `signoff/pending`, so the release bars
-(`signoff run --release`, nothing may be open) are not met. The
-figures below come from the layout of commit `ac9321b` (the RTL frozen at
-`38b5103`), which commit `9bd9ea6` and later rebuild unchanged. Timing is
-flat, because the design is one level.
+**Status: release 1.0 is not declared.** `make signoff` on a clean
+checkout of commit `55802e7` rebuilt both revisions at the specification's
+outline and ended with SIGNOFF PASS for `cfeb` (29 checks) and `cfeb-eco`
+(30 checks), the die goal included (runs r10 and r11). Every own check
+passes with one item open: the floorplan check's start utilization reads
+50.1% against 46% within two points, and stands in `signoff/pending`.
+With an item open the release bars (`signoff run --release`) are not met.
+The figures below come from that layout (base first built at `ac9321b`,
+the RTL frozen at `38b5103`), which later commits rebuild unchanged.
+Timing is flat, because the design is one level.
 
 ## Targets and results
 
@@ -50,7 +51,7 @@ Runs are described in [runs/](runs/README.rst).
 | Line and branch coverage | >= 90% | 100% and 100% | r10 |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | r10 |
 | ECO cells added and moved | <= 200 | 4 added, 0 moved, 0 removed, 0 resized | r11 |
-| ECO revision sign-off (`signoff run signoff/cfeb_eco.toml`) | SIGNOFF PASS | see r11 | r11 |
+| ECO revision sign-off (`signoff run signoff/cfeb_eco.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks, setup +0.740 ns, hold +0.085 ns, IR 0.27% | r11 |
 | Hand-off views read back (`make handoff-check handoff-check-eco`) | pass | pass, largest difference 12.2 ps (scan_out at ss) | r10, r11 |
 
 Figures marked *estimate* rest on the SRAMs' typical-only timing views,
@@ -68,10 +69,12 @@ Closed:
   at every pin of the tree at every corner and mode.
 - The feed points of both sign-off configurations are the new outline's,
   and `make signoff` fails where they differ from the grid stage's list.
-- The ECO revision is applied by `flow/eco.tcl` on the new routed base,
-  proved equal to the patched RTL and register by register to its
-  netlist; only the data inputs of the window start register differ from
-  the base (r11).
+- The ECO revision is applied by `flow/eco.tcl` on the new routed base
+  with four added cells and none moved, proved equal to the patched RTL
+  and register by register to its netlist, and signed off with the same
+  limits and a `[frozen]` table (r11); only the data inputs of the window
+  start register differ from the base.
+- CI (`make ci`) passed on a clean clone of `fc0a25a` in 281 s.
 - A core reset in mid-capture and mid-readout, `DROP_COUNT` at
   saturation, and `adc_frame` early, late and missing are specified in the
   interface and tested.
