@@ -61,6 +61,16 @@ and are estimates.
 Release
 -------
 
-``signoff run --release`` asks that nothing be open, and the start
-utilization stands in ``signoff/pending``; its outcome is given in the
-README.
+``signoff run signoff/cfeb.toml --release`` and ``signoff run
+signoff/cfeb_eco.toml --release`` on the same checkout at fc0a25a ended
+in SIGNOFF PASS (29 and 30 checks, the record check passing on both).
+The start utilization, which the project's own floorplan check holds and
+``signoff/pending`` lists, is not one of the command's items, so it stays
+open beside the release.
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cfeb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cfeb-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
