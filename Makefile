@@ -27,7 +27,7 @@ LOGS = $(BUILD_DIR)/logs
 
 INPUTS_views = scripts/sram_views.tcl
 INPUTS_synth = design.json $(DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(VIEW_FILES)
-INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)
+INPUTS_floorplan = $(NETLIST) signoff/cfeb.limits.toml flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)
 INPUTS_place = $(BUILD_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 INPUTS_cts = $(BUILD_DIR)/2_place.odb flow/cts.tcl tools/clock_tree.tcl $(FLOW_COMMON)
 INPUTS_groute = $(BUILD_DIR)/3_cts.odb flow/groute.tcl tools/route_messages.tcl $(FLOW_COMMON)
