@@ -264,7 +264,9 @@ dict for {inst edges} $pins_by_edge {
 # The nets of every channel turn north or south along the east edge of the
 # stack to reach the logic column, and met2 ran over there at the first global
 # routes. The east column's keep-out on that edge is a vertical routing strip.
-set east_strip 10.0
+# At 10 um the router's tightest area, 115% of what detailed routing can fill,
+# lay over it at the 46% outline.
+set east_strip 20.0
 foreach inst [list [dict get $history 2] [dict get $history 5] [dict get $buffers high]] {
   dict set halo $inst E [snap_up [expr {max([dict get $halo $inst E], $east_strip)}] 0 $site_width]
 }
@@ -625,12 +627,14 @@ odb::dbStringProperty_create $block routing_strips [join [lmap box $strips { joi
 # CHANNEL MOUTHS
 # The placer packs logic into the ends of the channels that open onto the logic
 # column, and the routes into the channels then overflow there. Soft blockages
-# keep the first 40 um of each cell strip for repair buffers only.
+# keep the first 40 um of each cell strip for repair buffers only. The north
+# band got one too once it was wide enough for cell rows beside its strip.
 set mouth_depth 40.0
 set mouths [list \
   [list [expr {$row1_y - $core_y0 - [row_halo 1 S] > $row_height ? $core_y0 : $row1_y}] [expr {$row1_y - [row_halo 1 S]}]] \
   [list [expr {$row1_y + $history_height + [row_halo 1 N]}] [expr {$row2_y - [row_halo 2 S]}]] \
   [list [expr {$row2_y + $history_height + [row_halo 2 N]}] [expr {$row3_y - [row_halo 3 S]}]] \
+  [list [expr {$stack_top + [row_halo 3 N]}] $core_y1] \
 ]
 foreach mouth $mouths {
   lassign $mouth y0 y1

@@ -94,213 +94,213 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 sources.VDD = [
   ["met5", 1.600, 38.080],
-  ["met5", 2020.560, 38.080],
+  ["met5", 2027.460, 38.080],
   ["met5", 1.600, 65.280],
-  ["met5", 2020.560, 65.280],
+  ["met5", 2027.460, 65.280],
   ["met5", 1.600, 92.480],
-  ["met5", 2020.560, 92.480],
+  ["met5", 2027.460, 92.480],
   ["met5", 1.600, 119.680],
-  ["met5", 2020.560, 119.680],
+  ["met5", 2027.460, 119.680],
   ["met5", 1.600, 146.880],
-  ["met5", 2020.560, 146.880],
+  ["met5", 2027.460, 146.880],
   ["met5", 1.600, 174.080],
-  ["met5", 2020.560, 174.080],
+  ["met5", 2027.460, 174.080],
   ["met5", 1.600, 201.280],
-  ["met5", 2020.560, 201.280],
+  ["met5", 2027.460, 201.280],
   ["met5", 1.600, 228.480],
-  ["met5", 2020.560, 228.480],
+  ["met5", 2027.460, 228.480],
   ["met5", 1.600, 255.680],
-  ["met5", 2020.560, 255.680],
+  ["met5", 2027.460, 255.680],
   ["met5", 1.600, 282.880],
-  ["met5", 2020.560, 282.880],
+  ["met5", 2027.460, 282.880],
   ["met5", 1.600, 310.080],
-  ["met5", 2020.560, 310.080],
+  ["met5", 2027.460, 310.080],
   ["met5", 1.600, 337.280],
-  ["met5", 2020.560, 337.280],
+  ["met5", 2027.460, 337.280],
   ["met5", 1.600, 364.480],
-  ["met5", 2020.560, 364.480],
+  ["met5", 2027.460, 364.480],
   ["met5", 1.600, 391.680],
-  ["met5", 2020.560, 391.680],
+  ["met5", 2027.460, 391.680],
   ["met5", 1.600, 418.880],
-  ["met5", 2020.560, 418.880],
+  ["met5", 2027.460, 418.880],
   ["met5", 1.600, 446.080],
-  ["met5", 2020.560, 446.080],
+  ["met5", 2027.460, 446.080],
   ["met5", 1.600, 473.280],
-  ["met5", 2020.560, 473.280],
+  ["met5", 2027.460, 473.280],
   ["met5", 1.600, 500.480],
-  ["met5", 2020.560, 500.480],
+  ["met5", 2027.460, 500.480],
   ["met5", 1.600, 527.680],
-  ["met5", 2020.560, 527.680],
+  ["met5", 2027.460, 527.680],
   ["met5", 1.600, 554.880],
-  ["met5", 2020.560, 554.880],
+  ["met5", 2027.460, 554.880],
   ["met5", 1.600, 582.080],
-  ["met5", 2020.560, 582.080],
+  ["met5", 2027.460, 582.080],
   ["met5", 1.600, 609.280],
-  ["met5", 2020.560, 609.280],
+  ["met5", 2027.460, 609.280],
   ["met5", 1.600, 636.480],
-  ["met5", 2020.560, 636.480],
+  ["met5", 2027.460, 636.480],
   ["met5", 1.600, 663.680],
-  ["met5", 2020.560, 663.680],
+  ["met5", 2027.460, 663.680],
   ["met5", 1.600, 690.880],
-  ["met5", 2020.560, 690.880],
+  ["met5", 2027.460, 690.880],
   ["met5", 1.600, 718.080],
-  ["met5", 2020.560, 718.080],
+  ["met5", 2027.460, 718.080],
   ["met5", 1.600, 745.280],
-  ["met5", 2020.560, 745.280],
+  ["met5", 2027.460, 745.280],
   ["met5", 1.600, 772.480],
-  ["met5", 2020.560, 772.480],
+  ["met5", 2027.460, 772.480],
   ["met5", 1.600, 799.680],
-  ["met5", 2020.560, 799.680],
+  ["met5", 2027.460, 799.680],
   ["met5", 1.600, 826.880],
-  ["met5", 2020.560, 826.880],
+  ["met5", 2027.460, 826.880],
   ["met5", 1.600, 854.080],
-  ["met5", 2020.560, 854.080],
+  ["met5", 2027.460, 854.080],
   ["met5", 1.600, 881.280],
-  ["met5", 2020.560, 881.280],
+  ["met5", 2027.460, 881.280],
   ["met5", 1.600, 908.480],
-  ["met5", 2020.560, 908.480],
+  ["met5", 2027.460, 908.480],
   ["met5", 1.600, 935.680],
-  ["met5", 2020.560, 935.680],
+  ["met5", 2027.460, 935.680],
   ["met5", 1.600, 962.880],
-  ["met5", 2020.560, 962.880],
+  ["met5", 2027.460, 962.880],
   ["met5", 1.600, 990.080],
-  ["met5", 2020.560, 990.080],
+  ["met5", 2027.460, 990.080],
   ["met5", 1.600, 1017.280],
-  ["met5", 2020.560, 1017.280],
+  ["met5", 2027.460, 1017.280],
   ["met5", 1.600, 1044.480],
-  ["met5", 2020.560, 1044.480],
+  ["met5", 2027.460, 1044.480],
   ["met5", 1.600, 1071.680],
-  ["met5", 2020.560, 1071.680],
+  ["met5", 2027.460, 1071.680],
   ["met5", 1.600, 1098.880],
-  ["met5", 2020.560, 1098.880],
+  ["met5", 2027.460, 1098.880],
   ["met5", 1.600, 1126.080],
-  ["met5", 2020.560, 1126.080],
+  ["met5", 2027.460, 1126.080],
   ["met5", 1.600, 1153.280],
-  ["met5", 2020.560, 1153.280],
+  ["met5", 2027.460, 1153.280],
   ["met5", 1.600, 1180.480],
-  ["met5", 2020.560, 1180.480],
+  ["met5", 2027.460, 1180.480],
   ["met5", 1.600, 1207.680],
-  ["met5", 2020.560, 1207.680],
+  ["met5", 2027.460, 1207.680],
   ["met5", 1.600, 1234.880],
-  ["met5", 2020.560, 1234.880],
+  ["met5", 2027.460, 1234.880],
   ["met5", 1.600, 1262.080],
-  ["met5", 2020.560, 1262.080],
+  ["met5", 2027.460, 1262.080],
   ["met5", 1.600, 1289.280],
-  ["met5", 2020.560, 1289.280],
+  ["met5", 2027.460, 1289.280],
   ["met5", 1.600, 1316.480],
-  ["met5", 2020.560, 1316.480],
+  ["met5", 2027.460, 1316.480],
   ["met5", 1.600, 1343.680],
-  ["met5", 2020.560, 1343.680],
+  ["met5", 2027.460, 1343.680],
   ["met5", 1.600, 1370.880],
-  ["met5", 2020.560, 1370.880],
+  ["met5", 2027.460, 1370.880],
   ["met5", 1.600, 1398.080],
-  ["met5", 2020.560, 1398.080],
+  ["met5", 2027.460, 1398.080],
   ["met5", 1.600, 1425.280],
-  ["met5", 2020.560, 1425.280],
+  ["met5", 2027.460, 1425.280],
 ]
 sources.VSS = [
   ["met5", 1.600, 24.480],
-  ["met5", 2020.560, 24.480],
+  ["met5", 2027.460, 24.480],
   ["met5", 1.600, 51.680],
-  ["met5", 2020.560, 51.680],
+  ["met5", 2027.460, 51.680],
   ["met5", 1.600, 78.880],
-  ["met5", 2020.560, 78.880],
+  ["met5", 2027.460, 78.880],
   ["met5", 1.600, 106.080],
-  ["met5", 2020.560, 106.080],
+  ["met5", 2027.460, 106.080],
   ["met5", 1.600, 133.280],
-  ["met5", 2020.560, 133.280],
+  ["met5", 2027.460, 133.280],
   ["met5", 1.600, 160.480],
-  ["met5", 2020.560, 160.480],
+  ["met5", 2027.460, 160.480],
   ["met5", 1.600, 187.680],
-  ["met5", 2020.560, 187.680],
+  ["met5", 2027.460, 187.680],
   ["met5", 1.600, 214.880],
-  ["met5", 2020.560, 214.880],
+  ["met5", 2027.460, 214.880],
   ["met5", 1.600, 242.080],
-  ["met5", 2020.560, 242.080],
+  ["met5", 2027.460, 242.080],
   ["met5", 1.600, 269.280],
-  ["met5", 2020.560, 269.280],
+  ["met5", 2027.460, 269.280],
   ["met5", 1.600, 296.480],
-  ["met5", 2020.560, 296.480],
+  ["met5", 2027.460, 296.480],
   ["met5", 1.600, 323.680],
-  ["met5", 2020.560, 323.680],
+  ["met5", 2027.460, 323.680],
   ["met5", 1.600, 350.880],
-  ["met5", 2020.560, 350.880],
+  ["met5", 2027.460, 350.880],
   ["met5", 1.600, 378.080],
-  ["met5", 2020.560, 378.080],
+  ["met5", 2027.460, 378.080],
   ["met5", 1.600, 405.280],
-  ["met5", 2020.560, 405.280],
+  ["met5", 2027.460, 405.280],
   ["met5", 1.600, 432.480],
-  ["met5", 2020.560, 432.480],
+  ["met5", 2027.460, 432.480],
   ["met5", 1.600, 459.680],
-  ["met5", 2020.560, 459.680],
+  ["met5", 2027.460, 459.680],
   ["met5", 1.600, 486.880],
-  ["met5", 2020.560, 486.880],
+  ["met5", 2027.460, 486.880],
   ["met5", 1.600, 514.080],
-  ["met5", 2020.560, 514.080],
+  ["met5", 2027.460, 514.080],
   ["met5", 1.600, 541.280],
-  ["met5", 2020.560, 541.280],
+  ["met5", 2027.460, 541.280],
   ["met5", 1.600, 568.480],
-  ["met5", 2020.560, 568.480],
+  ["met5", 2027.460, 568.480],
   ["met5", 1.600, 595.680],
-  ["met5", 2020.560, 595.680],
+  ["met5", 2027.460, 595.680],
   ["met5", 1.600, 622.880],
-  ["met5", 2020.560, 622.880],
+  ["met5", 2027.460, 622.880],
   ["met5", 1.600, 650.080],
-  ["met5", 2020.560, 650.080],
+  ["met5", 2027.460, 650.080],
   ["met5", 1.600, 677.280],
-  ["met5", 2020.560, 677.280],
+  ["met5", 2027.460, 677.280],
   ["met5", 1.600, 704.480],
-  ["met5", 2020.560, 704.480],
+  ["met5", 2027.460, 704.480],
   ["met5", 1.600, 731.680],
-  ["met5", 2020.560, 731.680],
+  ["met5", 2027.460, 731.680],
   ["met5", 1.600, 758.880],
-  ["met5", 2020.560, 758.880],
+  ["met5", 2027.460, 758.880],
   ["met5", 1.600, 786.080],
-  ["met5", 2020.560, 786.080],
+  ["met5", 2027.460, 786.080],
   ["met5", 1.600, 813.280],
-  ["met5", 2020.560, 813.280],
+  ["met5", 2027.460, 813.280],
   ["met5", 1.600, 840.480],
-  ["met5", 2020.560, 840.480],
+  ["met5", 2027.460, 840.480],
   ["met5", 1.600, 867.680],
-  ["met5", 2020.560, 867.680],
+  ["met5", 2027.460, 867.680],
   ["met5", 1.600, 894.880],
-  ["met5", 2020.560, 894.880],
+  ["met5", 2027.460, 894.880],
   ["met5", 1.600, 922.080],
-  ["met5", 2020.560, 922.080],
+  ["met5", 2027.460, 922.080],
   ["met5", 1.600, 949.280],
-  ["met5", 2020.560, 949.280],
+  ["met5", 2027.460, 949.280],
   ["met5", 1.600, 976.480],
-  ["met5", 2020.560, 976.480],
+  ["met5", 2027.460, 976.480],
   ["met5", 1.600, 1003.680],
-  ["met5", 2020.560, 1003.680],
+  ["met5", 2027.460, 1003.680],
   ["met5", 1.600, 1030.880],
-  ["met5", 2020.560, 1030.880],
+  ["met5", 2027.460, 1030.880],
   ["met5", 1.600, 1058.080],
-  ["met5", 2020.560, 1058.080],
+  ["met5", 2027.460, 1058.080],
   ["met5", 1.600, 1085.280],
-  ["met5", 2020.560, 1085.280],
+  ["met5", 2027.460, 1085.280],
   ["met5", 1.600, 1112.480],
-  ["met5", 2020.560, 1112.480],
+  ["met5", 2027.460, 1112.480],
   ["met5", 1.600, 1139.680],
-  ["met5", 2020.560, 1139.680],
+  ["met5", 2027.460, 1139.680],
   ["met5", 1.600, 1166.880],
-  ["met5", 2020.560, 1166.880],
+  ["met5", 2027.460, 1166.880],
   ["met5", 1.600, 1194.080],
-  ["met5", 2020.560, 1194.080],
+  ["met5", 2027.460, 1194.080],
   ["met5", 1.600, 1221.280],
-  ["met5", 2020.560, 1221.280],
+  ["met5", 2027.460, 1221.280],
   ["met5", 1.600, 1248.480],
-  ["met5", 2020.560, 1248.480],
+  ["met5", 2027.460, 1248.480],
   ["met5", 1.600, 1275.680],
-  ["met5", 2020.560, 1275.680],
+  ["met5", 2027.460, 1275.680],
   ["met5", 1.600, 1302.880],
-  ["met5", 2020.560, 1302.880],
+  ["met5", 2027.460, 1302.880],
   ["met5", 1.600, 1330.080],
-  ["met5", 2020.560, 1330.080],
+  ["met5", 2027.460, 1330.080],
   ["met5", 1.600, 1357.280],
-  ["met5", 2020.560, 1357.280],
+  ["met5", 2027.460, 1357.280],
   ["met5", 1.600, 1384.480],
-  ["met5", 2020.560, 1384.480],
+  ["met5", 2027.460, 1384.480],
   ["met5", 1.600, 1411.680],
-  ["met5", 2020.560, 1411.680],
+  ["met5", 2027.460, 1411.680],
 ]
