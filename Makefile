@@ -6,7 +6,8 @@ SHELL := /bin/bash
 BUILD_DIR ?= build/cfeb
 THREADS ?= 4
 CORE_PERIOD = 12.475
-export BUILD_DIR THREADS CORE_PERIOD
+CLOCK_STRUCTURE ?= trials
+export BUILD_DIR THREADS CORE_PERIOD CLOCK_STRUCTURE
 
 include tools/tools.mk
 -include tb/tb.mk
@@ -29,7 +30,8 @@ INPUTS_views = scripts/sram_views.tcl
 INPUTS_synth = design.json $(DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(VIEW_FILES)
 INPUTS_floorplan = $(NETLIST) signoff/cfeb.limits.toml flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)
 INPUTS_place = $(BUILD_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
-INPUTS_cts = $(BUILD_DIR)/2_place.odb flow/cts.tcl tools/clock_tree.tcl $(FLOW_COMMON)
+INPUTS_cts = $(BUILD_DIR)/2_place.odb flow/cts.tcl flow/clock_trunk.tcl tools/clock_tree.tcl $(FLOW_COMMON)
+SETTINGS_cts = CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
 INPUTS_groute = $(BUILD_DIR)/3_cts.odb flow/groute.tcl tools/route_messages.tcl $(FLOW_COMMON)
 INPUTS_route = $(BUILD_DIR)/4_groute.odb flow/route.tcl $(FLOW_COMMON)
 INPUTS_final = $(BUILD_DIR)/5_route.odb flow/final.tcl $(FLOW_COMMON)
@@ -42,6 +44,7 @@ INPUTS_gds = $(BUILD_DIR)/6_final.def scripts/gds_merge.py $(VIEW_FILES)
 $(STAMPS)/%.sum: FORCE $$(INPUTS_$$*)
 	@mkdir -p $(@D)
 	@sha256sum $(INPUTS_$*) > $@.new
+	@$(if $(SETTINGS_$*),echo '$(SETTINGS_$*)' >> $@.new,true)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:

@@ -17,7 +17,9 @@ set latency_limit 3.5        ;# ns at the slow and fast corners, where the chip 
 set skew_limit 0.25          ;# ns, the port registers must stay within 2% of the period of the mean
 set tree_slew 0.30           ;# ns at the slow corner
 set root_buffer sky130_fd_sc_hd__clkbuf_16
-set tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Inverters cut a stage's delay at the top of the tree. With buffers alone the
+# trials at the 46% outline reached 3.59 ns at best, with inverters 3.31 ns.
+set tree_buffers {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set leaf_size 32
 set leaf_diameter 120        ;# um
 set segment_length 250       ;# um of clock wire that one buffer drives at the leaf slew
@@ -183,10 +185,57 @@ proc routed_latency {} {
   return $latest
 }
 
+# CLOCK GATES
+# The placer leaves a gate beside its enable logic, which can be far from its
+# registers: the copy engine's gate stood 440 um north of its write data
+# registers, and its tree ran back down to them. Each gate goes to the centre
+# of its registers at the strongest size, so that its tree starts among them.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach sink [[$output getNet] getITerms] {
+    if {[$sink isOutputSignal]} continue
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+    incr count
+  }
+  if {!$count} continue
+  $inst swapMaster $gate_master
+  $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# DESIGNED TRUNK
+# The trunk of flow/clock_trunk.tcl, with the builder only at the leaves, came
+# out 0.15 ns later than the best trial on the same placement, because the
+# gated slice and copy trees spread over 1,300 um and set its latency (runs,
+# r12). The trials stand, and CLOCK_STRUCTURE=trunk builds the trunk instead.
+set clock_structure [expr {[info exists ::env(CLOCK_STRUCTURE)] ? $::env(CLOCK_STRUCTURE) : "trials"}]
+if {$clock_structure eq "trunk"} {
+  source flow/clock_trunk.tcl
+  lappend tree_options -clk_nets $tap_nets
+  set trials {}
+  foreach size [list $leaf_size 24] {
+    foreach diameter [list $leaf_diameter 80 160] {
+      lappend trials [list -sink_clustering_size $size -sink_clustering_max_diameter $diameter -max_sink_slew 0.25]
+    }
+  }
+}
+
 set_placement_padding -masters $tie_cell -left 1 -right 1
 source tools/clock_tree.tcl
 lassign [build_clock_tree $tree_options $trials $latency_aim routed_latency] kept best_latency
 puts [format "tree kept: %s, latest sink %.3f ns at ss on global routes" $kept $best_latency]
+if {$clock_structure eq "trunk"} {
+  balance_taps [concat [lrange $tap_nets 0 [expr {$region_count - 1}]] $gate_taps] routed_latency
+  puts [format "taps balanced: latest sink %.3f ns at ss on global routes" [routed_latency]]
+}
 
 # small clock domains
 # A clock of a few registers can be left without a tree, driven from its port
@@ -200,7 +249,7 @@ foreach clock [all_clocks] {
     }
     if {$sinks > 0} {
       puts "[get_full_name $source] drives $sinks registers directly, buffering"
-      insert_buffer -net [get_full_name $net] -buffer_cell [lindex $tree_buffers 1] \
+      insert_buffer -net [get_full_name $net] -buffer_cell $root_buffer \
         -buffer_name [get_full_name $clock]_root_buffer -net_name [get_full_name $clock]_root
     }
   }
@@ -261,13 +310,18 @@ dict for {port entry} $macro_ports {
   # of the wire is longer than a segment.
   # The chain starts as many levels above the leaf as it has buffers, so that
   # it arrives with the leaf's registers.
+  # The climb stops below an inverter, so that the port keeps the leaf's edge.
   set start_buffer [[$leaf_net getFirstOutput] getInst]
   set source_net [[$start_buffer findITerm A] getNet]
+  if {[string match *inv* [[$start_buffer getMaster] getName]]} {
+    set source_net $leaf_net
+  }
   set span [distance [$start_buffer getLocation] $here]
   set count [expr {max(1, int(ceil(double($span) / ($segment_length * $dbu))) - 1)}]
-  for {set level 1} {$level < $count} {incr level} {
+  for {set level 1} {$level < $count && $source_net ne $leaf_net} {incr level} {
     set driver [$source_net getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+    if {[string match *inv* [[[$driver getInst] getMaster] getName]]} break
     set start_buffer [$driver getInst]
     set source_net [[$start_buffer findITerm A] getNet]
   }
