@@ -62,10 +62,12 @@ proc tier_of {y} {
 # SINKS BY REGION
 # A sink in the stack goes to the channel that holds it, or else to the
 # nearest one.
-# A gate whose registers spread along a channel stays among them and takes
-# an express buffer of its own on the tier net at the channel's mouth. Under a
-# channel's tap its tree started 2.7 ns after the pin, and its registers came
-# 2 ns after the rest. At the mouth its tree had to span the whole channel.
+# A gate with a hundred registers or more, or whose registers spread along a
+# channel, stays among them and takes an express buffer of its own on the
+# spine, beside the spine at the gate's height. Under a channel's tap such a
+# tree started 2.7 ns after the pin and its registers came 2 ns after the
+# rest. At the mouth its tree had to span the whole channel, and on a tier net
+# it came 0.5 ns later than from the spine.
 set wide_gate_span [expr {400 * $dbu}]
 set wide_gates {}
 set region_sinks [dict create]
@@ -84,7 +86,7 @@ foreach iterm [$clock_net getITerms] {
     }
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set mean_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-    if {$span > $wide_gate_span && [tcl::mathfunc::min {*}$xs] < $column_x0} {
+    if {[llength $xs] >= 100 || ($span > $wide_gate_span && [tcl::mathfunc::min {*}$xs] < $column_x0)} {
       lappend wide_gates [list $iterm $mean_y]
       continue
     }
@@ -141,17 +143,19 @@ for {set tier 0} {$tier < $trunk_tiers} {incr tier} {
 }
 
 set wide_index 0
+set express_nets {}
 foreach entry $wide_gates {
   lassign $entry iterm mean_y
   set gate [$iterm getInst]
   lassign [$gate getLocation] gate_x gate_y
   set express [trunk_cell clock_express_$wide_index $spine_x $gate_y]
-  [$express findITerm A] connect [lindex $tier_nets [tier_of $gate_y]]
+  [$express findITerm A] connect $spine_net
   $iterm disconnect
   $iterm connect [trunk_net clock_express_$wide_index $express]
   lappend trunk_nets clock_express_$wide_index
-  puts [format "wide gate %s at (%.1f, %.1f) um, express from tier %d" [$gate getName] \
-    [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}] [tier_of $gate_y]]
+  lappend express_nets clock_express_$wide_index
+  puts [format "wide gate %s at (%.1f, %.1f) um, express from the spine" [$gate getName] \
+    [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}]]
   incr wide_index
 }
 

@@ -233,7 +233,7 @@ source tools/clock_tree.tcl
 lassign [build_clock_tree $tree_options $trials $latency_aim routed_latency] kept best_latency
 puts [format "tree kept: %s, latest sink %.3f ns at ss on global routes" $kept $best_latency]
 if {$clock_structure eq "trunk"} {
-  balance_taps [concat [lrange $tap_nets 0 [expr {$region_count - 1}]] $gate_taps] routed_latency
+  balance_taps [concat [lrange $tap_nets 0 [expr {$region_count - 1}]] $gate_taps $express_nets] routed_latency
   puts [format "taps balanced: latest sink %.3f ns at ss on global routes" [routed_latency]]
 }
 
