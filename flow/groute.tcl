@@ -126,6 +126,9 @@ if {[llength $rows]} {
       }
       set west [expr {max($west, [lindex $box 1])}]
     }
+    if {$west < $stack_east} {
+      lappend regions [list "row $number east" $west $low $stack_east $high]
+    }
     set bottom $high
   }
   if {$bottom < [$core yMax]} {
@@ -163,9 +166,9 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 set summary [open $stage_reports/congestion.rpt w]
-puts $summary [format "%-16s %8s %8s  %s" region width height "usage of met1 met2 met3 met4 (%)"]
+puts $summary [format "%-16s %8s %8s  %s" region width height "usage of met1 met2 met3 met4 (%), edges over the adjusted capacity"]
 set overflow_boxes {}
-if {$overflow && [file exists $overflow_report]} {
+if {[file exists $overflow_report]} {
   set channel [open $overflow_report]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\)} $line -> x y]} {
@@ -192,7 +195,7 @@ foreach region $regions {
   }
   puts $summary [format "%-16s %8.1f %8.1f  %s  %s" $name [expr {($rx2 - $rx1) / double($dbu)}] \
     [expr {($ry2 - $ry1) / double($dbu)}] [join $usages " "] \
-    [expr {$overflows ? "$overflows gcells over" : ""}]]
+    $overflows]
 }
 close $summary
 puts [read [set channel [open $stage_reports/congestion.rpt]]][close $channel]
