@@ -271,29 +271,37 @@ area, and taps) over the placeable area, which is the core less the
 macros, their keep-outs, the gaps between macros, the west corridor and
 the channels' routing strips. The outline is 1.4:1 with the long edge
 south. It is solved from 46% together with the channels, and the locked
-die area of at most 2,830,000 um2 bounds it.
+die area of at most 2,940,000 um2 bounds it.
 
 ========================================= ===================================
 Figure                                    Value
 ========================================= ===================================
-standard cells with scan flops           374,389 um2, 388,096 um2 with the taps
+standard cells with scan flops           374,389 um2, 388,898 um2 with the taps
 macros                                    1,713,352 um2
-outline solved at 46%                     2.93 mm2, routing strips at 0.67 of their nets
-die at the goal                           1990.88 x 1419.84 um, 2,826,731 um2, 1.402:1
-core                                      1970.64 x 1398.08 um
-macro rows                                1,211.54 um of the core height
-keep-outs, gaps, corridor and strips      267,444 um2
-start utilization                         50.1%
-logic column                              457.24 um wide
+outline solved at 46%                     2,953,962 um2, routing strips at 0.70 of their nets
+die at the goal                           2029.06 x 1447.04 um, 2,936,131 um2, 1.402:1
+core                                      2008.82 x 1425.28 um
+keep-outs, gaps, corridor and strips      322,531 um2
+start utilization                         47.0%
+logic column                              495.42 um wide
 ========================================= ===================================
 
-Sized this way the channels need more area than the plan's estimate of
-231,326 um2 of keep-outs, so 46% gives a die of 2.93 mm2, over the goal.
-The die is set to the goal, the routing strips share the height that is
-left in proportion to their nets (0.50 of what they need at the floorplan's
-track count), and the start is 50.1%, outside the two points that the
-floorplan check allows. The routing strips took what was left because the
-global route, not the estimate, decides whether a channel fits (Runs, r09).
+The solve at 46% asks for 0.5% more than the goal since the east strip
+was widened to 20 um, so the goal binds, the routing strips get 0.68 of
+what their nets need and the start is 47.0%, within the two points that
+the floorplan check allows. Against the first outline at the goal of
+2,830,000 um2 (50.1%, runs r09), the added area went to two places:
+
+- The routing strips, from 0.50 to 0.68 of their nets: the south band's
+  strip from 10.88 to 16.32 um, the read channel's from 21.76 to 29.92 um,
+  channel 2-3's from 32.64 to 43.52 um and the north band's from 10.88 to
+  13.60 um, with 13.7 um more rows beside it from the rounding. In r09
+  the north band used 98.5% of its met1 and 90.7% of its met3, and the
+  read channel 86.5% and 81.6%.
+- The logic column, from 457.24 to 495.42 um, where the global routes
+  of r09 and r10 put every edge over the adjusted capacity. The stack's
+  east strip takes 10 um of that, because the router's tightest area lay
+  over the 10 um strip at the first 46% placement.
 
 Channels
 ~~~~~~~~
@@ -314,7 +322,7 @@ side going with the channel nearer to it.
 
 - Keep-outs are two rows in front of an edge with signal pins, one row in
   front of an edge without, and ten sites beside a side with pins. The
-  east column's east side gets a 10 um vertical routing strip, because the
+  east column's east side gets a 20 um vertical routing strip, because the
   nets of every channel turn north or south there.
 - Cell strips are two rows on each macro edge outside the read channel
   (read address registers, repair buffers and the first cells of the
@@ -337,17 +345,20 @@ side going with the channel nearer to it.
 ============== ===== ========== ========== ================= ==========
 Channel        Nets  Keep-outs  Cell rows  Routing (needed)  Width
 ============== ===== ========== ========== ================= ==========
-south band     115   5.44 um    5.44 um    10.88 (35.30) um  27.52 um
-rows 1 and 2   90    10.88 um   32.64 um   21.76 (41.82) um  71.70 um
-rows 2 and 3   196   10.88 um   10.88 um   32.64 (60.97) um  59.56 um
-north band     68    5.44 um    5.44 um    10.88 (21.99) um  27.76 um
+south band     115   5.44 um    5.44 um    16.32 (35.30) um  27.52 um
+rows 1 and 2   90    10.88 um   32.64 um   29.92 (41.82) um  78.60 um
+rows 2 and 3   196   10.88 um   10.88 um   43.52 (60.97) um  66.46 um
+north band     68    5.44 um    5.44 um    13.60 (21.99) um  41.16 um
 ============== ===== ========== ========== ================= ==========
 
 The widths include each SRAM's raise onto the 6.9 um grid and one row of
 routing strip moved from the south band to each of the read channel and
 channel 2-3, where the first global routes ran a track over while the
-south band used 62 to 71% of its met3. The south band takes what the
-rounding leaves.
+south band used 62 to 71% of its met3. The rounding leaves the north band
+13.7 um of rows beside its strip. Moving two rows of strip from channel 2-3
+to the north band took the north band from 103% to 75% of its met1 at the
+global route, but the over-capacity edges moved to the read channel's
+mouth (13 of them), so the transfer was not kept (runs, r12).
 
 Logic column and pins
 ~~~~~~~~~~~~~~~~~~~~~
