@@ -118,6 +118,27 @@ centre lies 1.6 um inside the edge.
 Signal pins are on met2 on the south and north edges and on met3 on the
 east edge. The west edge carries only supply pins.
 
+The block is 2029.06 by 1447.04 um (2,936,131 um2), long edge south, and
+the macros stand in its western three quarters. Every signal pin lies
+over the logic column at the east, so the chip's wiring to the block
+stays clear of the macro stack:
+
+=============================== =========== ===================================
+Pins                            Edge        Position
+=============================== =========== ===================================
+``adc_data``, ``adc_frame``     south       x = 1582.63 to 1980.07 um, in bit order
+``clk``                         north       x = 1543.99 um, the westmost signal pin
+other north pins                north       x = 1575.27 to 1993.87 um
+``tp_*``, ``ro_*``              east        y = 517.82 to 1278.74 um
+supply strap ends               west, east  104 a side, 13.6 um apart
+=============================== =========== ===================================
+
+The outline grew from 1990.88 by 1419.84 um in release 1.0 to give the
+channels and the logic column the routing that the specification's 46%
+start asks for. Pin order and layers are unchanged, and every position
+moved with the outline, so a chip floorplan made for release 1.0 must
+take the new ``cfeb_pins.txt`` and ``cfeb.lef``.
+
 ================================================ ====== ============ ==============
 Ports                                            Edge   Clock        Budget
 ================================================ ====== ============ ==============

@@ -407,9 +407,14 @@ the stack's east edge, so that the trunk runs down that strip past every
 channel's mouth with the logic column beside it. From the middle of the
 north edge the trunk had to find its way round the event buffers, and the
 trees came out about 0.2 ns later on the same placement. The tree is built
-balanced, without looking at the data paths, from ``clkbuf_16`` and
-``clkbuf_8`` cells with a 0.25 ns skew limit. Half its levels get a wide
-non-default rule, which took 0.09 ns off the routed latency.
+balanced, without looking at the data paths, from ``clkbuf_16``,
+``clkbuf_8``, ``clkinv_16`` and ``clkinv_8`` cells with a 0.25 ns skew
+limit. With buffers alone no trial at the 46% outline came within 3.5 ns
+(3.59 ns at best), with inverters the best came to 3.31 ns (Runs, r14).
+Half its levels get a wide non-default rule, which took 0.09 ns off the
+routed latency. Every clock gate is moved to the centre of its registers
+at ``sdlclkp_4`` before the tree is built, because the placer leaves a gate
+beside its enable logic, up to 440 um from its registers.
 
 - The builder's depth moves by up to three levels with small changes of
   the placement or of its own settings (Runs, r09). The tree is therefore
@@ -420,6 +425,15 @@ non-default rule, which took 0.09 ns off the routed latency.
   came within 0.02 ns of the routed one, while the builder's own was 0.15
   to 0.28 ns low.
 - Leaf slews above 0.27 ns put register clock pins over 0.15 ns at tt.
+- A trunk drawn from the floorplan (``flow/clock_trunk.tcl``, built with
+  ``CLOCK_STRUCTURE=trunk``) has a root under the pin, a spine down the
+  logic column's west edge, a buffer for each of four tiers, a driver at
+  each channel mouth and at each of eight column regions, and an express
+  buffer on the spine for every gate with 100 registers or more or spread
+  along a channel. The builder then only clusters the leaves, and the taps
+  are delayed toward the latest sink. It came to 3.21 and 3.37 ns on two
+  placements where the trials gave 3.31 and 3.30 ns, with twice the spread,
+  so the trials are kept.
 - An SRAM clock pin with partner registers within 120 um gets a leaf
   buffer, or a chain of them, from the nearest free leaf. The chain starts
   as many levels above that leaf as it has buffers, so that it arrives
