@@ -10,6 +10,9 @@ EQUIVALENCE = tclsh tools/equiv.tcl
 EQUIVALENCE_WALL ?= 1500
 export EQUIVALENCE_WALL
 
+# MUTANT PROOFS
+-include tools/mutants.mk
+
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
 
 # PROGRAMS THAT THE BUILD NEEDS
