@@ -10,3 +10,5 @@ export MUTANT_WALL
 mutant-equiv: $$(VIEW_FILES)
 	@mkdir -p $(LOGS)
 	$(MUTANT_EQUIVALENCE) $(BUILD_DIR)/mutants $(BUILD_DIR)/views $(MUTANT_PROOFS) 2>&1 | tee $(LOGS)/mutant_equiv.log
+
+OWN_CHECKS += mutant-equiv
