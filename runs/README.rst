@@ -29,6 +29,16 @@ r10  ac9321b   sign-off, PASS      +0.739    0       +0.085    3 edges, all 0   
 r11  55802e7   clean make signoff, +0.740    0       +0.085    3 edges, all 0        447,470 um2
                both PASS                                       with free
                                                                tracks
+r12  38b5103   mutant proofs       not run   not run not run   not run      not run  not read
+r13  a878103   GDS at the 46%      +0.77     0       +0.09     4 edges, all 0        not read
+               outline                                         with free
+                                                               tracks
+r14  f2c2d41   clock tree stage,   +0.48     0       +0.10     not run      not run  not read
+               trials against a
+               designed trunk
+r15  f2c2d41   sign-off, PASS      +0.686    0       +0.082    4 edges, all 0        446,787 um2
+                                                               with free
+                                                               tracks
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
@@ -46,6 +56,11 @@ Records:
 - `r09: the stack at the die goal <r09_new_outline.rst>`_
 - `r10: sign-off of the base revision at the die goal <r10_signoff_new_outline.rst>`_
 - `r11: the ECO revision on the new base, and make signoff on a clean checkout <r11_eco_new_base.rst>`_
+- `r12: the surviving mutants <r12_mutants.rst>`_
+- `r13: the 46% outline and its global route <r13_outline_46.rst>`_
+- `r14: a designed trunk against the builder's trials <r14_clock_tree.rst>`_
+- `r15: sign-off of both revisions at the 46% outline <r15_signoff_46.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run --record``.
+written by ``signoff run --record``. Release 1.0's figures are those of
+r10 and r11 (commit c1ffc20).
