@@ -106,18 +106,18 @@ F2   Channel 2-3 holds about 165 tracks by the     high     None in the layout, 
      nets, and the plan's own first route                   sees, because the write data of the macros       met3
      disagrees with its counts.                             ahead thins out along the channel; the
                                                             channel was sized on the router's usage.
-F3   The nets of every channel turn at the mouth   high     The 10 um east strip and the smaller cuts of     global route (2 to 9 edges over the
-     into the logic column, where the east strip            the routing stage closed the column's edge;      adjusted capacity, all with free
-     gives about 26 vertical tracks and the                 routing strips reaching into the column were     tracks), detailed route without
-     column's own rows take half the rest.                  not tried.                                       violations (Runs, r09)
+F3   The nets of every channel turn at the mouth   high     The east strip (10 um, then 20 um at the 46%     global route (2 to 9 edges over the
+     into the logic column, where the east strip            outline) and the smaller cuts of the routing     adjusted capacity, all with free
+     gives about 26 vertical tracks and the                 stage closed the column's edge; routing strips   tracks), detailed route without
+     column's own rows take half the rest.                  reaching into the column were not tried.         violations (Runs, r09 and r13)
 F4   A tree at 3.29 ns by the builder passes the   high     Trials are judged on a global route of the       ``make clock-check`` on the extracted
      3.3 ns aim and routes to 3.54 ns, and when             whole design (within 0.02 ns of the routed       layout, every sink at every corner and
      no trial passes the earliest is kept, however          figure), the clock pin moved over the east       mode; ``make signoff`` fails above
      late.                                                  strip, the tree stage stops above 3.5 ns and     3.5 ns
                                                             the clock check fails the sign-off target.
-F5   The locked 2.83 mm2 die cannot reach 46%      high     None in the repository: the die goal is          floorplan check, ``signoff/pending``
-     under the plan's definition, which gives               locked. The die is kept at the goal and the
-     50.1%, and the plan's solve needs 2.93 mm2.            start utilization stands in the pending list.
+F5   The locked 2.83 mm2 die cannot reach 46%      high     Release 1.0 kept the die at the goal, with the   floorplan check at 47.0%, global route
+     under the plan's definition, which gives               start open. The locked goal is now 2.94 mm2,     by region (Runs, r13)
+     50.1%, and the plan's solve needs 2.93 mm2.            and the floorplan takes its own solve.
 F6   Gates that drive their bank registers as      medium   Gates no longer drive their registers as         ``make clock-check``, sign-off clock
      leaves put those registers a gate later and            leaves. Tried, they also broke the sign-off      slew at tt
      at 0.6 ns of slew against a 0.65 ns limit.             limit of 150 ps at tt on 600 pins.

@@ -136,25 +136,28 @@ carry the long branch from there.
 Results
 -------
 
-On the base database at the die goal (Runs, r10) the script rewired the
-cone's pins onto the clamp and removed the wires of five nets. The
-clamp's inverters were not needed there, because the cone already held
-the complements it reads.
+On the base database at the 46% outline (Runs, r15) the script moved four
+pins of the cone onto the clamp and removed the wires of four nets. Here
+the clamp needed its two inverters, and one strip copy needed a source
+buffer. Release 1.0's base (Runs, r10) needed three source buffers and no
+inverter.
 
 =========================== ======================================
-Cells added                 4: ``maj3_4``, three ``buf_8``
+Cells added                 4: ``inv_1``, ``maj3_1``, ``inv_2``, ``buf_8``
 Cells removed               0
 Cells resized               0
 Cells moved                 0
 Added and moved             4 of 200
-Fill                        267 cells taken out, 261 placed
+Fill                        25 cells taken out, 120 placed
 Router violations           0
 Antenna violations          0
-Clamp paths, extracted      setup +7.31 ns, hold +0.93 ns
-Equivalence to patched RTL  equivalent
-Register by register        equivalent, 17,543 points
-Cone check                  4 of 17,543 points differ, all data inputs of the window start register
+Clamp paths, extracted      setup +7.86 ns, hold +0.68 ns
 =========================== ======================================
+
+On this base the routed netlist is equivalent to the patched RTL and,
+register by register, to the patched synthesis (17,543 points, none
+differing), and the cone check finds 4 of 17,543 points different, all
+data inputs of the window start register (Runs, r15).
 
 The slack figures come from the script's own reports after routing. The
 sign-off run below times the design afresh. At the die goal the logic
@@ -172,19 +175,18 @@ edge, so the bench sees the change.
 Sign-off
 --------
 
-``make signoff`` on a clean checkout rebuilt the ECO on the new base and
+``make signoff`` on a clean checkout rebuilt the ECO on the 46% base, and
 ``signoff/cfeb_eco.toml`` ended in SIGNOFF PASS with 30 checks (Runs,
-r11). The ``frozen`` check found ports, pins, pin order, outline, clock
-tree and placement unchanged, and the goal on added and moved cells read
-4 of 200.
+r15), as it did on release 1.0's base (Runs, r11). The ``frozen`` check
+found ports, pins, pin order, outline, clock tree and placement
+unchanged, and the goal on added and moved cells read 4 of 200.
 
 ::
 
     PASS  frozen       6 of 6 items passed
-    PASS  electrical   19 of 19 items passed
     PASS  goals        5 of 5 items passed
+    PASS  record       19 of 19 items passed
     SIGNOFF PASS cfeb-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
-    cells_added=4 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=35
 
 On the old outline the same script added six cells and signed off as run
 r08. The ECO is applied again, and its sign-off repeated, on each new

@@ -479,16 +479,17 @@ the data inputs of the window-start register differ (Thulite-CFEB
 edge-window clamp ECO).
 
 The first layout's outline was set by the macro stack (die 2296.32 x
-1640.16 um, 3,766,300 um2, start 23.1%) and signed off as run r07. It was
-replaced by the outline of the floorplan section, which the locked die
-area of 2,830,000 um2 bounds.
+1640.16 um, 3,766,300 um2, start 23.1%) and signed off as run r07. Release
+1.0 took the locked die area of 2,830,000 um2 (die 1990.88 x 1419.84 um,
+start 50.1%, runs r10). Release 1.1 takes the outline of the floorplan
+section, which the locked die area of 2,940,000 um2 bounds.
 
 ================ =====================================
 Frozen figure    Value
 ================ =====================================
-die              1990.88 x 1419.84 um, 2,826,731 um2
-core             1970.64 x 1398.08 um, 2,755,112 um2
-start            50.1% of the placeable area
+die              2029.06 x 1447.04 um, 2,936,131 um2
+core             2008.82 x 1425.28 um, 2,863,131 um2
+start            47.0% of the placeable area
 ================ =====================================
 
 ECO revision

@@ -149,6 +149,8 @@ Command                                                               Time     R
 ``make mutant-equiv``                                                 82 s     pass, two proofs, two controls
 ``make mutant-equiv MUTANT_PROOFS=queue_manager_216 MUTANT_WALL=20``  20 s     fails, no answer
 The five open mutants, at 600 s (first three) and 300 s (last two)    33 min   one difference, four no answer
+``MUTANT_WALL=1800`` for ``queue_manager_216`` and                    19 min   no answer, the search's own share
+``readout_formatter_218``                                                      ended at 497 s and 625 s
 ===================================================================== ======== ================================
 
 Before the proofs were moved to units, the slot start mutant was compared

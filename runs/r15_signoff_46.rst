@@ -58,7 +58,51 @@ release 1.0, and the clock check's insertion delay went from 3.318 to
 Hand-off
 --------
 
-``make handoff handoff-eco`` rebuilt the views of both revisions, and
+``make handoff handoff-eco`` rebuilt the views of both revisions, each
+corner's timing view in a session of its own, and
 ``make handoff-check handoff-check-eco`` read them back with no fault. The
 largest difference was 11.0 ps, on a ``scan_out`` arc at ss in shift mode,
 against a tolerance of 5 ps plus 0.5% of the timer's figure.
+
+ECO proofs
+----------
+
+::
+
+    compared points: 17543
+    differing points: 0
+    only the data inputs of u_capture.u_copy.window_start differ
+
+The routed ECO netlist is equivalent to the patched RTL (``make
+eco-equiv``) and equal register by register to the patched synthesis, with
+no point differing. The cone check (``make eco-cone``) compares the base
+and patched synthesis and finds 4 of 17,543 points different, all data
+inputs of the window start register. The patched bench passes every run
+in the ECO revision's ``bench`` check.
+
+Clean checkout
+--------------
+
+``make signoff`` on a clean clone of 835449f, at four threads, rebuilt
+both revisions to GDS and ran both sign-off configurations and the own
+checks in 50 minutes, with exit status 0. The layout came out as in the
+working copy, and the record check compared it with ``runs/signoff.csv``:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cfeb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  die 2029.06 x 1447.04 um, 2936131 um2 (goal at most 2940000)
+    PASS  start utilization 47.0% (388898 um2 of cells and taps over 827247 um2, 46% within two points)
+    floorplan check: passed
+    mutant proofs: PASS
+    clock check: pass
+    scan shift: pass (log in build/cfeb/scan_sim/2_place/scan_shift_sim.log)
+    scan shift: pass (log in build/cfeb/scan_sim/6_final/scan_shift_sim.log)
+    four-state after_reset: BENCH PASS
+    power sources check: passed
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cfeb-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The clone has no locked limits beside it, so ``lock`` was not compared
+there. The working copy's runs compared it and passed.
