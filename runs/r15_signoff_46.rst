@@ -106,3 +106,27 @@ working copy, and the record check compared it with ``runs/signoff.csv``:
 
 The clone has no locked limits beside it, so ``lock`` was not compared
 there. The working copy's runs compared it and passed.
+
+Release
+-------
+
+``signoff run signoff/cfeb.toml --release`` and ``signoff run
+signoff/cfeb_eco.toml --release`` in the working copy, on the same layout
+and with the locked limits beside it, passed the release bars with
+nothing open:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cfeb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cfeb-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Not checked here
+----------------
+
+The global route's four edges over the adjusted capacity (r13) were not
+taken out before sign-off; detailed routing had no violation on them. The
+designed trunk of r14 was not signed off.

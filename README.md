@@ -12,16 +12,17 @@ database.
 
 ![Routed layout](doc/images/cfeb_layout.png)
 
-**Status: release 1.0.** `make signoff` on a clean checkout of commit
-`55802e7` rebuilt both revisions at the specification's outline and ended
-with SIGNOFF PASS for `cfeb` (29 checks) and `cfeb-eco` (30 checks), the
-die goal included, and `signoff run --release` then passed on both at
-commit `fc0a25a` (runs r10 and r11). Every own check passes with one item
-open: the floorplan check's start utilization reads 50.1% against 46%
-within two points, and stands in `signoff/pending`. The figures below
-come from that layout (base first built at `ac9321b`, the RTL frozen at
-`38b5103`), which later commits rebuild unchanged. Timing is flat,
-because the design is one level.
+**Status: release 1.1.** `make signoff` on a clean checkout of commit
+`835449f` rebuilt both revisions at the specification's 46% outline and
+ended with SIGNOFF PASS for `cfeb` (29 checks) and `cfeb-eco` (30 checks),
+the die goal included, and every own check passed, with no item in
+`signoff/pending`. `signoff run --release` then passed on both on the
+same layout in the working copy, 30 and 31 checks with the locked limits
+compared (runs r15). The figures below come from that layout (flow of
+`f2c2d41`, which later commits rebuild unchanged, RTL frozen at
+`38b5103`). Timing is flat, because the design is one level. Release 1.0
+(commit `c1ffc20`, runs r10 and r11) remains buildable from its commit on
+the 2.83 mm2 outline, where it started at 50.1%.
 
 ## Targets and results
 
@@ -29,30 +30,31 @@ Runs are described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off (`signoff run signoff/cfeb.toml`, and `--release`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars passed | r10, r11 |
-| Die area | <= 2,830,000 um2 | 1990.88 x 1419.84 um, 2,826,731 um2 | r10 |
-| Aspect ratio, long edge south | about 1.4:1 | 1.402:1 | r10 |
-| Core | | 1970.64 x 1398.08 um, 2,755,112 um2 | r10 |
-| Start utilization by the specification's definition | 46% (own check: within two points) | 50.1%, in `signoff/pending` | r09 |
-| Global route before detailed routing, by channel | no overflow | south band, rows 1-2, rows 2-3, north band, gaps, corridor: 0; logic column: 3 edges over the adjusted capacity, all with free tracks (usage by channel in r09) | r10 |
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.2 ns uncertainty, 12.475 ns | slack >= 0 | +0.739 ns func, +22.36 ns shift, TNS 0 | r10 |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.085 ns | r10 |
-| Clock insertion delay, latest sink (own clock check) | <= 3.5 ns at ss and ff | 3.318 ns at ss, 1.814 ns at tt, 1.204 ns at ff | r10 |
-| Clock slew at register clock pins (own clock check) | <= 0.50 ns, the SDC's clock path limit | 0.204 ns at ss, 0.127 ns at tt, 0.093 ns at ff | r10 |
-| Clock slew at any pin of the tree (own clock check) | <= 0.50 ns | 0.409 ns at ss, 0.245 ns at tt, 0.171 ns at ff | r10 |
-| Clock slew at register clock pins, sign-off | <= 150 ps at tt | 125.8 ps | r10 |
-| Trigger latency from the last input word | <= 14 cycles | 10 cycles | r10 (bench) |
-| Capture of one pretrigger | <= 64 cycles | 55 cycles | r10 (bench) |
-| Readout, header to header | <= 128 cycles | 100 cycles | r10 (bench) |
-| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.27% (*estimate*) | r10 |
-| Power on the workload, tt | none | 113.6 mW, of which 67.4 mW in the macros (*estimate*) | r10 |
-| Cells | about 37,000 planned | 29,984 synthesized at `NUM_SHAPES` = 9; the plan is corrected to 29,000 | r10 |
-| DRC and LVS | clean | 0 DRC markers, 189 of 189 LVS items | r10 |
-| Line and branch coverage | >= 90% | 100% and 100% | r10 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | r10 |
-| ECO cells added and moved | <= 200 | 4 added, 0 moved, 0 removed, 0 resized | r11 |
-| ECO revision sign-off (`signoff run signoff/cfeb_eco.toml`, and `--release`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars passed, setup +0.740 ns, hold +0.085 ns, IR 0.27% | r11 |
-| Hand-off views read back (`make handoff-check handoff-check-eco`) | pass | pass, largest difference 12.2 ps (scan_out at ss) | r10, r11 |
+| Sign-off (`signoff run signoff/cfeb.toml`, and `--release`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars passed | r15 |
+| Die area | <= 2,940,000 um2 | 2029.06 x 1447.04 um, 2,936,131 um2 | r15 |
+| Aspect ratio, long edge south | about 1.4:1 | 1.402:1 | r13 |
+| Core | | 2008.82 x 1425.28 um, 2,863,131 um2 | r15 |
+| Start utilization by the specification's definition | 46% (own check: within two points) | 47.0% | r13 |
+| Global route before detailed routing, edges over the adjusted capacity | none (aim) | south band, channel 1-2, channel 2-3, gaps, row 3 east, west corridor: 0; north band: 2; logic column: 1; one more at the high event buffer's north edge; all with free tracks, and 0 violations after detailed routing | r13 |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.2 ns uncertainty, 12.475 ns | slack >= 0 | +0.686 ns func, +22.06 ns shift, TNS 0 | r15 |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.082 ns | r15 |
+| Clock insertion delay, latest sink (own clock check) | <= 3.5 ns at ss and ff (aim 3.3 ns at ss) | 3.245 ns at ss, 1.794 ns at tt, 1.196 ns at ff | r14 |
+| Clock skew over all register clock pins (own clock check) | | 0.447 ns at ss, 0.234 ns at tt, 0.150 ns at ff | r14 |
+| Clock slew at register clock pins (own clock check) | <= 0.50 ns, the SDC's clock path limit | 0.218 ns at ss, 0.135 ns at tt, 0.101 ns at ff | r14 |
+| Clock slew at any pin of the tree (own clock check) | <= 0.50 ns | 0.440 ns at ss, 0.271 ns at tt, 0.198 ns at ff | r14 |
+| Clock slew at register clock pins, sign-off | <= 150 ps at tt | 126.5 ps | r15 |
+| Trigger latency from the last input word | <= 14 cycles | 10 cycles | r15 (bench) |
+| Capture of one pretrigger | <= 64 cycles | 55 cycles | r15 (bench) |
+| Readout, header to header | <= 128 cycles | 100 cycles | r15 (bench) |
+| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.27% (*estimate*) | r15 |
+| Power on the workload, tt | none | 113.3 mW, of which 67.4 mW in the macros (*estimate*) | r15 |
+| Cells | 58,000 planned in the locked limits, twice the specification's 29,000 | 29,984 synthesized, 40,005 placed with taps, tree and repair | r15 |
+| DRC and LVS | clean | 0 DRC markers, 194 of 194 LVS items | r15 |
+| Line and branch coverage | >= 90% | 100% and 100% | r15 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; of the 7 survivors 2 are proved equal at their ports and 5 are unexamined | r15, r12 |
+| ECO cells added and moved | <= 200 | 4 added, 0 moved, 0 removed, 0 resized | r15 |
+| ECO revision sign-off (`signoff run signoff/cfeb_eco.toml`, and `--release`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars passed, setup +0.686 ns, hold +0.082 ns, IR 0.27% | r15 |
+| Hand-off views read back (`make handoff-check handoff-check-eco`) | pass | pass, largest difference 11.0 ps (scan_out at ss) | r15 |
 
 Figures marked *estimate* rest on the SRAMs' typical-only timing views,
 which carry a 10% derate at every corner.
@@ -61,48 +63,54 @@ which carry a 10% derate at every corner.
 
 Closed:
 
-- The base revision passes `signoff run signoff/cfeb.toml` on every
-  check, both modes and all three corners, at the die goal (r10). The
-  first layout, at the old outline of 3.77 mm2, passed as r07.
-- The clock tree is within 3.5 ns at ss and ff on the extracted layout,
-  and both modes limit the clock path slew, which `make clock-check` reads
-  at every pin of the tree at every corner and mode.
-- The feed points of both sign-off configurations are the new outline's,
-  and `make signoff` fails where they differ from the grid stage's list.
+- Both revisions pass their sign-off configurations on every check, both
+  modes and all three corners, at the 46% outline and within the die goal
+  (r15). Release 1.0's layout at the 2.83 mm2 goal passed as r10 and r11,
+  and the first layout at 3.77 mm2 as r07.
+- Start utilization is 47.0%, within two points of the specification's
+  46%, and the floorplan check passes on it. The added area went to the
+  channels' routing strips (0.50 to 0.68 of their nets) and the logic
+  column (457 to 495 um), as doc/spec.rst (Floorplan) gives.
+- The clock tree is within 3.3 ns at ss and 3.5 ns at ff on the extracted
+  layout, both modes limit the clock path slew, and `make clock-check`
+  reads every pin of the tree at every corner and mode.
+- The feed points of both sign-off configurations are the new grid's,
+  and `make signoff` fails where they differ.
 - The ECO revision is applied by `flow/eco.tcl` on the new routed base
   with four added cells and none moved, proved equal to the patched RTL
   and register by register to its netlist, and signed off with the same
-  limits and a `[frozen]` table (r11); only the data inputs of the window
-  start register differ from the base.
-- CI (`make ci`) passed on a clean clone of `fc0a25a` in 281 s.
+  limits and a `[frozen]` table (r15).
+- Two of the seven surviving mutants are proved equal to the frozen design
+  at their units' ports, each beside a control that fails (`make
+  mutant-equiv`, r12).
+- Hand-off views of both revisions are rebuilt at the new outline and read
+  back (r15); doc/integration.rst gives the outline and pin positions.
+- CI (`make ci`) passed on a clean clone of `835449f` in 301 s.
 - A core reset in mid-capture and mid-readout, `DROP_COUNT` at
   saturation, and `adc_frame` early, late and missing are specified in the
-  interface and tested.
-- Hand-off views of both revisions are built by `make handoff
-  handoff-eco` and read back by `make handoff-check handoff-check-eco`.
-- The slot lifecycle is model-checked at two slots (`make model`).
+  interface and tested. The slot lifecycle is model-checked at two slots
+  (`make model`).
 
 Open, and known weaknesses:
 
-- Start utilization is 50.1%, outside 46% within two points. The channels
-  that route need 267,444 um2 of keep-outs, gaps and routing strips, more
-  than the 231,326 um2 that the die goal was derived with, so 46% would
-  need a 2.93 mm2 die (runs/r09, `signoff/pending`). Release 1.0 carries
-  this item open.
-- The tree builder's latency moves by up to three levels with small
-  changes of the placement or its settings. The tree stage keeps the
-  earliest of 30 trials judged on global routes; any change to the
-  placement must be checked again by `make clock-check`.
-- The logic column runs close to the router's capacity: 2 to 9 gcell
-  edges over the adjusted capacity after every placement, all with free
-  tracks, and the router's tightest area at 116% of what detailed routing
-  can fill.
-- The design has 29,984 cells against about 37,000 planned; the locked
-  `cells` figure rests on the old estimate and does not bind.
+- The global route still ends with 4 edges over the adjusted capacity,
+  all with free tracks, against the aim of none: two at the north band's
+  east end, one in the logic column and one at an event buffer's north
+  edge. Every floorplan change that removed them moved as many somewhere
+  else (r13). The routing stage keeps its layer cuts of 0.15, 0.05, 0.05
+  and 0, because the platform's 0.2 gave 241 such edges and 0.2, 0.1,
+  0.1, 0.05 gave 20.
+- The tree builder is still chaotic: its trials gave 3.30 to 3.55 ns at ss
+  over the five placements of r13. The designed trunk
+  (`CLOCK_STRUCTURE=trunk`) beat the trials on one placement and lost on
+  the other, with twice their spread, so the trials are kept (r14). Any
+  change to the placement must be checked again by `make clock-check`.
+- Five of the seven surviving mutants are unexamined: four gave the
+  equivalence checker no answer and the charge history's extra SRAM read
+  differs at the macro's pins (r12). No test can show any of the seven at
+  a port, by our reading.
 - The power, IR and SRAM timing figures rest on the SRAMs' typical-only
   views and are estimates.
-- Seven mutants survive that, by our tracing, no port can show
-  (runs/r07); the bars are met.
 - The register-port reset crossing is tested in zero-delay simulation
   only.
 - The chip owner has not yet accepted the abstracts.
@@ -129,6 +137,9 @@ Other targets:
 | `make gds` | synthesis, floorplan, placement, clock tree, routing, final database and GDS |
 | `make signoff` | everything to GDS, then `signoff run signoff/cfeb.toml`, the own checks, and the ECO revision with its sign-off |
 | `make eco eco-signoff` | the ECO on the routed base database and its sign-off |
+| `make eco-equiv eco-cone` | the ECO layout against the patched RTL, and the base against the patched synthesis |
+| `make mutant-equiv` | the proofs of the surviving mutants, each beside a control that must fail |
+| `make cts CLOCK_STRUCTURE=trunk` | the clock tree from the designed trunk instead of the builder's trials (in a build folder of its own) |
 | `make handoff handoff-eco` | GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC and pin order |
 | `make handoff-check handoff-check-eco` | reads the hand-off views back against the layout and its timing |
 
