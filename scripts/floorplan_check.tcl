@@ -6,16 +6,27 @@ set stage place
 if {[info exists ::env(CHECK_STAGE)]} {
   set stage $::env(CHECK_STAGE)
 }
-set def_file $build_dir/[expr {$stage eq "floorplan" ? "1_floorplan" : "2_place"}].def
+# The placed design is read from its database, because DEF drops the block
+# properties that hold the start and spare areas.
+set def_file $build_dir/1_floorplan.def
+set database [expr {$stage eq "floorplan" ? "" : "$build_dir/2_place.odb"}]
 if {[info exists ::env(CHECK_DEF)]} {
   set def_file $::env(CHECK_DEF)
+  set database ""
 }
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
+if {[info exists ::env(CHECK_DATABASE)]} {
+  set database $::env(CHECK_DATABASE)
 }
-read_def $def_file
+if {$database ne ""} {
+  read_db $database
+} else {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_def $def_file
+}
 
 set db [ord::get_db]
 set tech [$db getTech]
@@ -307,6 +318,211 @@ if {$placed} {
     set density [expr {$area > 0 ? [dict get $region_cells $name] / $area : 0.0}]
     verdict [expr {$density <= 0.62}] [format "density %-14s %5.1f%% of %8.0f um2 (at most 62%%)" $name [expr {100 * $density}] $area]
   }
+}
+
+# SPARE CELLS
+# Spare instances are found by name, spare_GROUP_tie, spare_GROUP_gN and
+# spare_GROUP_flop, and a group stands where the centre of its cells' box is.
+proc spare_kind {group} {
+  if {[regexp {^col_[0-9]+_[0-9]+$} $group]} {
+    return grid
+  } elseif {[string match chan_* $group]} {
+    return channel
+  } elseif {[regexp {^(window|strip)_[0-9]+$} $group]} {
+    return full
+  }
+  return other
+}
+
+proc in_column {inst} {
+  global regions
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  foreach name {"logic column" "column pocket"} {
+    lassign [dict get $regions $name] rx0 ry0 rx1 ry1
+    if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spare_groups [dict create]
+set spare_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_(tie|g[0-9]+|flop)$} [$inst getName] -> group role]} {
+    dict lappend spare_groups $group $inst
+    dict set spare_cells $inst $role
+  }
+}
+
+# Start utilization with the spares
+set areas [dict create]
+set missing {}
+foreach name {start_cell_area spare_area} {
+  set property [odb::dbStringProperty_find $block $name]
+  if {$property ne "NULL" && [string is double -strict [$property getValue]]} {
+    dict set areas $name [$property getValue]
+  } else {
+    lappend missing $name
+  }
+}
+if {[llength $missing] == 0} {
+  set start_utilization [expr {([dict get $areas start_cell_area] + [dict get $areas spare_area]) / $placeable}]
+  verdict [expr {abs($start_utilization - 0.46) <= 0.02}] [format "start utilization with spares %.1f%% ((%.0f + %.0f) um2 of cells, taps and spares over %.0f um2, 46%% within two points)" \
+    [expr {100 * $start_utilization}] [dict get $areas start_cell_area] [dict get $areas spare_area] $placeable] start_utilization_spares
+} else {
+  verdict 0 "start utilization with spares: the block carries no [join $missing " or "] property with a number" start_utilization_spares
+}
+
+# Count and area by kind
+set summary [dict create]
+foreach kind {grid channel full other} {
+  dict set summary $kind {groups 0 gates 0 ties 0 flops 0 area 0.0}
+}
+set measured_area 0.0
+set mix_faults {}
+dict for {group cells} $spare_groups {
+  set kind [spare_kind $group]
+  dict set summary $kind groups [expr {[dict get $summary $kind groups] + 1}]
+  set gates {}
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set measured_area [expr {$measured_area + $area}]
+    dict set summary $kind area [expr {[dict get $summary $kind area] + $area}]
+    switch -glob [dict get $spare_cells $inst] {
+      tie { dict set summary $kind ties [expr {[dict get $summary $kind ties] + 1}] }
+      flop { dict set summary $kind flops [expr {[dict get $summary $kind flops] + 1}] }
+      default {
+        dict set summary $kind gates [expr {[dict get $summary $kind gates] + 1}]
+        lappend gates [string map {sky130_fd_sc_hd__ ""} [$master getName]]
+      }
+    }
+  }
+  set mix [dict get $spare_mixes [expr {$kind eq "full" ? "full" : "light"}]]
+  if {[lsort $gates] ne [lsort $mix]} {
+    lappend mix_faults $group
+  }
+}
+dict for {kind counts} $summary {
+  dict with counts {
+    if {$groups > 0} {
+      puts [format "      spares %-8s %3d groups %4d gates %3d ties %3d flops %8.2f um2" $kind $groups $gates $ties $flops $area]
+    }
+  }
+}
+puts [format "      spares total    %3d groups %4d cells %8.2f um2" [dict size $spare_groups] [dict size $spare_cells] $measured_area]
+
+set grid_groups [expr {[dict get $spare_grid columns] * [dict get $spare_grid rows]}]
+set grid_flops 0
+for {set index 0} {$index < $grid_groups} {incr index} {
+  if {$index % [dict get $spare_grid flop_every] == 0} {
+    incr grid_flops
+  }
+}
+set full_groups [tcl::mathop::+ {*}[dict values $spare_full]]
+set flops [tcl::mathop::+ {*}[lmap kind {grid channel full other} { dict get $summary $kind flops }]]
+verdict [expr {[dict get $summary grid groups] == $grid_groups && [dict get $summary channel groups] == [llength $spare_channels] \
+    && [dict get $summary full groups] == $full_groups && [dict get $summary other groups] == 0 \
+    && $flops == $grid_flops && [llength $mix_faults] == 0}] \
+  "spare groups as the settings table: $grid_groups grid, [llength $spare_channels] channel, $full_groups full, $grid_flops flops, every group of its mix ([llength $mix_faults] off: [lrange $mix_faults 0 4])"
+set spare_area [expr {[dict exists $areas spare_area] ? "[dict get $areas spare_area] um2" : "missing"}]
+verdict [expr {[dict exists $areas spare_area] && abs([dict get $areas spare_area] - $measured_area) <= 1.0}] \
+  [format "spare_area property %s against %.2f um2 of spare cells in the layout" $spare_area $measured_area]
+
+# Flops only in the logic column
+set stray_flops {}
+dict for {inst role} $spare_cells {
+  if {$role eq "flop" && !([$inst isPlaced] && [in_column $inst])} {
+    lappend stray_flops [$inst getName]
+  }
+}
+verdict [expr {[llength $stray_flops] == 0}] "no spare flop outside the logic column ([llength $stray_flops] outside: [lrange $stray_flops 0 4])"
+
+# Tied inputs and open outputs
+# An input is judged by the name of its net, so that a tie net which repair
+# split with a buffer fails here. The metal change cuts the wire to the group's
+# own tie cell and would find a buffer there instead.
+set tie_faults {}
+dict for {inst role} $spare_cells {
+  regexp {^spare_(.+)_[^_]+$} [$inst getName] -> group
+  set tie_net spare_${group}_lo
+  if {$role eq "tie"} {
+    set net [[$inst findITerm LO] getNet]
+    if {$net eq "NULL" || [$net getName] ne $tie_net} {
+      lappend tie_faults [$inst getName]/LO
+    }
+    continue
+  }
+  if {$role eq "flop"} {
+    continue
+  }
+  if {![$inst isDoNotTouch]} {
+    lappend tie_faults "[$inst getName] (not dont_touch)"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne $tie_net)} {
+      lappend tie_faults $pin
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      lappend tie_faults $pin
+    }
+  }
+}
+verdict [expr {[dict size $spare_cells] > 0 && [llength $tie_faults] == 0}] \
+  "every spare gate input on its group's tie net, every output open, gates dont_touch ([llength $tie_faults] faults: [lrange $tie_faults 0 4])"
+
+# Reach of the groups
+set centres [dict create]
+dict for {group cells} $spare_groups {
+  set boxes [lmap inst $cells { box_um [$inst getBBox] }]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+  dict set centres $group [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+set registers 0
+set farthest -1.0
+set farthest_register ""
+set farthest_group ""
+foreach inst [$block getInsts] {
+  if {[dict exists $spare_cells $inst] || ![regexp {__(s?e?df|dl[rx])[a-z]*_[0-9]+$} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![$inst isPlaced] || ![in_column $inst]} {
+    continue
+  }
+  incr registers
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set nearest 1e9
+  set nearest_group ""
+  dict for {group centre} $centres {
+    set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set nearest_group $group
+    }
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_register [$inst getName]
+    set farthest_group $nearest_group
+  }
+}
+if {[dict size $centres] > 0} {
+  puts [format "      largest distance from a logic column register to its nearest spare group %.1f um (%s to %s, over %d registers)" \
+    $farthest $farthest_register $farthest_group $registers]
+} else {
+  puts "      no spare group to measure the registers' distance to"
 }
 
 # PINS
