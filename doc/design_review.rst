@@ -13,9 +13,9 @@ hold them all.
 First review
 ------------
 
-==== ============================================ ======== =============================================== ==========================================
+==== ============================================= ======== =============================================== ==========================================
 #    Failing case                                  Severity Fix                                             Covered by
-==== ============================================ ======== =============================================== ==========================================
+==== ============================================= ======== =============================================== ==========================================
 R1   After an odd access count both toggles are    high     The crossing is reset as one unit. Each end      ``reset_core``, ``reset_reg``,
      1. A reset of one domain alone clears one              releases through its own synchronizer, held      ``reset_both`` (each reset in every cycle
      toggle, so the parities match and a write              data has no reset, and a cut access gets no      of a read and a write, after odd and
@@ -51,14 +51,14 @@ R9   A pretrigger just after a core reset reads    medium   The ring is written 
 R10  Some read address pins sit on the write       medium   Read address registers at each macro's           floorplan check (orientation, west
      edge and the west-side pins cannot be                  write-side corner, a west corridor of at least   corridor), routed design with no open
      reached by a macro flush with the core edge.           25 um, channels budgeted from the pin map.       at a macro pin
-==== ============================================ ======== =============================================== ==========================================
+==== ============================================= ======== =============================================== ==========================================
 
 Second review
 -------------
 
-==== ============================================ ======== =============================================== ==========================================
+==== ============================================= ======== =============================================== ==========================================
 #    Failing case                                  Severity Fix or reason for none                          Covered by
-==== ============================================ ======== =============================================== ==========================================
+==== ============================================= ======== =============================================== ==========================================
 S1   A track whose fourth layer comes late         high     The level test looks at the sample of the peak   ``peak``
      reaches the level in p+1 while its charge              and the one after it, and over the keys of the
      peaked in p, so neither sample passes both             neighbouring strips, so the best key may move.
@@ -78,7 +78,7 @@ S4   A peak in sample 0 or 1 after reset is        medium   The hold-off after r
 S5   The width and phase of ``fc_l1a`` and         medium   Both are one crossing wide, aligned to the       ``l1a``
      ``fc_bc0`` were not defined, so an L1A can             crossings of ``adc_frame``, and are acted on
      be lost or counted twice.                              only in the first cycle of a crossing.
-==== ============================================ ======== =============================================== ==========================================
+==== ============================================= ======== =============================================== ==========================================
 
 Floorplan review
 ----------------
@@ -89,9 +89,9 @@ reviewer who had no part in it and got only the requirements and the
 specification. R11 is the finding from the first layout, F1 to F8 those
 of that reading.
 
-==== ============================================ ======== =============================================== ==========================================
+==== ============================================= ======== =============================================== ==========================================
 #    Failing case                                  Severity Fix or reason for none                          Covered by
-==== ============================================ ======== =============================================== ==========================================
+==== ============================================= ======== =============================================== ==========================================
 R11  The plan's outline estimate sized channels    high     The outline is derived from 46% with the         floorplan check (die against the goal,
      by the pins on their edges and let the                 measured cell area and bounded by the locked     aspect ratio, start utilization, region
      macro stack set it: a die of 2,296 by                  die goal. Channels are sized by the nets that    densities), global route record with
@@ -128,9 +128,51 @@ F8   Smaller faults in the text: the core area,    low      Corrected in the spe
      the cell strip rule, the window bus width,
      where the read address registers stand, and
      the size of the ECO area.
-==== ============================================ ======== =============================================== ==========================================
+==== ============================================= ======== =============================================== ==========================================
 
 The reviewer found no fault in the outline arithmetic, the read channel,
 the gaps and corridor, the logic column's density after repair and the
 tree (59 to 62% by its estimate), the pins, the ECO area or the power
 feed.
+
+Spare cell review
+-----------------
+
+Spare cells in the base revision, for a clamp made by a change of metal
+and via masks alone, changed the architecture. The findings on that plan,
+each shown with a failing case, are R13 to R16.
+
+==== ============================================= ======== =============================================== ==========================================
+#    Failing case                                  Severity Fix or reason for none                          Covered by
+==== ============================================= ======== =============================================== ==========================================
+R13  A group within 75 um of every logic column    high     Spares are budgeted from the real room at about floorplan check (start utilization with
+     register needs a pitch of about 106 um, so 70          6,000 um2. Light groups stand on a 99 by 102 um spares, groups against the spare table,
+     groups in the column and 115 with the bands.           grid in the column, full groups only beside the largest distance from a column register to
+     At about 105 um2 a group (one gate of each             window control and the strip registers, and a   its nearest group)
+     kind, two inverters, ``buf_8``, tie and                flop in one grid group in three. The table
+     ``sdfxtp_1``) that is 12,090 um2 and a start           gives 5,390 um2 and a start of 47.7%.
+     of 48.5%, while the released base at 47.0%
+     has 8,180 um2 left below 48.0% with the die
+     at its goal.
+R14  Spares give the base a new placement and a    high     No spare flop in the channels or the full       ``make clock-check`` at ss and ff on the
+     new tree, and the trials moved by 0.25 ns              groups. The tree is built on the placement with base with spares, trial table of each
+     between placements (3.301 to 3.552 ns at ss            spares, over at least three placements, and the placement in the run record, floorplan
+     over five), so the 0.255 ns margin of the              base keeps the 3.3 ns aim at ss.                check (no spare flop outside the logic
+     kept tree does not carry over. Spare flops in                                                          column)
+     the channels would add sinks where the latest
+     ones were.
+R15  ``cfeb_metal`` started from whatever routed   high     The released base's commit and base-layer       base record comparison in ``make
+     base make rebuilds. A group added to the               digests (DEF cells, places and fill, GDS layers signoff``, seen to fail once on an edited
+     spare table after release reruns placement,            below mcon) are recorded, ``make signoff``      spare table
+     tree and routing, ``base_layers`` compares             fails when the rebuilt base differs, and the
+     the rewired layout with the same new base and          spare table is frozen with the base.
+     passes, and every base layer differs from the
+     masks already made.
+R16  ``[frozen] layers`` holds whole layers. The   medium   met5 and via4 are held as layers, the supply    ``frozen`` check with met5 and via4,
+     grid's rails are on met1 and its straps on             nets' special wires and vias are compared       supply wire comparison, list of changed
+     met4, which signals share, and the ties that           between the start and final DEF by our own      masks
+     the change cuts are met1 wires, so holding             script, and the changed masks are listed from a
+     met1 or met4 fails on the first cut tie or             layer-by-layer comparison of the two GDS files.
+     rerouted neighbour, and a held grid could not
+     be shown.
+==== ============================================= ======== =============================================== ==========================================

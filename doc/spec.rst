@@ -276,7 +276,7 @@ die area of at most 2,940,000 um2 bounds it.
 ========================================= ===================================
 Figure                                    Value
 ========================================= ===================================
-standard cells with scan flops           374,389 um2, 388,898 um2 with the taps
+standard cells with scan flops            374,389 um2, 388,898 um2 with the taps
 macros                                    1,713,352 um2
 outline solved at 46%                     2,953,962 um2, routing strips at 0.70 of their nets
 die at the goal                           2029.06 x 1447.04 um, 2,936,131 um2, 1.402:1
@@ -447,6 +447,136 @@ beside its enable logic, up to 440 um from its registers.
   to 0.7 ns later. ``make clock-check`` reads insertion delay, skew and
   the slew at every pin of the tree at every corner and mode of the
   extracted layout, and fails where one is over.
+
+Spare cells
+-----------
+
+The base layers are released before the clamp rule is approved, so the
+clamp must also be buildable as a change of metal and via masks alone.
+The base revision therefore carries spare cells. The placement stage
+creates them after global placement from the spare table at the end of
+``flow/settings.tcl`` and places each group by query. A group is named by
+its place (``GROUP``) and holds a tie cell ``spare_GROUP_tie``, gates
+``spare_GROUP_gN`` and, in some groups, a scan flop ``spare_GROUP_flop``.
+
+Group mix
+~~~~~~~~~
+
+A light group holds one gate of each kind that a small fix needs. A full
+group has a ``buf_8`` instead of the ``buf_4`` and adds a multiplexer.
+Areas are those of the LEF.
+
+============ ========= ===== =====
+Cell         Area um2  Light Full
+============ ========= ===== =====
+``inv_1``    3.75      1     1
+``inv_2``    3.75      1     1
+``buf_4``    7.51      1
+``buf_8``    15.01           1
+``nand2_1``  3.75      1     1
+``nand3_1``  5.00      1     1
+``nor2_1``   3.75      1     1
+``nor3_1``   5.00      1     1
+``a21oi_1``  5.00      1     1
+``mux2_1``   11.26           1
+``xor2_1``   8.76      1     1
+``maj3_1``   10.01     1     1
+``conb_1``   3.75      1     1
+Group                  60.03 78.79
+============ ========= ===== =====
+
+A scan flop ``sdfxtp_1`` (26.28 um2) is added in one grid group in three.
+
+Ties
+~~~~
+
+- Every gate input of a group, and the data input of its flop, is tied to
+  the LO output of the group's own ``conb_1`` (net ``spare_GROUP_lo``)
+  through a routed met1 wire. A metal change frees an input by cutting
+  that wire and connects it to the new signal. The HI output and every
+  gate output are left open.
+- Gates, ties and tie nets are dont_touch. A light group's tie drives 21
+  gate inputs and a full group's 24, more than the fanout limit of 20
+  that placement repair works to, and a buffered tie net would put a
+  buffer, not the tie cell, at the far end of the wire that the change
+  cuts.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- A grid of light groups covers the logic column in 5 columns and 14 rows
+  (``col_R_C``, row R from the south, column C from the west).
+- Each channel and band gets one light group at the centre of its
+  registers (``chan_*``).
+- The full groups ``window_0`` and ``window_1`` stand beside the ECO
+  reserve of the window control, where the clamp needs its gates. The
+  full groups ``strip_0`` and ``strip_1`` stand beside the strip registers
+  ``u_trigger.u_pretrigger.pt_strip``, where the clamp needs the source
+  buffer that carries a strip bit to the reserve. On the 46% base the
+  all-layer clamp took ``inv_1``, ``inv_2``, ``maj3_1`` and one ``buf_8``
+  (Edge-window clamp ECO, Results).
+- Flops stand in the grid groups whose index 5R + C, counted along the
+  rows, is a multiple of three. Because five is not a multiple of three,
+  the flop groups move by one column from row to row, and every grid
+  group without a flop has a neighbour with one, at most one pitch away.
+- The channel and full groups get no flop. The latest branches of the
+  clock tree run in the channels, and a sink added there would make them
+  later (Design review, R14). Each spare flop is clocked from the nearest
+  leaf of the tree and stitched into the chain after its nearest core
+  flop, so a change that uses it needs no new clock branch and leaves the
+  chains whole. The tree is built on the placement that carries the
+  spares.
+
+Budget and pitch
+~~~~~~~~~~~~~~~~
+
+The room for spares is what the start utilization leaves. The released
+base has 388,898 um2 of cells and taps over 827,247 um2 of placeable
+area, a start of 47.0%, with the die at its goal. At 48.0% the same area
+holds 8,180 um2 more. We budget spares at about 6,000 um2, so the start
+stays at or below about 47.7% and repair keeps some of the room.
+
+- The four full and four channel groups take 315 and 240 um2, which
+  leaves 5,445 um2 for the grid.
+- A grid group costs 60.03 um2 and a third of a flop, 68.79 um2 on
+  average, so the grid can hold at most 79 groups. Over the logic column
+  of 495.42 by 1425.28 um that is a pitch of about 94 um.
+- We take five columns of 99.1 um and fourteen rows of 101.8 um. The grid
+  cells are nearly square, and the grid costs 4,833 um2.
+- No point of a grid cell is further from its centre than half the
+  diagonal, which is 71 um for 99 by 102 um. With every group at its cell
+  centre, every point of the logic column east of the stack is within
+  about 71 um of a group.
+
+The table gives the totals from the group mixes.
+
+============ ====== ===== ==== ===== ========
+Kind         Groups Gates Ties Flops Area um2
+============ ====== ===== ==== ===== ========
+grid         70     700   70   24    4,832.82
+channels     4      40    4    0     240.12
+full         4      44    4    0     315.16
+total        78     784   78   24    5,388.10
+============ ====== ===== ==== ===== ========
+
+From the cell widths rather than the rounded areas the total is
+5,390.17 um2. The start with spares is then (388,898 + 5,390) / 827,247,
+or 47.7%, and 2,790 um2 remain below 48.0%.
+
+The placement stage stores the start area (cells and taps of the floorplan
+database) and the spare area on the block, as the properties
+``start_cell_area`` and ``spare_area``. The floorplan check reads them and
+reports the start utilization with spares from the layout, the spare count
+and area by kind of group, and the largest distance from a logic column
+register (flop or latch) to the centre of the box of its nearest group's
+cells, with the register and the group. The grid covers the column east of
+the macro stack, and the check also counts the registers in the pocket
+east of the event buffers, which no grid cell covers, so the largest
+distance can exceed 71 um there. The check fails when either property is
+missing, when the start with spares is not within two points of 46%, when
+the groups differ from the spare table, when a spare flop stands outside
+the logic column, or when a gate input is off its group's tie net or a
+gate output is connected or a gate is not dont_touch.
 
 Sign-off configuration
 ----------------------
