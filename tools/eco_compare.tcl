@@ -26,10 +26,19 @@ foreach library $libraries {
 # NETLISTS
 # Stitching drives the scan outputs from the chain tails, which the RTL leaves
 # at 0, so the outputs leave both designs and the scan enable is held low.
+# Spare flops hold their group's tie and feed only the next scan input, which
+# the held scan enable ignores. A synthesized netlist has no partner for them,
+# and paired registers refuse that, so each becomes a buffer from its scan
+# input to its output, which keeps the chain driven.
 foreach {source name} [list $golden golden.v $candidate candidate.v] {
   set channel [open $source r]
   set text [read $channel]
   close $channel
+  foreach {flop flop_name pins} [regexp -all -inline {sky130_fd_sc_hd__sdfxtp_1\s+(spare_\w+_flop)\s*\(([^;]*)\);} $text] {
+    regexp {\.Q\(([^()]*)\)} $pins -> output
+    regexp {\.SCD\(([^()]*)\)} $pins -> scan_input
+    set text [string map [list $flop "sky130_fd_sc_hd__buf_1 $flop_name (.A($scan_input), .X($output));"] $text]
+  }
   regsub -all {,\s*\mscan_out\M(\s*\))} $text {\1} text
   regsub -all {\mscan_out\M\s*,\s*} $text {} text
   regsub -all {output\s+(\[7:0\]\s+)?scan_out\s*;} $text {wire \1scan_out;} text
