@@ -27,7 +27,9 @@ rebuilt at any time. The ECO is made of these files:
 - ``eco/edge_window_clamp_bench.patch`` gives the reference model the
   clamped start, which sets both the header field and the window
   contents that the testbench expects.
-- ``flow/eco.tcl`` applies the change to the routed base database.
+- ``flow/eco.tcl`` applies the change to the routed base database. The
+  cone analysis and the clamp's wiring stand in ``flow/eco_clamp.tcl``,
+  which the metal-only revision shares.
 - ``eco/eco.mk`` holds the targets ``eco-rtl``, ``eco-synth``,
   ``eco-cone``, ``eco``, ``eco-equiv`` and ``eco-signoff``.
 - ``signoff/cfeb_eco.toml`` is the sign-off configuration, with the locked
@@ -191,3 +193,91 @@ unchanged, and the goal on added and moved cells read 4 of 200.
 On the old outline the same script added six cells and signed off as run
 r08. The ECO is applied again, and its sign-off repeated, on each new
 base database.
+
+Metal-only revision
+-------------------
+
+The base layers may be released before the clamp rule is approved, so the
+clamp can also be made by a change of metal and via masks alone. The
+metal-only revision ``cfeb_metal`` is built by ``make metal``, which runs
+``flow/eco_metal.tcl`` on ``build/cfeb/6_final.odb`` and writes
+``build/cfeb_metal``. It uses the same patches, the same patched synthesis
+and the same cone analysis as the all-layer revision, and it takes every
+clamp cell from the spare groups that the placement stage puts into the
+base.
+
+Choosing the spares
+~~~~~~~~~~~~~~~~~~~
+
+A spare gate is free while all its inputs sit on its group's tie net and
+its output is open. The script wires the clamp exactly as ``flow/eco.tcl``
+does, but each cell that the all-layer revision would create is a free
+spare:
+
+- The majority cell and the inverters take the free spare of their
+  function nearest to the point where the all-layer revision places the
+  new cell, which is the point of the ECO reserve nearest to the cells it
+  connects to. Two rounds let the clamp cells that feed each other settle.
+- An inverter starts as ``inv_1`` and moves to the nearest ``inv_2`` when
+  the placement estimate of its output slew is over 0.5 ns, the rule by
+  which the all-layer revision sizes its cells.
+- Where a clamp input is slower than 0.5 ns, the ``buf_8`` of the full
+  group nearest to the strip copy's driver becomes the source buffer, and
+  takes over the clamp's pins and the copy's loads beyond 40 um.
+- A shared gate that the clamp must copy takes a spare of the same
+  function, of its own drive strength or the next larger.
+
+``reports/spares.rpt`` lists each spare used, its group and its distance
+from that point (for a source buffer, from the strip copy's driver).
+
+What is cut and rerouted
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare used is cut off its tie net, its inputs join the strip nets or
+the clamp's own nets, and its output drives a new net. A gate of the old
+cone that nothing reads any more stays in place with its inputs
+connected, and only its output net is removed. No cell is added, removed,
+moved or resized, and the fill is not touched.
+
+Incremental global routing is started before the first edit. At the end,
+every net whose pins differ from the base loses its wire, the tie nets of
+the used groups included, and the router routes them again. The router
+cures antennas with metal bridges only, because a diode is a new cell. If
+a violation is left that only a diode would cure, the script says so and
+the sign-off run's antenna check fails on it.
+
+Before writing, the script compares the result with the base and stops
+if any cell differs in master, place, orientation or placement status, or
+if any wire or via on met5 or via4 differs. ``reports/route/nets.rpt``
+lists each rerouted net, whether its pins changed or the router only
+moved it to make room.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/cfeb_metal.toml`` has the locked limits, the modes, macros,
+crossings and power sources of ``cfeb_eco`` and the same goal of at most
+200 added and moved cells. Its ``[frozen]`` table starts from the base's
+``6_final.def`` and keeps the base layers, placement, clock tree, ports,
+pins, pin order and outline. It holds met5 and via4 as whole layers.
+
+We hold only these two because ``[frozen] layers`` compares whole layers.
+The signal router stops at met4, so met5 and via4 carry nothing but the
+grid's straps and their vias. The grid's met1 rails and met4 straps share
+their layers with signals, and the cut ties are met1 wires, so holding
+met1 or met4 would fail on the first cut tie or rerouted neighbour. Two
+own checks cover the rest:
+
+- ``make supply-wires-check`` compares the special wires and vias of the
+  supply nets between the base and final DEF, on every layer, so the met1
+  rails and met4 straps are held too.
+- ``make mask-list`` compares the base and final GDS layer by layer and
+  lists the masks that changed. For this revision it may name only mcon
+  and the metal and via layers up to met4.
+
+``make metal-equiv`` proves the metal-only netlist against the patched RTL
+and, register by register, against the patched synthesis.
+``make metal-cone`` compares it with the base netlist and passes only
+when the data inputs of the window start register are all that differ.
+``make metal-signoff`` runs the sign-off configuration with the base,
+ECO and metal-only folders that make was given.

@@ -15,7 +15,7 @@ export ECO_DIR
 
 INPUTS_eco_rtl = $(DESIGN_FILES) $(ECO_BENCH_FILES) $(ECO_PATCHES)
 INPUTS_eco_synth = $(ECO_DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(VIEW_FILES)
-INPUTS_eco = $(BUILD_DIR)/6_final.odb flow/eco.tcl $(FLOW_COMMON)
+INPUTS_eco = $(BUILD_DIR)/6_final.odb flow/eco.tcl flow/eco_clamp.tcl $(FLOW_COMMON)
 INPUTS_eco_gds = $(ECO_DIR)/6_final.def scripts/gds_merge.py $(VIEW_FILES)
 
 # PATCHED SOURCES

@@ -5,7 +5,7 @@ from pathlib import Path
 
 build = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("build/cfeb")
 written = build / "reports" / "floorplan" / "power_sources.toml"
-configurations = [Path("signoff/cfeb.toml"), Path("signoff/cfeb_eco.toml")]
+configurations = [Path("signoff/cfeb.toml"), Path("signoff/cfeb_eco.toml"), Path("signoff/cfeb_metal.toml")]
 
 failures = 0
 if not written.is_file():

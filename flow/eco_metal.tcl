@@ -1,0 +1,622 @@
+source flow/settings.tcl
+
+set metal_dir build/cfeb_metal
+if {[info exists ::env(METAL_DIR)]} {
+  set metal_dir $::env(METAL_DIR)
+}
+set eco_reports $metal_dir/reports
+file mkdir $eco_reports/route
+
+read_db $build_dir/6_final.odb
+read_libraries
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_rc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Global routing follows every netlist change from here on.
+global_route -start_incremental
+
+# START POINT
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] { $bterm getName }]
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set shape [odb::dbShape]
+set shape_iterator [odb::dbWireShapeItr]
+proc wire_shapes {net} {
+  global shape shape_iterator
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  $shape_iterator begin $wire
+  while {[$shape_iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lappend shapes [list [$via getName] [$shape xMin] [$shape yMin]]
+    } else {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
+# met5 and via4 hold only the grid and must come out unchanged.
+set held_names [dict create met5 1]
+foreach via [concat [[$db getTech] getVias] [$block getVias]] {
+  if {[[$via getTopLayer] getName] eq "met5"} {
+    dict set held_names [$via getName] 1
+  }
+}
+
+proc held_shapes {} {
+  global block held_names
+  set shapes {}
+  foreach net [$block getNets] {
+    foreach item [wire_shapes $net] {
+      if {[dict exists $held_names [lindex $item 0]]} {
+        lappend shapes [list [$net getName] {*}$item]
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set name [$via getName]
+        } else {
+          set name [[$box getTechLayer] getName]
+        }
+        if {[dict exists $held_names $name]} {
+          lappend shapes [list [$net getName] $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+set start_pins [dict create]
+set start_wires [dict create]
+foreach net [$block getNets] {
+  dict set start_pins [$net getName] [net_pins $net]
+  dict set start_wires [$net getName] [wire_shapes $net]
+}
+set start_held [held_shapes]
+
+# SPARE GATES
+# A gate is free while every input sits on its group's tie net and no output
+# is connected.
+set free_spares [dict create]
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(.+)_g\d+$} [$inst getName] -> group]} {
+    continue
+  }
+  dict set spare_groups [$inst getName] $group
+  set tie [$block findNet spare_${group}_lo]
+  set free [expr {$tie ne "NULL"}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set free 0
+    }
+    if {[$iterm isInputSignal] && [$iterm getNet] ne $tie} {
+      set free 0
+    }
+  }
+  if {$free} {
+    dict lappend free_spares [[$inst getMaster] getName] $inst
+  }
+}
+set free_count [llength [concat {*}[dict values $free_spares]]]
+puts "spares: [dict size $spare_groups] gates, $free_count free"
+if {!$free_count} {
+  error "the base database has no free spare gates"
+}
+
+# Spare queries
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  expr {abs($inst_x - $x) + abs($inst_y - $y)}
+}
+
+proc nearest_spare {master_name x y} {
+  global free_spares
+  set best ""
+  if {![dict exists $free_spares $master_name]} {
+    return ""
+  }
+  foreach inst [dict get $free_spares $master_name] {
+    if {$best eq "" || [distance $inst $x $y] < [distance $best $x $y]} {
+      set best $inst
+    }
+  }
+  return $best
+}
+
+# Spares and tie nets are dont_touch, which bars any change of their pins. It
+# is lifted while they are rewired and put back before the database is written.
+set dont_touch_lifted {}
+proc lift_dont_touch {object} {
+  global dont_touch_lifted
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend dont_touch_lifted $object
+  }
+}
+
+proc tie_net {inst} {
+  global block spare_groups
+  $block findNet spare_[dict get $spare_groups [$inst getName]]_lo
+}
+
+proc take_spare {inst} {
+  global free_spares
+  set master_name [[$inst getMaster] getName]
+  dict set free_spares $master_name [lsearch -all -inline -not -exact [dict get $free_spares $master_name] $inst]
+  lift_dont_touch $inst
+  lift_dont_touch [tie_net $inst]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+      $iterm disconnect
+    }
+  }
+}
+
+proc free_spare {inst} {
+  global free_spares
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+      $iterm connect [tie_net $inst]
+    }
+  }
+  dict lappend free_spares [[$inst getMaster] getName] $inst
+}
+
+# A copied gate may take a spare of another drive strength: the one of its own
+# size if free, else the next larger, else the largest below.
+proc function_of {master_name} {
+  regsub {__clk(inv|buf)_} $master_name {__\1_} master_name
+  regexp {^(.*_)(\d+)$} $master_name -> family size
+  return [list $family $size]
+}
+
+proc spare_sizes {family} {
+  global free_spares
+  set sizes {}
+  dict for {master_name insts} $free_spares {
+    lassign [function_of $master_name] spare_family size
+    if {$spare_family eq $family && [llength $insts]} {
+      lappend sizes $size $master_name
+    }
+  }
+  return [lsort -integer -stride 2 -index 0 $sizes]
+}
+
+proc spare_master {master_name} {
+  lassign [function_of $master_name] family size
+  set sizes [spare_sizes $family]
+  if {![llength $sizes]} {
+    error "no free spare has the function of $master_name"
+  }
+  foreach {spare_size spare_master} $sizes {
+    if {$spare_size >= $size} {
+      return $spare_master
+    }
+  }
+  return [lindex $sizes end]
+}
+
+# CLAMP
+# Each clamp cell first takes the spare nearest to the strip driver, where the
+# all-layer revision creates it, and moves to its final spare below.
+set roles [dict create]
+proc clamp_cell {master_name name near} {
+  global roles
+  lassign [$near getLocation] x y
+  set inst [nearest_spare [spare_master $master_name] $x $y]
+  take_spare $inst
+  dict set roles $name $inst
+  return $inst
+}
+
+source flow/eco_clamp.tcl
+
+# DEAD GATES
+# A gate of the old cone that nothing reads any more stays where it is, and
+# only its output net goes.
+set dead_gates 0
+dict for {name inst} $cone {
+  foreach iterm [$inst getITerms] {
+    if {![is_signal $iterm] || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set loads [llength [$net getBTerms]]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} {
+      continue
+    }
+    puts $cone_report "cut $name [[$inst getMaster] getName] from [$net getName]"
+    $iterm disconnect
+    if {![llength [$net getITerms]]} {
+      odb::dbNet_destroy $net
+    }
+    incr dead_gates
+  }
+}
+puts "clamp: $dead_gates gates left without loads, their outputs cut"
+close $cone_report
+
+# SPARE CHOICE
+# The all-layer revision puts each new cell at the point of the ECO reserve
+# nearest to the cells it connects to. Each clamp cell here moves to the free
+# spare nearest to that point. Two rounds let the cells that feed each other
+# settle.
+# Reserve box
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set reserve {}
+set reserve_property [odb::dbStringProperty_find $block eco_reserve]
+if {$reserve_property ne "NULL"} {
+  set reserve [$reserve_property getValue]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$blockage getInstance] eq "NULL" && [$box dy] == $row_height} {
+    if {![llength $reserve]} {
+      set reserve [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $reserve x0 y0 x1 y1
+      set reserve [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+}
+if {[llength $reserve]} {
+  puts [format "reserve: (%.2f %.2f) to (%.2f %.2f)" {*}[lmap value $reserve { expr {double($value) / $dbu} }]]
+} else {
+  puts "reserve: none found, clamp cells go to the spares nearest the cells they connect to"
+}
+
+proc target_point {inst} {
+  global reserve row_height
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![is_signal $iterm]} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$other getInst] getLocation] other_x other_y
+      incr x $other_x
+      incr y $other_y
+      incr count
+    }
+  }
+  set x [expr {$x / max(1, $count)}]
+  set y [expr {$y / max(1, $count)}]
+  if {[llength $reserve]} {
+    lassign $reserve reserve_x0 reserve_y0 reserve_x1 reserve_y1
+    set x [expr {min(max($x, $reserve_x0), $reserve_x1 - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, $reserve_y0), $reserve_y1 - $row_height)}]
+  }
+  return [list $x $y]
+}
+
+# Rewiring onto another spare
+proc move_role {role inst} {
+  global roles
+  set old [dict get $roles $role]
+  take_spare $inst
+  foreach iterm [$old getITerms] {
+    if {![is_signal $iterm]} {
+      continue
+    }
+    set net [$iterm getNet]
+    $iterm disconnect
+    [$inst findITerm [[$iterm getMTerm] getName]] connect $net
+  }
+  free_spare $old
+  dict set roles $role $inst
+}
+
+set targets [dict create]
+foreach round {1 2} {
+  dict for {role inst} $roles {
+    lassign [target_point $inst] x y
+    dict set targets $role [list $x $y]
+    set best [nearest_spare [[$inst getMaster] getName] $x $y]
+    if {$best ne "" && [distance $best $x $y] < [distance $inst $x $y]} {
+      move_role $role $best
+    }
+  }
+}
+
+# DRIVE STRENGTH
+# The all-layer revision's sizing rule, with a larger spare of the same
+# function in place of a larger cell.
+estimate_parasitics -placement
+set slew_target 0.5
+proc output_slew {inst} {
+  get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] slew_max
+}
+
+dict for {role inst} $roles {
+  lassign [function_of [[$inst getMaster] getName]] family size
+  lassign [dict get $targets $role] x y
+  foreach {larger master_name} [spare_sizes $family] {
+    if {[output_slew $inst] <= $slew_target} {
+      break
+    }
+    if {$larger <= $size} {
+      continue
+    }
+    set inst [nearest_spare $master_name $x $y]
+    move_role $role $inst
+    estimate_parasitics -placement
+  }
+  puts [format "drive: %s on %s %s, output slew %.3f ns" $role [$inst getName] [[$inst getMaster] getName] [output_slew $inst]]
+}
+
+# SOURCE BUFFERS
+# Where a clamp input's slew is over the target, the buf_8 of the full spare
+# group nearest to the strip copy's driver takes over the clamp's pins and the
+# copy's far loads, as the new buffer does in the all-layer revision.
+set source_buffers [dict create]
+set near_load [expr {40 * $dbu}]
+dict for {role inst} $roles {
+  foreach iterm [$inst getITerms] {
+    if {![is_signal $iterm] || [$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {[string match eco_* [$net getName]] || $driver eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {![info exists source_copy([$net getName])]} {
+      if {[get_property $pin slew_max] <= $slew_target} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set buffer [nearest_spare sky130_fd_sc_hd__buf_8 $driver_x $driver_y]
+      if {$buffer eq ""} {
+        error "no free spare buf_8 is left to drive [$net getName]"
+      }
+      take_spare $buffer
+      set index [dict size $source_buffers]
+      dict set source_buffers eco_strip_buffer_$index $buffer
+      dict set targets eco_strip_buffer_$index [list $driver_x $driver_y]
+      set copy [odb::dbNet_create $block eco_strip_copy_$index]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $copy
+      set source_copy([$net getName]) $copy
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal] || [$load getInst] eq $buffer} {
+          continue
+        }
+        lassign [[$load getInst] getLocation] load_x load_y
+        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $near_load} {
+          $load connect $copy
+          puts "source buffer [$buffer getName] takes over [[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+      }
+    }
+    $iterm connect $source_copy([$net getName])
+  }
+}
+
+# Input slews
+estimate_parasitics -placement
+dict for {role inst} $roles {
+  foreach iterm [$inst getITerms] {
+    if {[is_signal $iterm] && ![$iterm isOutputSignal]} {
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      puts [format "input: %s/%s slew %.3f ns" [$inst getName] [[$iterm getMTerm] getName] [get_property $pin slew_max]]
+    }
+  }
+}
+puts "source buffers: [dict size $source_buffers]"
+
+# An input that the clamp left open goes back to the tie net.
+set used [dict merge $roles $source_buffers]
+dict for {role inst} $used {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      $iterm connect [tie_net $inst]
+      puts "tied: [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+
+# ROUTING
+# Every net whose pins changed loses its wire, tie nets included.
+set changed_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
+    continue
+  }
+  lappend changed_nets $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "routing: [llength $changed_nets] nets with changed pins lose their wires"
+global_route -end_incremental
+
+# The router may cure antennas with bridges only, since a diode is a new cell.
+detailed_route \
+  -bottom_routing_layer $min_layer \
+  -top_routing_layer $max_layer \
+  -bridge_antennas \
+  -output_drc $eco_reports/route/drc.rpt \
+  -verbose 1
+set route_violations [drt::detailed_route_num_drvs]
+
+# Antennas
+for {set round 1} {$round <= 3} {incr round} {
+  set antenna_count [check_antennas -report_file $eco_reports/route/antenna_$round.rpt]
+  puts "antenna round $round: $antenna_count violations"
+  if {$antenna_count == 0} {
+    break
+  }
+  repair_antennas $diode_cell -jumper_only
+  detailed_route \
+    -bottom_routing_layer $min_layer \
+    -top_routing_layer $max_layer \
+    -bridge_antennas \
+    -output_drc $eco_reports/route/drc.rpt \
+    -verbose 1
+  set route_violations [drt::detailed_route_num_drvs]
+}
+if {$antenna_count} {
+  puts "antenna: $antenna_count violations left that only diodes would cure, and a metal-only change adds none"
+}
+
+foreach object $dont_touch_lifted {
+  $object setDoNotTouch 1
+}
+
+# CELL COUNT
+set added {}
+set resized {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $start_cells $name]} {
+    lappend added "$name $master_name"
+    continue
+  }
+  lassign [dict get $start_cells $name] start_master start_location start_orient start_status
+  if {$master_name ne $start_master} {
+    lappend resized "$name $start_master $master_name"
+  }
+  if {[$inst getLocation] ne $start_location || [$inst getOrient] ne $start_orient || [$inst getPlacementStatus] ne $start_status} {
+    lappend moved "$name $master_name"
+  }
+}
+set removed {}
+foreach name [dict keys $start_cells] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed "$name [lindex [dict get $start_cells $name] 0]"
+  }
+}
+set channel [open $eco_reports/cells.rpt w]
+foreach {title entries} [list added $added removed $removed resized $resized moved $moved] {
+  puts $channel "$title [llength $entries]"
+  foreach entry $entries {
+    puts $channel "  $entry"
+  }
+}
+set cell_changes [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved]}]
+set summary [format "metal ECO cells: %d added, %d removed, %d resized, %d moved" \
+  [llength $added] [llength $removed] [llength $resized] [llength $moved]]
+puts $channel $summary
+close $channel
+puts $summary
+
+# SPARES USED
+set channel [open $eco_reports/spares.rpt w]
+puts $channel [format "%-24s %-22s %-26s %-18s %8s" role spare cell group distance]
+dict for {role inst} $used {
+  lassign [dict get $targets $role] x y
+  puts $channel [format "%-24s %-22s %-26s %-18s %8.1f" $role [$inst getName] [[$inst getMaster] getName] \
+    [dict get $spare_groups [$inst getName]] [expr {double([distance $inst $x $y]) / $dbu}]]
+}
+puts $channel "Distances in um, from the point of the reserve where the all-layer revision puts the cell,"
+puts $channel "and for a source buffer from the strip copy's driver."
+close $channel
+puts "spares used: [dict size $used]"
+
+# ROUTED NETS
+# A net counts as rerouted when any shape of its wire differs from the start,
+# so neighbours that the router moved count too.
+set rerouted {}
+set moved_by_router {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $start_wires $name] && [dict get $start_wires $name] eq [wire_shapes $net]} {
+    continue
+  }
+  lappend rerouted $name
+  if {$name ni $changed_nets} {
+    lappend moved_by_router $name
+  }
+}
+set gone {}
+foreach name [dict keys $start_wires] {
+  if {[$block findNet $name] eq "NULL"} {
+    lappend gone $name
+  }
+}
+set held_same [expr {[held_shapes] eq $start_held}]
+set channel [open $eco_reports/route/nets.rpt w]
+puts $channel "rerouted [llength $rerouted], of them with changed pins [expr {[llength $rerouted] - [llength $moved_by_router]}], moved by the router [llength $moved_by_router]"
+foreach name $rerouted {
+  puts $channel "  [expr {$name in $moved_by_router ? {moved} : {pins}}] $name"
+}
+puts $channel "removed [llength $gone]"
+foreach name $gone {
+  puts $channel "  $name"
+}
+puts $channel "router violations $route_violations, antenna violations $antenna_count"
+puts $channel "met5 and via4: [llength $start_held] shapes, [expr {$held_same ? {unchanged} : {CHANGED}}]"
+close $channel
+puts "routing: [llength $rerouted] nets rerouted ([llength $moved_by_router] of them moved by the router), [llength $gone] removed, $route_violations router violations"
+puts "met5 and via4: [llength $start_held] shapes, [expr {$held_same ? {unchanged} : {changed}}]"
+
+# Checks against the base
+if {$cell_changes} {
+  error "a metal-only change may not add, remove, resize or move a cell"
+}
+if {!$held_same} {
+  error "met5 or via4 differ from the base"
+}
+
+# OUTPUTS
+write_db $metal_dir/6_final.odb
+write_def $metal_dir/6_final.def
+write_verilog $metal_dir/6_final.v
+
+# TIMING
+estimate_parasitics -global_routing
+set clamp_nets [get_nets -quiet eco_clamped_strip_*]
+if {[llength $clamp_nets]} {
+  report_checks -path_delay min_max -through $clamp_nets -format full_clock_expanded > $eco_reports/clamp_paths.rpt
+}
+report_worst_slack -max > $eco_reports/slack.rpt
+report_worst_slack -min >> $eco_reports/slack.rpt
+report_tns >> $eco_reports/slack.rpt
+report_tns -min >> $eco_reports/slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_reports/electrical.rpt
