@@ -8,6 +8,7 @@ set_rc
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $report_dir/place
 
@@ -40,6 +41,30 @@ foreach blockage [$block getBlockages] {
 set utilization [expr {$cell_area / $placeable}]
 set density [format %.2f [expr {max(0.4, $utilization + 0.05)}]]
 puts [format "utilization %.1f%%, target density %s" [expr {100 * $utilization}] $density]
+
+# CHANNELS
+set rows [dict create]
+set stack_x0 1e12
+set stack_x1 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set stack_x0 [expr {min($stack_x0, [$box xMin])}]
+  set stack_x1 [expr {max($stack_x1, [$box xMax])}]
+  dict lappend rows [$box yMin] [list [$box yMin] [$box yMax]]
+}
+set extents [lmap y [lsort -integer [dict keys $rows]] { lindex [dict get $rows $y] 0 }]
+set core [$block getCoreArea]
+set channels [dict create \
+  "south band" [list [$core xMin] [$core yMin] $stack_x1 [lindex $extents 0 0]] \
+  "rows 1-2" [list [$core xMin] [lindex $extents 0 1] $stack_x1 [lindex $extents 1 0]] \
+  "rows 2-3" [list [$core xMin] [lindex $extents 1 1] $stack_x1 [lindex $extents 2 0]] \
+  "north band" [list [$core xMin] [lindex $extents 2 1] $stack_x1 [$core yMax]] \
+  "west corridor" [list [$core xMin] [lindex $extents 0 0] $stack_x0 [lindex $extents 2 1]] \
+  "logic column" [list $stack_x1 [$core yMin] [$core xMax] [$core yMax]] \
+]
 
 # WINDOW CONTROL
 # The copy engine's window start register is kept within 20 um of the ECO
@@ -110,6 +135,230 @@ global_placement -timing_driven -density $density
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $density
 
+# SPARE CELLS
+# Groups are placed after global placement, side by side in the row at their
+# target point, and legalized with the rest. Gate inputs sit on the group's tie
+# net, which is dont_touch so that repair never buffers it. A spare flop joins
+# the scan chain beside the nearest core flop and takes the root clock net, so
+# that the tree builder gives it the nearest leaf.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set spare_targets {}
+lassign [dict get $channels "logic column"] column_x0 column_y0 column_x1 column_y1
+dict with spare_grid {
+  set index 0
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set shift [expr {$stagger ? ($row % 2 ? 0.25 : -0.25) : 0.0}]
+      set x [expr {$column_x0 + ($column + 0.5 + $shift) * ($column_x1 - $column_x0) / $columns}]
+      set y [expr {$column_y0 + ($row + 0.5) * ($column_y1 - $column_y0) / $rows}]
+      lappend spare_targets [format col_%02d_%d $row $column] light [expr {$index % $flop_every == 0}] $x $y
+      incr index
+    }
+  }
+}
+
+set pocket_x1 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [lindex $extents end 0]} {
+    set pocket_x1 [expr {max($pocket_x1, [[$inst getBBox] xMax])}]
+  }
+}
+if {[dict exists $spare_grid pocket] && [dict get $spare_grid pocket] && $pocket_x1 < $stack_x1} {
+  lassign [lindex $extents end] pocket_y0 pocket_y1
+  set rows [dict get $spare_grid rows]
+  set crossing {}
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {$column_y0 + ($row + 0.5) * ($column_y1 - $column_y0) / $rows}]
+    if {$y > $pocket_y0 && $y < $pocket_y1} {
+      lappend crossing $row
+    }
+  }
+  foreach row $crossing {
+    set step [expr {($pocket_y1 - $pocket_y0) / [llength $crossing]}]
+    set y [expr {$pocket_y0 + ([lsearch $crossing $row] + 0.5) * $step}]
+    lappend spare_targets [format col_%02d_p $row] light 0 [expr {($pocket_x1 + $stack_x1) / 2}] $y
+  }
+}
+
+foreach name $spare_channels {
+  lassign [dict get $channels $name] x0 y0 x1 y1
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no registers in channel $name for its spare group"
+  }
+  lappend spare_targets "chan_[string map {" " _ "-" _} $name]" light 0 [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+lassign $reserve x0 y0 x1 y1
+set offset [expr {$margin + 15 * $dbu}]
+set window_points [list [expr {$x0 - $offset}] [expr {($y0 + $y1) / 2}] [expr {$x1 + $offset}] [expr {($y0 + $y1) / 2}]]
+for {set index 0} {$index < [dict get $spare_full window]} {incr index} {
+  lappend spare_targets window_$index full 0 [lindex $window_points [expr {2 * $index}]] [lindex $window_points [expr {2 * $index + 1}]]
+}
+
+set strip_x 0.0
+set strip_y 0.0
+set strip_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_trigger\.u_pretrigger\.pt_strip\\?\[} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set strip_x [expr {$strip_x + $x}]
+    set strip_y [expr {$strip_y + $y}]
+    incr strip_flops
+  }
+}
+if {$strip_flops != 3} {
+  error "expected 3 strip registers, found $strip_flops"
+}
+for {set index 0} {$index < [dict get $spare_full strip]} {incr index} {
+  set y [expr {$strip_y / 3 + (2 * $index - 1) * 8 * $dbu}]
+  lappend spare_targets strip_$index full 0 [expr {$strip_x / 3}] $y
+}
+
+proc row_at {x y} {
+  global block
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set root_clock [[$block findBTerm clk] getNet]
+set core_flops [dict get $flops clk]
+set scan_out_gates {}
+foreach index {0 1 2 3 4 5 6 7} {
+  lappend scan_out_gates [[[[$block findBTerm "scan_out\[$index\]"] getNet] getFirstOutput] getInst]
+}
+set spare_cells {}
+set spare_area 0.0
+set spare_report [open $report_dir/place/spares.rpt w]
+foreach {group mix with_flop x y} $spare_targets {
+  set masters [lmap kind [dict get $spare_mixes $mix] { string cat sky130_fd_sc_hd__ $kind }]
+  set names [lmap index [lsearch -all $masters *] { string cat spare_${group}_g $index }]
+  set masters [linsert $masters 0 $tie_cell]
+  set names [linsert $names 0 spare_${group}_tie]
+  if {$with_flop} {
+    lappend masters $spare_flop
+    lappend names spare_${group}_flop
+  }
+  set width 0
+  foreach master $masters {
+    incr width [[$db findMaster $master] getWidth]
+  }
+  set row [row_at $x $y]
+  set row_box [$row getBBox]
+  set cursor [expr {max([$row_box xMin], min([$row_box xMax] - $width, round($x) - $width / 2))}]
+  set cursor [expr {[$row_box xMin] + ($cursor - [$row_box xMin]) / $site_width * $site_width}]
+
+  set tie_net [odb::dbNet_create $block spare_${group}_lo]
+  foreach master $masters name $names {
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $cursor [$row_box yMin]
+    $inst setPlacementStatus PLACED
+    incr cursor [[$inst getMaster] getWidth]
+    set spare_area [expr {$spare_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+    lappend spare_cells $inst
+    if {$master eq $tie_cell} {
+      [$inst findITerm LO] connect $tie_net
+      $inst setDoNotTouch 1
+    } elseif {$master eq $spare_flop} {
+      [$inst findITerm D] connect $tie_net
+      [$inst findITerm SCE] connect $scan_enable
+      [$inst findITerm CLK] connect $root_clock
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      $inst setDoNotTouch 1
+    }
+  }
+  $tie_net setDoNotTouch 1
+  puts $spare_report [format "%-16s %-5s %2d cells  target (%.1f %.1f)" $group $mix [llength $masters] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+# The spare flop follows its nearest core flop in the chain.
+foreach inst $spare_cells {
+  if {[$inst getMaster] ne [$db findMaster $spare_flop]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach flop $core_flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $flop
+      set nearest_distance $distance
+    }
+  }
+  # Timing-driven placement may have put repeaters on the link, so the search
+  # follows them to the next scan input.
+  set next ""
+  set pending [list [[$nearest findITerm Q] getNet]]
+  while {$next eq "" && [llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $nearest || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ($pin eq "A" && $load in $scan_out_gates)} {
+        set next $iterm
+        set link $net
+        break
+      }
+      if {[is_repeater $load]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {$next eq ""} {
+    error "no chain link after [$nearest getName] for [$inst getName]"
+  }
+  [$inst findITerm SCD] connect $link
+  $next disconnect
+  set spare_q [odb::dbNet_create $block "[$inst getName]_scan_q"]
+  [$inst findITerm Q] connect $spare_q
+  $next connect $spare_q
+  puts $spare_report "[$inst getName] follows [$nearest getName]"
+}
+close $spare_report
+global_connect
+odb::dbStringProperty_create $block start_cell_area [format %.1f [expr {$cell_area / $dbu / $dbu}]]
+odb::dbStringProperty_create $block spare_area [format %.1f $spare_area]
+puts [format "spares: %d groups, %d cells, %.0f um2" [expr {[llength $spare_targets] / 5}] [llength $spare_cells] $spare_area]
+
 # PORT BUFFERS
 # Every switching port gets a buffer of its own. buffer_ports skips ports that
 # the functional constraints hold constant, so scan_mode and the scan outputs
@@ -132,6 +381,9 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach inst $spare_cells {
+  $inst setPlacementStatus FIRM
+}
 
 # CHECKS
 check_power_grid -net VDD
@@ -183,28 +435,6 @@ close $summary
 # Report only, after the database is written: overflow in each macro channel.
 global_route -allow_congestion -congestion_report_file $report_dir/place/congestion.rpt
 
-set rows [dict create]
-set stack_x0 1e12
-set stack_x1 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set stack_x0 [expr {min($stack_x0, [$box xMin])}]
-  set stack_x1 [expr {max($stack_x1, [$box xMax])}]
-  dict lappend rows [$box yMin] [list [$box yMin] [$box yMax]]
-}
-set extents [lmap y [lsort -integer [dict keys $rows]] { lindex [dict get $rows $y] 0 }]
-set core [$block getCoreArea]
-set channels [dict create \
-  "south band" [list [$core xMin] [$core yMin] $stack_x1 [lindex $extents 0 0]] \
-  "rows 1-2" [list [$core xMin] [lindex $extents 0 1] $stack_x1 [lindex $extents 1 0]] \
-  "rows 2-3" [list [$core xMin] [lindex $extents 1 1] $stack_x1 [lindex $extents 2 0]] \
-  "north band" [list [$core xMin] [lindex $extents 2 1] $stack_x1 [$core yMax]] \
-  "west corridor" [list [$core xMin] [lindex $extents 0 0] $stack_x0 [lindex $extents 2 1]] \
-  "logic column" [list $stack_x1 [$core yMin] [$core xMax] [$core yMax]] \
-]
 set overflow [dict map {name box} $channels { expr 0 }]
 set channel [open $report_dir/place/congestion.rpt]
 while {[gets $channel line] >= 0} {

@@ -177,3 +177,41 @@ proc scan_master {name} {
   }
   return $twin
 }
+
+# SPARE CELLS
+# Spare groups let a later change of metal and via masks alone add logic. The
+# placement stage creates them after global placement from this table and
+# places each group by query: on a grid over the logic column, at the centre of
+# the registers of each channel, and in full groups beside the window control
+# and beside the strip registers that feed the window start. Every gate's inputs
+# are tied to a tie cell of its own group and its outputs are left open; gates
+# and ties are dont_touch. A spare scan flop stands in one column group in three,
+# clocked from the tree and stitched into a scan chain.
+#
+# Instances are named spare_GROUP_tie, spare_GROUP_gN and spare_GROUP_flop; the
+# tie net is spare_GROUP_lo. The table is frozen with the released base: any
+# change rebuilds the base, and the base record then fails.
+set spare_mixes [dict create \
+  light {
+    inv_1 inv_2 buf_4 nand2_1 nand3_1 nor2_1 nor3_1 a21oi_1 xor2_1 maj3_1
+  } \
+  full {
+    inv_1 inv_2 buf_8 nand2_1 nand3_1 nor2_1 nor3_1 a21oi_1 mux2_1 xor2_1 maj3_1
+  }]
+set spare_flop sky130_fd_sc_hd__sdfxtp_1
+# Logic column grid: columns and rows of light groups, and a flop in every
+# third group counted along the rows. With stagger 1, odd rows shift by half a
+# pitch. With pocket 1, each grid row that crosses the narrower third macro row
+# gets one more group, without a flop, in the pocket east of it, whose
+# registers are over 100 um from the grid. SPARE_GRID in the environment
+# replaces the whole entry.
+set spare_grid {columns 5 rows 14 flop_every 3 stagger 0 pocket 1}
+if {[info exists ::env(SPARE_GRID)] && $::env(SPARE_GRID) ne ""} {
+  set spare_grid $::env(SPARE_GRID)
+}
+# Full groups: two beside the ECO reserve of the window control, two beside the
+# strip registers u_trigger.u_pretrigger.pt_strip.
+set spare_full {window 2 strip 2}
+# Channels and bands: one light group at the centre of their registers, and no
+# flop.
+set spare_channels {"south band" "rows 1-2" "rows 2-3" "north band"}

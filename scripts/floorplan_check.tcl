@@ -324,7 +324,7 @@ if {$placed} {
 # Spare instances are found by name, spare_GROUP_tie, spare_GROUP_gN and
 # spare_GROUP_flop, and a group stands where the centre of its cells' box is.
 proc spare_kind {group} {
-  if {[regexp {^col_[0-9]+_[0-9]+$} $group]} {
+  if {[regexp {^col_[0-9]+_([0-9]+|p)$} $group]} {
     return grid
   } elseif {[string match chan_* $group]} {
     return channel
@@ -420,6 +420,16 @@ set grid_flops 0
 for {set index 0} {$index < $grid_groups} {incr index} {
   if {$index % [dict get $spare_grid flop_every] == 0} {
     incr grid_flops
+  }
+}
+# Grid rows that cross the third macro row also have a group in the pocket.
+if {[dict exists $spare_grid pocket] && [dict get $spare_grid pocket]} {
+  set rows [dict get $spare_grid rows]
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {$core_y0 + ($row + 0.5) * ($core_y1 - $core_y0) / $rows}]
+    if {$y > $row3_y0 && $y < $row3_y1} {
+      incr grid_groups
+    }
   }
 }
 set full_groups [tcl::mathop::+ {*}[dict values $spare_full]]
