@@ -161,7 +161,7 @@ set tree_options [list \
   -apply_ndr half \
   -no_timing]
 set trials {}
-foreach size [list $leaf_size 24] {
+foreach size [list $leaf_size 24 28 40] {
   foreach diameter [list $leaf_diameter 100 140 160 80] {
     foreach slew {0.25 0.27 0.23} {
       lappend trials [list -sink_clustering_size $size -sink_clustering_max_diameter $diameter -max_sink_slew $slew]
