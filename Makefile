@@ -149,12 +149,14 @@ ci:
 # the makefiles included above.
 .PHONY: signoff
 # Every part runs even when an earlier one fails, and the target fails if any
-# did. The ECO revision follows the base, since it starts from its database.
+# did. Both ECO revisions follow the base, since they start from its database,
+# and the base must be the released one that the record names.
 signoff: gds
 	status=0; \
 	signoff run signoff/cfeb.toml || status=1; \
-	$(MAKE) floorplan-check $(OWN_CHECKS) || status=1; \
+	$(MAKE) floorplan-check base-record-check $(OWN_CHECKS) || status=1; \
 	$(MAKE) eco-equiv eco-signoff || status=1; \
+	$(MAKE) metal-equiv metal-cone metal-signoff supply-wires-check mask-list || status=1; \
 	exit $$status
 
 # OWN CHECKS ON THE FINAL LAYOUT

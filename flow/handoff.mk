@@ -1,8 +1,9 @@
 # HAND-OFF
-# Both revisions are handed over from their final databases, each into a
+# Every revision is handed over from its final database, each into a
 # handoff folder beside them. SPEF comes first, because the constraints look up
 # their reference registers with it, and the timing models read both.
 ECO_DIR ?= build/cfeb_eco
+METAL_DIR ?= build/cfeb_metal
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = func shift
 HANDOFF_INPUTS = flow/handoff.tcl scripts/handoff_sdc.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
@@ -25,12 +26,15 @@ define handoff_views
 	ls -l $(1)/handoff
 endef
 
-.PHONY: handoff handoff-eco handoff-check handoff-check-eco
+.PHONY: handoff handoff-eco handoff-metal handoff-check handoff-check-eco handoff-check-metal
 handoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/cfeb.gds $(HANDOFF_INPUTS)
 	$(call handoff_views,$(BUILD_DIR))
 
 handoff-eco: $(ECO_DIR)/6_final.odb $(ECO_DIR)/cfeb.gds $(HANDOFF_INPUTS)
 	$(call handoff_views,$(ECO_DIR))
+
+handoff-metal: $(METAL_DIR)/6_final.odb $(METAL_DIR)/cfeb.gds $(HANDOFF_INPUTS)
+	$(call handoff_views,$(METAL_DIR))
 
 # READ-BACK CHECK
 # The views are read back against the final layout and timed again, one
@@ -47,3 +51,6 @@ handoff-check:
 
 handoff-check-eco:
 	$(call handoff_check,$(ECO_DIR))
+
+handoff-check-metal:
+	$(call handoff_check,$(METAL_DIR))
