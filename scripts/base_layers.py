@@ -151,7 +151,8 @@ def layer_key(text):
 
 # RECORD
 def write_record(path, commit, total, masters, layers):
-    lines = [f"base_commit {commit}", f"components {total[0]} {total[1]}"]
+    lines = ["# Written by scripts/base_layers.py record from the released base revision.",
+             f"base_commit {commit}", f"components {total[0]} {total[1]}"]
     lines += [f"master {master} {count} {value}" for master, (count, value) in sorted(masters.items())]
     lines += [f"layer {number}/{datatype} {count} {value}" for (number, datatype), (count, value) in sorted(layers.items())]
     with open(path, "w") as record:
@@ -167,7 +168,7 @@ def read_record(path):
         for number, line in enumerate(record, 1):
             words = line.split()
             try:
-                if not words:
+                if not words or words[0].startswith("#"):
                     continue
                 elif words[0] == "base_commit" and len(words) == 2:
                     commit = words[1]
