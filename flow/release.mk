@@ -29,7 +29,11 @@ supply-wires-check: $(BUILD_DIR)/6_final.def $(METAL_DIR)/6_final.def
 	python3 scripts/supply_wires_check.py $(BUILD_DIR)/6_final.def $(METAL_DIR)/6_final.def \
 	  2>&1 | tee $(METAL_DIR)/logs/supply_wires_check.log
 
-mask-list: $(BUILD_DIR)/cfeb.gds $(METAL_DIR)/cfeb.gds
-	@mkdir -p $(METAL_DIR)/logs $(METAL_DIR)/reports
-	python3 scripts/mask_list.py $(BUILD_DIR)/cfeb.gds $(METAL_DIR)/cfeb.gds \
-	  --rst $(METAL_DIR)/reports/mask_list.rst 2>&1 | tee $(METAL_DIR)/logs/mask_list.log
+# MASK_REVISION names another revision's folder for a comparison of its own.
+# It is not METAL_DIR, which would point the metal-only stage at that folder.
+MASK_REVISION ?= $(METAL_DIR)
+
+mask-list: $(BUILD_DIR)/cfeb.gds $(MASK_REVISION)/cfeb.gds
+	@mkdir -p $(MASK_REVISION)/logs $(MASK_REVISION)/reports
+	python3 scripts/mask_list.py $(BUILD_DIR)/cfeb.gds $(MASK_REVISION)/cfeb.gds \
+	  --rst $(MASK_REVISION)/reports/mask_list.rst 2>&1 | tee $(MASK_REVISION)/logs/mask_list.log
