@@ -147,31 +147,31 @@ each shown with a failing case, are R13 to R16.
 ==== ============================================= ======== =============================================== ==========================================
 R13  A group within 75 um of every logic column    high     Spares are budgeted from the real room at about floorplan check (start utilization with
      register needs a pitch of about 106 um, so 70          6,000 um2. Light groups stand on a 99 by 102 um spares, groups against the spare table,
-     groups in the column and 115 with the bands.           grid in the column, full groups only beside the largest distance from a column register to
-     At about 105 um2 a group (one gate of each             window control and the strip registers, and a   its nearest group)
-     kind, two inverters, ``buf_8``, tie and                flop in one grid group in three. The table
-     ``sdfxtp_1``) that is 12,090 um2 and a start           gives 5,390 um2 and a start of 47.7%.
-     of 48.5%, while the released base at 47.0%
+     groups in the column and 115 with the bands.           grid in the column and in the pocket east of    largest distance from a column register to
+     At about 105 um2 a group (one gate of each             the event buffers, full groups only beside the  its nearest group, 70.9 um on the released
+     kind, two inverters, ``buf_8``, tie and                window control and the strip registers, and a   base; Runs, r16)
+     ``sdfxtp_1``) that is 12,090 um2 and a start           flop in one grid group in three. The layout has
+     of 48.5%, while the released base at 47.0%             82 groups, 5,630 um2 and a start of 47.7%.
      has 8,180 um2 left below 48.0% with the die
      at its goal.
 R14  Spares give the base a new placement and a    high     No spare flop in the channels or the full       ``make clock-check`` at ss and ff on the
-     new tree, and the trials moved by 0.25 ns              groups. The tree is built on the placement with base with spares, trial table of each
-     between placements (3.301 to 3.552 ns at ss            spares, over at least three placements, and the placement in the run record, floorplan
-     over five), so the 0.255 ns margin of the              base keeps the 3.3 ns aim at ss.                check (no spare flop outside the logic
-     kept tree does not carry over. Spare flops in                                                          column)
-     the channels would add sinks where the latest
+     new tree, and the trials moved by 0.25 ns              groups. The tree is built on the placement with base with spares (3.152 and 1.157 ns),
+     between placements (3.301 to 3.552 ns at ss            spares, over at least three placements, and the trial table of six placements (Runs, r16),
+     over five), so the 0.255 ns margin of the              base keeps the 3.3 ns aim at ss. Where no trial floorplan check (no spare flop outside the
+     kept tree does not carry over. Spare flops in          meets the aim, the tree stage tries two more    logic column)
+     the channels would add sinks where the latest          leaf sizes.
      ones were.
 R15  ``cfeb_metal`` started from whatever routed   high     The released base's commit and base-layer       base record comparison in ``make
      base make rebuilds. A group added to the               digests (DEF cells, places and fill, GDS layers signoff``, seen to fail once on an edited
-     spare table after release reruns placement,            below mcon) are recorded, ``make signoff``      spare table
+     spare table after release reruns placement,            below mcon) are recorded, ``make signoff``      spare table (Runs, r16)
      tree and routing, ``base_layers`` compares             fails when the rebuilt base differs, and the
      the rewired layout with the same new base and          spare table is frozen with the base.
      passes, and every base layer differs from the
      masks already made.
 R16  ``[frozen] layers`` holds whole layers. The   medium   met5 and via4 are held as layers, the supply    ``frozen`` check with met5 and via4,
      grid's rails are on met1 and its straps on             nets' special wires and vias are compared       supply wire comparison, list of changed
-     met4, which signals share, and the ties that           between the start and final DEF by our own      masks
-     the change cuts are met1 wires, so holding             script, and the changed masks are listed from a
+     met4, which signals share, and the ties that           between the start and final DEF by our own      masks, which fails on the all-layer
+     the change cuts are met1 wires, so holding             script, and the changed masks are listed from a revision (Runs, r17)
      met1 or met4 fails on the first cut tie or             layer-by-layer comparison of the two GDS files.
      rerouted neighbour, and a held grid could not
      be shown.

@@ -492,9 +492,11 @@ Ties
 
 - Every gate input of a group, and the data input of its flop, is tied to
   the LO output of the group's own ``conb_1`` (net ``spare_GROUP_lo``)
-  through a routed met1 wire. A metal change frees an input by cutting
-  that wire and connects it to the new signal. The HI output and every
-  gate output are left open.
+  through a routed wire. A metal change frees an input by cutting that
+  wire and connects it to the new signal. The HI output and every gate
+  output are left open. The router chooses the layers. On the released
+  base the 82 tie nets are met1 but for 204 short met2 and 4 met3
+  segments where a group's row was crowded.
 - Gates, ties and tie nets are dont_touch. A light group's tie drives 21
   gate inputs and a full group's 24, more than the fanout limit of 20
   that placement repair works to, and a buffered tie net would put a
@@ -506,15 +508,20 @@ Placement of the groups
 
 - A grid of light groups covers the logic column in 5 columns and 14 rows
   (``col_R_C``, row R from the south, column C from the west).
+- The third macro row (the event buffers) is 73 um narrower than the
+  history rows, and the pocket east of it holds registers that are over
+  100 um from the grid. Each of the four grid rows that cross the pocket
+  adds one light group there (``col_R_p``), spread evenly over the
+  pocket's height.
 - Each channel and band gets one light group at the centre of its
   registers (``chan_*``).
 - The full groups ``window_0`` and ``window_1`` stand beside the ECO
   reserve of the window control, where the clamp needs its gates. The
   full groups ``strip_0`` and ``strip_1`` stand beside the strip registers
   ``u_trigger.u_pretrigger.pt_strip``, where the clamp needs the source
-  buffer that carries a strip bit to the reserve. On the 46% base the
-  all-layer clamp took ``inv_1``, ``inv_2``, ``maj3_1`` and one ``buf_8``
-  (Edge-window clamp ECO, Results).
+  buffer that carries a strip bit to the reserve. On the base with
+  spares the all-layer clamp takes ``inv_1``, ``maj3_1`` and two
+  ``buf_8`` (Edge-window clamp ECO, Results).
 - Flops stand in the grid groups whose index 5R + C, counted along the
   rows, is a multiple of three. Because five is not a multiple of three,
   the flop groups move by one column from row to row, and every grid
@@ -536,11 +543,11 @@ area, a start of 47.0%, with the die at its goal. At 48.0% the same area
 holds 8,180 um2 more. We budget spares at about 6,000 um2, so the start
 stays at or below about 47.7% and repair keeps some of the room.
 
-- The four full and four channel groups take 315 and 240 um2, which
-  leaves 5,445 um2 for the grid.
+- The four full, four channel and four pocket groups take 315, 240 and
+  240 um2, which leaves 5,205 um2 for the grid.
 - A grid group costs 60.03 um2 and a third of a flop, 68.79 um2 on
-  average, so the grid can hold at most 79 groups. Over the logic column
-  of 495.42 by 1425.28 um that is a pitch of about 94 um.
+  average, so the grid can hold at most 75 groups. Over the logic column
+  of 495.42 by 1425.28 um that is a pitch of about 97 um.
 - We take five columns of 99.1 um and fourteen rows of 101.8 um. The grid
   cells are nearly square, and the grid costs 4,833 um2.
 - No point of a grid cell is further from its centre than half the
@@ -554,14 +561,15 @@ The table gives the totals from the group mixes.
 Kind         Groups Gates Ties Flops Area um2
 ============ ====== ===== ==== ===== ========
 grid         70     700   70   24    4,832.82
+pocket       4      40    4    0     240.12
 channels     4      40    4    0     240.12
 full         4      44    4    0     315.16
-total        78     784   78   24    5,388.10
+total        82     824   82   24    5,628.22
 ============ ====== ===== ==== ===== ========
 
 From the cell widths rather than the rounded areas the total is
-5,390.17 um2. The start with spares is then (388,898 + 5,390) / 827,247,
-or 47.7%, and 2,790 um2 remain below 48.0%.
+5,630.40 um2. The start with spares is then (388,898 + 5,630) / 827,247,
+or 47.7%, and 2,550 um2 remain below 48.0%.
 
 The placement stage stores the start area (cells and taps of the floorplan
 database) and the spare area on the block, as the properties
@@ -569,10 +577,9 @@ database) and the spare area on the block, as the properties
 reports the start utilization with spares from the layout, the spare count
 and area by kind of group, and the largest distance from a logic column
 register (flop or latch) to the centre of the box of its nearest group's
-cells, with the register and the group. The grid covers the column east of
-the macro stack, and the check also counts the registers in the pocket
-east of the event buffers, which no grid cell covers, so the largest
-distance can exceed 71 um there. The check fails when either property is
+cells, with the register and the group. It counts the registers in the
+pocket too. On the released base the largest distance is 70.9 um, from
+``u_formatter.group_queue[3][59]`` to ``col_12_1``. The check fails when either property is
 missing, when the start with spares is not within two points of 46%, when
 the groups differ from the spare table, when a spare flop stands outside
 the logic column, or when a gate input is off its group's tie net or a
