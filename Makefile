@@ -203,3 +203,7 @@ clean:
 picture-placed: $(BUILD_DIR)/2_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(LOGS)/picture_placed.log 2>&1
 	convert doc/images/cfeb_placed.png -colors 8 doc/images/cfeb_placed.png
+
+.PHONY: picture-spares
+picture-spares: $(BUILD_DIR)/2_place.odb
+	python3 scripts/spare_picture.py $(BUILD_DIR)/2_place.def $(BUILD_DIR)/views doc/images/cfeb_spares.png
