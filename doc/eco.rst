@@ -138,28 +138,31 @@ carry the long branch from there.
 Results
 -------
 
-On the base database at the 46% outline (Runs, r15) the script moved four
-pins of the cone onto the clamp and removed the wires of four nets. Here
-the clamp needed its two inverters, and one strip copy needed a source
-buffer. Release 1.0's base (Runs, r10) needed three source buffers and no
-inverter.
+On the base database with spare cells (Runs, r17) the script moved two
+pins of the cone onto the clamp and removed the wires of five nets. The
+cone reads strip bit 1 only in complemented form, which the clamp takes
+from strip bit 2 itself, so one inverter is enough. Both strip copies that
+feed the majority cell needed a source buffer. Release 1.1's base (Runs,
+r15) needed both inverters and one source buffer, and release 1.0's three
+source buffers and no inverter.
 
 =========================== ======================================
-Cells added                 4: ``inv_1``, ``maj3_1``, ``inv_2``, ``buf_8``
+Cells added                 4: ``inv_1``, ``maj3_1``, two ``buf_8``
 Cells removed               0
 Cells resized               0
 Cells moved                 0
 Added and moved             4 of 200
-Fill                        25 cells taken out, 120 placed
+Fill                        24 cells taken out for the new cells;
+                            against the base 173 removed and 173 placed
 Router violations           0
-Antenna violations          0
-Clamp paths, extracted      setup +7.86 ns, hold +0.68 ns
+Antenna violations          0, after one jumper
+Clamp paths, extracted      setup +7.85 ns, hold +0.78 ns
 =========================== ======================================
 
 On this base the routed netlist is equivalent to the patched RTL and,
 register by register, to the patched synthesis (17,543 points, none
 differing), and the cone check finds 4 of 17,543 points different, all
-data inputs of the window start register (Runs, r15).
+data inputs of the window start register (Runs, r17).
 
 The slack figures come from the script's own reports after routing. The
 sign-off run below times the design afresh. At the die goal the logic
@@ -177,18 +180,17 @@ edge, so the bench sees the change.
 Sign-off
 --------
 
-``make signoff`` on a clean checkout rebuilt the ECO on the 46% base, and
-``signoff/cfeb_eco.toml`` ended in SIGNOFF PASS with 30 checks (Runs,
-r15), as it did on release 1.0's base (Runs, r11). The ``frozen`` check
-found ports, pins, pin order, outline, clock tree and placement
-unchanged, and the goal on added and moved cells read 4 of 200.
+``signoff/cfeb_eco.toml`` ended in SIGNOFF PASS with 30 checks on the base
+with spares (Runs, r18), as it did on release 1.1's base (Runs, r15) and
+release 1.0's (Runs, r11). The ``frozen`` check found ports, pins, pin
+order, outline, clock tree and placement unchanged, and the goal on added
+and moved cells read 4 of 200.
 
 ::
 
     PASS  frozen       6 of 6 items passed
     PASS  goals        5 of 5 items passed
-    PASS  record       19 of 19 items passed
-    SIGNOFF PASS cfeb-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS cfeb-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 On the old outline the same script added six cells and signed off as run
 r08. The ECO is applied again, and its sign-off repeated, on each new
@@ -281,3 +283,39 @@ and, register by register, against the patched synthesis.
 when the data inputs of the window start register are all that differ.
 ``make metal-signoff`` runs the sign-off configuration with the base,
 ECO and metal-only folders that make was given.
+
+Metal-only results
+~~~~~~~~~~~~~~~~~~
+
+On the released base (Runs, r17) the clamp took four spares and changed
+no cell.
+
+======================= ===================================================
+Spares used             ``inv_2`` and ``maj3_1`` of ``window_1``, the
+                        ``buf_8`` of ``strip_0`` and of ``strip_1``
+Cells added or moved    0 of 200 (none removed or resized)
+Nets rerouted           16, of which 12 changed their pins
+Router violations       0
+Antenna violations      0, after one jumper and no diode
+Clamp paths, extracted  setup +7.83 ns, hold +0.80 ns
+Masks changed           mcon, met1, via, met2, via2, met3, via3 and met4
+======================= ===================================================
+
+The inverter stands 44 um from the point where the all-layer revision
+places its own, which took the placement estimate of an ``inv_1``'s
+output slew over 0.5 ns, so the group's ``inv_2`` was used. The metal-only
+netlist is equivalent to the patched RTL and, register by register, to
+the patched synthesis (17,543 points, none differing). The cone check
+against the base layout compares 32,668 points and finds the same four
+different. The supply nets' special wires and vias are the same as the
+base's, and no layer below mcon differs in its merged geometry (Thulite-CFEB
+integration notes, Masks of the metal-only revision).
+
+``signoff/cfeb_metal.toml`` ended in SIGNOFF PASS with 30 checks (Runs,
+r18):
+
+::
+
+    PASS  frozen       9 of 9 items passed
+    PASS  goals        5 of 5 items passed
+    SIGNOFF PASS cfeb-metal: 30 passed; not applicable: rebuilt, levels, faults, record

@@ -5,9 +5,11 @@ Thulite-CFEB integration notes
 of the front end (input packer, charge history, hit and pattern finder,
 queue manager, readout formatter and register port) with its eight SRAM
 macros, and runs at 80.16 MHz. Signals use met1 to met4 and
-the supply grid uses met4 and met5. The block is delivered in two
-revisions with the same outline, pins and clock tree, which differ only in
-how a capture window at the edge of the strip band is handled.
+the supply grid uses met4 and met5. The block is delivered in three
+revisions with the same outline, pins and clock tree. The base revision
+and the two ECO revisions differ only in how a capture window at the edge
+of the strip band is handled, and the two ECO revisions only in how the
+change is built.
 
 What is seen at the ports and in the registers is specified in the
 interface note (Thulite-CFEB interface), and the design itself in the
@@ -17,10 +19,11 @@ Views
 -----
 
 ``make handoff`` writes the base revision's views to
-``build/cfeb/handoff/``, and ``make handoff-eco`` writes the ECO
-revision's to ``build/cfeb_eco/handoff/``. Both read the final routed
-database of their revision and build it first if needed. The two folders
-hold the same set of files.
+``build/cfeb/handoff/``, ``make handoff-eco`` writes the all-layer ECO
+revision's to ``build/cfeb_eco/handoff/``, and ``make handoff-metal`` the
+metal-only revision's to ``build/cfeb_metal/handoff/``. Each reads the
+final routed database of its revision and builds it first if needed. The
+three folders hold the same set of files.
 
 ============================== ================================== ==================================
 File                           Contents                           Use at the chip
@@ -290,25 +293,58 @@ Revisions
 ---------
 
 The base revision truncates a capture window that crosses strip 0 or 7 and
-fills the missing strips with zeros. The ECO revision clamps the window
-inside the band (strips 0 to 4 or 3 to 7) and records the clamped start in
-the header's window start field, which then lies in 0 to 3. The ECO is
-applied to the routed base block as a script and adds or moves at most
-200 cells beside the copy engine. Macros, the clock tree, the pins and the
-outline are the same in both.
+fills the missing strips with zeros. Both ECO revisions clamp the window
+inside the band (strips 0 to 4 or 3 to 7) and record the clamped start in
+the header's window start field, which then lies in 0 to 3. Each is
+applied to the routed base block as a script. Macros, the clock tree, the
+pins and the outline are the same in all three.
 
-- The outline, pins, pin order and obstructions of the two abstracts are
-  the same, so the chip's floorplan and grid serve either revision. In
-  the build checked below, ``cfeb.lef``, ``cfeb_pins.txt`` and both
-  constraint files of the two revisions are the same byte for byte.
+- ``cfeb_eco`` adds four cells beside the copy engine and the strip
+  registers, so every mask changes.
+- ``cfeb_metal`` makes the same clamp from the base revision's spare
+  cells (doc/spec.rst, Spare cells). No cell is added, moved or removed,
+  and only the masks in the table below change, so it can follow base
+  layers that are already made.
+- The outline, pins, pin order and obstructions of the three abstracts
+  are the same, so the chip's floorplan and grid serve any revision.
 - GDS, netlists, parasitics and timing models differ, and are swapped
   together.
 - The choice follows the readout unpacker of the off-detector trigger
-  board. If it accepts clamped windows, the ECO revision is taken.
-  Otherwise the base revision is taken.
+  board. If it accepts clamped windows, an ECO revision is taken, the
+  metal-only one once the base layers are released. Otherwise the base
+  revision is taken.
 
-Both revisions are held to the same sign-off limits. Their results are in
-the results table of the README.
+All three revisions are held to the same sign-off limits. Their results
+are in the results table of the README.
+
+Masks of the metal-only revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mask-list`` compares the GDS of the base and metal-only revisions
+layer by layer. A layer whose digest differs is compared by its merged
+geometry, and a layer counts as changed only where the two differ by
+area. On the released base (commit f78202d) the metal-only clamp changes
+these masks:
+
+======== ============= ======================== =============================
+Layer    GDS           Shapes, base and metal   Difference (merged geometry)
+======== ============= ======================== =============================
+mcon     67/44         5,902,163 and 5,902,167  32 shapes, 0.889 um2
+met1     68/20         7,244,805 and 7,244,838  73 shapes, 98.145 um2
+via      68/44         2,314,611 and 2,314,625  94 shapes, 2.090 um2
+met2     69/20         5,049,670 and 5,049,806  93 shapes, 162.977 um2
+via2     69/44         125,174 and 125,217      93 shapes, 3.720 um2
+met3     70/20         407,264 and 407,401      79 shapes, 286.490 um2
+via3     70/44         91,519 and 91,548        65 shapes, 2.600 um2
+met4     71/20         102,436 and 102,482      33 shapes, 431.566 um2
+======== ============= ======================== =============================
+
+Every other layer is unchanged, via4 and met5 and all layers below mcon
+included. li1 holds four more shapes, the li1 pads of the vias onto the
+four spare outputs, which lie inside the cells' pins, so its merged
+geometry and its mask are the same. The labels and pin purposes of every
+metal are unchanged as well. The supply nets' special wires and vias are
+the same in both DEF files (``make supply-wires-check``).
 
 Limits of the views
 -------------------
@@ -370,27 +406,32 @@ other than the router's.
   ``minimum_period`` arcs are not compared.
 
 The two timers' delay calculators differ a little. On the views below the
-model and the timer differed by at most 4.5 ps on the ``func`` arcs and
-by 10.7 ps on a ``scan_out`` arc at ``ss`` (0.2% of 5.7 ns). We allow
-5 ps plus 0.5% of the timer's figure, which is three times the largest of
+model and the timer differed by at most 5.8 ps on the ``func`` arcs and
+by 11.5 ps on a ``scan_out`` arc at ``ss`` (0.2% of 5.7 ns). We allow
+5 ps plus 0.5% of the timer's figure, about three times the largest of
 these. It still fails on a derate left out (5% of an arc, about 28 ps on
 the shortest clock-to-output arc, 0.55 ns from ``reg_clk`` to ``reg_ack``
 at ``ff``) and on a table entry changed by 0.1 ns, both seen below. A
 model of another corner is off by far more, since the insertion delay of
 ``clk`` alone averages 3.13 ns at ``ss`` and 1.72 ns at ``tt``.
 
-The check was run on both revisions of the layout at the die goal (die
-1990.88 by 1419.84 um, commit ac9321b), after ``make handoff
-handoff-eco``:
+The check was run on the three revisions of release 1.2 (base of commit
+f78202d), after ``make handoff handoff-eco handoff-metal``:
 
 ========== ====== ====== =============== =============== ===============
 Revision   Pins   Pin    Arcs compared   Largest         Result
                   lines  per corner      difference
                          (func, shift)
 ========== ====== ====== =============== =============== ===============
-base       261    463    1888, 2008      12.2 ps         pass
-ECO        261    463    1888, 2008      12.2 ps         pass
+base       261    467    1888, 2008      11.5 ps         pass
+all-layer  261    467    1888, 2008      11.5 ps         pass
+metal-only 261    467    1888, 2008      11.5 ps         pass
 ========== ====== ====== =============== =============== ===============
+
+``cfeb.lef`` and ``cfeb_pins.txt`` are the same byte for byte in the three
+folders. The constraint files differ only in the register that the port
+budgets refer to, the one whose clock arrives nearest the mean, which the
+rerouted nets of an ECO move by a few picoseconds.
 
 The largest difference is on a ``scan_out`` arc at ``ss`` in shift mode,
 within the tolerance of 5 ps and 0.5% of the timer's 5.7 ns.
@@ -416,10 +457,8 @@ that it cannot parse in the abstract and in a model.
 Acceptance
 ----------
 
-The views of both revisions are ready for the chip owner's acceptance,
-which takes place outside this repository. What we checked is the list
-above, on the build named there. The GDS is checked only as the layout's
-own file, and the netlists, SPEF and constraints only as far as the
-timing comparison reads them. The base revision's start utilization
-misses the specification's figure (50.1% against 46%), which changes no
-view but is listed as open.
+The views of the three revisions are ready for the chip owner's
+acceptance, which takes place outside this repository. What we checked is
+the list above, on the build named there. The GDS is checked only as the
+layout's own file, and the netlists, SPEF and constraints only as far as
+the timing comparison reads them.

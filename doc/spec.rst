@@ -421,9 +421,15 @@ beside its enable logic, up to 440 um from its registers.
   built as trials over leaf sizes of 32 and 24 sinks, leaf spans of 80 to
   160 um and leaf slews of 0.23 to 0.27 ns at ss, each judged on a global
   route of the whole design. The first trial whose latest sink is within
-  3.35 ns at ss is kept, or else the earliest. The global route's figure
-  came within 0.02 ns of the routed one, while the builder's own was 0.15
-  to 0.28 ns low.
+  3.35 ns at ss is kept, or else the earliest. Where none of these 30
+  meets the aim, 30 more try leaf sizes of 28 and 40 sinks. The global
+  route's figure came within 0.02 ns of the routed one on release 1.1's
+  base and from 0.003 ns below to 0.143 ns above it on the placements
+  with spares (Runs, r16), while the builder's own was 0.15 to 0.28 ns
+  low.
+- On the base with spares the 31st trial (28 sinks, 80 um, 0.27 ns) was
+  kept. Its latest sink is 3.152 ns at ss and 1.157 ns at ff in the clock
+  check, with 0.478 ns of slew at the worst pin of the tree (Runs, r16).
 - Leaf slews above 0.27 ns put register clock pins over 0.15 ns at tt.
 - A trunk drawn from the floorplan (``flow/clock_trunk.tcl``, built with
   ``CLOCK_STRUCTURE=trunk``) has a root under the pin, a spine down the
@@ -619,7 +625,9 @@ The first layout's outline was set by the macro stack (die 2296.32 x
 1640.16 um, 3,766,300 um2, start 23.1%) and signed off as run r07. Release
 1.0 took the locked die area of 2,830,000 um2 (die 1990.88 x 1419.84 um,
 start 50.1%, runs r10). Release 1.1 takes the outline of the floorplan
-section, which the locked die area of 2,940,000 um2 bounds.
+section, which the locked die area of 2,940,000 um2 bounds. Release 1.2
+keeps that outline and adds the spare cells, which are counted in the
+start below.
 
 ================ =====================================
 Frozen figure    Value
@@ -627,6 +635,7 @@ Frozen figure    Value
 die              2029.06 x 1447.04 um, 2,936,131 um2
 core             2008.82 x 1425.28 um, 2,863,131 um2
 start            47.0% of the placeable area
+start, spares    47.7% (5,630 um2 of spares added)
 ================ =====================================
 
 ECO revision
