@@ -2,33 +2,50 @@ name,figure,value
 cfeb,bench_capture_cycles,55
 cfeb,bench_event_cycles,100
 cfeb,bench_trigger_latency,10
-cfeb,cell_area_um2,446787
+cfeb,cell_area_um2,452971
 cfeb,core_area_um2,2.86313e+06
 cfeb,die_area_um2,2.93613e+06
 cfeb,excepted_endpoints,174
 cfeb,exceptions,13
-cfeb,hold_slack_ns,0.081507
+cfeb,hold_slack_ns,0.074018
 cfeb,max_delays_ns,62.475
 cfeb,period_ns,12.475
-cfeb,power_mw,113.279
-cfeb,setup_slack_ns,0.685938
+cfeb,power_mw,113.549
+cfeb,setup_slack_ns,0.647904
 cfeb,synth_cells,29984
-cfeb,timed_endpoints,32946
-cfeb,wire_length_um,2.74141e+06
+cfeb,timed_endpoints,32994
+cfeb,wire_length_um,2.75218e+06
 cfeb-eco,bench_capture_cycles,55
 cfeb-eco,bench_event_cycles,100
 cfeb-eco,bench_trigger_latency,10
-cfeb-eco,cell_area_um2,446820
+cfeb-eco,cell_area_um2,453014
 cfeb-eco,core_area_um2,2.86313e+06
 cfeb-eco,die_area_um2,2.93613e+06
 cfeb-eco,eco_cells,4
 cfeb-eco,excepted_endpoints,174
 cfeb-eco,exceptions,13
-cfeb-eco,hold_slack_ns,0.081556
+cfeb-eco,hold_slack_ns,0.074027
 cfeb-eco,max_delays_ns,62.475
 cfeb-eco,period_ns,12.475
-cfeb-eco,power_mw,113.633
-cfeb-eco,setup_slack_ns,0.685641
+cfeb-eco,power_mw,113.902
+cfeb-eco,setup_slack_ns,0.647231
 cfeb-eco,synth_cells,28991
-cfeb-eco,timed_endpoints,32946
-cfeb-eco,wire_length_um,2.74286e+06
+cfeb-eco,timed_endpoints,32994
+cfeb-eco,wire_length_um,2.75368e+06
+cfeb-metal,bench_capture_cycles,55
+cfeb-metal,bench_event_cycles,100
+cfeb-metal,bench_trigger_latency,10
+cfeb-metal,cell_area_um2,452971
+cfeb-metal,core_area_um2,2.86313e+06
+cfeb-metal,die_area_um2,2.93613e+06
+cfeb-metal,eco_cells,0
+cfeb-metal,excepted_endpoints,174
+cfeb-metal,exceptions,13
+cfeb-metal,hold_slack_ns,0.074106
+cfeb-metal,max_delays_ns,62.475
+cfeb-metal,period_ns,12.475
+cfeb-metal,power_mw,113.901
+cfeb-metal,setup_slack_ns,0.648539
+cfeb-metal,synth_cells,28991
+cfeb-metal,timed_endpoints,32994
+cfeb-metal,wire_length_um,2.75368e+06
