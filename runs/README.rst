@@ -39,6 +39,14 @@ r14  f2c2d41   clock tree stage,   +0.48     0       +0.10     not run      not 
 r15  f2c2d41   sign-off, PASS      +0.686    0       +0.082    4 edges, all 0        446,787 um2
                                                                with free
                                                                tracks
+r16  f78202d   GDS, six placements +0.57     0       +0.07     12 edges,    0        not read
+               with spares                                     all with
+                                                               free tracks
+r17  f78202d   both ECO revisions  +7.83     0       +0.80     not run      0        not read
+               built and proved    (clamp)           (clamp)
+r18  f78202d   sign-off of three   +0.648    0       +0.074    12 edges,    0        452,971 um2
+               revisions, PASS                                 all with
+                                                               free tracks
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
@@ -60,7 +68,11 @@ Records:
 - `r13: the 46% outline and its global route <r13_outline_46.rst>`_
 - `r14: a designed trunk against the builder's trials <r14_clock_tree.rst>`_
 - `r15: sign-off of both revisions at the 46% outline <r15_signoff_46.rst>`_
+- `r16: spare cells in the base, and the tree on their placements <r16_spare_placements.rst>`_
+- `r17: the clamp from spares, and the all-layer clamp on the new base <r17_metal_only.rst>`_
+- `r18: sign-off of the three revisions of release 1.2 <r18_signoff_three.rst>`_
 
-``signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run --record``. Release 1.0's figures are those of
-r10 and r11 (commit c1ffc20).
+``signoff.csv`` holds the main figures of the last whole sign-off run of
+each revision, written by ``signoff run --record``. Release 1.0's figures
+are those of r10 and r11 (commit c1ffc20), release 1.1's those of r15
+(commit 7dc4d8d).

@@ -6,23 +6,25 @@ best local charge track to the trigger link every sample, keeps a 4 us
 charge history in six SRAM macros, copies a five-strip window into one of
 eight event slots on each pretrigger, and reads events accepted by an L1A
 out with pedestals subtracted and a CRC-16. It is one flat block, `cfeb`,
-on sky130hd at 80.16 MHz with eight SRAM macros. A second revision,
-`cfeb_eco`, applies the edge-window clamp as an ECO on the routed base
-database.
+on sky130hd at 80.16 MHz with eight SRAM macros. The base revision
+carries 82 groups of spare cells. Two more revisions apply the
+edge-window clamp to the routed base database: `cfeb_eco` adds four
+cells, and `cfeb_metal` rewires four spares, so that only metal and via
+masks change.
 
 ![Routed layout](doc/images/cfeb_layout.png)
 
-**Status: release 1.1.** `make signoff` on a clean checkout of commit
-`835449f` rebuilt both revisions at the specification's 46% outline and
-ended with SIGNOFF PASS for `cfeb` (29 checks) and `cfeb-eco` (30 checks),
-the die goal included, and every own check passed, with no item in
-`signoff/pending`. `signoff run --release` then passed on both on the
-same layout in the working copy, 30 and 31 checks with the locked limits
-compared (runs r15). The figures below come from that layout (flow of
-`f2c2d41`, which later commits rebuild unchanged, RTL frozen at
-`38b5103`). Timing is flat, because the design is one level. Release 1.0
-(commit `c1ffc20`, runs r10 and r11) remains buildable from its commit on
-the 2.83 mm2 outline, where it started at 50.1%.
+![Spare groups over the placed base: gates green, flops red, full groups blue](doc/images/cfeb_spares.png)
+
+**Status: release 1.2.** On the layout of the released base (flow of
+commit `f78202d`, RTL frozen at `38b5103`, ECO patches unchanged) all
+three revisions ended with SIGNOFF PASS in whole sign-off runs written
+with `--record`: `cfeb` 29 checks, `cfeb-eco` 30 and `cfeb-metal` 30.
+`signoff run --release` then passed on all three on the same layout, 30,
+31 and 31 checks with the record compared (run r18). The figures below
+come from those runs and from the own checks on the same layout. Timing is flat, because the design is one level.
+Release 1.1 (commit `7dc4d8d`, runs r13 to r15) and release 1.0 (commit
+`c1ffc20`, runs r10 and r11) remain buildable from their commits.
 
 ## Targets and results
 
@@ -30,31 +32,34 @@ Runs are described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off (`signoff run signoff/cfeb.toml`, and `--release`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars passed | r15 |
-| Die area | <= 2,940,000 um2 | 2029.06 x 1447.04 um, 2,936,131 um2 | r15 |
-| Aspect ratio, long edge south | about 1.4:1 | 1.402:1 | r13 |
-| Core | | 2008.82 x 1425.28 um, 2,863,131 um2 | r15 |
-| Start utilization by the specification's definition | 46% (own check: within two points) | 47.0% | r13 |
-| Global route before detailed routing, edges over the adjusted capacity | none (aim) | south band, channel 1-2, channel 2-3, gaps, row 3 east, west corridor: 0; north band: 2; logic column: 1; one more at the high event buffer's north edge; all with free tracks, and 0 violations after detailed routing | r13 |
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.2 ns uncertainty, 12.475 ns | slack >= 0 | +0.686 ns func, +22.06 ns shift, TNS 0 | r15 |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.082 ns | r15 |
-| Clock insertion delay, latest sink (own clock check) | <= 3.5 ns at ss and ff (aim 3.3 ns at ss) | 3.245 ns at ss, 1.794 ns at tt, 1.196 ns at ff | r14 |
-| Clock skew over all register clock pins (own clock check) | | 0.447 ns at ss, 0.234 ns at tt, 0.150 ns at ff | r14 |
-| Clock slew at register clock pins (own clock check) | <= 0.50 ns, the SDC's clock path limit | 0.218 ns at ss, 0.135 ns at tt, 0.101 ns at ff | r14 |
-| Clock slew at any pin of the tree (own clock check) | <= 0.50 ns | 0.440 ns at ss, 0.271 ns at tt, 0.198 ns at ff | r14 |
-| Clock slew at register clock pins, sign-off | <= 150 ps at tt | 126.5 ps | r15 |
-| Trigger latency from the last input word | <= 14 cycles | 10 cycles | r15 (bench) |
-| Capture of one pretrigger | <= 64 cycles | 55 cycles | r15 (bench) |
-| Readout, header to header | <= 128 cycles | 100 cycles | r15 (bench) |
-| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.27% (*estimate*) | r15 |
-| Power on the workload, tt | none | 113.3 mW, of which 67.4 mW in the macros (*estimate*) | r15 |
-| Cells | 58,000 planned in the locked limits, twice the specification's 29,000 | 29,984 synthesized, 40,005 placed with taps, tree and repair | r15 |
-| DRC and LVS | clean | 0 DRC markers, 194 of 194 LVS items | r15 |
-| Line and branch coverage | >= 90% | 100% and 100% | r15 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; of the 7 survivors 2 are proved equal at their ports and 5 are unexamined | r15, r12 |
-| ECO cells added and moved | <= 200 | 4 added, 0 moved, 0 removed, 0 resized | r15 |
-| ECO revision sign-off (`signoff run signoff/cfeb_eco.toml`, and `--release`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars passed, setup +0.686 ns, hold +0.082 ns, IR 0.27% | r15 |
-| Hand-off views read back (`make handoff-check handoff-check-eco`) | pass | pass, largest difference 11.0 ps (scan_out at ss) | r15 |
+| Sign-off of `cfeb`, `cfeb-eco`, `cfeb-metal` | SIGNOFF PASS | SIGNOFF PASS, 29, 30 and 30 checks | r18 |
+| Die area | <= 2,940,000 um2 | 2029.06 x 1447.04 um, 2,936,131 um2 | r18 |
+| Core | | 2008.82 x 1425.28 um, 2,863,131 um2 | r18 |
+| Start utilization by the specification's definition | 46% (own check: within two points) | 47.0% without spares, 47.7% with them | r16 |
+| Spare cells | about 6,000 um2 | 82 groups, 930 cells (24 scan flops), 5,630 um2 | r16 |
+| Largest distance from a logic column register to its nearest spare group | about 75 um (the plan's reach) | 70.9 um (`u_formatter.group_queue[3][59]` to `col_12_1`) | r16 |
+| Global route before detailed routing, edges over the adjusted capacity | none (aim) | 12, all with free tracks; 0 violations after detailed routing | r16 |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.2 ns uncertainty, 12.475 ns | slack >= 0 | base +0.648 ns func, +22.34 ns shift; all-layer +0.647 ns; metal-only +0.649 ns; TNS 0 | r18 |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | base +0.074 ns, all-layer +0.074 ns, metal-only +0.074 ns | r18 |
+| Clock insertion delay, latest sink (own clock check) | <= 3.5 ns at ss and ff (aim 3.3 ns at ss) | 3.152 ns at ss, 1.725 ns at tt, 1.157 ns at ff | r16 |
+| Clock skew over all register clock pins (own clock check) | | 0.562 ns at ss, 0.273 ns at tt, 0.184 ns at ff | r16 |
+| Clock slew at register clock pins (own clock check) | <= 0.50 ns, the SDC's clock path limit | 0.220 ns at ss, 0.139 ns at tt, 0.105 ns at ff | r16 |
+| Clock slew at any pin of the tree (own clock check) | <= 0.50 ns | 0.478 ns at ss, 0.299 ns at tt, 0.210 ns at ff | r16 |
+| Clock slew at register clock pins, sign-off | <= 150 ps at tt | 132.1 ps | r18 |
+| Trigger latency from the last input word | <= 14 cycles | 10 cycles | r18 (bench) |
+| Capture of one pretrigger | <= 64 cycles | 55 cycles | r18 (bench) |
+| Readout, header to header | <= 128 cycles | 100 cycles | r18 (bench) |
+| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.27% (*estimate*) | r18 |
+| Power on the workload, tt | none | 113.5 mW, of which 67.4 mW in the macros (*estimate*) | r18 |
+| Cells | 58,000 planned in the locked limits, twice the specification's 29,000 | 29,984 synthesized, 40,973 placed with taps, spares, tree and repair | r18 |
+| DRC and LVS | clean | 0 DRC markers, 194 of 194 LVS items, on every revision | r18 |
+| Line and branch coverage | >= 90% | 100% and 100% | r18 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (ECO revisions 27 of 30, 18 of 20); of the 7 survivors 2 are proved equal at their ports and 5 are unexamined | r18, r12 |
+| All-layer ECO cells added and moved | <= 200 | 4 added (`inv_1`, `maj3_1`, two `buf_8`), 0 moved, removed or resized | r17 |
+| Metal-only ECO cells added and moved | <= 200 (0 expected) | 0; spares used 4 (`inv_2`, `maj3_1`, two `buf_8`), 16 nets rerouted | r17 |
+| Metal-only masks | layers below mcon unchanged | 8 masks change (mcon, met1, via, met2, via2, met3, via3, met4); every layer below mcon, via4 and met5 unchanged; supply wiring unchanged | r17 |
+| Released base record | rebuilt base equal to the record | pass on the base of `f78202d`; seen to fail on an edited spare table | r16 |
+| Hand-off views read back (`make handoff-check handoff-check-eco handoff-check-metal`) | pass | pass on all three, largest difference 11.5 ps (scan_out at ss) | r18 |
 
 Figures marked *estimate* rest on the SRAMs' typical-only timing views,
 which carry a 10% derate at every corner.
@@ -63,52 +68,44 @@ which carry a 10% derate at every corner.
 
 Closed:
 
-- Both revisions pass their sign-off configurations on every check, both
-  modes and all three corners, at the 46% outline and within the die goal
-  (r15). Release 1.0's layout at the 2.83 mm2 goal passed as r10 and r11,
-  and the first layout at 3.77 mm2 as r07.
-- Start utilization is 47.0%, within two points of the specification's
-  46%, and the floorplan check passes on it. The added area went to the
-  channels' routing strips (0.50 to 0.68 of their nets) and the logic
-  column (457 to 495 um), as doc/spec.rst (Floorplan) gives.
-- The clock tree is within 3.3 ns at ss and 3.5 ns at ff on the extracted
-  layout, both modes limit the clock path slew, and `make clock-check`
-  reads every pin of the tree at every corner and mode.
-- The feed points of both sign-off configurations are the new grid's,
-  and `make signoff` fails where they differ.
-- The ECO revision is applied by `flow/eco.tcl` on the new routed base
-  with four added cells and none moved, proved equal to the patched RTL
-  and register by register to its netlist, and signed off with the same
-  limits and a `[frozen]` table (r15).
-- Two of the seven surviving mutants are proved equal to the frozen design
-  at their units' ports, each beside a control that fails (`make
-  mutant-equiv`, r12).
-- Hand-off views of both revisions are rebuilt at the new outline and read
-  back (r15); doc/integration.rst gives the outline and pin positions.
-- CI (`make ci`) passed on a clean clone of `835449f` in 301 s.
-- A core reset in mid-capture and mid-readout, `DROP_COUNT` at
-  saturation, and `adc_frame` early, late and missing are specified in the
-  interface and tested. The slot lifecycle is model-checked at two slots
-  (`make model`).
+- The base revision carries a spare-cell plan from a table in the flow
+  settings (doc/spec.rst, Spare cells): a grid of light groups over the
+  logic column and its pocket, a group in each channel, full groups
+  beside the window control and the strip registers, and 24 spare scan
+  flops in the chains. The floorplan check counts them in the start
+  (47.7%) and reports the reach (70.9 um).
+- The base with spares is closed at the die goal on every class, and its
+  tree, built on the placement with spares, is 3.152 ns at ss and 1.157 ns
+  at ff, with every tree pin within 0.50 ns. The run record gives the
+  trial tables of six placements (r16).
+- The released base's commit and base-layer digests are recorded in
+  `eco/base_record.txt`, and `make signoff` fails when the rebuilt base
+  differs; an edited spare table was seen to fail it (r16).
+- The metal-only revision makes the clamp from four spares with no cell
+  added, moved, removed or resized, holds met5 and via4, keeps the supply
+  wiring, changes only eight metal and via masks, is proved equal to the
+  patched RTL and register by register to the patched synthesis, and
+  signs off (r17, r18). The mask list fails on the all-layer revision, as
+  it must (r17).
+- The all-layer revision is rebuilt on the new base and signs off (r17,
+  r18). Hand-off views of all three revisions are rebuilt and read back.
+- Design review rows R13 to R16 are each covered by the check or run
+  that doc/design_review.rst names.
 
 Open, and known weaknesses:
 
-- The global route still ends with 4 edges over the adjusted capacity,
-  all with free tracks, against the aim of none: two at the north band's
-  east end, one in the logic column and one at an event buffer's north
-  edge. Every floorplan change that removed them moved as many somewhere
-  else (r13). The routing stage keeps its layer cuts of 0.15, 0.05, 0.05
-  and 0, because the platform's 0.2 gave 241 such edges and 0.2, 0.1,
-  0.1, 0.05 gave 20.
-- The tree builder is still chaotic: its trials gave 3.30 to 3.55 ns at ss
-  over the five placements of r13. The designed trunk
-  (`CLOCK_STRUCTURE=trunk`) beat the trials on one placement and lost on
-  the other, with twice their spread, so the trials are kept (r14). Any
-  change to the placement must be checked again by `make clock-check`.
-- Five of the seven surviving mutants are unexamined: four gave the
-  equivalence checker no answer and the charge history's extra SRAM read
-  differs at the macro's pins (r12). No test can show any of the seven at
-  a port, by our reading.
+- The global route still ends with 12 edges over the adjusted capacity,
+  all with free tracks, against the aim of none (r16). The placement with
+  spares that had 2 such edges lost the register reach and the clock aim.
+- The tree builder stays chaotic: trials on the six placements with
+  spares ranged from 3.15 to 4.61 ns at ss on global routes, and 30
+  trials did not reach the aim on the kept placement, so the tree stage
+  now tries two more leaf sizes when that happens (r16). Any placement
+  change must be checked again by `make clock-check`. The kept tree's skew
+  at ss (0.562 ns) is the largest of the six.
+- The spare tie nets are routed by the router, mostly on met1 but with
+  204 short met2 and 4 met3 segments, so a cut may touch met2.
+- Five of the seven surviving mutants are unexamined (r12).
 - The power, IR and SRAM timing figures rest on the SRAMs' typical-only
   views and are estimates.
 - The register-port reset crossing is tested in zero-delay simulation
@@ -135,13 +132,19 @@ Other targets:
 | `make sim-fourstate`, `make sim-random` | the four-state run and the random-start reset runs |
 | `make model` | the Murphi models of the slot lifecycle (needs the `rumur` package; not in CI) |
 | `make gds` | synthesis, floorplan, placement, clock tree, routing, final database and GDS |
-| `make signoff` | everything to GDS, then `signoff run signoff/cfeb.toml`, the own checks, and the ECO revision with its sign-off |
-| `make eco eco-signoff` | the ECO on the routed base database and its sign-off |
+| `make signoff` | everything to GDS, then `signoff run signoff/cfeb.toml`, the own checks with the base record, both ECO revisions with their proofs and sign-off, the supply wiring and the mask list |
+| `make eco eco-signoff` | the all-layer ECO on the routed base database and its sign-off |
 | `make eco-equiv eco-cone` | the ECO layout against the patched RTL, and the base against the patched synthesis |
+| `make metal metal-signoff` | the metal-only ECO from the base's spare cells and its sign-off |
+| `make metal-equiv metal-cone` | the metal-only layout against the patched RTL and synthesis, and against the base layout |
+| `make base-record`, `make base-record-check` | write the released base's record (from a tree without local changes), and compare a rebuilt base with it |
+| `make supply-wires-check`, `make mask-list` | the supply nets' special wiring of the base and metal-only DEF, and the masks that change (`MASK_REVISION=` another folder) |
 | `make mutant-equiv` | the proofs of the surviving mutants, each beside a control that must fail |
 | `make cts CLOCK_STRUCTURE=trunk` | the clock tree from the designed trunk instead of the builder's trials (in a build folder of its own) |
-| `make handoff handoff-eco` | GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC and pin order |
-| `make handoff-check handoff-check-eco` | reads the hand-off views back against the layout and its timing |
+| `make place SPARE_GRID='...'` | placement with another spare grid (in a build folder of its own) |
+| `make picture-spares` | the picture of the spare groups over the placed base |
+| `make handoff handoff-eco handoff-metal` | GDS, LEF, Liberty per corner and mode, netlists, SPEF, SDC and pin order |
+| `make handoff-check handoff-check-eco handoff-check-metal` | reads the hand-off views back against the layout and its timing |
 
 The build needs the sign-off command `signoff`, Verilator, Icarus
 Verilog, OpenROAD, KLayout, and the synthesis, layout, simulation and
@@ -159,6 +162,6 @@ of its inputs changes.
   every rule that the testbench checks
 - [Design review](doc/design_review.rst)
 - [Slot protocol models](doc/slot_protocol.rst)
-- [ECO revision](doc/eco.rst)
+- [ECO revisions](doc/eco.rst)
 - [Integration notes](doc/integration.rst)
 - [Runs](runs/README.rst)
