@@ -44,9 +44,10 @@ r16  f78202d   GDS, six placements +0.57     0       +0.07     12 edges,    0   
                                                                free tracks
 r17  f78202d   both ECO revisions  +7.83     0       +0.80     not run      0        not read
                built and proved    (clamp)           (clamp)
-r18  f78202d   sign-off of three   +0.648    0       +0.074    12 edges,    0        452,971 um2
-               revisions, PASS                                 all with
-                                                               free tracks
+r18  f78202d,  sign-off of three   +0.648    0       +0.074    12 edges,    0        452,971 um2
+     clean     revisions and                                   all with
+     1052e2c   clean make                                      free tracks
+               signoff, all PASS
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.

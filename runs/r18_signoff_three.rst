@@ -81,3 +81,28 @@ A clean clone of bcd8a18 rebuilt the base to GDS in 6 min 34 s at four
 threads with the same DEF byte for byte, and ``scripts/base_layers.py
 check`` passed on it against the record. Both ECO revisions built there
 gave the same DEF files as the working copy's.
+
+Clean make signoff
+------------------
+
+``make signoff`` on a clean clone of 1052e2c at four threads rebuilt the
+base and both ECO revisions to GDS, ran the three sign-off runs and every
+own check, and finished without a failed target in 62.7 minutes:
+
+::
+
+    SIGNOFF PASS cfeb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    floorplan check: passed
+    PASS  118593 components and 36 base layers as recorded for the base of f78202d3ea281f6fd1c4136692097ffb3818c7a5
+    mutant proofs: PASS
+    clock check: pass
+    scan shift: pass (log in build/cfeb/scan_sim/2_place/scan_shift_sim.log)
+    scan shift: pass (log in build/cfeb/scan_sim/6_final/scan_shift_sim.log)
+    four-state after_reset: BENCH PASS
+    SIGNOFF PASS cfeb-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS cfeb-metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+    PASS  no layer below mcon differs by geometry, 8 metal and via layers changed
+
+The lock check finds no locked limits to compare beside a clone in the
+cache folder and reads N/A there; it passed in the working copy's runs. The record check passed in each run, against
+the figures committed in bcd8a18.

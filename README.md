@@ -21,8 +21,15 @@ commit `f78202d`, RTL frozen at `38b5103`, ECO patches unchanged) all
 three revisions ended with SIGNOFF PASS in whole sign-off runs written
 with `--record`: `cfeb` 29 checks, `cfeb-eco` 30 and `cfeb-metal` 30.
 `signoff run --release` then passed on all three on the same layout, 30,
-31 and 31 checks with the record compared (run r18). The figures below
-come from those runs and from the own checks on the same layout. Timing is flat, because the design is one level.
+31 and 31 checks with the record compared. `make signoff` on a clean
+checkout of commit `1052e2c` rebuilt the base and both ECO revisions to
+GDS and ended with SIGNOFF PASS for `cfeb` (29 checks), `cfeb-eco` (30)
+and `cfeb-metal` (30), with every own check passing: the floorplan check
+with spares counted, the base record, the clock check, both scan shift
+runs, the four-state run, the feed points, the mutant proofs, both ECO
+revisions' proofs, the supply wiring and the mask list (run r18). The
+figures below come from those runs and from the own checks on the same
+layout. Timing is flat, because the design is one level.
 Release 1.1 (commit `7dc4d8d`, runs r13 to r15) and release 1.0 (commit
 `c1ffc20`, runs r10 and r11) remain buildable from their commits.
 
