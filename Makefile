@@ -164,7 +164,8 @@ signoff: gds
 # through every chain of the placed and final netlists, and the four-state run.
 .PHONY: clock-check scan-check-place scan-check-final picture-final
 clock-check: $(BUILD_DIR)/6_final.odb
-	openroad -no_init -exit scripts/clock_check.tcl 2>&1 | tee $(LOGS)/clock_check.log
+	@mkdir -p $(LOGS)
+	openroad -no_init -threads $(THREADS) -exit scripts/clock_check.tcl 2>&1 | tee $(LOGS)/clock_check.log
 
 scan-check-place: $(BUILD_DIR)/2_place.v
 	python3 scripts/scan_shift_sim.py $(BUILD_DIR)/2_place.v 2>&1 | tee $(LOGS)/scan_place.log
