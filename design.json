@@ -65,7 +65,7 @@
       "+test=reset_both",
       "+test=peak",
       "+test=pedestal",
-      "+test=busy,drop_saturation",
+      "+test=busy,queue_full,drop_saturation",
       "+test=edge,edge_window",
       "+test=after_reset,reset_capture,reset_readout",
       "+test=backpressure",

@@ -153,7 +153,7 @@ module cfeb_tb;
   int          auto_seen = 0;
 
   // Readout sink
-  int          ready_mode = 0;            // 0 always, 1 random, 2 long stretches, 3 every other cycle
+  int          ready_mode = 0;            // 0 always, 1 random, 2 long stretches, 3 every other cycle, 4 never
   int          ready_left = 0;
 
   // Readout checks
@@ -569,6 +569,7 @@ module cfeb_tb;
       0: ro_ready = 1;
       1: ro_ready = ($urandom_range(2, 0) != 0);
       3: ro_ready = !ro_ready;
+      4: ro_ready = 0;
       default: begin
         if (ready_left == 0) begin
           ro_ready = !ro_ready;
@@ -1265,6 +1266,40 @@ module cfeb_tb;
     report_capture();
   endtask
 
+  // EVERY SLOT MATCHED WHILE THE SINK WAITS
+  // The sink holds ro_ready low until all eight slots are matched, so the formatter keeps the first event and the
+  // other seven wait in the readout queue.
+  task automatic test_queue_full();
+    logic [15:0] value;
+    int start;
+    int spacing;
+    int strips [8] = '{0, 7, 3, 4, 1, 6, 2, 5};
+    noise_max = 4;
+    set_trigger(60, 4, 4);
+    write_reg('h04, 10);
+    write_reg('h05, 15);
+    auto_l1a = 1;
+    ready_mode = 4;
+    wait_cycles(100);
+    spacing = (CAPTURE_CYCLES + 4) / 4;
+    start = ahead();
+    foreach (strips[index]) begin
+      add_pulse(start + index * spacing, strips[index], 800 + 200 * index);
+    end
+    wait_sample(start + 7 * spacing + 20);
+    expect_model(model.taken_peak.size() == 8, "eight slots taken");
+    read_reg('h06, value);
+    if (value[7:0] != 8'hff || value[12:9] != 4'd7) begin
+      fail($sformatf("STATUS %h with every slot matched and the sink waiting", value));
+    end
+    ready_mode = 0;
+    drain(30000);
+    expect_counter('h07, 8);
+    expect_counter('h0b, 8);
+    read_counters();
+    report_capture();
+  endtask
+
   // KEYS AT THE BAND EDGES
   task automatic test_edge();
     int start;
@@ -1889,6 +1924,7 @@ module cfeb_tb;
       "peak":            test_peak();
       "pedestal":        test_pedestal();
       "busy":            test_busy();
+      "queue_full":      test_queue_full();
       "edge":            test_edge();
       "edge_window":     test_edge_window();
       "after_reset":     test_after_reset();
