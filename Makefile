@@ -6,9 +6,9 @@ SHELL := /bin/bash
 BUILD_DIR ?= build/cfeb
 THREADS ?= 4
 CORE_PERIOD = 12.475
-CLOCK_STRUCTURE ?= trials
 SPARE_GRID ?=
-export BUILD_DIR THREADS CORE_PERIOD CLOCK_STRUCTURE SPARE_GRID
+PLACE_DENSITY ?=
+export BUILD_DIR THREADS CORE_PERIOD SPARE_GRID PLACE_DENSITY
 
 include tools/tools.mk
 -include tb/tb.mk
@@ -31,9 +31,8 @@ INPUTS_views = scripts/sram_views.tcl
 INPUTS_synth = design.json $(DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(VIEW_FILES)
 INPUTS_floorplan = $(NETLIST) signoff/cfeb.limits.toml flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)
 INPUTS_place = $(BUILD_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
-INPUTS_cts = $(BUILD_DIR)/2_place.odb flow/cts.tcl flow/clock_trunk.tcl tools/clock_tree.tcl $(FLOW_COMMON)
-SETTINGS_place = $(if $(SPARE_GRID),SPARE_GRID=$(SPARE_GRID))
-SETTINGS_cts = CLOCK_STRUCTURE=$(CLOCK_STRUCTURE)
+INPUTS_cts = $(BUILD_DIR)/2_place.odb flow/cts.tcl $(FLOW_COMMON)
+SETTINGS_place = $(if $(SPARE_GRID),SPARE_GRID=$(SPARE_GRID)) $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY))
 INPUTS_groute = $(BUILD_DIR)/3_cts.odb flow/groute.tcl tools/route_messages.tcl $(FLOW_COMMON)
 INPUTS_route = $(BUILD_DIR)/4_groute.odb flow/route.tcl $(FLOW_COMMON)
 INPUTS_final = $(BUILD_DIR)/5_route.odb flow/final.tcl $(FLOW_COMMON)

@@ -7,71 +7,609 @@ set_rc
 set_dont_use $dont_use
 set stage_reports $report_dir/cts
 file mkdir $stage_reports
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# CLOCK TREE LIMITS
-# The leaves aim at 0.25 ns at the slow corner. At 0.30 the leaf nets were
-# slow enough to put the gated registers 0.08 ns over the insertion delay limit,
-# and at 0.22 and 0.20 the builder added a level and the tree came out later.
-set latency_limit 3.5        ;# ns at the slow and fast corners, where the chip balances its neighbours
-set skew_limit 0.25          ;# ns, the port registers must stay within 2% of the period of the mean
-set tree_slew 0.30           ;# ns at the slow corner
-set root_buffer sky130_fd_sc_hd__clkbuf_16
-# Inverters cut a stage's delay at the top of the tree. With buffers alone the
-# trials at the 46% outline reached 3.59 ns at best, with inverters 3.31 ns.
-set tree_buffers {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set leaf_size 32
-set leaf_diameter 120        ;# um
-set segment_length 250       ;# um of clock wire that one buffer drives at the leaf slew
+# TREE SETTINGS
+# Sizes and loads are derived in the specification (Clock tree).
+set latency_limit 3.5        ;# ns at ss and ff, both clocks
+set leaf_size 25             ;# registers under one leaf buffer
+set strip_width 60           ;# um, the column's strips
+set section_length 300       ;# um of a strip or band that one driver takes
+if {[info exists ::env(SECTION_LENGTH)]} { set section_length $::env(SECTION_LENGTH) }
+set driver_master sky130_fd_sc_hd__clkbuf_16
+set position_master sky130_fd_sc_hd__sdlclkp_4
+set leaf_master sky130_fd_sc_hd__clkbuf_8
+set leaf_span 100            ;# um, the longest side of a leaf's group
+set leaf_slew 0.22           ;# ns at ss, for 0.15 ns at tt
+# Global routes price the wide wires as narrow ones. Against extraction they
+# put the bands' registers 0.117 ns late and the strips' 0.047 ns early at ss
+# (Runs, r20), so strips are balanced against bands with these offsets.
+set wide_wire_bias {band -0.117 strip 0.047}
 
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+proc master {name} {
+  set found [[ord::get_db] findMaster $name]
+  if {$found eq "NULL"} { error "no cell $name" }
+  return $found
 }
 
-proc pin_location {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
+proc place_cell {name master_name x y} {
+  global block
+  set inst [odb::dbInst_create $block [master $master_name] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc centre {members} {
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 1]}]
+    set y [expr {$y + [lindex $member 2]}]
+  }
+  list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+}
+
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc is_register {cell} {
-  expr {[get_property $cell is_sequential] && ![get_property $cell is_memory] && ![get_property $cell is_clock_gate]}
+# Balanced bisection along the longer side, until no group holds more than
+# the leaf size or spans more than the leaf span. Each member is {iterm x y}.
+proc split_groups {members size span} {
+  set count [llength $members]
+  set xs [lmap member $members { lindex $member 1 }]
+  set ys [lmap member $members { lindex $member 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set groups [expr {int(ceil(double($count) / $size))}]
+  if {$count > 1 && max($width, $height) > $span} { set groups [expr {max($groups, 2)}] }
+  if {$groups <= 1} { return [list $members] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $members]
+  set cut [expr {max(1, int(round(double($count) * ($groups / 2) / $groups)))}]
+  concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [split_groups [lrange $sorted $cut end] $size $span]
 }
 
-proc register_clock_pin {cell} {
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin is_register_clock]} { return $pin }
+# FLOORPLAN BY QUERY
+set core [$block getCoreArea]
+set core_y0 [$core yMin]
+set core_y1 [$core yMax]
+set stack_east 0
+set macro_rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set stack_east [expr {max($stack_east, [$box xMax])}]
+  set merged 0
+  for {set index 0} {$index < [llength $macro_rows]} {incr index} {
+    lassign [lindex $macro_rows $index] low high east
+    if {[$box yMin] < $high && [$box yMax] > $low} {
+      lset macro_rows $index [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}] \
+        [expr {max($east, [$box xMax])}]]
+      set merged 1
+    }
+  }
+  if {!$merged} { lappend macro_rows [list [$box yMin] [$box yMax] [$box xMax]] }
+}
+set macro_rows [lsort -integer -index 0 $macro_rows]
+
+set column_x0 [$core xMax]
+foreach row [$block getRows] {
+  set x [[$row getBBox] xMin]
+  if {$x >= $stack_east && $x < $column_x0} { set column_x0 $x }
+}
+set spine_x [expr {$column_x0 + 3 * $dbu}]
+
+# Bands are the channels between macro rows and the strips at the core's
+# north and south edges.
+set bands {}
+set bottom $core_y0
+foreach row $macro_rows {
+  lassign $row low high
+  if {$low > $bottom} { lappend bands [list $bottom $low] }
+  set bottom $high
+}
+if {$bottom < $core_y1} { lappend bands [list $bottom $core_y1] }
+set band_names {}
+for {set index 0} {$index < [llength $bands]} {incr index} {
+  lappend band_names band_$index
+}
+
+set column_x1 [$core xMax]
+set strip_count [expr {max(1, int(round(($column_x1 - $column_x0) / double($strip_width * $dbu))))}]
+set strip_pitch [expr {($column_x1 - $column_x0) / double($strip_count)}]
+
+# A sink of the column goes to the strip that holds it, and one in the pocket
+# east of a shorter macro row to a strip of its own. Any other sink west of
+# the column goes to the nearest band.
+proc region_of {x y} {
+  global column_x0 macro_rows bands strip_pitch strip_count
+  if {$x >= $column_x0} {
+    return strip_[expr {min($strip_count - 1, int(($x - $column_x0) / $strip_pitch))}]
+  }
+  foreach row $macro_rows {
+    lassign $row low high east
+    if {$y > $low && $y < $high && $x >= $east} { return strip_$strip_count }
+  }
+  set best 0
+  set best_distance 1e30
+  for {set index 0} {$index < [llength $bands]} {incr index} {
+    lassign [lindex $bands $index] low high
+    set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  return band_$best
+}
+
+# SINKS
+# Every sink of clk is a register, an SRAM clock pin or a clock gate. A gate's
+# registers are grouped by leaf and every group gets a copy of the gate, with
+# all its inputs, so no gate drives more than one leaf. Ungated registers
+# (spare flops included) are grouped by leaf within their strip or band, and
+# each group gets the same gate cell with its enable tied on, so that gated
+# and ungated registers see the same cells at every corner.
+set clock_net [$block findNet clk]
+set ungated [dict create]
+set gates {}
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  set output [$inst findITerm GCLK]
+  if {$output ne "NULL"} {
+    set members {}
+    foreach sink [[$output getNet] getITerms] {
+      if {[$sink isOutputSignal]} continue
+      lappend members [list $sink {*}[iterm_location $sink]]
+    }
+    lappend gates [list $inst $members]
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend macro_pins [list $iterm {*}[iterm_location $iterm]]
+  } else {
+    lassign [iterm_location $iterm] x y
+    dict lappend ungated [region_of $x $y] [list $iterm $x $y]
+  }
+}
+
+# POSITIONS
+# A position is a gate cell and its leaf buffer. Each entry: name, gate
+# instance or "", members, region.
+set positions {}
+foreach entry $gates {
+  lassign $entry gate members
+  set index 0
+  foreach group [split_groups $members $leaf_size [expr {$leaf_span * $dbu}]] {
+    lassign [centre $group] x y
+    lappend positions [list [$gate getName] $gate $index $group [region_of $x $y]]
+    incr index
+  }
+}
+dict for {region members} $ungated {
+  set index 0
+  foreach group [split_groups $members $leaf_size [expr {$leaf_span * $dbu}]] {
+    lappend positions [list clock_${region}_group_$index "" 0 $group $region]
+    incr index
+  }
+}
+# An SRAM clock pin has a position and leaf of its own beside the pin.
+foreach pin $macro_pins {
+  lassign $pin iterm x y
+  set name clock_[string map {. _ / _ \\ {} \[ _ \] _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  lappend positions [list $name "" 0 [list $pin] [region_of $x $y]]
+}
+
+# TRUNK
+# The root stands under the clock pin. The spine runs from beside it down the
+# west edge of the column past the mouths of the bands, and the crest runs
+# east across the middle of the column over its strips. Each band has a feed
+# driver at its mouth and each strip one at its middle, and each feed runs
+# the length of its region. Along the feed, sections of
+# about 300 um each have a driver at their middle, and a section is one net,
+# never repeated, that every position in it hangs on. A clkbuf_16 at ss
+# reaches the 0.5 ns slew limit at about 0.3 pF, and a whole band (1,500 um of
+# wire and its positions) is about 0.47 pF, hence the sections.
+set root_y [expr {$core_y1 - 4 * $dbu}]
+set root [place_cell clock_root_buffer $driver_master $spine_x $root_y]
+[$root findITerm A] connect $clock_net
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm getInst] ne $root} { $iterm disconnect }
+}
+set root_net [clock_net clock_root]
+[$root findITerm X] connect $root_net
+set trunk_nets [list clock_root]
+
+proc trunk_driver {name input x y} {
+  global driver_master trunk_nets
+  set driver [place_cell ${name}_buffer $driver_master $x $y]
+  [$driver findITerm A] connect $input
+  set net [clock_net $name]
+  [$driver findITerm X] connect $net
+  lappend trunk_nets $name
+  return $net
+}
+
+# The strips' wire is on met4 and the bands' on met3, which carries half as
+# much again per um, so the bands come later. A lead cell ahead of each
+# segment driver takes that up once: a buffer for the spine, and for the crest
+# the delay cell that the matching below chooses.
+set crest_y [expr {($core_y0 + $core_y1) / 2.0}]
+set spine_lead [trunk_driver clock_spine_lead $root_net $spine_x [expr {$root_y - 8 * $dbu}]]
+set crest_lead [trunk_driver clock_crest_lead $root_net [expr {$spine_x + 8 * $dbu}] $crest_y]
+set segments [dict create \
+  band [trunk_driver clock_spine $spine_lead $spine_x [expr {$root_y - 16 * $dbu}]] \
+  strip [trunk_driver clock_crest $crest_lead [expr {$spine_x + 16 * $dbu}] $crest_y]]
+set pocket_x $column_x0
+foreach row $macro_rows { set pocket_x [expr {min($pocket_x, [lindex $row 2])}] }
+set pocket_x [expr {($pocket_x + $column_x0) / 2.0}]
+
+set region_positions [dict create]
+foreach position $positions {
+  dict lappend region_positions [lindex $position 4] [centre [lindex $position 3]]
+}
+set branch_nets [dict create]
+set branch_sections [dict create]
+foreach region [lsort -dictionary [dict keys $region_positions]] {
+  set points [dict get $region_positions $region]
+  lassign [split $region _] kind index
+  if {$kind eq "strip"} {
+    set axis 1
+    set feed_x [expr {$index < $strip_count ? $column_x0 + ($index + 0.5) * $strip_pitch : $pocket_x}]
+    set feed_y $crest_y
+  } else {
+    set axis 0
+    lassign [lindex $bands $index] low high
+    set feed_x $spine_x
+    set feed_y [expr {($low + $high) / 2.0}]
+  }
+  set feed [trunk_driver clock_feed_$region [dict get $segments $kind] $feed_x $feed_y]
+  set along [lmap point $points { lindex $point $axis }]
+  set low_end [tcl::mathfunc::min {*}$along]
+  set length [expr {[tcl::mathfunc::max {*}$along] - $low_end}]
+  set sections [expr {max(1, int(ceil($length / double($section_length * $dbu))))}]
+  set pitch [expr {max(1.0, $length / double($sections))}]
+  dict set branch_sections $region [list $axis $low_end $pitch $sections]
+  foreach section [lsort -unique -integer [lmap value $along { expr {min($sections - 1, int(($value - $low_end) / $pitch))} }]] {
+    set middle [expr {$low_end + ($section + 0.5) * $pitch}]
+    set x [expr {$axis == 0 ? $middle : $feed_x}]
+    set y [expr {$axis == 0 ? $feed_y : $middle}]
+    dict set branch_nets "$region $section" [trunk_driver clock_${region}_$section $feed $x $y]
+  }
+}
+
+proc section_of {region x y} {
+  global branch_sections
+  lassign [dict get $branch_sections $region] axis low_end pitch sections
+  set value [expr {$axis == 0 ? $x : $y}]
+  expr {min($sections - 1, max(0, int(($value - $low_end) / $pitch)))}
+}
+
+# GATES AND LEAVES
+# Gates are copied with all their inputs. A tied position has a tie cell of
+# its own beside it.
+set position_count 0
+set clone_count 0
+set tied_count 0
+set leaf_count 0
+set leaf_report {}
+foreach position $positions {
+  lassign $position name gate index members region
+  lassign [centre $members] x y
+  if {$gate eq ""} {
+    set cell [place_cell ${name}_gate $position_master $x $y]
+    set tie [place_cell ${name}_tie $tie_cell $x $y]
+    set high [odb::dbNet_create $block ${name}_on]
+    set low [odb::dbNet_create $block ${name}_off]
+    [$tie findITerm HI] connect $high
+    [$tie findITerm LO] connect $low
+    [$cell findITerm GATE] connect $high
+    [$cell findITerm SCE] connect $low
+    incr tied_count
+  } elseif {$index == 0} {
+    set cell $gate
+    $cell swapMaster [master $position_master]
+    $cell setLocation [expr {round($x)}] [expr {round($y)}]
+    $cell setPlacementStatus PLACED
+  } else {
+    set cell [place_cell ${name}_copy_$index $position_master $x $y]
+    foreach pin {GATE SCE} {
+      [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    incr clone_count
+  }
+  set clk_pin [$cell findITerm CLK]
+  if {[$clk_pin getNet] ne "NULL"} { $clk_pin disconnect }
+  $clk_pin connect [dict get $branch_nets "$region [section_of $region $x $y]"]
+
+  set gate_output [$cell findITerm GCLK]
+  if {$gate eq "" || $index > 0} {
+    set gate_net [clock_net ${name}_gclk_$index]
+    $gate_output connect $gate_net
+  } else {
+    set gate_net [$gate_output getNet]
+  }
+  set leaf [place_cell ${name}_leaf_${index}_buffer $leaf_master $x $y]
+  foreach member $members {
+    set sink [lindex $member 0]
+    $sink disconnect
+  }
+  [$leaf findITerm A] connect $gate_net
+  set leaf_net [clock_net ${name}_leaf_$index]
+  [$leaf findITerm X] connect $leaf_net
+  foreach member $members {
+    [lindex $member 0] connect $leaf_net
+  }
+  incr position_count
+  incr leaf_count
+}
+puts [format "clock tree: %d strips, %d bands, %d positions (%d gates copied, %d tied on), %d leaves" \
+  $strip_count [llength $bands] $position_count $clone_count $tied_count $leaf_count]
+
+# REGISTER PORT CLOCK
+# reg_clk keeps a tree of its own: a root under its pin and one level of
+# leaves.
+set port_net [$block findNet reg_clk]
+set port_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
+set port_members {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend port_members [list $iterm {*}[iterm_location $iterm]] }
+}
+set port_root [place_cell reg_clk_root_buffer $driver_master \
+  [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {$core_y1 - 4 * $dbu}]]
+foreach member $port_members { [lindex $member 0] disconnect }
+[$port_root findITerm A] connect $port_net
+set port_trunk [clock_net reg_clk_root]
+[$port_root findITerm X] connect $port_trunk
+set index 0
+foreach group [split_groups $port_members $leaf_size [expr {$leaf_span * $dbu}]] {
+  lassign [centre $group] x y
+  set leaf [place_cell reg_clk_leaf_${index}_buffer $leaf_master $x $y]
+  [$leaf findITerm A] connect $port_trunk
+  set net [clock_net reg_clk_leaf_$index]
+  [$leaf findITerm X] connect $net
+  foreach member $group { [lindex $member 0] connect $net }
+  incr index
+}
+puts "reg_clk: [llength $port_members] registers on $index leaves"
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+global_connect
+detailed_placement
+check_placement -verbose
+
+# TIMING WITH THE TREE
+# The tree is timed on global routes. The placement estimate prices the wide
+# wires of the trunk as narrow ones and put the bands 0.3 ns late, where the
+# extraction found them on time.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_clock_layer
+foreach {layer adjustment} {met1 0.15 met2 0.05 met3 0.05 met4 0.0} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+proc route_tree {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+route_tree
+
+# MATCHING
+# The stages of one level differ by their loads: a band's feed and halves
+# carry three times a rib's wire, and leaves differ in spread. Level by level
+# from the root, each driver takes the size of the list whose arrival at its
+# loads at ss comes nearest to the latest arrival that the level reaches at
+# its full size, within the slew bound.
+proc late_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene $::setup_corner -digits 6 $pin }
+  if {[regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { return $late }
+  error "no arrival at [get_full_name $pin]"
+}
+
+proc load_figures {inst} {
+  set arrivals {}
+  set slew 0.0
+  foreach iterm [[[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [sta::db_to_sta_pin $iterm]
+    if {[llength $arrivals] < 8} { lappend arrivals [late_arrival $pin] }
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+  }
+  list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $slew
+}
+
+# The region kind (band or strip) that a driver of the tree serves.
+proc kind_of {inst} {
+  set name [$inst getName]
+  if {[regexp {^clock_(?:feed_)?(strip|band)_} $name -> kind]} { return $kind }
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    if {[regexp {^clock_(strip|band)_\d+_\d+$} [$net getName] -> kind]} { return $kind }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { set input [[$driver getInst] findITerm CLK] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
   }
   return ""
 }
 
-# Cells between a clock net and its source, nearest first. A clock gate is
-# followed through its clock pin.
-proc clock_path {net} {
-  set path {}
-  while {$net ne ""} {
-    set driver ""
-    foreach pin [get_pins -of_objects $net] {
-      if {[get_property $pin direction] eq "output"} { set driver $pin }
+# Each driver can reach a set of arrivals, one for each size within the slew
+# bound. The level's target lies midway between the latest of the earliest
+# arrivals and the earliest of the latest ones, so the spread left over is
+# set by the drivers that can't reach it.
+proc match_level {insts masters slew_bound} {
+  set reach [dict create]
+  set latest_early 0.0
+  set earliest_late 1e9
+  foreach inst $insts {
+    set options {}
+    foreach name $masters {
+      $inst swapMaster [master $name]
+      lassign [load_figures $inst] arrival slew
+      if {$slew <= $slew_bound || $name eq [lindex $masters end]} {
+        lappend options [list $name $arrival]
+      }
     }
-    if {$driver eq ""} break
-    set cell [get_property $driver instance]
-    lappend path $cell
-    set inputs [get_pins -of_objects $cell -filter "direction == input"]
-    if {[llength $inputs] > 1} {
-      set inputs [lmap pin $inputs { expr {[get_property $pin is_clock] ? $pin : [continue]} }]
-    }
-    set net [expr {[llength $inputs] ? [get_property [lindex $inputs 0] net] : ""}]
+    dict set reach $inst $options
+    set arrivals [lmap option $options { lindex $option 1 }]
+    set latest_early [expr {max($latest_early, [tcl::mathfunc::min {*}$arrivals])}]
+    set earliest_late [expr {min($earliest_late, [tcl::mathfunc::max {*}$arrivals])}]
   }
-  return $path
+  set target [expr {$latest_early > $earliest_late ? ($latest_early + $earliest_late) / 2 : $latest_early}]
+  set ranked [lsort -real -decreasing -index 1 [lmap {inst options} $reach {
+    list [$inst getName] [tcl::mathfunc::min {*}[lmap option $options { lindex $option 1 }]] \
+      [tcl::mathfunc::max {*}[lmap option $options { lindex $option 1 }]] }]]
+  foreach entry [lrange $ranked 0 4] {
+    puts [format "  slowest %-50s reach %.3f to %.3f ns" {*}$entry]
+  }
+  foreach entry [lrange [lsort -real -index 2 $ranked] 0 4] {
+    puts [format "  fastest %-50s reach %.3f to %.3f ns" {*}$entry]
+  }
+  set sizes [dict create]
+  dict for {inst options} $reach {
+    set best [lindex [lsort -real -index 1 [lmap option $options {
+      list [lindex $option 0] [expr {abs([lindex $option 1] - $target)}] }]] 0 0]
+    $inst swapMaster [master $best]
+    dict incr sizes [string map {sky130_fd_sc_hd__ {}} $best]
+  }
+  return [list $target $latest_early $earliest_late $sizes]
 }
 
-proc is_gated {net} {
-  foreach cell [clock_path $net] {
-    if {[get_property $cell is_clock_gate]} { return 1 }
+set segment_drivers [list [$block findInst clock_spine_buffer] [$block findInst clock_crest_buffer]]
+
+set feeds {}
+set halves {}
+set leaves {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clock_feed_*_buffer $name]} {
+    lappend feeds $inst
+  } elseif {[regexp {^clock_(strip|band)_\d+_\d+_buffer$} $name]} {
+    lappend halves $inst
+  } elseif {[regexp {_leaf_\d+_buffer$} $name] && ![string match reg_clk_* $name]} {
+    lappend leaves $inst
   }
-  return 0
+}
+set lead_sizes {
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+set trunk_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set leaf_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# The crest's lead takes the cell that brings the strips' positions nearest
+# to the bands' on average, with every driver below at full size.
+proc position_means {} {
+  set sums {strip 0.0 band 0.0}
+  set counts {strip 0 band 0}
+  foreach net [$::block getNets] {
+    if {![regexp {^clock_(strip|band)_\d+_\d+$} [$net getName] -> kind]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      dict set sums $kind [expr {[dict get $sums $kind] + [late_arrival [sta::db_to_sta_pin $iterm]]}]
+      dict incr counts $kind
+    }
+  }
+  list [expr {[dict get $sums strip] / [dict get $counts strip]}] [expr {[dict get $sums band] / [dict get $counts band]}]
+}
+set lead [$block findInst clock_crest_lead_buffer]
+set best ""
+set best_gap 1e9
+foreach name $lead_sizes {
+  $lead swapMaster [master $name]
+  lassign [position_means] strips bands
+  set gap [expr {abs($strips + [dict get $wide_wire_bias strip] - $bands - [dict get $wide_wire_bias band])}]
+  if {$gap < $best_gap} {
+    set best $name
+    set best_gap $gap
+    set best_means [list $strips $bands]
+  }
+}
+$lead swapMaster [master $best]
+puts [format "crest lead %s: strip positions %.3f ns, band positions %.3f ns at ss" \
+  [string map {sky130_fd_sc_hd__ {}} $best] {*}$best_means]
+
+# Below the leads, each level is matched within bands and within strips.
+foreach {level insts sizes bound} [list feeds $feeds $trunk_sizes 0.40 sections $halves $trunk_sizes 0.40 leaves $leaves $leaf_sizes $leaf_slew] {
+  foreach kind {strip band} {
+    set members [lmap inst $insts { expr {[kind_of $inst] eq $kind ? $inst : [continue]} }]
+    lassign [match_level $members $sizes $bound] target latest_early earliest_late counts
+    puts [format "matched %-8s of %-5s to %.3f ns at ss (earliest reach at most %.3f, latest at least %.3f): %s" \
+      $level ${kind}s $target $latest_early $earliest_late $counts]
+  }
 }
 
+# Port budgets count from the mean clock arrival, so once the tree is legal
+# and routed again the leaves of port registers are matched to the mean of all
+# registers.
+detailed_placement
+route_tree
+set port_registers [dict create]
+foreach pin [get_fanout -from [get_ports {adc_* fc_* ro_ready}] -endpoints_only -flat] {
+  dict set port_registers [[sta::sta_to_db_inst [get_property $pin instance]] getName] 1
+}
+foreach pin [get_fanin -to [get_ports {tp_* ro_data* ro_valid ro_last}] -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    dict set port_registers [[sta::sta_to_db_inst [get_property $pin instance]] getName] 1
+  }
+}
+set leaf_kinds [dict create]
+foreach leaf $leaves { dict set leaf_kinds [$leaf getName] [kind_of $leaf] }
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[get_property [get_property $pin instance] is_memory]} continue
+  set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  set bias 0.0
+  if {$leaf ne "NULL" && [dict exists $leaf_kinds [[$leaf getInst] getName]]} {
+    set bias [dict get $wide_wire_bias [dict get $leaf_kinds [[$leaf getInst] getName]]]
+  }
+  lappend arrivals [expr {[late_arrival $pin] + $bias}]
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set port_leaves {}
+foreach leaf $leaves {
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+      lappend port_leaves $leaf
+      break
+    }
+  }
+}
+foreach leaf $port_leaves {
+  set best ""
+  set best_gap 1e9
+  set bias [dict get $wide_wire_bias [dict get $leaf_kinds [$leaf getName]]]
+  foreach name $leaf_sizes {
+    $leaf swapMaster [master $name]
+    lassign [load_figures $leaf] arrival slew
+    if {$slew > $leaf_slew && $name ne [lindex $leaf_sizes end]} continue
+    if {abs($arrival + $bias - $mean_arrival) < $best_gap} {
+      set best $name
+      set best_gap [expr {abs($arrival + $bias - $mean_arrival)}]
+    }
+  }
+  $leaf swapMaster [master $best]
+}
+puts [format "matched %d leaves of port registers to the mean, %.3f ns at ss" [llength $port_leaves] $mean_arrival]
+detailed_placement
+route_tree
+
+# TREE REPORT
 proc rise_arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
   if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -86,290 +624,49 @@ proc stats {values} {
   list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
 }
 
-# SRAM PORT PARTNERS
-# Each SRAM port is balanced with the registers that feed its address and data
-# or take its read data, found by the port number in the pin names. The read
-# data leave on the falling edge, so a late read clock comes straight off that
-# half-cycle path, and an early write clock off the hold of the inputs. A port
-# with partners within a leaf diameter of its pin is taken off the clock net
-# while the trees are built, and then gets a leaf buffer of its own beside a
-# partner leaf. With all sixteen ports left on the net the builder added levels
-# for them and the whole tree arrived 0.3 ns later. A port far from its
-# partners stays on the net, so that the builder runs a branch out to it.
-set macro_ports {}
-foreach cell [get_cells *] {
-  if {![get_property $cell is_memory]} continue
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin is_clock] && [get_property $pin net] ne ""} {
-      dict set macro_ports [get_full_name $pin] [list $pin {}]
-    }
-  }
+# A clock gate whose enable comes from a tie cell stands in for a gate.
+proc is_functional_gate {inst} {
+  set enable [$inst findITerm GATE]
+  if {$enable eq "NULL"} { return 0 }
+  set driver [[$enable getNet] getFirstOutput]
+  expr {$driver eq "NULL" || [[$driver getInst] getMaster] ne [master $::tie_cell]}
 }
 
-dict for {port entry} $macro_ports {
-  set clock_pin [lindex $entry 0]
-  regexp {(\d+)$} [get_property $clock_pin lib_pin_name] -> number
-  set partners {}
-  foreach pin [get_pins -of_objects [get_property $clock_pin instance]] {
-    if {![regexp {^[a-z]+(\d+)(\[\d+\])?$} [get_property $pin lib_pin_name] -> pin_port]} continue
-    if {$pin_port ne $number || [get_property $pin is_clock] || [get_property $pin net] eq ""} continue
-    if {[get_property $pin direction] eq "input"} {
-      set found [get_fanin -to $pin -startpoints_only -flat]
-    } else {
-      set found [get_fanout -from $pin -endpoints_only -flat]
-    }
-    foreach other $found {
-      if {[get_property $other is_port]} continue
-      set cell [get_property $other instance]
-      if {[is_register $cell]} { dict set partners [get_full_name $cell] $cell }
-    }
+# Cells from the clock port down to a sink, root first.
+proc clock_cells {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getBTerms] eq ""} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set cells [linsert $cells 0 $inst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
   }
-  set nearest 1e30
-  foreach cell [dict values $partners] {
-    set nearest [expr {min($nearest, [distance [pin_location $clock_pin] [pin_location [register_clock_pin $cell]]])}]
-  }
-  set near [expr {$nearest <= $leaf_diameter * $dbu}]
-  dict set macro_ports $port [list $clock_pin [dict values $partners] $near]
-  if {$near} {
-    [sta::sta_to_db_pin $clock_pin] disconnect
-  }
-  puts [format "%-32s %d partner registers, the nearest %.0f um away%s" $port [dict size $partners] \
-    [expr {$nearest / double($dbu)}] [expr {$near ? "" : ", stays on the tree"}]]
+  return $cells
 }
 
-# CLOCK TREES
-# The tree is built balanced, without looking at the data paths. Built with
-# timing, it spent skew on purpose and its latency moved between 3.4 and 4.2 ns
-# at ss for placements that differed only slightly, while setup has over 1 ns
-# to spare without it. Without timing the builder's depth still moves by up to
-# three levels with small changes of the placement or of its own settings
-# (3.12 to 3.86 ns at ss for the same settings, and 3.27 to 4.7 ns over leaf
-# slews of 0.25 to 0.29 ns and leaf spans of 100 to 160 um on one placement).
-# So the tree is built as trials at leaf slews, spans and sizes around 0.25 ns,
-# 120 um and 32 sinks, each judged on a global route of the whole design, and the first
-# whose latest sink is within the aim is kept, or else the earliest. The
-# builder's own figure came out 0.15 to 0.28 ns under the routed one, while
-# the global route's was within 0.02 ns of it. Half the levels get the wider
-# wire of the non-default rule, which took 0.09 ns off the routed latency.
-# Leaf slews above 0.27 ns put register clock pins over 0.15 ns at tt.
-set latency_aim 3.35         ;# ns at ss on global routes
-set tree_options [list \
-  -root_buf $root_buffer \
-  -buf_list $tree_buffers \
-  -max_skew $skew_limit \
-  -max_slew $tree_slew \
-  -apply_ndr half \
-  -no_timing]
-set trials {}
-foreach size [list $leaf_size 24 28 40] {
-  foreach diameter [list $leaf_diameter 100 140 160 80] {
-    foreach slew {0.25 0.27 0.23} {
-      lappend trials [list -sink_clustering_size $size -sink_clustering_max_diameter $diameter -max_sink_slew $slew]
-    }
-  }
+set summary [open $stage_reports/clock_tree.rpt w]
+proc report_line {line} {
+  puts $line
+  puts $::summary $line
 }
 
-proc routed_latency {} {
-  global min_layer max_layer min_clock_layer max_clock_layer setup_corner
-  set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_clock_layer
-  foreach {layer adjustment} {met1 0.15 met2 0.05 met3 0.05 met4 0.0} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
-  set latest 0.0
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    set arrival [rise_arrival $pin $setup_corner]
-    if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
-  }
-  return $latest
-}
-
-# CLOCK GATES
-# The placer leaves a gate beside its enable logic, which can be far from its
-# registers: the copy engine's gate stood 440 um north of its write data
-# registers, and its tree ran back down to them. Each gate goes to the centre
-# of its registers at the strongest size, so that its tree starts among them.
-set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-foreach inst [[ord::get_db_block] getInsts] {
-  set output [$inst findITerm GCLK]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set x 0.0
-  set y 0.0
-  set count 0
-  foreach sink [[$output getNet] getITerms] {
-    if {[$sink isOutputSignal]} continue
-    lassign [[$sink getInst] getLocation] sink_x sink_y
-    set x [expr {$x + $sink_x}]
-    set y [expr {$y + $sink_y}]
-    incr count
-  }
-  if {!$count} continue
-  $inst swapMaster $gate_master
-  $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
-  $inst setPlacementStatus PLACED
-}
-detailed_placement
-
-# DESIGNED TRUNK
-# The trunk of flow/clock_trunk.tcl, with the builder only at the leaves, came
-# out 0.15 ns later than the best trial on the same placement, because the
-# gated slice and copy trees spread over 1,300 um and set its latency (runs,
-# r12). The trials stand, and CLOCK_STRUCTURE=trunk builds the trunk instead.
-set clock_structure [expr {[info exists ::env(CLOCK_STRUCTURE)] ? $::env(CLOCK_STRUCTURE) : "trials"}]
-if {$clock_structure eq "trunk"} {
-  source flow/clock_trunk.tcl
-  lappend tree_options -clk_nets $tap_nets
-  set trials {}
-  foreach size [list $leaf_size 24] {
-    foreach diameter [list $leaf_diameter 80 160] {
-      lappend trials [list -sink_clustering_size $size -sink_clustering_max_diameter $diameter -max_sink_slew 0.25]
-    }
+set register_pins {}
+set macro_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[get_property [get_property $pin instance] is_memory]} {
+    lappend macro_pins $pin
+  } else {
+    lappend register_pins $pin
   }
 }
+set reg_clk_pins [all_registers -clock [get_clocks reg_clk] -clock_pins]
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
-source tools/clock_tree.tcl
-lassign [build_clock_tree $tree_options $trials $latency_aim routed_latency] kept best_latency
-puts [format "tree kept: %s, latest sink %.3f ns at ss on global routes" $kept $best_latency]
-if {$clock_structure eq "trunk"} {
-  balance_taps [concat [lrange $tap_nets 0 [expr {$region_count - 1}]] $gate_taps $express_nets] routed_latency
-  puts [format "taps balanced: latest sink %.3f ns at ss on global routes" [routed_latency]]
-}
-
-# small clock domains
-# A clock of a few registers can be left without a tree, driven from its port
-# alone. It gets one buffer.
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set net [get_nets -of_objects $source]
-    set sinks 0
-    foreach pin [get_pins -of_objects $net] {
-      if {[get_property $pin direction] eq "input" && [is_register [get_property $pin instance]]} { incr sinks }
-    }
-    if {$sinks > 0} {
-      puts "[get_full_name $source] drives $sinks registers directly, buffering"
-      insert_buffer -net [get_full_name $net] -buffer_cell $root_buffer \
-        -buffer_name [get_full_name $clock]_root_buffer -net_name [get_full_name $clock]_root
-    }
-  }
-}
-
-# SRAM CLOCKS
-# Each port taken off gets a leaf buffer of its own beside the leaf buffer of
-# its partner registers that lies nearest to its pin, fed from the same net so
-# that it arrives with them. A gated leaf would stop the SRAM with its registers.
-set free_leaves {}
-set gated_leaves {}
-foreach cell [all_registers -edge_triggered] {
-  if {![is_register $cell]} continue
-  set pin [register_clock_pin $cell]
-  if {$pin eq "" || [get_property $pin net] eq ""} continue
-  set net [get_full_name [get_property $pin net]]
-  if {[dict exists $gated_leaves $net]} continue
-  if {![dict exists $free_leaves $net] && [is_gated [get_property $pin net]]} {
-    dict set gated_leaves $net 1
-    continue
-  }
-  dict lappend free_leaves $net $pin
-}
-
-proc nearest_leaf {here nets} {
-  global free_leaves
-  set best ""
-  set best_distance 1e30
-  foreach net $nets {
-    foreach sink [dict get $free_leaves $net] {
-      set gap [distance $here [pin_location $sink]]
-      if {$gap < $best_distance} {
-        set best $net
-        set best_distance $gap
-      }
-    }
-  }
-  list $best $best_distance
-}
-
-dict for {port entry} $macro_ports {
-  lassign $entry clock_pin partners near
-  if {!$near} continue
-  set here [pin_location $clock_pin]
-  set candidates {}
-  foreach cell $partners {
-    set net [get_full_name [get_property [register_clock_pin $cell] net]]
-    if {[dict exists $free_leaves $net]} { dict set candidates $net 1 }
-  }
-  lassign [nearest_leaf $here [dict keys $candidates]] best best_distance
-  if {$best_distance > $leaf_diameter * $dbu} {
-    lassign [nearest_leaf $here [dict keys $free_leaves]] best best_distance
-  }
-  set iterm [sta::sta_to_db_pin $clock_pin]
-  set leaf_net [sta::sta_to_db_net [get_nets $best]]
-
-  # A longer way gets a chain of such buffers, spread evenly so that no piece
-  # of the wire is longer than a segment.
-  # The chain starts as many levels above the leaf as it has buffers, so that
-  # it arrives with the leaf's registers.
-  # The climb stops below an inverter, so that the port keeps the leaf's edge.
-  set start_buffer [[$leaf_net getFirstOutput] getInst]
-  set source_net [[$start_buffer findITerm A] getNet]
-  if {[string match *inv* [[$start_buffer getMaster] getName]]} {
-    set source_net $leaf_net
-  }
-  set span [distance [$start_buffer getLocation] $here]
-  set count [expr {max(1, int(ceil(double($span) / ($segment_length * $dbu))) - 1)}]
-  for {set level 1} {$level < $count && $source_net ne $leaf_net} {incr level} {
-    set driver [$source_net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
-    if {[string match *inv* [[[$driver getInst] getMaster] getName]]} break
-    set start_buffer [$driver getInst]
-    set source_net [[$start_buffer findITerm A] getNet]
-  }
-  set span [distance [$start_buffer getLocation] $here]
-  set count [expr {max(1, int(ceil(double($span) / ($segment_length * $dbu))) - 1)}]
-  lassign [$start_buffer getLocation] start_x start_y
-  lassign $here end_x end_y
-  set name [string map {/ _ . _ \[ _ \] _ \\ _} $port]
-  set master [[ord::get_db] findMaster [lindex $tree_buffers end]]
-  for {set index 1} {$index <= $count} {incr index} {
-    set buffer [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer_$index]
-    set net [odb::dbNet_create [ord::get_db_block] ${name}_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source_net
-    [$buffer findITerm X] connect $net
-    $buffer setLocation \
-      [expr {$start_x + ($end_x - $start_x) * $index / ($count + 1)}] \
-      [expr {$start_y + ($end_y - $start_y) * $index / ($count + 1)}]
-    $buffer setPlacementStatus PLACED
-    set source_net $net
-  }
-  $iterm connect $source_net
-  puts [format "%-32s %d buffers from beside %s, %.1f um away" \
-    $port $count [$start_buffer getName] [expr {$span / double($dbu)}]]
-}
-# The builder gives a port that stayed on the net a leaf buffer of its own,
-# sized for the slow corner's leaf slew. Its long wire keeps the slew up at the
-# typical corner too, so that buffer gets the strongest size.
-set strongest [[ord::get_db] findMaster [lindex $tree_buffers end]]
-dict for {port entry} $macro_ports {
-  lassign $entry clock_pin partners near
-  if {$near} continue
-  set driver [[sta::sta_to_db_net [get_property $clock_pin net]] getFirstOutput]
-  if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
-    [$driver getInst] swapMaster $strongest
-  }
-}
-global_connect
-detailed_placement
-
-# TIMING WITH THE TREE
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# TREE REPORT
-set port_registers {}
+set port_registers [dict create]
 foreach pin [get_fanout -from [get_ports {adc_* fc_* ro_ready}] -endpoints_only -flat] {
   dict set port_registers [get_full_name [get_property $pin instance]] [get_property $pin instance]
 }
@@ -379,87 +676,95 @@ foreach pin [get_fanin -to [get_ports {tp_* ro_data* ro_valid ro_last}] -startpo
   }
 }
 
-set latency_fault 0
-set summary [open $stage_reports/clock_tree.rpt w]
-foreach corner $corners {
-  foreach clock [all_clocks] {
-    set values {}
-    set sram_values {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      set arrival [rise_arrival $pin $corner]
-      if {$arrival eq ""} continue
-      if {[get_property [get_property $pin instance] is_memory]} {
-        lappend sram_values $arrival
-      } elseif {[is_register [get_property $pin instance]]} {
-        lappend values $arrival
-      }
+# stages and spare flops
+set depths [dict create]
+set gated_spares {}
+foreach pin [concat $register_pins $macro_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set cells [clock_cells $iterm]
+  dict incr depths [llength $cells]
+  if {[string match spare_*_flop [[$iterm getInst] getName]]} {
+    foreach cell $cells {
+      if {[is_functional_gate $cell]} { lappend gated_spares [[$iterm getInst] getName] }
     }
-    if {![llength $values]} continue
-    lassign [stats $values] low mean high
-    set line [format "%-14s %-8s %5d registers  min %.3f  mean %.3f  max %.3f  spread %.3f ns" \
-      $corner [get_full_name $clock] [llength $values] $low $mean $high [expr {$high - $low}]]
-    if {[llength $sram_values]} {
-      append line [format ", %d SRAM pins %.3f to %.3f ns" [llength $sram_values] \
-        [tcl::mathfunc::min {*}$sram_values] [tcl::mathfunc::max {*}$sram_values]]
-      set high [tcl::mathfunc::max $high {*}$sram_values]
-    }
-    puts $line
-    puts $summary $line
-    if {$high > $latency_limit && $corner in [list $setup_corner $hold_corner]} { set latency_fault 1 }
-    if {[get_full_name $clock] eq "clk"} { dict set clock_means $corner $mean }
   }
+}
+report_line "clk stages from the port to the register and SRAM clock pins: [lsort -integer -stride 2 -index 0 $depths]"
+report_line "spare flops with a clock gate in their clock path: [llength $gated_spares] [lrange $gated_spares 0 4]"
+
+set latency_fault 0
+foreach corner $corners {
+  set values [lmap pin $register_pins { rise_arrival $pin $corner }]
+  lassign [stats $values] low mean high
+  set macro_values [lmap pin $macro_pins { rise_arrival $pin $corner }]
+  set reg_values [lmap pin $reg_clk_pins { rise_arrival $pin $corner }]
+  lassign [stats $reg_values] reg_low reg_mean reg_high
+  report_line [format "%-14s clk %5d registers  min %.3f  mean %.3f  max %.3f  spread %.3f, %d SRAM pins %.3f to %.3f, reg_clk %d registers %.3f to %.3f ns" \
+    $corner [llength $values] $low $mean $high [expr {$high - $low}] [llength $macro_values] \
+    [tcl::mathfunc::min {*}$macro_values] [tcl::mathfunc::max {*}$macro_values] [llength $reg_values] $reg_low $reg_high]
+  set latest [tcl::mathfunc::max $high {*}$macro_values $reg_high]
+  if {$latest > $latency_limit && $corner in [list $setup_corner $hold_corner]} { set latency_fault 1 }
   set offsets {}
   dict for {name cell} $port_registers {
-    lappend offsets [expr {[rise_arrival [register_clock_pin $cell] $corner] - [dict get $clock_means $corner]}]
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        lappend offsets [expr {[rise_arrival $pin $corner] - $mean}]
+      }
+    }
   }
-  set line [format "%-14s %d port registers from %+.3f to %+.3f ns of the clk mean" $corner \
+  report_line [format "%-14s %d port registers from %+.3f to %+.3f ns of the clk mean" $corner \
     [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-  puts $line
-  puts $summary $line
 }
 
-# SRAM ports against their partners
-foreach corner [list $setup_corner $hold_corner] {
-  dict for {port entry} $macro_ports {
-    lassign $entry clock_pin partners
-    set values {}
-    foreach cell $partners {
-      lappend values [rise_arrival [register_clock_pin $cell] $corner]
-    }
-    set own [rise_arrival $clock_pin $corner]
-    if {[llength $values]} {
-      lassign [stats $values] low mean high
-      set line [format "%-14s %-32s %.3f ns, partners %.3f to %.3f (mean %.3f)" $corner $port $own $low $high $mean]
+# arrival at each level's outputs, and each section's registers
+foreach corner $corners {
+  set levels [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$name eq "clock_root_buffer"} {
+      set level 1_root
+    } elseif {$name in {clock_spine_lead_buffer clock_crest_lead_buffer}} {
+      set level 2_lead
+    } elseif {$name in {clock_spine_buffer clock_crest_buffer}} {
+      set level 3_segment
+    } elseif {[string match clock_feed_*_buffer $name]} {
+      set level 4_feed
+    } elseif {[regexp {^clock_(strip|band)_\d+_\d+_buffer$} $name]} {
+      set level 5_section
+    } elseif {[$inst findITerm GCLK] ne "NULL" && [string match *gate* $name]} {
+      set level 6_gate
+    } elseif {[regexp {_leaf_\d+_buffer$} $name] && ![string match reg_clk_* $name]} {
+      set level 7_leaf
     } else {
-      set line [format "%-14s %-32s %.3f ns, no partner registers" $corner $port $own]
+      continue
     }
-    puts $line
-    puts $summary $line
+    set output [$inst findITerm [expr {$level eq "6_gate" ? "GCLK" : "X"}]]
+    set input [$inst findITerm [expr {$level eq "6_gate" ? "CLK" : "A"}]]
+    dict lappend levels $level [list [rise_arrival [sta::db_to_sta_pin $input] $corner] \
+      [rise_arrival [sta::db_to_sta_pin $output] $corner]]
   }
+  set line [format "%-14s stage delays (min/mean/max ns):" $corner]
+  set total 0.0
+  foreach level [lsort [dict keys $levels]] {
+    lassign [stats [lmap pair [dict get $levels $level] { expr {[lindex $pair 1] - [lindex $pair 0]} }]] low mean high
+    set total [expr {$total + $mean}]
+    append line [format " %s %.3f/%.3f/%.3f" [string range $level 2 end] $low $mean $high]
+  }
+  report_line [format "%s, sum of means %.3f" $line $total]
 }
-
-# gated branches against the core mean
-foreach cell [get_cells *] {
-  if {![get_property $cell is_clock_gate]} continue
-  set values {}
-  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-    foreach pin [get_fanout -from $output -flat] {
-      if {[get_property $pin is_register_clock]} { lappend values [rise_arrival $pin $setup_corner] }
-    }
-  }
-  if {![llength $values]} continue
-  lassign [stats $values] low mean high
-  set line [format "%-14s gate %-40s %4d registers, mean %+.3f ns from the core mean" \
-    $setup_corner [get_full_name $cell] [llength $values] [expr {$mean - [dict get $clock_means $setup_corner]}]]
-  puts $line
-  puts $summary $line
+foreach pin $register_pins {
+  set cells [clock_cells [sta::sta_to_db_pin $pin]]
+  set section [lindex $cells 4]
+  if {$section ne ""} { dict lappend by_section [$section getName] [rise_arrival $pin $setup_corner] }
+}
+foreach section [lsort -dictionary [dict keys $by_section]] {
+  lassign [stats [dict get $by_section $section]] low mean high
+  puts $summary [format "%-14s %-18s %4d registers  min %.3f  mean %.3f  max %.3f" \
+    $setup_corner $section [llength [dict get $by_section $section]] $low $mean $high]
 }
 close $summary
 
 report_cts -out_file $stage_reports/cts.rpt
-foreach corner $corners {
-  report_clock_skew -scenes $corner > $stage_reports/skew_$corner.rpt
-}
 if {$latency_fault} {
   error "insertion delay over $latency_limit ns, see $stage_reports/clock_tree.rpt"
 }
@@ -467,12 +772,13 @@ if {$latency_fault} {
 # TIMING REPAIR
 # Setup first at the slow corner, then hold with a margin, which binds at the
 # fast corner. Shift paths are repaired too because the scan enable is free.
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
-
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # REPORTS
 report_worst_slack -max > $stage_reports/slack.rpt

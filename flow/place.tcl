@@ -40,6 +40,9 @@ foreach blockage [$block getBlockages] {
 }
 set utilization [expr {$cell_area / $placeable}]
 set density [format %.2f [expr {max(0.4, $utilization + 0.05)}]]
+if {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne ""} {
+  set density $::env(PLACE_DENSITY)
+}
 puts [format "utilization %.1f%%, target density %s" [expr {100 * $utilization}] $density]
 
 # CHANNELS
