@@ -466,7 +466,13 @@ if {$die_area > $die_goal} {
 # channel and one to channel 2-3, because at global route the read channel's
 # mouth and channel 2-3 below the event buffers' write pins ran a track over in
 # ten to thirty gcells while the south band used 62 to 71% of its met3.
-set strip_transfer {0 -2 1 1 2 1 3 0}
+# Three more rows move from channel 2-3 to the north band, which lowers the
+# event buffers by one 6.9 um step. The formatter's read queue spreads along
+# the north band from the buffers' read pins to the pocket east of them, so
+# about 145 nets pass the band's east end against 68 pins counted here, and 11
+# gcell edges there ran a track over while channel 2-3 used under half of its
+# met1 and met3.
+set strip_transfer {0 -2 1 1 2 -2 3 3}
 set channel_width [dict create]
 set channel_strip [dict create]
 dict for {channel name} $channel_names {
