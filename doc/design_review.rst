@@ -176,3 +176,35 @@ R16  ``[frozen] layers`` holds whole layers. The   medium   met5 and via4 are he
      rerouted neighbour, and a held grid could not
      be shown.
 ==== ============================================= ======== =============================================== ==========================================
+
+Clock tree review
+-----------------
+
+Release 1.3 replaces the builder's tree with a designed structure. The
+findings on that plan, each shown with a failing case, are R17 to R21.
+
+==== ============================================= ======== =============================================== ==========================================
+#    Failing case                                  Severity Fix or reason for none                          Covered by
+==== ============================================= ======== =============================================== ==========================================
+R17  Bands repeated at a fixed pitch put taps of   high     No net of the tree is repeated between its      ``make clock-check`` skew and latest sink
+     one band one or two repeaters apart, 0.40 ns           taps. Each band and each column strip has one   at ss and ff, the tree report's arrivals
+     a stage at ss for 480 um of wide met3, so              feed from its mouth or middle, and sections of  by section (Runs, r20)
+     taps differ by 0.40 to 0.81 ns against a               about 300 um hang on that feed, each one net
+     0.30 ns skew target.                                   with every position of the section on it.
+R18  A gate counted as a stage left the stages     high     Every register is exactly seven cells from the  clock check's stage count (every ``clk``
+     under each gate to the builder: an                     port. Every gate position drives one leaf of at register 7), skew and port window at each
+     ``sdlclkp_4`` with 124 registers gets a level          most 25 registers, a gate with more registers   corner (Runs, r20)
+     more than one with 12, and the gated                   is copied, and every ungated group has the
+     registers come late of the ungated port                same gate cell with its enable tied on, so the
+     registers.                                             gate's delay is matched at every corner.
+R19  The 48 ``reg_clk`` registers listed as sinks  medium   ``reg_clk`` has a tree of its own (a root under clock check per clock: insertion delay of
+     of the ``clk`` tree make one skew figure               its pin and a level of leaves), and skew and    both clocks at ss and ff, skew and port
+     over two asynchronous clocks.                          the port mean are measured per clock.           window of ``clk`` alone (Runs, r20)
+R20  A spare flop hung on the nearest leaf can sit  medium  Spare flops are grouped with the ungated        tree report and clock check (0 of 24 spare
+     under a pedestal strip gate, which clocks              registers of their strip or band, so they hang  flops behind a gate), scan shift through
+     only when that strip is written, and                   on tied positions only.                         every chain with the spares (Runs, r20)
+     ``cfeb_metal`` freezes the tree.
+R21  A copied gate with ``SCE`` tied low passes    high     A copy takes the original's ``GATE`` and        sign-off equivalence of the final netlist,
+     an equivalence proof that holds ``scan_en``            ``SCE`` nets. The proof and the scan shift      scan shift simulation of the final netlist
+     at 0 and breaks its chain in shift.                    simulation run on the netlist after copying.    (Runs, r20)
+==== ============================================= ======== =============================================== ==========================================

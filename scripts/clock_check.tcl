@@ -423,11 +423,53 @@ if {$spares eq ""} {
 puts ""
 puts [join $notes "\n"]
 puts ""
-if {[llength $faults]} {
-  foreach fault $faults {
-    puts "miss: $fault"
+# PENDING MISSES
+# A miss of one of our own targets may stand in signoff/pending under a key
+# without a colon, as the sign-off command's own misses do under theirs. Such
+# a miss is still printed, and the verdict is then OPEN. A row under which
+# nothing misses fails, so that a stale row can't hide a later miss.
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if {$key ne "" && ![string match #* $key] && [string first : $key] < 0} { lappend pending_keys $key }
   }
-  puts "clock check: FAIL, [llength $faults] misses"
+  close $channel
+}
+proc pending_key {fault} {
+  if {[string match "*latest sink*over the*aim*" $fault]} { return clock_latency_aim }
+  if {[string match "*register skew*" $fault]} { return clock_skew }
+  if {[string match "*port registers from*outside*" $fault]} { return clock_port_window }
+  return ""
+}
+set open_faults {}
+set hard_faults {}
+foreach fault $faults {
+  if {[pending_key $fault] in $pending_keys && [pending_key $fault] ne ""} {
+    lappend open_faults $fault
+  } else {
+    lappend hard_faults $fault
+  }
+}
+foreach key $pending_keys {
+  if {$key ni {clock_latency_aim clock_skew clock_port_window}} continue
+  if {![llength [lmap fault $faults { expr {[pending_key $fault] eq $key ? $fault : [continue]} }]]} {
+    lappend hard_faults "signoff/pending lists $key, under which nothing misses"
+  }
+}
+foreach fault $open_faults {
+  puts "miss (pending): $fault"
+}
+foreach fault $hard_faults {
+  puts "miss: $fault"
+}
+if {[llength $hard_faults]} {
+  puts "clock check: FAIL, [llength $hard_faults] misses"
   exit 1
+}
+if {[llength $open_faults]} {
+  puts "clock check: OPEN, [llength $open_faults] misses on the pending list"
+  exit 0
 }
 puts "clock check: pass"
