@@ -6,10 +6,13 @@ set wall [expr {[info exists ::env(MUTANT_WALL)] ? $::env(MUTANT_WALL) : 300}]
 # MUTANTS
 # Each entry gives the unit whose ports are compared, how its registers are
 # compared, and any file that the unit needs around it. A control ends in
-# _differ and passes only when the checker finds the difference.
+# _differ and passes only when the checker finds the difference. Revision eco
+# takes the RTL with the edge-window clamp patch applied first.
 set proofs {
     scan_port_10              {unit cfeb compare paired}
     scan_port_10_control      {unit cfeb compare paired_differ}
+    scan_port_10_eco          {unit cfeb compare paired revision eco}
+    scan_port_10_eco_control  {unit cfeb compare paired_differ revision eco}
     queue_manager_267         {unit capture_unit compare after_reset}
     queue_manager_267_control {unit capture_unit compare after_reset_differ}
     readout_formatter_218     {unit formatter_reset_hold compare after_reset around tests/cases/mutants/formatter_reset_hold.sv}
@@ -18,6 +21,35 @@ set proofs {
     strip_banks_110           {unit cfeb compare after_reset}
     queue_manager_311         {unit cfeb compare after_reset}
 }
+
+# MUTANTS PROVED BY INDUCTION
+# A miter of the unit and its mutant, from a reset held for twelve cycles,
+# proved by property-directed reachability, or by k-induction where helper
+# claims on both units' registers are given. With gates enables, the unit's
+# clock gates are read as load enables of their registers. An assumption on the unit's
+# inputs must itself be a proved claim on the unit that drives them. A proof
+# without a mutant proves only its claim, and a control is expected to fail.
+set window_range {$signed(%s) >= -4'sd2 && $signed(%s) <= 4'sd5}
+dict set proofs queue_manager_216_induction [list method induction unit queue_manager patch queue_manager_216]
+dict set proofs queue_manager_216_every_slot [list method induction unit queue_manager]
+dict set proofs queue_manager_216_control [list method induction unit queue_manager patch queue_manager_267_control expect fail]
+set formatter_helpers {helpers tests/cases/mutants/readout_formatter_218.helpers.sv gates enables}
+dict set proofs readout_formatter_218_induction [list method induction unit readout_formatter patch readout_formatter_218 \
+    {*}$formatter_helpers depth 2]
+dict set proofs readout_formatter_218_control [list method induction unit readout_formatter expect fail \
+    {*}$formatter_helpers depth 20]
+dict set proofs window_start_range [list method induction unit copy_engine \
+    claim [format $window_range golden_window_start golden_window_start]]
+dict set proofs window_start_range_control [list method induction unit copy_engine expect fail \
+    claim {$signed(golden_window_start) >= -4'sd2 && $signed(golden_window_start) <= 4'sd4}]
+dict set proofs slot_start_range [list method induction unit queue_manager \
+    assume [format $window_range window_start window_start] claim [format $window_range golden_rq_start golden_rq_start]]
+dict set proofs event_start_range [list method induction unit readout_formatter \
+    assume [format $window_range rq_start rq_start] claim [format $window_range golden_ped_start golden_ped_start]]
+dict set proofs strip_banks_110_induction [list method induction unit strip_banks patch strip_banks_110 \
+    assume [format $window_range ped_start ped_start]]
+dict set proofs strip_banks_110_control [list method induction unit strip_banks expect fail \
+    assume [format $window_range ped_start ped_start]]
 
 set channel [open design.json r]
 set design_text [read $channel]
@@ -154,33 +186,70 @@ foreach name $names {
         continue
     }
     set unit [dict get $proofs $name unit]
+    if {[dict exists $proofs $name method]} {
+        set entry [dict merge {expect pass assume "" claim "" patch "" helpers "" depth 0 gates "" wall ""} [dict get $proofs $name]]
+        set helpers [expr {[dict get $entry helpers] eq "" ? "" : [file normalize [dict get $entry helpers]]}]
+        set arguments [list $work/$name $name $unit [dict get $entry expect] [dict get $entry assume] \
+            [dict get $entry claim] [dict get $entry patch] $helpers [dict get $entry depth] [dict get $entry gates]]
+        set ::env(MUTANT_WALL) [expr {[dict get $entry wall] ne "" ? max($wall, [dict get $entry wall]) : $wall}]
+        set status [catch {exec tclsh scripts/mutant_induction.tcl {*}$arguments 2>@1} result]
+        set ::env(MUTANT_WALL) $wall
+        puts $result
+        if {$status != 0} {
+            set failed 1
+        }
+        continue
+    }
     set compare [dict get $proofs $name compare]
     set around {}
     if {[dict exists $proofs $name around]} {
         set around [file normalize [dict get $proofs $name around]]
     }
+    set revision base
+    if {[dict exists $proofs $name revision]} {
+        set revision [dict get $proofs $name revision]
+    }
     set folder $work/$name
     file delete -force $folder
     file mkdir $folder/rtl
 
+    # ORIGINAL SOURCES OF AN ECO REVISION
+    set original_sources [lmap path $rtl_files {file normalize $path}]
+    if {$revision eq "eco"} {
+        set revised $work/revision_eco
+        if {![info exists eco_ready]} {
+            file delete -force $revised
+            file mkdir $revised/rtl
+            foreach path $rtl_files {
+                file copy $path $revised/rtl/
+            }
+            if {[run $revised/patch.log patch -d $revised -p1 -i [file normalize eco/edge_window_clamp.patch]] != 0} {
+                error "the ECO patch does not apply, see $revised/patch.log"
+            }
+            set eco_ready 1
+        }
+        set original_sources [lmap path $rtl_files {string cat $revised/ $path}]
+    }
+
     # MUTANT SOURCES
-    foreach path $rtl_files {
+    foreach path $original_sources {
         file copy $path $folder/rtl/
     }
-    if {[run $folder/patch.log patch -d $folder -p1 -i [file normalize tests/cases/mutants/$name.patch]] != 0} {
+    set patch_name [regsub {_eco(_control)?$} $name {\1}]
+    if {[run $folder/patch.log patch -d $folder -p1 -i [file normalize tests/cases/mutants/$patch_name.patch]] != 0} {
         puts "$name: the patch does not apply, see $folder/patch.log"
         set failed 1
         continue
     }
-    set original_sources [concat [lmap path $rtl_files {file normalize $path}] $around]
+    set original_sources [concat $original_sources $around]
     set mutant_sources [concat [lmap path $rtl_files {string cat $folder/ $path}] $around]
 
     # NETLISTS
-    set original $work/original_$unit
+    set original $work/original_$unit[expr {$revision eq "eco" ? "_eco" : ""}]
     if {![file exists $original/net.v]} {
         synthesize $original $unit $original_sources
         lassign [own_netlist $original $unit] code seconds text
-        puts "original $unit against its netlist: exit $code, $seconds s: $text"
+        puts "original $unit[expr {$revision eq "eco" ? " of revision eco" : ""}] against its netlist: exit $code, $seconds s: $text"
         if {$code != 0} {
             file delete $original/net.v
             set failed 1
