@@ -305,14 +305,23 @@ foreach {group mix with_flop x y} $spare_targets {
   puts $spare_report [format "%-16s %-5s %2d cells  target (%.1f %.1f)" $group $mix [llength $masters] [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
-# The spare flop follows its nearest core flop in the chain.
+# The spare flop follows its nearest core flop of a chain that is shortest
+# at that point, so that the core chains stay within one flop of each other.
+set chain_of [dict create]
+set chain_lengths {}
+for {set index 0} {$index < $core_chains} {incr index} {
+  foreach flop [lindex $chains $index] { dict set chain_of $flop $index }
+  lappend chain_lengths [llength [lindex $chains $index]]
+}
 foreach inst $spare_cells {
   if {[$inst getMaster] ne [$db findMaster $spare_flop]} {
     continue
   }
   lassign [$inst getLocation] x y
+  set shortest [tcl::mathfunc::min {*}$chain_lengths]
   set nearest ""
   foreach flop $core_flops {
+    if {![dict exists $chain_of $flop] || [lindex $chain_lengths [dict get $chain_of $flop]] > $shortest} continue
     lassign [$flop getLocation] flop_x flop_y
     set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
@@ -354,7 +363,9 @@ foreach inst $spare_cells {
   set spare_q [odb::dbNet_create $block "[$inst getName]_scan_q"]
   [$inst findITerm Q] connect $spare_q
   $next connect $spare_q
-  puts $spare_report "[$inst getName] follows [$nearest getName]"
+  set chain [dict get $chain_of $nearest]
+  lset chain_lengths $chain [expr {[lindex $chain_lengths $chain] + 1}]
+  puts $spare_report "[$inst getName] follows [$nearest getName] in chain $chain"
 }
 close $spare_report
 global_connect
