@@ -48,6 +48,8 @@ r18  f78202d,  sign-off of three   +0.648    0       +0.074    12 edges,    0   
      clean     revisions and                                   all with
      1052e2c   clean make                                      free tracks
                signoff, all PASS
+r19  1f719e8   mutant tests and    not run   not run not run   not run      not run  not run
+               proofs
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
@@ -72,6 +74,7 @@ Records:
 - `r16: spare cells in the base, and the tree on their placements <r16_spare_placements.rst>`_
 - `r17: the clamp from spares, and the all-layer clamp on the new base <r17_metal_only.rst>`_
 - `r18: sign-off of the three revisions of release 1.2 <r18_signoff_three.rst>`_
+- `r19: the five open mutants <r19_mutants.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, written by ``signoff run --record``. Release 1.0's figures
