@@ -16,16 +16,23 @@ set latency_limit 3.5        ;# ns at ss and ff, both clocks
 set leaf_size 25             ;# registers under one leaf buffer
 set strip_width 60           ;# um, the column's strips
 set section_length 300       ;# um of a strip or band that one driver takes
-if {[info exists ::env(SECTION_LENGTH)]} { set section_length $::env(SECTION_LENGTH) }
 set driver_master sky130_fd_sc_hd__clkbuf_16
 set position_master sky130_fd_sc_hd__sdlclkp_4
 set leaf_master sky130_fd_sc_hd__clkbuf_8
 set leaf_span 100            ;# um, the longest side of a leaf's group
-set leaf_slew 0.22           ;# ns at ss, for 0.15 ns at tt
-# Global routes price the wide wires as narrow ones. Against extraction they
-# put the bands' registers 0.117 ns late and the strips' 0.047 ns early at ss
-# (Runs, r20), so strips are balanced against bands with these offsets.
-set wide_wire_bias {band -0.117 strip 0.047}
+set leaf_slew 0.21           ;# ns at ss, for under 0.15 ns at tt
+# Arrival at ss after extraction less that on global routes, over the feed
+# stage and over the section stage of each band and of the strips, measured on
+# the base (Runs, r20). Gates and leaves agree within 0.01 ns. The bands are
+# channels with few wires beside the tree's, where extraction finds less
+# coupling than the estimate's average per um, and the sparsest lose most.
+set route_bias {
+  band_0 {feed -0.200 section -0.143}
+  band_1 {feed -0.075 section -0.058}
+  band_2 {feed -0.103 section -0.086}
+  band_3 {feed -0.072 section -0.046}
+  strip  {feed -0.021 section -0.005}
+}
 
 proc master {name} {
   set found [[ord::get_db] findMaster $name]
@@ -290,6 +297,15 @@ foreach region [lsort -dictionary [dict keys $region_positions]] {
   }
 }
 
+# The wide rule stands on the trunk above the feeds. Feeds and sections carry
+# their positions along their whole length, where the wider wire's capacitance
+# costs more than its resistance saves: with the rule on them the slowest pin
+# of the tree came to 0.491 ns at ss against 0.456 ns without (Runs, r20).
+create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+foreach net {clock_root clock_spine_lead clock_crest_lead clock_spine clock_crest} {
+  assign_ndr -ndr clock_trunk -net $net
+}
+
 proc section_of {region x y} {
   global branch_sections
   lassign [dict get $branch_sections $region] axis low_end pitch sections
@@ -431,13 +447,13 @@ proc load_figures {inst} {
   list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $slew
 }
 
-# The region kind (band or strip) that a driver of the tree serves.
-proc kind_of {inst} {
+# The region (band_N or strip_N) that a driver of the tree serves.
+proc region_served {inst} {
   set name [$inst getName]
-  if {[regexp {^clock_(?:feed_)?(strip|band)_} $name -> kind]} { return $kind }
+  if {[regexp {^clock_(?:feed_)?((?:strip|band)_\d+)} $name -> region]} { return $region }
   set net [[$inst findITerm A] getNet]
   while {$net ne "NULL"} {
-    if {[regexp {^clock_(strip|band)_\d+_\d+$} [$net getName] -> kind]} { return $kind }
+    if {[regexp {^clock_((?:strip|band)_\d+)_\d+$} [$net getName] -> region]} { return $region }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set input [[$driver getInst] findITerm A]
@@ -452,17 +468,27 @@ proc kind_of {inst} {
 # bound. The level's target lies midway between the latest of the earliest
 # arrivals and the earliest of the latest ones, so the spread left over is
 # set by the drivers that can't reach it.
-proc match_level {insts masters slew_bound} {
+# The offset at the loads of a feed is its own stage's, at those of a section
+# the feed's and the section's.
+proc bias {region level} {
+  if {$region eq ""} { return 0.0 }
+  set entry [expr {[dict exists $::route_bias $region] ? $region : [lindex [split $region _] 0]}]
+  set feed [dict get $::route_bias $entry feed]
+  expr {$level eq "feed" ? $feed : $feed + [dict get $::route_bias $entry section]}
+}
+
+proc match_level {insts masters slew_bound level} {
   set reach [dict create]
   set latest_early 0.0
   set earliest_late 1e9
   foreach inst $insts {
+    set offset [bias [region_served $inst] $level]
     set options {}
     foreach name $masters {
       $inst swapMaster [master $name]
       lassign [load_figures $inst] arrival slew
       if {$slew <= $slew_bound || $name eq [lindex $masters end]} {
-        lappend options [list $name $arrival]
+        lappend options [list $name [expr {$arrival + $offset}]]
       }
     }
     dict set reach $inst $options
@@ -506,52 +532,61 @@ foreach inst [$block getInsts] {
   }
 }
 set lead_sizes {
-  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_1
-  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
-  sky130_fd_sc_hd__clkdlybuf4s50_2
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
+# Delay cells stand only in the leads. Below them, on sections, a delay cell's
+# slew came to 0.61 ns after extraction where the global route gave under 0.40
+# ns, and on leaves they moved the port registers twice as far from the mean
+# (Runs, r20).
 set trunk_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set leaf_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-# The crest's lead takes the cell that brings the strips' positions nearest
-# to the bands' on average, with every driver below at full size.
-proc position_means {} {
+# The two leads take the pair of cells that brings the strips' section drivers
+# nearest to the bands' on average, with the route bias added, because the
+# feeds are at full size and can't be matched below. Of pairs within 5 ps of
+# each other the first, and so the faster, is kept.
+proc feed_means {} {
   set sums {strip 0.0 band 0.0}
   set counts {strip 0 band 0}
   foreach net [$::block getNets] {
-    if {![regexp {^clock_(strip|band)_\d+_\d+$} [$net getName] -> kind]} continue
+    if {![regexp {^clock_feed_((strip|band)_\d+)$} [$net getName] -> region kind]} continue
+    set offset [bias $region feed]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      dict set sums $kind [expr {[dict get $sums $kind] + [late_arrival [sta::db_to_sta_pin $iterm]]}]
+      dict set sums $kind [expr {[dict get $sums $kind] + [late_arrival [sta::db_to_sta_pin $iterm]] + $offset}]
       dict incr counts $kind
     }
   }
   list [expr {[dict get $sums strip] / [dict get $counts strip]}] [expr {[dict get $sums band] / [dict get $counts band]}]
 }
-set lead [$block findInst clock_crest_lead_buffer]
+set spine_lead_cell [$block findInst clock_spine_lead_buffer]
+set crest_lead_cell [$block findInst clock_crest_lead_buffer]
 set best ""
 set best_gap 1e9
-foreach name $lead_sizes {
-  $lead swapMaster [master $name]
-  lassign [position_means] strips bands
-  set gap [expr {abs($strips + [dict get $wide_wire_bias strip] - $bands - [dict get $wide_wire_bias band])}]
-  if {$gap < $best_gap} {
-    set best $name
-    set best_gap $gap
-    set best_means [list $strips $bands]
+foreach spine_name $lead_sizes {
+  $spine_lead_cell swapMaster [master $spine_name]
+  foreach crest_name $lead_sizes {
+    $crest_lead_cell swapMaster [master $crest_name]
+    lassign [feed_means] strips bands
+    set gap [expr {abs($strips - $bands)}]
+    if {$gap < $best_gap - 0.005} {
+      set best [list $spine_name $crest_name]
+      set best_gap $gap
+      set best_means [list $strips $bands]
+    }
   }
 }
-$lead swapMaster [master $best]
-puts [format "crest lead %s: strip positions %.3f ns, band positions %.3f ns at ss" \
-  [string map {sky130_fd_sc_hd__ {}} $best] {*}$best_means]
+$spine_lead_cell swapMaster [master [lindex $best 0]]
+$crest_lead_cell swapMaster [master [lindex $best 1]]
+puts [format "leads %s (spine) and %s (crest): strip sections %.3f ns, band sections %.3f ns at ss" \
+  {*}[string map {sky130_fd_sc_hd__ {}} $best] {*}$best_means]
 
-# Below the leads, each level is matched within bands and within strips.
-foreach {level insts sizes bound} [list feeds $feeds $trunk_sizes 0.40 sections $halves $trunk_sizes 0.40 leaves $leaves $leaf_sizes $leaf_slew] {
-  foreach kind {strip band} {
-    set members [lmap inst $insts { expr {[kind_of $inst] eq $kind ? $inst : [continue]} }]
-    lassign [match_level $members $sizes $bound] target latest_early earliest_late counts
-    puts [format "matched %-8s of %-5s to %.3f ns at ss (earliest reach at most %.3f, latest at least %.3f): %s" \
-      $level ${kind}s $target $latest_early $earliest_late $counts]
-  }
+foreach {level insts sizes bound bias_level} [list feeds $feeds $trunk_sizes 0.40 feed \
+  sections $halves $trunk_sizes 0.40 section leaves $leaves $leaf_sizes $leaf_slew section] {
+  lassign [match_level $insts $sizes $bound $bias_level] target latest_early earliest_late counts
+  puts [format "matched %-8s to %.3f ns at ss (earliest reach at most %.3f, latest at least %.3f): %s" \
+    $level $target $latest_early $earliest_late $counts]
 }
 
 # Port budgets count from the mean clock arrival, so once the tree is legal
@@ -569,14 +604,14 @@ foreach pin [get_fanin -to [get_ports {tp_* ro_data* ro_valid ro_last}] -startpo
   }
 }
 set leaf_kinds [dict create]
-foreach leaf $leaves { dict set leaf_kinds [$leaf getName] [kind_of $leaf] }
+foreach leaf $leaves { dict set leaf_kinds [$leaf getName] [region_served $leaf] }
 set arrivals {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   if {[get_property [get_property $pin instance] is_memory]} continue
   set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
   set bias 0.0
   if {$leaf ne "NULL" && [dict exists $leaf_kinds [[$leaf getInst] getName]]} {
-    set bias [dict get $wide_wire_bias [dict get $leaf_kinds [[$leaf getInst] getName]]]
+    set bias [bias [dict get $leaf_kinds [[$leaf getInst] getName]] section]
   }
   lappend arrivals [expr {[late_arrival $pin] + $bias}]
 }
@@ -593,7 +628,7 @@ foreach leaf $leaves {
 foreach leaf $port_leaves {
   set best ""
   set best_gap 1e9
-  set bias [dict get $wide_wire_bias [dict get $leaf_kinds [$leaf getName]]]
+  set bias [bias [dict get $leaf_kinds [$leaf getName]] section]
   foreach name $leaf_sizes {
     $leaf swapMaster [master $name]
     lassign [load_figures $leaf] arrival slew

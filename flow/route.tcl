@@ -61,6 +61,7 @@ if {$limit_faults > 0} {
   }
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
+  set_placement_padding -masters $tie_cell -left 1 -right 1
   detailed_placement
   set touched {}
   foreach inst [$block getInsts] {
