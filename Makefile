@@ -207,3 +207,7 @@ picture-placed: $(BUILD_DIR)/2_place.odb
 .PHONY: picture-spares
 picture-spares: $(BUILD_DIR)/2_place.odb
 	python3 scripts/spare_picture.py $(BUILD_DIR)/2_place.def $(BUILD_DIR)/views doc/images/cfeb_spares.png
+
+.PHONY: picture-tree
+picture-tree: $(BUILD_DIR)/3_cts.odb
+	python3 scripts/clock_tree_picture.py $(BUILD_DIR)/3_cts.def $(BUILD_DIR)/views doc/images/cfeb_clock_tree.png
