@@ -217,6 +217,28 @@ and skew are in the results table of the README, and ``make
 handoff-check`` prints both ends of each clock's tree as the models hold
 them.
 
+Release 1.3 has a designed tree with the same structure on every build.
+On its base (flow of ``7e0b523``) the clock check gives, from the driving
+cell's input to the register and SRAM clock pins (ns):
+
+============== ======== ========== ======== ========== ========
+Corner         Clock    Earliest   Mean     Latest     Skew
+============== ======== ========== ======== ========== ========
+ss_100C_1v60   clk      2.849      3.034    3.205      0.357
+tt_025C_1v80   clk      1.554      1.647    1.767      0.213
+ff_n40C_1v95   clk      1.015      1.086    1.162      0.147
+ss_100C_1v60   reg_clk  0.689      0.754    0.789      0.100
+tt_025C_1v80   reg_clk  0.382      0.422    0.444      0.061
+ff_n40C_1v95   reg_clk  0.256      0.285    0.301      0.044
+============== ======== ========== ======== ========== ========
+
+The latest sink moved by 0.040 ns at ss over three placements of the same
+scripts (Runs, r21), against 1.46 ns over the trials of release 1.2's tree.
+Release 1.2's ``clk`` came to 3.152 ns at ss and 1.157 ns at ff at its
+latest sink, so a chip tree balanced to release 1.2 must be balanced again.
+The ECO revisions keep the base's tree. The clamp adds no register, so no
+sink is added.
+
 Once ``clk`` is balanced this way, the port budgets above count from the
 same clock edge as the neighbours' registers. A block clocked early or
 late shifts every ``clk`` budget by the same amount.
@@ -299,7 +321,7 @@ the header's window start field, which then lies in 0 to 3. Each is
 applied to the routed base block as a script. Macros, the clock tree, the
 pins and the outline are the same in all three.
 
-- ``cfeb_eco`` adds four cells beside the copy engine and the strip
+- ``cfeb_eco`` adds five cells beside the copy engine and the strip
   registers, so every mask changes.
 - ``cfeb_metal`` makes the same clamp from the base revision's spare
   cells (doc/spec.rst, Spare cells). No cell is added, moved or removed,

@@ -347,8 +347,8 @@ Channel        Nets  Keep-outs  Cell rows  Routing (needed)  Width
 ============== ===== ========== ========== ================= ==========
 south band     115   5.44 um    5.44 um    16.32 (35.30) um  27.52 um
 rows 1 and 2   90    10.88 um   32.64 um   29.92 (41.82) um  78.60 um
-rows 2 and 3   196   10.88 um   10.88 um   43.52 (60.97) um  66.46 um
-north band     68    5.44 um    5.44 um    13.60 (21.99) um  41.16 um
+rows 2 and 3   196   10.88 um   13.32 um   35.36 (60.97) um  59.56 um
+north band     68    5.44 um    20.86 um   21.76 (21.99) um  48.06 um
 ============== ===== ========== ========== ================= ==========
 
 The widths include each SRAM's raise onto the 6.9 um grid and one row of
@@ -358,7 +358,13 @@ south band used 62 to 71% of its met3. The rounding leaves the north band
 13.7 um of rows beside its strip. Moving two rows of strip from channel 2-3
 to the north band took the north band from 103% to 75% of its met1 at the
 global route, but the over-capacity edges moved to the read channel's
-mouth (13 of them), so the transfer was not kept (runs, r12).
+mouth (13 of them), so the transfer was not kept (runs, r12). Release 1.3
+moves three rows of strip from channel 2-3 to the north band, which lowers
+the event buffers by one 6.9 um step. The formatter's read queue spreads
+along the north band's east end, so about 145 nets pass there against the
+68 pins that the table counts, and 11 of release 1.2's 12 edges over the
+adjusted capacity stood at that end while channel 2-3 used under half of
+its met1 and met3 (Runs, r22).
 
 Logic column and pins
 ~~~~~~~~~~~~~~~~~~~~~
@@ -384,7 +390,9 @@ Power
 -----
 
 VDD and VSS rails run on met1, with met4 vertical and met5 horizontal
-straps. The met5 straps cross the macros and join their met4 rings. The
+straps. The met4 core straps repeat every 54.28 um. At half that pitch
+every logic column edge that ran a track over at global route lay under a
+strap and its via stacks (Runs, r22). The met5 straps cross the macros and join their met4 rings. The
 block's supply pins are the met5 strap ends on the west and east edges,
 where the chip grid joins it, and the IR analysis is fed only there. The
 static drop must stay within 3% per rail with 5 mW per SRAM macro.
@@ -402,57 +410,115 @@ through AND cells with ``scan_mode``, so they are low in functional mode.
 Clock tree
 ----------
 
-The clock pin stands on the north edge over the vertical routing strip at
-the stack's east edge, so that the trunk runs down that strip past every
-channel's mouth with the logic column beside it. From the middle of the
-north edge the trunk had to find its way round the event buffers, and the
-trees came out about 0.2 ns later on the same placement. The tree is built
-balanced, without looking at the data paths, from ``clkbuf_16``,
-``clkbuf_8``, ``clkinv_16`` and ``clkinv_8`` cells with a 0.25 ns skew
-limit. With buffers alone no trial at the 46% outline came within 3.5 ns
-(3.59 ns at best), with inverters the best came to 3.31 ns (Runs, r14).
-Half its levels get a wide non-default rule, which took 0.09 ns off the
-routed latency. Every clock gate is moved to the centre of its registers
-at ``sdlclkp_4`` before the tree is built, because the placer leaves a gate
-beside its enable logic, up to 440 um from its registers.
+The tree is a designed structure that the tree stage draws from the
+floorplan in one pass, with fixed settings and no trials. Sinks, gates and
+SRAM clock pins are found by query.
 
-- The builder's depth moves by up to three levels with small changes of
-  the placement or of its own settings (Runs, r09). The tree is therefore
-  built as trials over leaf sizes of 32 and 24 sinks, leaf spans of 80 to
-  160 um and leaf slews of 0.23 to 0.27 ns at ss, each judged on a global
-  route of the whole design. The first trial whose latest sink is within
-  3.35 ns at ss is kept, or else the earliest. Where none of these 30
-  meets the aim, 30 more try leaf sizes of 28 and 40 sinks. The global
-  route's figure came within 0.02 ns of the routed one on release 1.1's
-  base and from 0.003 ns below to 0.143 ns above it on the placements
-  with spares (Runs, r16), while the builder's own was 0.15 to 0.28 ns
-  low.
-- On the base with spares the 31st trial (28 sinks, 80 um, 0.27 ns) was
-  kept. Its latest sink is 3.152 ns at ss and 1.157 ns at ff in the clock
-  check, with 0.478 ns of slew at the worst pin of the tree (Runs, r16).
-- Leaf slews above 0.27 ns put register clock pins over 0.15 ns at tt.
-- A trunk drawn from the floorplan (``flow/clock_trunk.tcl``, built with
-  ``CLOCK_STRUCTURE=trunk``) has a root under the pin, a spine down the
-  logic column's west edge, a buffer for each of four tiers, a driver at
-  each channel mouth and at each of eight column regions, and an express
-  buffer on the spine for every gate with 100 registers or more or spread
-  along a channel. The builder then only clusters the leaves, and the taps
-  are delayed toward the latest sink. It came to 3.21 and 3.37 ns on two
-  placements where the trials gave 3.31 and 3.30 ns, with twice the spread,
-  so the trials are kept.
-- An SRAM clock pin with partner registers within 120 um gets a leaf
-  buffer, or a chain of them, from the nearest free leaf. The chain starts
-  as many levels above that leaf as it has buffers, so that it arrives
-  with the leaf's registers. The others stay on the tree.
-- The ``reg_clk`` tree has 48 sinks and a single level.
-- Insertion delay must stay at or below 3.5 ns at ss and ff, where the
-  chip balances the ADC block and the serializers. Both modes limit the
-  slew on clock paths to 0.50 ns once the tree stands. The leaves aim at
-  0.18 to 0.22 ns and the inner nets reach about 0.45 ns at ss. The tree
-  builder does not see that limit, because with it the tree came out 0.3
-  to 0.7 ns later. ``make clock-check`` reads insertion delay, skew and
-  the slew at every pin of the tree at every corner and mode of the
-  extracted layout, and fails where one is over.
+=============== ========== ========================================================
+Clock           Sinks      Where
+=============== ========== ========================================================
+``clk``         7,500      about 6,340 registers in the logic column and the pocket
+                registers  east of the event buffers, about 920 in the four bands
+                           (550 of them in channel 1-2), 24 spare flops
+``clk``         16 SRAM    on the macros' edges, in the bands
+                pins
+``clk``         65 gates   48 pedestal strip and 6 threshold gates of 12 registers,
+                           6 slice gates and the copy gate of 124, the formatter's
+                           four of 60 to 256
+``reg_clk``     48         the register port, below its own pin
+                registers
+=============== ========== ========================================================
+
+Every ``clk`` register and SRAM pin is seven cells from the port:
+
+=========== ================================== ===================================================
+Level       Cell                               Drives
+=========== ================================== ===================================================
+root        ``clkbuf_16`` under the pin        the two leads
+lead        ``clkbuf_16`` (spine),             the spine driver, or the crest driver
+            ``clkdlybuf4s15_2`` (crest)
+segment     ``clkbuf_16``                      the spine down the column's west edge past the
+                                               bands' mouths, or the crest across the column's
+                                               middle
+feed        ``clkbuf_16`` or smaller           one net the length of a band (from its mouth) or of
+                                               a column strip (from the crest), with its sections
+section     ``clkbuf_2`` to ``clkbuf_16``      one net of about 300 um with every position in it
+position    ``sdlclkp_4``                      one leaf
+leaf        ``clkbuf_2`` to ``clkbuf_16``      at most 25 registers within 100 um
+=========== ================================== ===================================================
+
+- The column is cut into eight strips of about 60 um and the pocket is a
+  strip of its own. Strips and bands both run about 1,400 um, so their
+  feeds and sections carry similar wire. No net of the tree is repeated
+  between its taps (R17).
+- A ``clkbuf_16`` at ss reaches the 0.50 ns slew limit at about 0.3 pF. A
+  whole band, 1,500 um of wire with its positions, is about 0.47 pF, so a
+  band or strip is driven as sections of about 300 um (about 0.1 to 0.2
+  pF) on a feed of about 0.3 pF.
+- A leaf carries at most 25 registers (0.043 pF of pins) within a span of
+  100 um. Its slew at ss is held to 0.22 ns, which gives 0.15 ns at tt.
+- Every leaf hangs under a position, and every position is an
+  ``sdlclkp_4`` that drives only that leaf. A gate whose registers need
+  more than one leaf is copied, and the copy takes the original's ``CLK``
+  section, ``GATE`` and ``SCE`` nets (R21). An ungated group has an
+  ``sdlclkp_4`` with ``GATE`` tied high and ``SCE`` tied low by a
+  ``conb_1`` of its own, so the gate's delay over a buffer (0.43 against
+  0.29 ns at ss for 12 loads) is matched by the same cell at every corner
+  (R18).
+- Spare flops are grouped with the ungated registers of their strip or
+  band, so no spare flop has a gate in its clock path (R20). Each SRAM
+  clock pin has a position and a leaf of its own beside the pin.
+- The root, lead, spine and crest nets carry a rule of twice the width and
+  spacing on met3 and met4. Feeds and sections carry their positions along
+  their length, where the wider wire's capacitance costs more than its
+  resistance saves, so they are drawn at the default rule (Runs, r20).
+- Drivers are sized once, level by level from the root, from arrivals at
+  ss on a global route of the whole design. The two leads take the pair
+  of cells that brings the strips' section drivers to the bands' on
+  average, since the strips' wire is on met4 and the bands' on met3, which
+  carries half as much again per um, and the feeds are at full size. Below
+  the leads, each feed, section and leaf takes the size (``clkbuf_1`` to
+  ``clkbuf_16``) that brings its loads nearest to the level's target,
+  within 0.40 ns of slew at ss (0.21 ns for leaves). The level's target
+  lies midway between the latest of the earliest arrivals that the drivers
+  can reach and the earliest of the latest. Leaves of port registers are
+  then matched to the mean of all registers.
+- The global route prices the bands' sparse channels with the estimate's
+  average coupling per um. Against extraction their feed and section
+  stages were 0.03 to 0.22 ns too slow by a figure constant along each
+  band, while strips, gates and leaves agreed within 0.03 ns. The sizing
+  adds these offsets, measured once (Runs, r20).
+- ``reg_clk`` has a root under its own pin and a level of leaves, and is
+  measured on its own (R19).
+
+Stage delays at ss on the base, from the tree stage's global route:
+
+=========== ======= ======= ======= ======= ======= ======= ======= =========
+Corner      Root    Lead    Segment Feed    Section Gate    Leaf    Sum
+=========== ======= ======= ======= ======= ======= ======= ======= =========
+ss          0.343   0.362   0.431   0.562   0.480   0.365   0.279   2.823
+tt          0.201   0.194   0.257   0.327   0.271   0.179   0.159   1.588
+ff          0.133   0.123   0.174   0.209   0.170   0.107   0.107   1.023
+=========== ======= ======= ======= ======= ======= ======= ======= =========
+
+The figures are means over each level in ns. With the port's own input
+transition the register mean on the global route is 2.936 ns at ss, and
+3.034 ns in the clock check after extraction.
+
+- Insertion delay must stay at or below 3.5 ns at ss and ff for both
+  clocks, where the chip balances the ADC block and the serializers. Our
+  aim is 3.3 ns at ss for ``clk``, a skew of 0.30 ns at ss over its
+  register clock pins, 0.50 ns of slew at every pin of the tree in every
+  corner and mode, 0.15 ns at register clock pins at tt, and the 221 port
+  registers within 0.05 ns of the ``clk`` mean at every corner.
+  ``make clock-check`` measures all of these per clock on the extracted
+  layout, with the stage count and the spare flops' paths.
+- The base meets the insertion delay, slew and stage targets: 3.205 ns at
+  ss and 1.162 ns at ff for ``clk``, 0.789 and 0.301 ns for ``reg_clk``,
+  0.476 ns at the slowest pin of the tree, 0.137 ns at register clock pins
+  at tt. Skew (0.357 ns at ss) and the port window (-0.088 to +0.083 ns at
+  ss, -0.053 to +0.042 ns at tt) miss ours and stand in the pending list
+  (Runs, r20).
 
 Spare cells
 -----------

@@ -50,6 +50,13 @@ r18  f78202d,  sign-off of three   +0.648    0       +0.074    12 edges,    0   
                signoff, all PASS
 r19  1f719e8   mutant tests and    not run   not run not run   not run      not run  not run
                proofs
+r20  7e0b523   GDS, eight builds   +0.92     0       +0.08     3 edges, all 0        not read
+               of the designed                                 with free
+               tree                                            tracks
+r21  7e0b523   GDS on three        +0.74 to  0       +0.07 to  0 to 8 edges 0        not read
+               placements          +0.92             +0.10
+r22  88b421a,  global route edges  not run   not run not run   12 to 3      0        not read
+     7e0b523   and their causes
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
@@ -75,6 +82,9 @@ Records:
 - `r17: the clamp from spares, and the all-layer clamp on the new base <r17_metal_only.rst>`_
 - `r18: sign-off of the three revisions of release 1.2 <r18_signoff_three.rst>`_
 - `r19: the five open mutants <r19_mutants.rst>`_
+- `r20: the designed clock tree <r20_clock_tree.rst>`_
+- `r21: the same tree scripts on three placements <r21_three_placements.rst>`_
+- `r22: global route edges over the adjusted capacity <r22_global_route.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, written by ``signoff run --record``. Release 1.0's figures
