@@ -23,6 +23,28 @@ foreach library $libraries {
   lappend local_libraries '[file join in [file tail $library]]'
 }
 
+# TIED GATE CELLS
+# The clock tree puts a gate cell with its enable tied on by a tie cell of its
+# own over every ungated group. Such a cell passes every clock edge once its
+# latch has opened in the clock's first low phase, and a synthesized netlist
+# has no partner for it, so each becomes a buffer from its clock to its output.
+proc untie_gates {text} {
+  set high {}
+  foreach {match net} [regexp -all -inline {sky130_fd_sc_hd__conb_1\s+\S+\s*\([^;]*\.HI\(([^()]*)\)} $text] {
+    lappend high [string trim $net]
+  }
+  set count 0
+  foreach {gate name pins} [regexp -all -inline {sky130_fd_sc_hd__sdlclkp_\d+\s+(\S+)\s*\(([^;]*)\);} $text] {
+    if {![regexp {\.GATE\(([^()]*)\)} $pins -> enable] || [string trim $enable] ni $high} continue
+    regexp {\.CLK\(([^()]*)\)} $pins -> clock
+    regexp {\.GCLK\(([^()]*)\)} $pins -> output
+    set text [string map [list $gate "sky130_fd_sc_hd__buf_1 $name (.A($clock), .X($output));"] $text]
+    incr count
+  }
+  puts "tied gate cells read as buffers: $count"
+  return $text
+}
+
 # NETLISTS
 # Stitching drives the scan outputs from the chain tails, which the RTL leaves
 # at 0, so the outputs leave both designs and the scan enable is held low.
@@ -39,6 +61,7 @@ foreach {source name} [list $golden golden.v $candidate candidate.v] {
     regexp {\.SCD\(([^()]*)\)} $pins -> scan_input
     set text [string map [list $flop "sky130_fd_sc_hd__buf_1 $flop_name (.A($scan_input), .X($output));"] $text]
   }
+  set text [untie_gates $text]
   regsub -all {,\s*\mscan_out\M(\s*\))} $text {\1} text
   regsub -all {\mscan_out\M\s*,\s*} $text {} text
   regsub -all {output\s+(\[7:0\]\s+)?scan_out\s*;} $text {wire \1scan_out;} text
@@ -60,6 +83,7 @@ mode: strict
 clock: \['clk', 'reg_clk'\]
 control_rule: off
 constants: {scan_en: 0}
+cloned_gates: allow
 threads: $::env(THREADS)
 budget_wall_s: $wall
 max_reported_differences: 256
