@@ -57,11 +57,13 @@ eco-cone: $(NETLIST) $(ECO_NETLIST)
 	$(ECO_COMPARE) $(NETLIST) $(ECO_NETLIST) $(ECO_DIR)/cone $(BUILD_DIR)/views $(ECO_REGISTER) 2>&1 | tee $(ECO_LOGS)/cone.log
 
 # EQUIVALENCE
-# The ECO layout against the patched RTL, then register by register against
-# the patched synthesis.
+# The patched synthesis against the patched RTL, then the ECO layout register
+# by register against the patched synthesis. Against the RTL directly the
+# layout's 515 gate cells of the designed tree, tied on or copied, have no
+# partner and the checker gave no answer in any of four settings (Runs, r23).
 eco-equiv: $(ECO_DIR)/6_final.v $(ECO_NETLIST) $(NETLIST)
 	@mkdir -p $(ECO_LOGS)
-	$(EQUIVALENCE) $(ECO_DIR)/6_final.v $(ECO_DIR)/equiv $(BUILD_DIR)/views $(BUILD_DIR)/synth/stages $(ECO_DESIGN_FILES) 2>&1 | tee $(ECO_LOGS)/equiv.log
+	$(EQUIVALENCE) $(ECO_NETLIST) $(ECO_DIR)/equiv $(BUILD_DIR)/views $(ECO_DIR)/synth/stages $(ECO_DESIGN_FILES) 2>&1 | tee $(ECO_LOGS)/equiv.log
 	$(ECO_COMPARE) $(ECO_NETLIST) $(ECO_DIR)/6_final.v $(ECO_DIR)/paired $(BUILD_DIR)/views 2>&1 | tee $(ECO_LOGS)/equiv_paired.log
 
 # SIGN-OFF

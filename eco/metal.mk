@@ -31,11 +31,12 @@ metal-cone: $(BUILD_DIR)/6_final.v $(METAL_DIR)/6_final.v
 	$(ECO_COMPARE) $(BUILD_DIR)/6_final.v $(METAL_DIR)/6_final.v $(METAL_DIR)/cone $(BUILD_DIR)/views $(ECO_REGISTER) 2>&1 | tee $(METAL_LOGS)/cone.log
 
 # EQUIVALENCE
-# The metal-only layout against the patched RTL, then register by register
-# against the patched synthesis.
+# The patched synthesis against the patched RTL, then the metal-only layout
+# register by register against the patched synthesis, for the same reason as
+# the all-layer revision's.
 metal-equiv: $(METAL_DIR)/6_final.v $(ECO_NETLIST)
 	@mkdir -p $(METAL_LOGS)
-	$(EQUIVALENCE) $(METAL_DIR)/6_final.v $(METAL_DIR)/equiv $(BUILD_DIR)/views $(BUILD_DIR)/synth/stages $(ECO_DESIGN_FILES) 2>&1 | tee $(METAL_LOGS)/equiv.log
+	$(EQUIVALENCE) $(ECO_NETLIST) $(METAL_DIR)/equiv $(BUILD_DIR)/views $(ECO_DIR)/synth/stages $(ECO_DESIGN_FILES) 2>&1 | tee $(METAL_LOGS)/equiv.log
 	$(ECO_COMPARE) $(ECO_NETLIST) $(METAL_DIR)/6_final.v $(METAL_DIR)/paired $(BUILD_DIR)/views 2>&1 | tee $(METAL_LOGS)/equiv_paired.log
 
 # SIGN-OFF

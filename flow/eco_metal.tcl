@@ -389,9 +389,14 @@ dict for {role inst} $roles {
 # SOURCE BUFFERS
 # Where a clamp input's slew is over the target, the buf_8 of the full spare
 # group nearest to the strip copy's driver takes over the clamp's pins and the
-# copy's far loads, as the new buffer does in the all-layer revision.
+# copy's far loads, as the new buffer does in the all-layer revision. Where the
+# full groups' buf_8 are taken or lie farther than the spare grid's reach, the
+# nearest light group's buf_4 serves instead: on release 1.3's base a third
+# copy needed a buffer, and the only free buf_8 stood 300 um from its driver,
+# which left the driver's net at 2.06 ns of slew.
 set source_buffers [dict create]
 set near_load [expr {40 * $dbu}]
+set buffer_reach [expr {75 * $dbu}]
 dict for {role inst} $roles {
   foreach iterm [$inst getITerms] {
     if {![is_signal $iterm] || [$iterm isOutputSignal]} {
@@ -409,8 +414,14 @@ dict for {role inst} $roles {
       }
       lassign [[$driver getInst] getLocation] driver_x driver_y
       set buffer [nearest_spare sky130_fd_sc_hd__buf_8 $driver_x $driver_y]
+      if {$buffer eq "" || [distance $buffer $driver_x $driver_y] > $buffer_reach} {
+        set light [nearest_spare sky130_fd_sc_hd__buf_4 $driver_x $driver_y]
+        if {$light ne "" && ($buffer eq "" || [distance $light $driver_x $driver_y] < [distance $buffer $driver_x $driver_y])} {
+          set buffer $light
+        }
+      }
       if {$buffer eq ""} {
-        error "no free spare buf_8 is left to drive [$net getName]"
+        error "no free spare buffer is left to drive [$net getName]"
       }
       take_spare $buffer
       set index [dict size $source_buffers]
