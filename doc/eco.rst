@@ -138,31 +138,32 @@ carry the long branch from there.
 Results
 -------
 
-On the base database with spare cells (Runs, r17) the script moved two
-pins of the cone onto the clamp and removed the wires of five nets. The
-cone reads strip bit 1 only in complemented form, which the clamp takes
-from strip bit 2 itself, so one inverter is enough. Both strip copies that
-feed the majority cell needed a source buffer. Release 1.1's base (Runs,
-r15) needed both inverters and one source buffer, and release 1.0's three
-source buffers and no inverter.
+On release 1.3's base (Runs, r23) the script moved two pins of the cone
+onto the clamp and removed the wires of six nets. One inverter is enough,
+as on release 1.2's base, and three strip copies that feed the clamp needed
+a source buffer, where release 1.2's base needed two.
 
 =========================== ======================================
-Cells added                 4: ``inv_1``, ``maj3_1``, two ``buf_8``
+Cells added                 5: ``inv_1``, ``maj3_1``, three ``buf_8``
 Cells removed               0
 Cells resized               0
 Cells moved                 0
-Added and moved             4 of 200
-Fill                        24 cells taken out for the new cells;
-                            against the base 173 removed and 173 placed
+Added and moved             5 of 200
+Fill                        25 cells taken out for the new cells;
+                            against the base 217 removed and 215 placed
 Router violations           0
-Antenna violations          0, after one jumper
-Clamp paths, extracted      setup +7.85 ns, hold +0.78 ns
+Antenna violations          0
+Clamp paths, extracted      setup +7.94 ns, hold +0.84 ns
 =========================== ======================================
 
-On this base the routed netlist is equivalent to the patched RTL and,
-register by register, to the patched synthesis (17,543 points, none
-differing), and the cone check finds 4 of 17,543 points different, all
-data inputs of the window start register (Runs, r17).
+On this base the patched synthesis is equivalent to the patched RTL, and
+the routed netlist is equivalent register by register to the patched
+synthesis (17,543 points, none differing). The tree's gate cells with their
+enables tied on and the gate copies have no partner in the RTL, and the
+checker gave no answer comparing the layout with the RTL directly in four
+settings, so the proof goes through the synthesis (Runs, r23). The cone
+check finds 4 points different, all data inputs of the window start
+register.
 
 The slack figures come from the script's own reports after routing. The
 sign-off run below times the design afresh. At the die goal the logic
@@ -180,11 +181,11 @@ edge, so the bench sees the change.
 Sign-off
 --------
 
-``signoff/cfeb_eco.toml`` ended in SIGNOFF PASS with 30 checks on the base
-with spares (Runs, r18), as it did on release 1.1's base (Runs, r15) and
-release 1.0's (Runs, r11). The ``frozen`` check found ports, pins, pin
+``signoff/cfeb_eco.toml`` ended in SIGNOFF PASS with 30 checks on release
+1.3's base (Runs, r23), as it did on the bases of releases 1.2, 1.1 and 1.0
+(Runs, r18, r15 and r11). The ``frozen`` check found ports, pins, pin
 order, outline, clock tree and placement unchanged, and the goal on added
-and moved cells read 4 of 200.
+and moved cells read 5 of 200.
 
 ::
 
@@ -287,32 +288,36 @@ ECO and metal-only folders that make was given.
 Metal-only results
 ~~~~~~~~~~~~~~~~~~
 
-On the released base (Runs, r17) the clamp took four spares and changed
+On release 1.3's base (Runs, r23) the clamp took five spares and changed
 no cell.
 
 ======================= ===================================================
 Spares used             ``inv_2`` and ``maj3_1`` of ``window_1``, the
-                        ``buf_8`` of ``strip_0`` and of ``strip_1``
+                        ``buf_8`` of ``strip_0`` and of ``strip_1``, the
+                        ``buf_4`` of ``col_07_4``
 Cells added or moved    0 of 200 (none removed or resized)
-Nets rerouted           16, of which 12 changed their pins
+Nets rerouted           15
 Router violations       0
-Antenna violations      0, after one jumper and no diode
-Clamp paths, extracted  setup +7.83 ns, hold +0.80 ns
+Antenna violations      0
+Clamp paths, extracted  setup +7.75 ns, hold +0.86 ns
 Masks changed           mcon, met1, via, met2, via2, met3, via3 and met4
 ======================= ===================================================
 
-The inverter stands 44 um from the point where the all-layer revision
-places its own, which took the placement estimate of an ``inv_1``'s
-output slew over 0.5 ns, so the group's ``inv_2`` was used. The metal-only
-netlist is equivalent to the patched RTL and, register by register, to
-the patched synthesis (17,543 points, none differing). The cone check
-against the base layout compares 32,668 points and finds the same four
-different. The supply nets' special wires and vias are the same as the
-base's, and no layer below mcon differs in its merged geometry (Thulite-CFEB
-integration notes, Masks of the metal-only revision).
+The third strip copy's source buffer is a light group's ``buf_4``. The
+full groups' one free ``buf_8`` stood 300 um from that copy's driver, and
+with it the driver's net came to 2.06 ns of slew, which failed the
+sign-off's electrical check, so a free ``buf_8`` is taken only within
+75 um of the driver and a nearer ``buf_4`` otherwise. The metal-only
+netlist is proved like the all-layer one, through the patched synthesis
+(17,543 points, none differing). The cone check against the base layout
+compares 33,239 points and finds the same four different. The supply nets'
+special wires and vias are the same as the base's, and no layer below mcon
+differs in its merged geometry (Thulite-CFEB integration notes, Masks of
+the metal-only revision).
 
-``signoff/cfeb_metal.toml`` ended in SIGNOFF PASS with 30 checks (Runs,
-r18):
+``signoff/cfeb_metal.toml`` ended in SIGNOFF PASS with 30 checks on
+release 1.3's base (Runs, r23), once its electrical check passed with the
+nearer source buffer:
 
 ::
 

@@ -437,18 +437,30 @@ at ``ff``) and on a table entry changed by 0.1 ns, both seen below. A
 model of another corner is off by far more, since the insertion delay of
 ``clk`` alone averages 3.13 ns at ``ss`` and 1.72 ns at ``tt``.
 
-The check was run on the three revisions of release 1.2 (base of commit
-f78202d), after ``make handoff handoff-eco handoff-metal``:
+The check was run on the three revisions of release 1.3 (base of commit
+7e0b523), after ``make handoff handoff-eco handoff-metal``:
 
 ========== ====== ====== =============== =============== ===============
 Revision   Pins   Pin    Arcs compared   Largest         Result
                   lines  per corner      difference
                          (func, shift)
 ========== ====== ====== =============== =============== ===============
-base       261    467    1888, 2008      11.5 ps         pass
-all-layer  261    467    1888, 2008      11.5 ps         pass
-metal-only 261    467    1888, 2008      11.5 ps         pass
+base       261    467    1888, 2008      66.3 ps         fails, 4 faults
+all-layer  261    467    1888, 2008      66.4 ps         fails, 4 faults
+metal-only 261    467    1888, 2008      67.1 ps         fails, 4 faults
 ========== ====== ====== =============== =============== ===============
+
+All four faults of each revision are one arc, the hold of ``ro_ready``
+against ``clk`` at ``ss`` in both modes and at both table entries: the
+base's model gives 1.906 ns at the first entry where the timer gives
+1.840 ns, against a tolerance of 14 ps. At ``tt`` the same arc differs by
+7.3 ps and at ``ff`` no arc by more than 2.2 ps. The registers that
+``ro_ready`` reaches first (``ro_last``, ``ro_valid``, ``ro_data``) share
+one leaf under a tied gate cell at the north end of the column, like the
+ADC registers whose arcs agree. Release 1.2's views agreed within 11.5 ps
+on every arc; the cause is not found. Until it is, the
+chip should time ``ro_ready``'s hold flat from the netlist and SPEF, or
+take the model's figure, which is the larger.
 
 ``cfeb.lef`` and ``cfeb_pins.txt`` are the same byte for byte in the three
 folders. The constraint files differ only in the register that the port
