@@ -345,25 +345,25 @@ Masks of the metal-only revision
 ``make mask-list`` compares the GDS of the base and metal-only revisions
 layer by layer. A layer whose digest differs is compared by its merged
 geometry, and a layer counts as changed only where the two differ by
-area. On the released base (commit f78202d) the metal-only clamp changes
-these masks:
+area. On the released base of release 1.3 (commit 7e0b523) the metal-only
+clamp changes these masks:
 
 ======== ============= ======================== =============================
 Layer    GDS           Shapes, base and metal   Difference (merged geometry)
 ======== ============= ======================== =============================
-mcon     67/44         5,902,163 and 5,902,167  32 shapes, 0.889 um2
-met1     68/20         7,244,805 and 7,244,838  73 shapes, 98.145 um2
-via      68/44         2,314,611 and 2,314,625  94 shapes, 2.090 um2
-met2     69/20         5,049,670 and 5,049,806  93 shapes, 162.977 um2
-via2     69/44         125,174 and 125,217      93 shapes, 3.720 um2
-met3     70/20         407,264 and 407,401      79 shapes, 286.490 um2
-via3     70/44         91,519 and 91,548        65 shapes, 2.600 um2
-met4     71/20         102,436 and 102,482      33 shapes, 431.566 um2
+mcon     67/44         5,913,518 and 5,913,523  21 shapes, 0.607 um2
+met1     68/20         7,254,208 and 7,254,332  58 shapes, 111.578 um2
+via      68/44         2,283,107 and 2,283,159  90 shapes, 2.025 um2
+met2     69/20         5,027,618 and 5,027,793  75 shapes, 102.323 um2
+via2     69/44         101,934 and 101,976      66 shapes, 2.640 um2
+met3     70/20         384,840 and 384,984      55 shapes, 246.903 um2
+via3     70/44         66,806 and 66,842        44 shapes, 1.760 um2
+met4     71/20         92,406 and 92,464        22 shapes, 358.795 um2
 ======== ============= ======================== =============================
 
 Every other layer is unchanged, via4 and met5 and all layers below mcon
-included. li1 holds four more shapes, the li1 pads of the vias onto the
-four spare outputs, which lie inside the cells' pins, so its merged
+included. li1 holds five more shapes, the li1 pads of the vias onto the
+five spare outputs, which lie inside the cells' pins, so its merged
 geometry and its mask are the same. The labels and pin purposes of every
 metal are unchanged as well. The supply nets' special wires and vias are
 the same in both DEF files (``make supply-wires-check``).
@@ -435,7 +435,7 @@ these. It still fails on a derate left out (5% of an arc, about 28 ps on
 the shortest clock-to-output arc, 0.55 ns from ``reg_clk`` to ``reg_ack``
 at ``ff``) and on a table entry changed by 0.1 ns, both seen below. A
 model of another corner is off by far more, since the insertion delay of
-``clk`` alone averages 3.13 ns at ``ss`` and 1.72 ns at ``tt``.
+``clk`` alone averages 3.03 ns at ``ss`` and 1.65 ns at ``tt``.
 
 The check was run on the three revisions of release 1.3 (base of commit
 7e0b523), after ``make handoff handoff-eco handoff-metal``:

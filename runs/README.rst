@@ -57,6 +57,9 @@ r21  7e0b523   GDS on three        +0.74 to  0       +0.07 to  0 to 8 edges 0   
                placements          +0.92             +0.10
 r22  88b421a,  global route edges  not run   not run not run   12 to 3      0        not read
      7e0b523   and their causes
+r23  7e0b523,  sign-off of three   +0.976    0       +0.083    3 edges, all 0        480,082 um2
+     d176e87   revisions, PASS                                 with free
+                                                               tracks
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
@@ -85,8 +88,9 @@ Records:
 - `r20: the designed clock tree <r20_clock_tree.rst>`_
 - `r21: the same tree scripts on three placements <r21_three_placements.rst>`_
 - `r22: global route edges over the adjusted capacity <r22_global_route.rst>`_
+- `r23: sign-off of the three revisions of release 1.3 <r23_signoff_three.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, written by ``signoff run --record``. Release 1.0's figures
 are those of r10 and r11 (commit c1ffc20), release 1.1's those of r15
-(commit 7dc4d8d).
+(commit 7dc4d8d), release 1.2's those of r18 (commit 88b421a).
