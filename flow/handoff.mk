@@ -6,7 +6,7 @@ ECO_DIR ?= build/cfeb_eco
 METAL_DIR ?= build/cfeb_metal
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = func shift
-HANDOFF_INPUTS = flow/handoff.tcl scripts/handoff_sdc.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+HANDOFF_INPUTS = flow/handoff.tcl tools/timing_model.tcl scripts/handoff_sdc.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 
 define handoff_views
 	rm -rf $(1)/handoff

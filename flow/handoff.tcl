@@ -31,6 +31,8 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
   close $model_channel
   read_sdc $model_sdc
   file delete $model_sdc
+  # The router's timer settings that the sign-off's timer does not share.
+  source tools/timing_model.tcl
   set model_file $handoff_dir/cfeb_${mode}_$corner.lib
   write_timing_model -library_name cfeb_${mode}_$corner -cell_name cfeb $model_file
 
