@@ -35,7 +35,8 @@ INPUTS_cts = $(BUILD_DIR)/2_place.odb flow/cts.tcl $(FLOW_COMMON)
 SETTINGS_place = $(if $(SPARE_GRID),SPARE_GRID=$(SPARE_GRID)) $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY))
 INPUTS_groute = $(BUILD_DIR)/3_cts.odb flow/groute.tcl tools/route_messages.tcl $(FLOW_COMMON)
 INPUTS_route = $(BUILD_DIR)/4_groute.odb flow/route.tcl $(FLOW_COMMON)
-INPUTS_final = $(BUILD_DIR)/5_route.odb flow/final.tcl $(FLOW_COMMON)
+INPUTS_trim = $(BUILD_DIR)/5_route.odb flow/trim.tcl $(FLOW_COMMON)
+INPUTS_final = $(BUILD_DIR)/5_trim.odb flow/final.tcl $(FLOW_COMMON)
 INPUTS_gds = $(BUILD_DIR)/6_final.def scripts/gds_merge.py $(VIEW_FILES)
 
 # CONTENT STAMPS
@@ -77,6 +78,7 @@ $(eval $(call layout_stage,place,2_place))
 $(eval $(call layout_stage,cts,3_cts))
 $(eval $(call layout_stage,groute,4_groute))
 $(eval $(call layout_stage,route,5_route))
+$(eval $(call layout_stage,trim,5_trim))
 $(eval $(call layout_stage,final,6_final))
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final_ss_100C_1v60.spef: $(BUILD_DIR)/6_final.odb
@@ -84,7 +86,7 @@ $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final_ss_100C_1v6
 $(BUILD_DIR)/cfeb.gds: $(STAMPS)/gds.sum
 	python3 scripts/gds_merge.py $(BUILD_DIR)/6_final.def $@ 2>&1 | tee $(LOGS)/gds.log
 
-.PHONY: views synth floorplan place cts groute route final gds
+.PHONY: views synth floorplan place cts groute route trim final gds
 views: $(VIEW_FILES)
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/1_floorplan.odb
@@ -92,6 +94,7 @@ place: $(BUILD_DIR)/2_place.odb
 cts: $(BUILD_DIR)/3_cts.odb
 groute: $(BUILD_DIR)/4_groute.odb
 route: $(BUILD_DIR)/5_route.odb
+trim: $(BUILD_DIR)/5_trim.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/cfeb.gds
 

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_trim.odb
 read_libraries
 set ::clock_tree_built 1
 read_sdc $func_sdc
