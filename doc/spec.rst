@@ -444,7 +444,9 @@ feed        ``clkbuf_16`` or smaller           one net the length of a band (fro
                                                a column strip (from the crest), with its sections
 section     ``clkbuf_2`` to ``clkbuf_16``      one net of about 300 um with every position in it
 position    ``sdlclkp_4``                      one leaf
-leaf        ``clkbuf_2`` to ``clkbuf_16``      at most 25 registers within 100 um
+leaf        ``clkbuf_2`` to ``clkbuf_16``;     at most 25 registers within 100 um
+            after the trim also ``clkbuf_1``
+            and ``clkdlybuf4s15`` to ``s25``
 =========== ================================== ===================================================
 
 - The column is cut into eight strips of about 60 um and the pocket is a
@@ -490,6 +492,21 @@ leaf        ``clkbuf_2`` to ``clkbuf_16``      at most 25 registers within 100 u
   adds these offsets, measured once (Runs, r20).
 - ``reg_clk`` has a root under its own pin and a level of leaves, and is
   measured on its own (R19).
+- The global route foretells a single leaf's arrival only to within -0.075
+  to +0.115 ns of extraction, so a trim stage after routing sizes the
+  leaves again on the extracted layout (``flow/trim.tcl``). Each ``clk``
+  leaf that drives only registers takes the cell of the leaf list
+  (``clkbuf_1`` to ``clkbuf_16``, ``clkdlybuf4s15`` to ``s50``) whose
+  latest register comes nearest to a target 0.10 ns below the latest
+  register at ss, from below for a leaf before it, with its register pins
+  within 0.140 ns of slew at tt and every hold check at its registers at
+  its slack or above 0.05 ns. A wider cell takes a free gap within 25 um,
+  in its row or two rows off. The gates stay as they are: a smaller gate
+  added no delay ahead of its leaf, and a change to one reroutes its
+  section's net, which moved the latest leaf on that section by 22 ps.
+  Only the trimmed leaves' nets are routed again. A trimmed leaf whose
+  routed pins then read over 0.145 ns at tt chooses again on its new
+  wires. The stage count does not change (Runs, r24).
 
 Stage delays at ss on the base, from the tree stage's global route:
 
@@ -513,12 +530,14 @@ transition the register mean on the global route is 2.936 ns at ss, and
   registers within 0.05 ns of the ``clk`` mean at every corner.
   ``make clock-check`` measures all of these per clock on the extracted
   layout, with the stage count and the spare flops' paths.
-- The base meets the insertion delay, slew and stage targets: 3.205 ns at
-  ss and 1.162 ns at ff for ``clk``, 0.789 and 0.301 ns for ``reg_clk``,
-  0.476 ns at the slowest pin of the tree, 0.137 ns at register clock pins
-  at tt. Skew (0.357 ns at ss) and the port window (-0.088 to +0.083 ns at
-  ss, -0.053 to +0.042 ns at tt) miss ours and stand in the pending list
-  (Runs, r20).
+- The base meets the insertion delay, skew, slew and stage targets: 3.206
+  ns at ss and 1.162 ns at ff for ``clk``, 0.789 and 0.301 ns for
+  ``reg_clk``, a ``clk`` skew of 0.276 ns at ss (0.357 ns before the
+  trim), 0.476 ns at the slowest pin of the tree, 0.142 ns at register
+  clock pins at tt. The port window (-0.100 to +0.069 ns at ss, -0.059 to
+  +0.034 ns at tt) misses ours and stands in the pending list: at ss the
+  port registers' leaves span 2.95 to 3.12 ns, wider than the window at
+  any mean (Runs, r24).
 
 Spare cells
 -----------

@@ -132,6 +132,7 @@ set report [open $stage_reports/trim.rpt w]
 proc report_line {line} {
   puts $line
   puts $::report $line
+  flush $::report
 }
 report_line [format "before: %d leaves of clk registers; registers %.3f to %.3f ns at ss, mean %.3f, skew %.3f" \
   [llength $leaves] $first $last $mean [expr {$last - $first}]]
