@@ -217,20 +217,26 @@ and skew are in the results table of the README, and ``make
 handoff-check`` prints both ends of each clock's tree as the models hold
 them.
 
-Release 1.3 has a designed tree with the same structure on every build.
-On its base (flow of ``7e0b523``) the clock check gives, from the driving
+Release 1.3 has a designed tree with the same structure on every build,
+and its leaves are sized again on the routed layout (Runs, r24). On its
+base (flow of the release commit) the clock check gives, from the driving
 cell's input to the register and SRAM clock pins (ns):
 
 ============== ======== ========== ======== ========== ========
 Corner         Clock    Earliest   Mean     Latest     Skew
 ============== ======== ========== ======== ========== ========
-ss_100C_1v60   clk      2.849      3.034    3.205      0.357
-tt_025C_1v80   clk      1.554      1.647    1.767      0.213
-ff_n40C_1v95   clk      1.015      1.086    1.162      0.147
+ss_100C_1v60   clk      2.930      3.048    3.206      0.276
+tt_025C_1v80   clk      1.585      1.655    1.767      0.182
+ff_n40C_1v95   clk      1.043      1.091    1.162      0.119
 ss_100C_1v60   reg_clk  0.689      0.754    0.789      0.100
 tt_025C_1v80   reg_clk  0.382      0.422    0.444      0.061
 ff_n40C_1v95   reg_clk  0.256      0.285    0.301      0.044
 ============== ======== ========== ======== ========== ========
+
+Earliest, mean and skew are over the registers; latest is over the
+registers and SRAM clock pins. The trim raised the earliest registers and
+left the latest sink where it was (3.205 ns at ss before it, 3.206 ns
+after).
 
 The latest sink moved by 0.040 ns at ss over three placements of the same
 scripts (Runs, r21), against 1.46 ns over the trials of release 1.2's tree.
@@ -345,20 +351,20 @@ Masks of the metal-only revision
 ``make mask-list`` compares the GDS of the base and metal-only revisions
 layer by layer. A layer whose digest differs is compared by its merged
 geometry, and a layer counts as changed only where the two differ by
-area. On the released base of release 1.3 (commit 7e0b523) the metal-only
-clamp changes these masks:
+area. On the released base of release 1.3 (the release commit, after the
+leaf trim) the metal-only clamp changes these masks:
 
 ======== ============= ======================== =============================
 Layer    GDS           Shapes, base and metal   Difference (merged geometry)
 ======== ============= ======================== =============================
-mcon     67/44         5,913,518 and 5,913,523  21 shapes, 0.607 um2
-met1     68/20         7,254,208 and 7,254,332  58 shapes, 111.578 um2
-via      68/44         2,283,107 and 2,283,159  90 shapes, 2.025 um2
-met2     69/20         5,027,618 and 5,027,793  75 shapes, 102.323 um2
-via2     69/44         101,934 and 101,976      66 shapes, 2.640 um2
-met3     70/20         384,840 and 384,984      55 shapes, 246.903 um2
-via3     70/44         66,806 and 66,842        44 shapes, 1.760 um2
-met4     71/20         92,406 and 92,464        22 shapes, 358.795 um2
+mcon     67/44         5,913,518 and 5,913,523  17 shapes, 0.491 um2
+met1     68/20         7,255,252 and 7,255,354  60 shapes, 109.373 um2
+via      68/44         2,283,251 and 2,283,304  91 shapes, 2.047 um2
+met2     69/20         5,028,122 and 5,028,285  75 shapes, 96.000 um2
+via2     69/44         102,018 and 102,054      64 shapes, 2.560 um2
+met3     70/20         385,022 and 385,156      55 shapes, 236.662 um2
+via3     70/44         66,839 and 66,879        48 shapes, 1.920 um2
+met4     71/20         92,448 and 92,522        24 shapes, 383.338 um2
 ======== ============= ======================== =============================
 
 Every other layer is unchanged, via4 and met5 and all layers below mcon
@@ -428,39 +434,39 @@ other than the router's.
   ``minimum_period`` arcs are not compared.
 
 The two timers' delay calculators differ a little. On the views below the
-model and the timer differed by at most 5.8 ps on the ``func`` arcs and
-by 11.5 ps on a ``scan_out`` arc at ``ss`` (0.2% of 5.7 ns). We allow
+model and the timer differed by at most 6.3 ps on the ``func`` arcs and
+by 12.5 ps on a ``scan_out`` arc at ``ss`` (0.2% of 5.7 ns). We allow
 5 ps plus 0.5% of the timer's figure, about three times the largest of
 these. It still fails on a derate left out (5% of an arc, about 28 ps on
 the shortest clock-to-output arc, 0.55 ns from ``reg_clk`` to ``reg_ack``
 at ``ff``) and on a table entry changed by 0.1 ns, both seen below. A
 model of another corner is off by far more, since the insertion delay of
-``clk`` alone averages 3.03 ns at ``ss`` and 1.65 ns at ``tt``.
+``clk`` alone averages 3.05 ns at ``ss`` and 1.66 ns at ``tt``.
 
-The check was run on the three revisions of release 1.3 (base of commit
-7e0b523), after ``make handoff handoff-eco handoff-metal``:
+The router's timer takes the inputs of a gate that carry one signal as
+switching together, and the sign-off's timer takes them one by one. The
+models are written with the inputs taken one by one, because the first
+views of release 1.3 failed on the hold of ``ro_ready`` at ``ss`` (1.906
+ns in the model against 1.840 ns in the timer), where ``ro_ready``'s
+earliest path passes an ``o32ai_1`` whose A3 and B2 take two copies of one
+net (Runs, r24).
+
+The check was run on the three revisions of release 1.3, after ``make
+handoff handoff-eco handoff-metal``:
 
 ========== ====== ====== =============== =============== ===============
 Revision   Pins   Pin    Arcs compared   Largest         Result
                   lines  per corner      difference
                          (func, shift)
 ========== ====== ====== =============== =============== ===============
-base       261    467    1888, 2008      66.3 ps         fails, 4 faults
-all-layer  261    467    1888, 2008      66.4 ps         fails, 4 faults
-metal-only 261    467    1888, 2008      67.1 ps         fails, 4 faults
+base       261    467    1888, 2008      12.5 ps         pass
+all-layer  261    467    1888, 2008      12.5 ps         pass
+metal-only 261    467    1888, 2008      12.5 ps         pass
 ========== ====== ====== =============== =============== ===============
 
-All four faults of each revision are one arc, the hold of ``ro_ready``
-against ``clk`` at ``ss`` in both modes and at both table entries: the
-base's model gives 1.906 ns at the first entry where the timer gives
-1.840 ns, against a tolerance of 14 ps. At ``tt`` the same arc differs by
-7.3 ps and at ``ff`` no arc by more than 2.2 ps. The registers that
-``ro_ready`` reaches first (``ro_last``, ``ro_valid``, ``ro_data``) share
-one leaf under a tied gate cell at the north end of the column, like the
-ADC registers whose arcs agree. Release 1.2's views agreed within 11.5 ps
-on every arc; the cause is not found. Until it is, the
-chip should time ``ro_ready``'s hold flat from the netlist and SPEF, or
-take the model's figure, which is the larger.
+The largest difference is ``scan_out[4]``'s late rise at ``ss`` in shift
+mode. In ``func`` mode no arc differs by more than 6.3 ps at ``ss``, 2.7 ps
+at ``tt`` and 2.0 ps at ``ff``.
 
 ``cfeb.lef`` and ``cfeb_pins.txt`` are the same byte for byte in the three
 folders. The constraint files differ only in the register that the port
