@@ -1,4 +1,4 @@
-lassign $argv folder name unit expected assumption claim patch helpers depth gates
+lassign $argv folder name unit expected assumption claim patch helpers depth gates around models
 set folder [file normalize $folder]
 
 # SOURCES
@@ -24,39 +24,80 @@ if {$paired && [catch {exec patch -d $folder -p1 -i $patch_file > $folder/patch.
     exit 1
 }
 
-set unit_file ""
-foreach path $rtl_files {
+proc read_text {path} {
     set channel [open $path r]
     set text [read $channel]
     close $channel
+    return $text
+}
+
+proc write_text {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+set unit_file ""
+foreach path [expr {$around eq "" ? $rtl_files : [list $around]}] {
+    set text [read_text $path]
     if {[regexp "\\mmodule\\s+$unit\\s*\\(" $text]} {
         set unit_file $path
         set unit_text $text
     }
 }
-set channel [open $folder/rtl/[file tail $unit_file] r]
-set mutant_text [read $channel]
-close $channel
+set mutant_text [read_text [expr {$around eq "" ? "$folder/rtl/[file tail $unit_file]" : $unit_file}]]
 regsub "\\mmodule\\s+$unit\\s*\\(" $mutant_text "module ${unit}_mutant (" mutant_text
+
+# UNIT AROUND THE MUTANT
+# With a unit of its own around the patched modules, every module of a patched
+# file is renamed in the mutant, and so are their instances in the mutant's copy
+# of the unit.
+set mutant_files {}
+if {$around ne "" && $paired} {
+    foreach {match path} [regexp -all -inline -line {^\+\+\+ b/(\S+)} [read_text $patch_file]] {
+        set text [read_text $folder/$path]
+        foreach {match module} [regexp -all -inline {\mmodule\s+(\w+)\s*\(} $text] {
+            regsub -all "\\mmodule\\s+$module\\s*\\(" $text "module ${module}_mutant (" text
+            regsub -all "(^|\n)(\\s*)${module}(\\s+\\w+\\s*\\()" $mutant_text "\\1\\2${module}_mutant\\3" mutant_text
+        }
+        set renamed $folder/[file rootname [file tail $path]]_mutant.sv
+        write_text $renamed $text
+        lappend mutant_files $renamed
+    }
+}
 
 # CLOCK GATES AS ENABLES
 # With gates "enables", a register on a gated clock of the unit is clocked by
 # clk and loads only when its gate's enable is high. Both units are read this
 # way, and the scan enable is held low.
+proc enabled_gates {text} {
+    foreach {match enable gated_clock} [regexp -all -inline {\.enable\s*\(([^;]*?)\),\s*\.scan_en\s*\(scan_en\),\s*\.gclk\s*\((\w+)\)} $text] {
+        set text [string map [list "always_ff @(posedge $gated_clock) begin" "always_ff @(posedge clk) if ($enable) begin"] $text]
+    }
+    return $text
+}
+
 set original_unit_file $unit_file
 if {$gates eq "enables"} {
-    foreach role {original mutant} {
-        set text [expr {$role eq "original" ? $unit_text : $mutant_text}]
-        foreach {match enable gated_clock} [regexp -all -inline {\.enable\s*\(([^;]*?)\),\s*\.scan_en\s*\(scan_en\),\s*\.gclk\s*\((\w+)\)} $text] {
-            set text [string map [list "always_ff @(posedge $gated_clock) begin" "always_ff @(posedge clk) if ($enable) begin"] $text]
+    set original_text [enabled_gates $unit_text]
+    set mutant_text [enabled_gates $mutant_text]
+    if {$around eq ""} {
+        set unit_file $folder/${unit}_original.sv
+        write_text $unit_file $original_text
+        set rtl_files [lmap path $rtl_files {expr {$path eq $original_unit_file ? $unit_file : $path}}]
+    } else {
+        # The gated registers then sit in the modules below the unit.
+        file mkdir $folder/gates
+        foreach path [concat $rtl_files $mutant_files] {
+            set text [enabled_gates [read_text $path]]
+            if {$text ne [read_text $path]} {
+                set copy $folder/gates/[file tail $path]
+                write_text $copy $text
+                set rtl_files [lmap file $rtl_files {expr {$file eq $path ? $copy : $file}}]
+                set mutant_files [lmap file $mutant_files {expr {$file eq $path ? $copy : $file}}]
+            }
         }
-        set ${role}_text $text
     }
-    set unit_file $folder/${unit}_original.sv
-    set channel [open $unit_file w]
-    puts -nonewline $channel $original_text
-    close $channel
-    set rtl_files [lmap path $rtl_files {expr {$path eq $original_unit_file ? $unit_file : $path}}]
 }
 set channel [open $folder/${unit}_mutant.sv w]
 puts -nonewline $channel $mutant_text
@@ -141,7 +182,10 @@ close $channel
 # PROOF
 # A unit with clock gates is run with its clocks as inputs, so that the gate
 # latches and the gated registers step as they do in the chip.
-set models [lmap path [glob tb/models/sky130_fd_sc_hd__*.v] {file normalize $path}]
+set models [lmap path [concat [glob tb/models/sky130_fd_sc_hd__*.v] $models] {file normalize $path}]
+if {$around ne ""} {
+    set rtl_files [concat $rtl_files [list $around] $mutant_files]
+}
 set gated [expr {$gates ne "enables" && [regexp {\mclock_gate\M} $unit_text]}]
 set channel [open $folder/proof.sby w]
 puts $channel "\[options\]\nmode prove\nvcd_sim on\n[expr {$gated ? "multiclock on\n" : ""}]"
@@ -151,6 +195,11 @@ if {$helpers ne ""} {
     puts $channel "\[engines\]\nabc pdr\n"
 }
 puts $channel "\[script\]\nread_slang [join $rtl_files] [join $models] ${unit}_mutant.sv proof_top.sv --top proof_top"
+# A model's free words are left undriven, and are made free before prep can
+# take them as undefined.
+if {$around ne ""} {
+    puts $channel "setundef -undriven -anyseq"
+}
 puts $channel "prep -top proof_top\n"
 puts $channel "\[files\]\n$folder/${unit}_mutant.sv\n$folder/proof_top.sv"
 close $channel
