@@ -51,6 +51,18 @@ dict set proofs strip_banks_110_induction [list method induction unit strip_bank
 dict set proofs strip_banks_110_control [list method induction unit strip_banks expect fail \
     assume [format $window_range ped_start ped_start]]
 
+# The charge history is read by the copy engine, so its mutant is compared in
+# both joined. Each macro is seen from its read port, with a free word for
+# every read, and reads of one address in the same cycle get one word in both
+# units, because their write ports take the same pins.
+set history_reads [join [lmap layer {0 1 2 3 4 5} {string map [list @ $layer] \
+    {(golden.u_history.g_layer[@].u_memory.u_macro.addr1_q != mutant.u_history.g_layer[@].u_memory.u_macro.addr1_q || golden.u_history.g_layer[@].u_memory.u_macro.read_word == mutant.u_history.g_layer[@].u_memory.u_macro.read_word)}}] " && "]
+set history_entry [list around tests/cases/mutants/history_copy.sv models tests/cases/mutants/history_read_port.sv \
+    gates enables assume $history_reads helpers tests/cases/mutants/charge_history_31.helpers.sv]
+dict set proofs charge_history_31_induction [list method induction unit history_copy patch charge_history_31 {*}$history_entry depth 8]
+dict set proofs charge_history_31_control [list method induction unit history_copy patch charge_history_31_control expect fail \
+    {*}$history_entry depth 30]
+
 set channel [open design.json r]
 set design_text [read $channel]
 close $channel
@@ -187,10 +199,12 @@ foreach name $names {
     }
     set unit [dict get $proofs $name unit]
     if {[dict exists $proofs $name method]} {
-        set entry [dict merge {expect pass assume "" claim "" patch "" helpers "" depth 0 gates "" wall ""} [dict get $proofs $name]]
+        set entry [dict merge {expect pass assume "" claim "" patch "" helpers "" depth 0 gates "" wall "" around "" models ""} [dict get $proofs $name]]
         set helpers [expr {[dict get $entry helpers] eq "" ? "" : [file normalize [dict get $entry helpers]]}]
+        set around [expr {[dict get $entry around] eq "" ? "" : [file normalize [dict get $entry around]]}]
         set arguments [list $work/$name $name $unit [dict get $entry expect] [dict get $entry assume] \
-            [dict get $entry claim] [dict get $entry patch] $helpers [dict get $entry depth] [dict get $entry gates]]
+            [dict get $entry claim] [dict get $entry patch] $helpers [dict get $entry depth] [dict get $entry gates] \
+            $around [lmap path [dict get $entry models] {file normalize $path}]]
         set ::env(MUTANT_WALL) [expr {[dict get $entry wall] ne "" ? max($wall, [dict get $entry wall]) : $wall}]
         set status [catch {exec tclsh scripts/mutant_induction.tcl {*}$arguments 2>@1} result]
         set ::env(MUTANT_WALL) $wall
