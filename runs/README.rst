@@ -60,6 +60,14 @@ r22  88b421a,  global route edges  not run   not run not run   12 to 3      0   
 r23  7e0b523,  sign-off of three   +0.976    0       +0.083    3 edges, all 0        480,082 um2
      d176e87   revisions, PASS                                 with free
                                                                tracks
+r24  2e82611   GDS, leaf trim on   +0.92     0       +0.09     3 edges, all 0        not read
+               the routed base                                 with free
+                                                               tracks
+r25  2e82611,  sign-off of three   +0.976    0       +0.083    3 edges, all 0        477,651 um2
+     clean     revisions, PASS                                 with free
+     86ed750                                                   tracks
+r26  a0e2886,  mutant proof        not run   not run not run   not run      not run  not run
+     6ae0334
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
@@ -89,8 +97,12 @@ Records:
 - `r21: the same tree scripts on three placements <r21_three_placements.rst>`_
 - `r22: global route edges over the adjusted capacity <r22_global_route.rst>`_
 - `r23: sign-off of the three revisions of release 1.3 <r23_signoff_three.rst>`_
+- `r24: the clock leaf trim on the routed layout <r24_clock_trim.rst>`_
+- `r25: sign-off of the three revisions on the trimmed base <r25_signoff_three.rst>`_
+- `r26: the charge history survivor <r26_mutant_history.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, written by ``signoff run --record``. Release 1.0's figures
 are those of r10 and r11 (commit c1ffc20), release 1.1's those of r15
-(commit 7dc4d8d), release 1.2's those of r18 (commit 88b421a).
+(commit 7dc4d8d), release 1.2's those of r18 (commit 88b421a), and the first build of
+release 1.3's those of r23 (commit 921d572).

@@ -96,7 +96,11 @@ but 0.136 to 0.164 ns at tt on the register pins; group 16 (0.136 ns)
 took it and the other three stay at full size. The latest (strips 1 to 3,
 up to 3.117 ns) are at full size already. Raising the early leaves lifted
 the mean by 0.013 ns, which moved the early side of the window from
--0.088 to -0.100 ns and the late side from +0.083 to +0.069 ns.
+-0.088 to -0.100 ns and the late side from +0.083 to +0.069 ns. Each of
+the outlying leaves holds only one to three port registers among its 24
+or 25, so moving those registers' clock pins onto a neighbouring leaf
+nearer the mean, at the same stage count, could close the window. That
+was not tried.
 
 Hand-off read-back
 ------------------
