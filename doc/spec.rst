@@ -460,7 +460,8 @@ leaf        ``clkbuf_2`` to ``clkbuf_16``;     at most 25 registers within 100 u
 - A leaf carries at most 25 registers (0.043 pF of pins) within a span of
   100 um. Its slew at ss is held to 0.22 ns, which gives 0.15 ns at tt.
 - Every leaf hangs under a position, and every position is an
-  ``sdlclkp_4`` that drives only that leaf. A gate whose registers need
+  ``sdlclkp_4`` that drives only that leaf (after the trim, that leaf and
+  at most one more of split-off port registers, below). A gate whose registers need
   more than one leaf is copied, and the copy takes the original's ``CLK``
   section, ``GATE`` and ``SCE`` nets (R21). An ungated group has an
   ``sdlclkp_4`` with ``GATE`` tied high and ``SCE`` tied low by a
@@ -507,6 +508,26 @@ leaf        ``clkbuf_2`` to ``clkbuf_16``;     at most 25 registers within 100 u
   Only the trimmed leaves' nets are routed again. A trimmed leaf whose
   routed pins then read over 0.145 ns at tt chooses again on its new
   wires. The stage count does not change (Runs, r24).
+- Port budgets count from the ``clk`` mean, so in the same stage the
+  leaves of the 221 port registers take the option that brings their port
+  registers nearest the mean of all registers instead, once the other
+  leaves have chosen. A port register still more than 0.045 ns from the
+  mean at ss (0.040 ns at tt) then trades its clock pin with a register of
+  another leaf of the same gating (tied on, or the same ``GATE`` and
+  ``SCE`` nets) whose registers all lie within those bounds and read at
+  most 0.135 ns of slew at tt, within 80 um and keeping that leaf's span
+  within 100 um; the partner is the nearest
+  register of that leaf within 0.040 ns of the mean at ss (0.030 ns at
+  tt) that is neither a port register nor a spare, and the trade is taken
+  only where both registers keep their hold checks above 0.05 ns and
+  their setup checks above 0.30 ns with the shift. Both leaves keep their
+  register count. Early port registers that no leaf can receive (on
+  leaves that a smaller cell would take over the slew bound) are split
+  off onto a new leaf under their own gate, with the cell and gap that
+  bring them nearest the mean. Late ones are not split: a split adds load
+  to the gate, and under another gate the new input wire made them later
+  than foreseen (Runs, r27). After routing, port registers outside the
+  bounds move again, for at most three rounds.
 
 Stage delays at ss on the base, from the tree stage's global route:
 
@@ -530,14 +551,13 @@ transition the register mean on the global route is 2.936 ns at ss, and
   registers within 0.05 ns of the ``clk`` mean at every corner.
   ``make clock-check`` measures all of these per clock on the extracted
   layout, with the stage count and the spare flops' paths.
-- The base meets the insertion delay, skew, slew and stage targets: 3.206
-  ns at ss and 1.162 ns at ff for ``clk``, 0.789 and 0.301 ns for
-  ``reg_clk``, a ``clk`` skew of 0.276 ns at ss (0.357 ns before the
-  trim), 0.476 ns at the slowest pin of the tree, 0.142 ns at register
-  clock pins at tt. The port window (-0.100 to +0.069 ns at ss, -0.059 to
-  +0.034 ns at tt) misses ours and stands in the pending list: at ss the
-  port registers' leaves span 2.95 to 3.12 ns, wider than the window at
-  any mean (Runs, r24).
+- The base meets every one of these targets: 3.206 ns at ss and 1.162 ns
+  at ff for ``clk``, 0.789 and 0.301 ns for ``reg_clk``, a ``clk`` skew of
+  0.276 ns at ss (0.357 ns before the trim), 0.476 ns at the slowest pin
+  of the tree, 0.143 ns at register clock pins at tt, and the port
+  registers from -0.044 to +0.040 ns of the mean at ss, -0.023 to +0.019
+  ns at tt and -0.013 to +0.014 ns at ff (-0.100 to +0.069 ns at ss
+  before the port registers were matched, Runs, r24 and r27).
 
 Spare cells
 -----------

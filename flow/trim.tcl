@@ -12,9 +12,13 @@ source flow/settings.tcl
 # output nets are routed again. The clock gates stay as they are: a smaller
 # gate added no delay ahead of its leaf, and any change to one reroutes its
 # section's net, which moved the latest leaf on that section by 22 ps.
+# Leaves of port registers are matched to the mean of all registers instead,
+# and a port register that still lies outside the port window trades its
+# clock pin with a register of a nearby leaf at the mean (PORT REGISTERS).
 read_db $build_dir/5_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 set stage_reports $report_dir/trim
 file mkdir $stage_reports
 
@@ -58,41 +62,72 @@ set leaf_cells {
 
 # The arrival at a clock pin at ss, midway between early and late, so without
 # the derates, as the clock check reads it.
-proc mid_arrival {pin} {
-  with_output_to_variable text { report_arrival -scene $::setup_corner -digits 6 $pin }
+proc mid_arrival {pin {corner ""}} {
+  if {$corner eq ""} { set corner $::setup_corner }
+  with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
   if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return [expr {($early + $late) / 2}]
   }
   error "no arrival at [get_full_name $pin]"
 }
 
+# PORT REGISTERS
+# The registers that take an input port or drive an output port, found by the
+# same query as the clock check's. Port budgets count from the clk mean, and
+# the specification keeps them within 0.05 ns of it at every corner.
+set port_register_count 221
+set register_cells [dict create]
+foreach cell [all_registers -cells] {
+  if {![get_property $cell is_memory]} { dict set register_cells [get_full_name $cell] 1 }
+}
+set port_registers [dict create]
+foreach pin [concat \
+    [get_fanout -from [get_ports {adc_* fc_* ro_ready}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports {tp_* ro_data* ro_valid ro_last}] -startpoints_only -flat]] {
+  if {[get_property $pin is_port]} continue
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $register_cells $name]} { dict set port_registers $name 1 }
+}
+if {[dict size $port_registers] != $port_register_count} {
+  error "[dict size $port_registers] port registers found, $port_register_count expected"
+}
+
 # LEAVES
 # A leaf is a tree buffer whose output net reaches register clock pins alone.
+# Its entry holds the leaf, its register clock pins, their data pins and the
+# clock pins of port registers among them.
+proc leaf_entry {inst} {
+  set pins {}
+  set data_pins {}
+  set port_pins {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [sta::db_to_sta_pin $iterm]
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory] || [get_property $cell is_clock_gate] || ![get_property $pin is_clock]} {
+      return ""
+    }
+    lappend pins $pin
+    if {[dict exists $::port_registers [get_full_name $cell]]} { lappend port_pins $pin }
+    foreach data [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![get_property $data is_clock]} { lappend data_pins $data }
+    }
+  }
+  if {![llength $pins]} { return "" }
+  list $inst $pins $data_pins $port_pins
+}
 set leaves {}
 set register_arrivals {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {_leaf_\d+_buffer$} $name] || [string match reg_clk_* $name]} continue
-  set pins {}
-  set data_pins {}
-  set registers_only 1
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set sink [$iterm getInst]
-    set pin [sta::db_to_sta_pin $iterm]
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_memory] || [get_property $cell is_clock_gate] || ![get_property $pin is_clock]} {
-      set registers_only 0
-      break
-    }
-    lappend pins $pin
-    foreach data [get_pins -of_objects $cell -filter "direction == input"] {
-      if {![get_property $data is_clock]} { lappend data_pins $data }
-    }
-  }
-  if {!$registers_only || ![llength $pins]} continue
-  lappend leaves [list $inst $pins $data_pins]
-  foreach pin $pins { lappend register_arrivals [mid_arrival $pin] }
+  set leaf [leaf_entry $inst]
+  if {$leaf eq ""} continue
+  lappend leaves $leaf
+  foreach pin [lindex $leaf 1] { lappend register_arrivals [mid_arrival $pin] }
+}
+proc refresh_leaves {} {
+  set ::leaves [lmap leaf $::leaves { leaf_entry [lindex $leaf 0] }]
 }
 
 # The latest slew at a pin at tt, rising or falling.
@@ -249,14 +284,23 @@ proc take {inst option} {
     dict lappend ::row_cells $y $inst
   }
 }
+# The largest distance of a leaf's port registers from a mean at ss.
+proc port_gap {port_pins mean} {
+  set gap 0.0
+  foreach pin $port_pins { set gap [expr {max($gap, abs([mid_arrival $pin] - $mean))}] }
+  return $gap
+}
+
 # A leaf's options are judged on the parasitics of the moment. Of those within
 # the slew and hold bounds, a leaf before the target takes the latest by it,
-# one after the target the earliest. Where none is within the bounds, which
-# can only happen to a leaf that routing has taken past them, the fastest
-# option stands.
-proc choose {leaf} {
+# one after the target the earliest. A leaf of port registers, once the mean
+# is known, takes instead the option that brings its port registers nearest
+# the mean, its own cell where another comes no nearer by 1 ps. Where none is
+# within the bounds, which can only happen to a leaf that routing has taken
+# past them, the fastest option stands.
+proc choose {leaf {mean ""}} {
   global target pin_slew hold_floor leaf_cells limited
-  lassign $leaf inst pins data_pins
+  lassign $leaf inst pins data_pins port_pins
   set own [list [$inst getMaster] {*}[$inst getLocation]]
   lassign [leaf_figures $pins $data_pins] early_before late_before slew_before hold_before
   set hold_bound [expr {min($hold_before, $hold_floor)}]
@@ -264,7 +308,11 @@ proc choose {leaf} {
   set best ""
   set fastest ""
   set options [fitting $leaf_cells $inst]
-  if {[lsearch -exact $options $own] < 0} { lappend options $own }
+  if {$mean ne ""} {
+    set options [concat [list $own] [lsearch -all -inline -not -exact $options $own]]
+  } elseif {[lsearch -exact $options $own] < 0} {
+    lappend options $own
+  }
   foreach option $options {
     if {$option eq $own} {
       set figures [list $early_before $late_before $slew_before $hold_before]
@@ -273,17 +321,20 @@ proc choose {leaf} {
       set figures [leaf_figures $pins $data_pins]
     }
     lassign $figures early late slew hold
+    set gap [expr {$mean eq "" ? 0.0 : [port_gap $port_pins $mean]}]
     if {$trace} {
-      puts [format "trace %s %s at %s: %.3f ns, slew %.3f ns, hold %.3f ns" [$inst getName] \
-        [short [[lindex $option 0] getName]] [lrange $option 1 2] $late $slew $hold]
+      puts [format "trace %s %s at %s: %.3f ns, slew %.3f ns, hold %.3f ns, port gap %.3f ns" [$inst getName] \
+        [short [[lindex $option 0] getName]] [lrange $option 1 2] $late $slew $hold $gap]
     }
     if {$fastest eq "" || $late < [lindex $fastest 1]} { set fastest [list $option $late] }
-    if {$late > $target && $late > $late_before} {
+    if {$mean eq "" && $late > $target && $late > $late_before} {
       dict incr limited target
     } elseif {$slew > $pin_slew} {
       dict incr limited slew
     } elseif {$hold < $hold_bound} {
       dict incr limited hold
+    } elseif {$mean ne ""} {
+      if {$best eq "" || $gap < [lindex $best 2] - 0.001} { set best [list $option $late $gap] }
     } elseif {$best eq "" || ($late_before <= $target ? $late > [lindex $best 1] : $late < [lindex $best 1])} {
       set best [list $option $late]
     }
@@ -296,13 +347,411 @@ proc choose {leaf} {
     [short [[lindex $own 0] getName]] [short [[$inst getMaster] getName]] $late_before $late $slew $hold_before $hold
 }
 
+# PORT REGISTER MOVES
+# Where a leaf of port registers cannot bring them into the window (a full
+# size leaf that is late, or an early one that a smaller cell would take over
+# the slew bound), each port register outside the move bounds trades its
+# clock pin with a register of another leaf: one with the same clock gating
+# (ungated, or the same GATE and SCE nets), whose registers all lie within
+# the move bounds of the mean at ss and tt and whose pins have slew to spare
+# at tt, that has a register within 80 um of the port register and keeps the
+# leaf's span within the tree's 100 um. The partner is the nearest other
+# register of that leaf within the receiving bounds of the mean (the port
+# register takes about its arrival) that is neither a port register nor a
+# spare,
+# and each register's clock then moves by the difference of the two
+# arrivals: the move is taken only where every hold check at the two
+# registers' inputs and outputs stays above the hold floor, and every setup
+# check above the setup floor, with that shift taken at its worst. Both
+# leaves keep their register count and every register its stage count.
+set move_reach 80        ;# um from the port register to a register of the receiving leaf
+set leaf_span 100        ;# um, the longest side of a leaf's registers
+set receive_ss 0.040     ;# ns of the mean at ss for the partner register
+set receive_tt 0.030     ;# ns of the mean at tt for the partner register
+set receive_slew 0.135   ;# ns at tt at the receiving leaf's registers before the move
+set setup_floor 0.30     ;# ns of setup slack that a move may not go below
+
+# The gating of a leaf: its gate's GATE and SCE inputs, each a tie cell's
+# output by its pin name, or else by its net.
+proc gating {inst} {
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  set gate [$driver getInst]
+  set key {}
+  foreach name {GATE SCE} {
+    set iterm [$gate findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
+    set source [[$iterm getNet] getFirstOutput]
+    if {$source ne "NULL" && [[$source getInst] getMaster] eq [$::db findMaster $::tie_cell]} {
+      lappend key [[$source getMTerm] getName]
+    } else {
+      lappend key [[$iterm getNet] getName]
+    }
+  }
+  return $key
+}
+proc pin_place {pin} {
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+proc span_of {places} {
+  set xs [lmap place $places { lindex $place 0 }]
+  set ys [lmap place $places { lindex $place 1 }]
+  expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
+}
+proc worst_slack {pins kind} {
+  set worst 1e9
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set slack [get_property $pin slack_${kind}_$edge]
+      if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+  }
+  return $worst
+}
+# Whether a register's checks bear its clock moving by shift ns, later where
+# positive. A later clock takes from hold at its inputs and from setup on the
+# paths it launches; an earlier one the other way round.
+proc shift_bearable {cell shift} {
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![get_property $pin is_clock]} { lappend inputs $pin }
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  if {$shift > 0} {
+    set hold [expr {[worst_slack $inputs min] - $shift}]
+    set setup [expr {[worst_slack $outputs max] - $shift}]
+  } else {
+    set hold [expr {[worst_slack $outputs min] + $shift}]
+    set setup [expr {[worst_slack $inputs max] + $shift}]
+  }
+  expr {$hold >= $::hold_floor && $setup >= $::setup_floor}
+}
+proc corner_mean {corner} {
+  set sum 0.0
+  set count 0
+  foreach leaf $::leaves {
+    foreach pin [lindex $leaf 1] {
+      set sum [expr {$sum + [mid_arrival $pin $corner]}]
+      incr count
+    }
+  }
+  expr {$sum / $count}
+}
+# Moves the port registers outside bound_ss or bound_tt of the mean. Returns
+# the leaf nets that changed.
+proc move_ports {bound_ss bound_tt round} {
+  global leaves slew_corner move_reach leaf_span receive_ss receive_tt receive_slew
+  set mean_ss [corner_mean $::setup_corner]
+  set mean_tt [corner_mean $slew_corner]
+  set figures [dict create]
+  set arrival [dict create]
+  set arrival_tt [dict create]
+  foreach leaf $leaves {
+    lassign $leaf inst pins data_pins port_pins
+    set ss [lmap pin $pins { set value [mid_arrival $pin]; dict set arrival [get_full_name $pin] $value; set value }]
+    set tt [lmap pin $pins { mid_arrival $pin $slew_corner }]
+    set slew 0.0
+    foreach pin $pins { set slew [expr {max($slew, [pin_slew $pin])}] }
+    set outside {}
+    foreach pin $port_pins {
+      set index [lsearch -exact $pins $pin]
+      set off_ss [expr {[lindex $ss $index] - $mean_ss}]
+      set off_tt [expr {[lindex $tt $index] - $mean_tt}]
+      if {abs($off_ss) > $bound_ss || abs($off_tt) > $bound_tt} { lappend outside [list $pin $off_ss $off_tt] }
+    }
+    foreach pin $pins value $tt { dict set arrival_tt [get_full_name $pin] $value }
+    set receiving [expr {![llength $outside] && $slew <= $receive_slew
+      && [tcl::mathfunc::max {*}[lmap value $ss { expr {abs($value - $mean_ss)} }]] <= $bound_ss
+      && [tcl::mathfunc::max {*}[lmap value $tt { expr {abs($value - $mean_tt)} }]] <= $bound_tt}]
+    if {[info exists ::env(TRIM_TRACE)] && [string match $::env(TRIM_TRACE) [$inst getName]]} {
+      puts [format "trace %s: ss %+.3f to %+.3f, tt %+.3f to %+.3f of the means, slew %.3f ns, %d outside, gating %s" [$inst getName] \
+        [expr {[tcl::mathfunc::min {*}$ss] - $mean_ss}] [expr {[tcl::mathfunc::max {*}$ss] - $mean_ss}] \
+        [expr {[tcl::mathfunc::min {*}$tt] - $mean_tt}] [expr {[tcl::mathfunc::max {*}$tt] - $mean_tt}] $slew [llength $outside] [gating $inst]]
+    }
+    dict set figures [$inst getName] [list $leaf [gating $inst] $outside $receiving \
+      [lmap pin $pins { pin_place $pin }]]
+  }
+  set nets [dict create]
+  set taken [dict create]
+  dict for {name entry} $figures {
+    lassign $entry leaf key outside
+    set from_inst [lindex $leaf 0]
+    foreach item [lsort -real -decreasing -index 0 [lmap item $outside { list [expr {abs([lindex $item 1])}] {*}$item }]] {
+      lassign $item - pin off_ss off_tt
+      set place [pin_place $pin]
+      set from_places [lindex [dict get $figures $name] 4]
+      # Receiving leaves by the distance to their nearest register.
+      set candidates {}
+      set trace [expr {[info exists ::env(TRIM_TRACE)] && [string match $::env(TRIM_TRACE) [get_full_name [get_cells -of_objects $pin]]]}]
+      dict for {other other_entry} $figures {
+        lassign $other_entry other_leaf other_key - receiving places
+        if {$other eq $name || $key eq "" || $other_key ne $key} continue
+        set distance [tcl::mathfunc::min {*}[lmap spot $places {
+          expr {abs([lindex $spot 0] - [lindex $place 0]) + abs([lindex $spot 1] - [lindex $place 1])} }]]
+        if {$distance > $move_reach} continue
+        if {$trace} {
+          puts [format "trace %s: %s at %.1f um, receiving %d, span with it %.1f um" [get_full_name [get_cells -of_objects $pin]] \
+            $other $distance $receiving [span_of [concat $places [list $place]]]]
+        }
+        if {!$receiving} continue
+        if {[span_of [concat $places [list $place]]] > $leaf_span} continue
+        lappend candidates [list $distance $other]
+      }
+      set done 0
+      foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate - other
+        lassign [dict get $figures $other] other_leaf - - - places
+        lassign $other_leaf to_inst to_pins
+        set partners {}
+        foreach partner $to_pins spot $places {
+          set cell [get_cells -of_objects $partner]
+          if {[dict exists $::port_registers [get_full_name $cell]] || [string match spare_* [get_full_name $cell]]
+              || [dict exists $taken [get_full_name $partner]]} continue
+          lappend partners [list [expr {abs([lindex $spot 0] - [lindex $place 0]) + abs([lindex $spot 1] - [lindex $place 1])}] $partner $spot]
+        }
+        foreach partner_item [lsort -real -index 0 $partners] {
+          lassign $partner_item - partner spot
+          if {abs([dict get $arrival [get_full_name $partner]] - $mean_ss) > $receive_ss
+              || abs([dict get $arrival_tt [get_full_name $partner]] - $mean_tt) > $receive_tt} continue
+          set others [lsearch -all -inline -not -exact $from_places $place]
+          if {[span_of [concat $others [list $spot]]] > $leaf_span} continue
+          set shift [expr {[dict get $arrival [get_full_name $partner]] - [dict get $arrival [get_full_name $pin]]}]
+          if {![shift_bearable [get_cells -of_objects $pin] $shift]
+              || ![shift_bearable [get_cells -of_objects $partner] [expr {-$shift}]]} continue
+          set from_net [[$from_inst findITerm X] getNet]
+          set to_net [[$to_inst findITerm X] getNet]
+          set pin_iterm [sta::sta_to_db_pin $pin]
+          set partner_iterm [sta::sta_to_db_pin $partner]
+          $pin_iterm disconnect
+          $partner_iterm disconnect
+          $pin_iterm connect $to_net
+          $partner_iterm connect $from_net
+          dict set nets [$from_net getName] $from_net
+          dict set nets [$to_net getName] $to_net
+          dict set taken [get_full_name $partner] 1
+          dict set taken [get_full_name $pin] 1
+          # Both entries follow the trade, for the span and partners of the
+          # next port register.
+          set to_entry [dict get $figures $other]
+          set index [lsearch -exact $to_pins $partner]
+          lset to_entry 0 1 [lreplace $to_pins $index $index $pin]
+          lset to_entry 4 [lreplace $places $index $index $place]
+          dict set figures $other $to_entry
+          set from_entry [dict get $figures $name]
+          set from_pins [lindex $from_entry 0 1]
+          set index [lsearch -exact $from_pins $pin]
+          lset from_entry 0 1 [lreplace $from_pins $index $index $partner]
+          lset from_entry 4 [lreplace $from_places $index $index $spot]
+          dict set figures $name $from_entry
+          report_line [format "round %d: port register %s moved from %s to %s (%.1f um), %s the other way, clock %+.3f ns at ss" \
+            $round [get_full_name [get_cells -of_objects $pin]] [$from_inst getName] [$to_inst getName] \
+            [lindex $candidate 0] [get_full_name [get_cells -of_objects $partner]] $shift]
+          set done 1
+          break
+        }
+        if {$done} break
+      }
+      if {!$done} {
+        report_line [format "round %d: port register %s at %+.3f ns of the mean at ss and %+.3f at tt stays on %s: no receiving leaf" \
+          $round [get_full_name [get_cells -of_objects $pin]] $off_ss $off_tt $name]
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# PORT LEAF SPLITS
+# Early port registers that no leaf can receive (they are on leaves that a
+# smaller cell would take over the slew bound, and no leaf nearby is at the
+# mean) are split off onto a leaf of their own under the same gate, so they
+# stay seven cells from the port. A split adds a leaf and its wire to the
+# gate's load, which delays every leaf under the gate: a split of two late
+# port registers under their own gate came out 0.010 ns later than before,
+# where the estimate without the new wires had foreseen them at the mean. So
+# late ones are split off under the nearest gate of the same gating (tied on,
+# or the same GATE and SCE nets) within 160 um whose leaf lies before the
+# mean: of the four whose leaves come nearest the mean, the one that brings
+# them nearest it. The new leaf takes the cell of the leaf list
+# and the free gap near the registers that brings them nearest the mean, and
+# stays only where that brings them at least 5 ps nearer than they were.
+# The new wires are not yet extracted when the cell is chosen, so the leaf is
+# read again once routed.
+set split_most 8         ;# port registers that one split leaf may take
+proc register_floors_kept {cells floors} {
+  foreach cell $cells floor $floors {
+    set pins [lmap pin [get_pins -of_objects $cell] { expr {[get_property $pin is_clock] ? [continue] : $pin} }]
+    if {[worst_slack $pins min] < [lindex $floor 0] || [worst_slack $pins max] < [lindex $floor 1]} { return 0 }
+  }
+  return 1
+}
+# A new leaf under the gate of host for the given port registers, put at the
+# row nearest (x, y) in dbu; the registers' clock pins move onto it.
+proc new_leaf {host outliers x y} {
+  global block
+  regexp {^(.*)_leaf_\d+_buffer$} [$host getName] -> base
+  for {set index 1} {[$block findInst ${base}_leaf_${index}_buffer] ne "NULL" || [$block findNet ${base}_leaf_$index] ne "NULL"} {incr index} {}
+  set row_y ""
+  foreach candidate [dict keys $::row_ends] {
+    if {$row_y eq "" || abs($candidate - $y) < abs($row_y - $y)} { set row_y $candidate }
+  }
+  set new [odb::dbInst_create $block [$host getMaster] ${base}_leaf_${index}_buffer]
+  $new setOrient [dict get $::row_orients $row_y]
+  $new setLocation $x $row_y
+  $new setPlacementStatus PLACED
+  dict lappend ::row_cells $row_y $new
+  set net [odb::dbNet_create $block ${base}_leaf_$index]
+  $net setSigType CLOCK
+  [$new findITerm A] connect [[$host findITerm A] getNet]
+  [$new findITerm X] connect $net
+  foreach pin $outliers {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $new
+}
+# Takes the new leaf away and puts the registers back on their leaf.
+proc remove_leaf {new outliers inst} {
+  set net [[$new findITerm X] getNet]
+  foreach pin $outliers {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect [[$inst findITerm X] getNet]
+  }
+  set row [lindex [$new getLocation] 1]
+  dict set ::row_cells $row [lsearch -all -inline -not -exact [dict get $::row_cells $row] $new]
+  odb::dbInst_destroy $new
+  odb::dbNet_destroy $net
+}
+# The best option of a new leaf: {option gap}, or "" where none keeps the
+# bounds.
+proc best_option {new names outliers data hold_before cells floors mean_ss} {
+  set best ""
+  foreach option [fitting $names $new] {
+    take $new $option
+    lassign [leaf_figures $outliers $data] early late slew hold
+    if {$slew > $::pin_slew || $hold < min($hold_before, $::hold_floor) || ![register_floors_kept $cells $floors]} continue
+    set gap [port_gap $outliers $mean_ss]
+    if {$best eq "" || $gap < [lindex $best 1] - 0.001} { set best [list $option $gap] }
+  }
+  return $best
+}
+set split_late 0         ;# late port registers are not split off (see below)
+set split_hosts 4        ;# gates tried for late port registers, latest leaf first
+set host_reach 160       ;# um from the late port registers to such a gate
+# Late port registers take buffers alone: a delay cell behind another gate's
+# long input wire came out 0.05 ns later than foreseen without that wire.
+set late_cells {
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+}
+proc split_ports {bound_ss bound_tt round moved_nets} {
+  global block leaves slew_corner split_most leaf_cells late_cells hold_floor setup_floor dbu split_hosts
+  refresh_leaves
+  set moved [lmap net $moved_nets { $net getName }]
+  set mean_ss [corner_mean $::setup_corner]
+  set mean_tt [corner_mean $slew_corner]
+  set created {}
+  foreach leaf $leaves {
+    lassign $leaf inst pins data_pins port_pins
+    if {[[[$inst findITerm X] getNet] getName] in $moved} continue
+    set early {}
+    set late {}
+    foreach pin $port_pins {
+      set off_ss [expr {[mid_arrival $pin] - $mean_ss}]
+      set off_tt [expr {[mid_arrival $pin $slew_corner] - $mean_tt}]
+      if {$off_ss < -$bound_ss || $off_tt < -$bound_tt} { lappend early $pin }
+      if {$off_ss > $bound_ss || $off_tt > $bound_tt} { lappend late $pin }
+    }
+    # Early registers split off under their own gate, late ones under one of
+    # the gates nearby of the same gating whose leaf lies before the mean.
+    if {[llength $early]} {
+      set outliers $early
+    } elseif {[llength $late] && $::split_late} {
+      set outliers $late
+    } else {
+      continue
+    }
+    if {[llength $outliers] > $split_most || [llength $outliers] == [llength $pins]} continue
+    set data {}
+    foreach pin $outliers {
+      foreach data_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+        if {![get_property $data_pin is_clock]} { lappend data $data_pin }
+      }
+    }
+    lassign [leaf_figures $outliers $data] - - - hold_before
+    set gap_before [port_gap $outliers $mean_ss]
+    # Each register keeps its hold and setup slack, at inputs and outputs,
+    # or at least the floors.
+    set cells [lmap pin $outliers { get_cells -of_objects $pin }]
+    set floors {}
+    foreach cell $cells {
+      set cell_pins [lmap pin [get_pins -of_objects $cell] { expr {[get_property $pin is_clock] ? [continue] : $pin} }]
+      lappend floors [list [expr {min([worst_slack $cell_pins min], $hold_floor)}] \
+        [expr {min([worst_slack $cell_pins max], $setup_floor)}]]
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $outliers {
+      lassign [pin_place $pin] px py
+      set x [expr {$x + $px / [llength $outliers]}]
+      set y [expr {$y + $py / [llength $outliers]}]
+    }
+    if {[llength $early]} {
+      set hosts [list $inst]
+      set names $leaf_cells
+    } else {
+      set key [gating $inst]
+      set nearby {}
+      foreach other $leaves {
+        set other_inst [lindex $other 0]
+        if {$other_inst eq $inst || $key eq "" || [gating $other_inst] ne $key} continue
+        set gate [[[[$other_inst findITerm A] getNet] getFirstOutput] getInst]
+        lassign [$gate getLocation] gx gy
+        set distance [expr {abs($gx / double($dbu) - $x) + abs($gy / double($dbu) - $y)}]
+        if {$distance > $::host_reach} continue
+        set before [expr {$mean_ss - [tcl::mathfunc::max {*}[lmap pin [lindex $other 1] { mid_arrival $pin }]]}]
+        if {$before < 0} continue
+        lappend nearby [list $before $other_inst]
+      }
+      set hosts [lmap item [lrange [lsort -real -index 0 $nearby] 0 [expr {$split_hosts - 1}]] { lindex $item 1 }]
+      set names $late_cells
+    }
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set best ""
+    foreach host $hosts {
+      set new [new_leaf $host $outliers $x $y]
+      set option [best_option $new $names $outliers $data $hold_before $cells $floors $mean_ss]
+      remove_leaf $new $outliers $inst
+      if {$option ne "" && ($best eq "" || [lindex $option 1] < [lindex $best 2] - 0.001)} {
+        set best [list $host {*}$option]
+      }
+    }
+    if {$best eq "" || [lindex $best 2] > $gap_before - 0.005} {
+      report_line [format "round %d: %d port registers of %s not split off: no gate, cell and gap of %d brings them nearer than %.3f ns" \
+        $round [llength $outliers] [$inst getName] [llength $hosts] $gap_before]
+      continue
+    }
+    lassign $best host option gap
+    set new [new_leaf $host $outliers $x $y]
+    take $new $option
+    lappend created $new
+    report_line [format "round %d: %d port registers of %s split off onto %s (%s), %.3f -> %.3f ns from the mean at ss foreseen" \
+      $round [llength $outliers] [$inst getName] [$new getName] [short [[$new getMaster] getName]] $gap_before $gap]
+  }
+  foreach new $created { lappend leaves [leaf_entry $new] }
+  return $created
+}
+
 # ROUTING
 # Each trimmed cell stays in a row within a free gap, so the placement stays
 # legal; check_placement confirms it. Their input and output nets lose their
 # wires and are routed again.
-proc route_leaves {insts round} {
+proc route_leaves {insts nets round} {
   global block min_layer max_layer stage_reports
   set touched [dict create]
+  foreach net $nets { dict set touched [$net getName] $net }
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -326,7 +775,7 @@ proc route_leaves {insts round} {
     regexp {Number of violations = (\d+)} $line -> violations
   }
   set antenna_count [check_antennas -report_file $stage_reports/antenna.rpt]
-  report_line "round $round: [llength $insts] leaves, [dict size $touched] nets routed again, $violations violations, $antenna_count antenna violations"
+  report_line "round $round: [llength $insts] leaves resized, [llength $nets] leaf nets with moved registers, [dict size $touched] nets routed again, $violations violations, $antenna_count antenna violations"
   if {$violations > 0 || $antenna_count > 0} {
     error "the trimmed layout does not route clean"
   }
@@ -334,43 +783,107 @@ proc route_leaves {insts round} {
 
 # ROUNDS
 # The first round judges every leaf on the routed parasitics of the tree
-# stage's cells. A trimmed leaf's new wires can take its register pin slew at
-# tt past the bound (0.136 ns foreseen, 0.156 ns routed for a clkbuf_1), so
-# after each round the trimmed leaves are read on their own extraction, and
-# those over the final bound or under the hold floor choose again.
+# stage's cells, the leaves of port registers last, against the mean of all
+# registers with the others' new cells, and then moves the port registers
+# still outside the first move bounds. A trimmed leaf's new wires can take
+# its register pin slew at tt past the bound (0.136 ns foreseen, 0.156 ns
+# routed for a clkbuf_1), so after each round the trimmed leaves and those
+# that traded registers are read on their own extraction, and those over the
+# final bound or under the hold floor choose again, and port registers still
+# outside the later move bounds move again.
 set final_slew 0.145     ;# ns at tt, checked after routing
+set first_bounds {0.045 0.040}   ;# ns of the mean at ss and tt, foreseen
+set later_bounds {0.045 0.040}   ;# ns of the mean at ss and tt, routed
 set predicted [dict create]
+set moved_leaves [dict create]
 set limited [dict create]
 set round_leaves $leaves
 for {set round 1} {1} {incr round} {
   global_route -start_incremental
   set changed {}
+  set port_leaves {}
   foreach leaf $round_leaves {
-    set line [choose $leaf]
+    if {$round == 1 && [llength [lindex $leaf 3]]} {
+      lappend port_leaves $leaf
+      continue
+    }
+    set line [expr {[llength [lindex $leaf 3]] ? [choose $leaf [corner_mean $setup_corner]] : [choose $leaf]}]
     if {$line ne ""} {
       lappend changed [lindex $leaf 0]
       dict set predicted [[lindex $leaf 0] getName] $line
     }
   }
-  if {![llength $changed]} {
+  if {[llength $port_leaves]} {
+    set mean [corner_mean $setup_corner]
+    report_line [format "round %d: %d leaves of port registers matched to the mean, %.3f ns at ss" \
+      $round [llength $port_leaves] $mean]
+    foreach leaf $port_leaves {
+      set line [choose $leaf $mean]
+      if {$line ne ""} {
+        lappend changed [lindex $leaf 0]
+        dict set predicted [[lindex $leaf 0] getName] $line
+      }
+    }
+  }
+  set bounds [expr {$round == 1 ? $first_bounds : $later_bounds}]
+  set moved_nets [move_ports {*}$bounds $round]
+  foreach net $moved_nets { dict set moved_leaves [[[$net getFirstOutput] getInst] getName] 1 }
+  foreach new [split_ports {*}$bounds $round $moved_nets] {
+    lappend changed $new
+    dict set predicted [$new getName] "split off"
+    dict set moved_leaves [$new getName] 1
+  }
+  if {[llength $moved_nets] || [llength $changed]} { global_connect }
+  if {![llength $changed] && ![llength $moved_nets]} {
     global_route -end_incremental
     break
   }
-  route_leaves $changed $round
+  route_leaves $changed $moved_nets $round
   extract_all
+  refresh_leaves
   set round_leaves {}
+  set over_bounds 0
   foreach leaf $leaves {
     lassign $leaf inst pins data_pins
-    if {![dict exists $predicted [$inst getName]]} continue
+    if {![dict exists $predicted [$inst getName]] && ![dict exists $moved_leaves [$inst getName]]} continue
     lassign [leaf_figures $pins $data_pins] early late slew hold
     if {$slew > $final_slew || $hold < $hold_floor} {
       lappend round_leaves $leaf
+      incr over_bounds
       report_line [format "round %d: %s routed with slew %.3f ns at tt and hold %.3f ns" $round [$inst getName] $slew $hold]
     }
   }
-  if {![llength $round_leaves]} break
+  # Port registers outside the later bounds as routed. A trimmed or split
+  # leaf that holds them chooses again on its new wires; the others move.
+  set mean_ss [corner_mean $setup_corner]
+  set mean_tt [corner_mean $slew_corner]
+  foreach leaf $leaves {
+    lassign $leaf inst pins data_pins port_pins
+    if {$leaf in $round_leaves || ![dict exists $predicted [$inst getName]]} continue
+    foreach pin $port_pins {
+      if {abs([mid_arrival $pin] - $mean_ss) > [lindex $later_bounds 0]
+          || abs([mid_arrival $pin $slew_corner] - $mean_tt) > [lindex $later_bounds 1]} {
+        lappend round_leaves $leaf
+        report_line [format "round %d: %s routed with a port register at %+.3f ns of the mean at ss" \
+          $round [$inst getName] [expr {[mid_arrival $pin] - $mean_ss}]]
+        break
+      }
+    }
+  }
+  set outside 0
+  foreach leaf $leaves {
+    foreach pin [lindex $leaf 3] {
+      if {abs([mid_arrival $pin] - $mean_ss) > [lindex $later_bounds 0]
+          || abs([mid_arrival $pin $slew_corner] - $mean_tt) > [lindex $later_bounds 1]} {
+        incr outside
+      }
+    }
+  }
+  report_line "round $round: $outside port registers outside the later bounds as routed"
+  if {![llength $round_leaves] && !$outside} break
   if {$round == 3} {
-    error "trimmed leaves still over the bounds after three rounds"
+    if {$over_bounds} { error "trimmed leaves still over the bounds after three rounds" }
+    break
   }
 }
 set sizes [dict create]
@@ -414,6 +927,15 @@ proc clk_slack {delay corner} {
   with_output_to_variable text { report_checks -path_delay $delay -scenes $corner -format slack_only }
   if {![regexp -line {^clk\s+(-?[0-9.]+)\s*$} $text -> slack]} { error "no clk slack at $corner" }
   return $slack
+}
+foreach corner $trim_corners {
+  set corner_mean_value [corner_mean $corner]
+  set offsets {}
+  foreach leaf $leaves {
+    foreach pin [lindex $leaf 3] { lappend offsets [expr {[mid_arrival $pin $corner] - $corner_mean_value}] }
+  }
+  report_line [format "after: %d port registers from %+.3f to %+.3f ns of the mean (%.3f ns) at %s" \
+    [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $corner_mean_value $corner]
 }
 report_line [format "after: clk setup slack %s ns at %s, clk hold slack %s ns at %s and %s ns at %s" \
   [clk_slack max $setup_corner] $setup_corner [clk_slack min $hold_corner] $hold_corner [clk_slack min $setup_corner] $setup_corner]
