@@ -1,6 +1,6 @@
 # Written by scripts/base_layers.py record from the released base revision.
-base_commit f4a47cac288eb0f256b568137d9f4df74d598de7
-components 120348 da957ccf3caf3e7371bf11bc46daacb156491f5b880d2c7f4343857095d856dc
+base_commit f7dcb7d9a7e90e5e9970be9541237830dd8d9888
+components 120337 fbe71756d4aba09e64f80bcd36ecd71c88ab1b453ebe626746c80bcc54d6f3b7
 master sky130_fd_sc_hd__a2111oi_2 5 4ac1b95de3222f3b040361163cb73d656fbc72982c07d5611208ad3e2330c2b0
 master sky130_fd_sc_hd__a2111oi_4 2 03bd2a6c49f83cd51664b3b1ed20268d5263f207d0250d5675f29391cb4070f0
 master sky130_fd_sc_hd__a211o_1 10 f732c42b0025122a54732e47740e165fde724b568162ff7740521ca474c363d4
@@ -63,14 +63,14 @@ master sky130_fd_sc_hd__buf_8 18 ef528fd5a55b89fb6e9ff50d64bb39abd143705ffe151b5
 master sky130_fd_sc_hd__bufbuf_16 1 b1c1b1ce88010fcb95adeea4234a3085b9ad5f2717c3efdef638e7988764d566
 master sky130_fd_sc_hd__bufinv_8 4 6050fb234c98e54d3868346df92293c4f9993c331ee4fb3919afd9477595b62c
 master sky130_fd_sc_hd__clkbuf_1 495 6238e8cbcfc7542c5640cd7e0931153718d509a3a83669937fcf2cba61950189
-master sky130_fd_sc_hd__clkbuf_16 239 9d42c14d17310b14d53a5b3998a8f766e7a02de507642b45c7bda09a028a2155
+master sky130_fd_sc_hd__clkbuf_16 244 9f365c53b180aa2156885756e25e644b7404e1a7773469a8735361f07debfb80
 master sky130_fd_sc_hd__clkbuf_2 98 169894715a16005497003fb8f832721bc882aee7c4cd7b214d64ffd6b74c83e3
 master sky130_fd_sc_hd__clkbuf_4 411 190f70122cb43c316d25e5e016ee8ac38e30bcccf41d22e352661e8bc1a5f258
-master sky130_fd_sc_hd__clkbuf_8 184 d64d9630a22c63492812ab05abf3cdd9ae37eb166f5ae563439a7e4e16f7749e
+master sky130_fd_sc_hd__clkbuf_8 179 99fa2950e9e44565db3e2fb717b806fa1857c76dde887fc9e9948fce93061b9f
 master sky130_fd_sc_hd__clkdlybuf4s15_1 7 9c884585b6034c73cfdf1e2c8fd772342678b27b0425573e9f2f5c95990f9bdd
 master sky130_fd_sc_hd__clkdlybuf4s15_2 7 09ea34c0373413db3cb0b51d5185729f877f5f77ad3f886dc82b5d6e08779ee6
 master sky130_fd_sc_hd__clkdlybuf4s18_1 56 689cba53b6df40b749fb7f57be987ba28afa54a29de113421b0a90af298ebee8
-master sky130_fd_sc_hd__clkdlybuf4s18_2 18 a7b4c45abe9523fdb288d9c807dfb2586770c076a5b6e1a84c92a17f943fe0e1
+master sky130_fd_sc_hd__clkdlybuf4s18_2 20 6cbd01f6bdf04da7cfac2076572cf06bacb412a9a106d0b7ce8cbb8e809f53d4
 master sky130_fd_sc_hd__clkdlybuf4s25_1 1 1baf11137e45ec3f772a95e5e0f3c1dc382af69527b2eb1c8b5589dd7fba201c
 master sky130_fd_sc_hd__clkdlybuf4s25_2 3 64a86b424b6914aa86d9cc94ec41c224b899fd8d99b5c6d72a1010a2dc069307
 master sky130_fd_sc_hd__clkdlybuf4s50_1 146 2631873391171d10f980c8cbaaa3bfd9d31cc88bfbe056820c6a82bc2ce58962
@@ -82,10 +82,10 @@ master sky130_fd_sc_hd__conb_1 471 1440ead07e5b3d7d4a81d3b034a503d964e4d66ce23f9
 master sky130_fd_sc_hd__diode_2 90 34724c23533f67883d92a2872ec6037da64c722b5d1fa78070d9328b14a39542
 master sky130_fd_sc_hd__fa_1 533 cd41f6cc04d4c64e2fb1e4b0a6e0004b9540945ba1d7829b3eff04e7fae4273b
 master sky130_fd_sc_hd__fa_2 757 d307961048b6010dd18d8a5a23c13df94e435d9bf038a83bc0002610341a6929
-master sky130_fd_sc_hd__fill_1 16669 1447ed10b4cf4476e56ee7cdfc51a368dffd9abfe8d683711e1e8636a3e64d7f
-master sky130_fd_sc_hd__fill_2 14191 9477f2e96305eb7fb3172a761afba7b00f316b6f524bb9bd2d5e954889258314
-master sky130_fd_sc_hd__fill_4 11988 9118e7b2b65d6689557b0f555900411e32caaeda4f16212be8fc3b064b13c710
-master sky130_fd_sc_hd__fill_8 20943 1474f32aede4e927335d5826ab29bc931730ff1e875016523db42b5530264ce6
+master sky130_fd_sc_hd__fill_1 16664 cf76615b9911cc47cd73e50a33492f62083ae8482ae091a5fa62fe0f1cbb3bf4
+master sky130_fd_sc_hd__fill_2 14191 ffbf0b65d7445862a2d2d3a62acdbcc8de5add2dc92c8b75207b5c1f04f241fc
+master sky130_fd_sc_hd__fill_4 11986 7a1851742e01b07e1ab306ca5f61e8729abde3341d5265e029753ad027da6f67
+master sky130_fd_sc_hd__fill_8 20937 dc75486737de90090e994962ae6a8f986dde392c0c9e3052d8245cb18e7e20a9
 master sky130_fd_sc_hd__inv_1 3999 49d9046f288cdc410dbe5533d4ec5b41578e8c494eaba53b187dab39794f2d22
 master sky130_fd_sc_hd__inv_12 49 4f6efca0e9ea7d48fb6dbc29b561b49eb30dfb201bfbd96493a53cae73659a37
 master sky130_fd_sc_hd__inv_16 1 793ecb825313d6c06a663710b1d049490c58ec655acd19f98a52bb1dae4916b0
@@ -192,32 +192,32 @@ layer 22/21 2371264 184bf078d05841786a5f7779ed259e3734addf45760c17a5494bd3d9c8f9
 layer 22/22 682240 678396628079571cf4b9ef6713657b740a16e3e2ae97e4e877e85bd46bf1011a
 layer 33/42 8232640 de0aada680084b3adf9cee2d18ceffb80b3759a6e28972b7210c494607e3693c
 layer 33/43 10125440 539ac9832ee923df77be5c899bc968fb4309dc82e918c10522a3f3d4b4a06c0e
-layer 64/5 235021 02476543fb1f00a9651dd4e53e291074a099136fc84e1c1ef690ff8489d514ce
-layer 64/16 242350 7b893c83f51d2cdecf9bf367632d378b808ace0b4d9b5b181bb213b872e755c8
+layer 64/5 235004 ac26ec1918959345b99e2f37f77ff5ae6223d1e6f9595540dcaf6ea505acf386
+layer 64/16 242333 17a869ec8dcec0ae5efcba800d7b7b9b0d982eff8469337a6b1ab56ae2b0fd24
 layer 64/18 8 f9642fcf4c05c2d3099d11741952585a293585c288fec654c6371cbd65a2b545
-layer 64/20 357478 c9270b1a47a9cbda5e130349d9f508d67280473c6d09e231d89f38a4220f0eb1
-layer 64/59 235021 1e333b908ffe51e4df27c254a8d1d544e99d1e50f04a056d5cb2b3b5ee6dd53a
+layer 64/20 357467 7c96195d5059fa163323d53ac39e6facc9d666ca1c7369811ff1eef229d24299
+layer 64/59 235004 aa839e5bf4f6f26f618ed33f1a7e519c62a7f9922f5231561f176ba9edc0a84d
 layer 65/5 288 acf0a80ce8a9fbb385bbfde25c692dfeec129c004f417014a9500f59001ff8fc
-layer 65/20 1618835 25cba86f5c43ebae38a48092a5e805037d5c600ea2c7be3db42b1809c5e6aab6
+layer 65/20 1618843 9b8f1b34ab2a8ad0e795bd9f307c6ac90d4584d317b6b05da1f5d25b09e30ad3
 layer 65/44 582842 54d46bf679e77fc232f4a33350b730cb3ed72f3894a04b85d2dea6e7941d56fb
 layer 66/5 19648 1155c373bbf3cb48d1a5559171a1602c4963e276eee516d0e13d43579e686be3
 layer 66/15 942 738cca60cbcc626e9256b4d3eafed8c7d7f4eca186ffd1e1a4c0a1d430df4529
-layer 66/20 3283005 61f1d1ced0c6d060e47c97bf10a029668459c52769c08dcfa53cf876615b4d7a
-layer 66/44 8195108 71e046628eb24fef455b006af54bf6b8529efbaf520da135d9c59753e5c279a5
+layer 66/20 3283013 70d5ea2eb65cbb87be73a4b2212bd97fecc18738c98a58399f07937476be5cde
+layer 66/44 8195340 a00883a6a17d1e9127987599baf40dd09d6630894693833d59de819fff2f7557
 layer 66/83 3059712 d277d2c788cdf7d98cee483668a36c3a728975180fcd2b1e2c97c1bb8f3ab156
-layer 67/5 581264 ec77d58b4dc5a9d93ce0b41fbe555bb3e6b84daeedc6a0891fbf825cc45b363a
-layer 67/16 748435 8f4ddc7bcfe651b1515a8c55b492fbedcde93fd2d6fd253a5f62b6adfc4b0edd
-layer 67/20 6716615 5a043a3859863fb6d0fca689ee7dc58b928579dcb6ff505685e95aeb7517ebfb
+layer 67/5 581276 efecdccf53fa42da00e2d4de283b428c9f0512c23f2cc3c4526d284591079c4b
+layer 67/16 748502 2d279732c70efa18597f79ff2b3a983844b5157c4cb3f58cfb7ad6f0e34a89d8
+layer 67/20 6716597 868c2563f782d913d5b324ca2d7cf7faa18673389432934bedf14c57578ab2ae
 layer 67/48 15525 014ed28bbbe1e062326a741c72f6e1f759fee44d54cc3e22625b756486592a69
-layer 78/44 291125 51beda612af676d7ec0dbc355bfdce40ab5a8ebb5fa10409cc6fffcf3c9ff84e
+layer 78/44 291114 de46d626f93e250b84f420a26ecf4ef188650666a596a023cb7020db929fe80d
 layer 81/2 174720 b2c7240cb48bd70520c40795349705d0a6db219bcf2842b54bd4214bff58f527
-layer 81/4 392852 4fcc65225542b8bf601f6a500bb2e42ac361a814b4b9e22a8214f353c4c6f2b3
+layer 81/4 392841 1b05f2aff3870cc7ba94c92beaa4583cfadf8bcaaeece1558ee24ad899abb294
 layer 81/23 90 fcf8c0210e479896e88ce325e981d119ee0ad99c2f96d67abe8a43e8f1471024
-layer 83/44 4386448 d01d9e79e09f21157ad357784efaec1a3d96bd973dcb290841810dabd5e17d67
-layer 93/44 1064267 a43f6cea30f6a71ce703bb726554b98861d36aa3cbd00756ae284ca4c1f36d56
-layer 94/20 721979 5993e9a77c16dc3ea613e3c30be04341443b04583981c1e1d4302a8176f7168b
-layer 95/20 970863 6ad04b2e3236969f8c207d4ef225f7133369ede506ab22a8f3b70fb261300ee6
-layer 122/16 239020 f462a5cb239a8cc0ce074692983f1d09aa929af86ba88fbde7d39dba0047e7af
+layer 83/44 4386437 9d99877ea3e18f2e7b57ed6944712b46ddcdf6124f3bb13d9b2ed869a11c34ae
+layer 93/44 1064256 04616ab037bd69f8c441a497c51b8996f86469d0a766df28d91146531824f15c
+layer 94/20 721968 74ea534dc4a62aa4fd316b6ea4ae73c130e0d5e73536919b43df9602d1ab1d7d
+layer 95/20 970865 50da8d7f1606a572b16ed97fb750a3ee66aa60ca5ef7e065c9e728e806b68ee8
+layer 122/16 239003 560d523cc8b44162e58dc59c97ece8be8b3d116a5cff6cc28206d3d1907073a3
 layer 235/0 1023360 143fb03b7a3a73c732c78bb591f4e932acdb901851d21cded1cb0666a2c17eee
-layer 235/4 577341 b0491d51bf061c2c7999fb59d1a7d856a7b04d33451d2f4a8050e5ea9ab2f13d
-layer 236/0 44880 20fca46f4686f703c001722cb9bd42e7ff0679d6b8d3da6da47500178cb12ae0
+layer 235/4 577330 24b9e7c292d1104e3f0161abede7a7cd048b9688ac51571eb5eb1f788b598f18
+layer 236/0 44882 8bee08762e5a8ee9bbeb9d2efdc10a153f10a2746aeb0eff78f861655fe90b57
