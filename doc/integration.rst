@@ -218,15 +218,16 @@ handoff-check`` prints both ends of each clock's tree as the models hold
 them.
 
 Release 1.3 has a designed tree with the same structure on every build,
-and its leaves are sized again on the routed layout (Runs, r24). On its
+and its leaves are sized again on the routed layout, with the port
+registers matched to the ``clk`` mean (Runs, r24 and r27). On its
 base (flow of the release commit) the clock check gives, from the driving
 cell's input to the register and SRAM clock pins (ns):
 
 ============== ======== ========== ======== ========== ========
 Corner         Clock    Earliest   Mean     Latest     Skew
 ============== ======== ========== ======== ========== ========
-ss_100C_1v60   clk      2.930      3.048    3.206      0.276
-tt_025C_1v80   clk      1.585      1.655    1.767      0.182
+ss_100C_1v60   clk      2.930      3.049    3.206      0.276
+tt_025C_1v80   clk      1.586      1.655    1.767      0.182
 ff_n40C_1v95   clk      1.043      1.091    1.162      0.119
 ss_100C_1v60   reg_clk  0.689      0.754    0.789      0.100
 tt_025C_1v80   reg_clk  0.382      0.422    0.444      0.061
@@ -246,7 +247,9 @@ The ECO revisions keep the base's tree. The clamp adds no register, so no
 sink is added.
 
 Once ``clk`` is balanced this way, the port budgets above count from the
-same clock edge as the neighbours' registers. A block clocked early or
+same clock edge as the neighbours' registers: the 221 port registers lie
+within -0.044 to +0.040 ns of the ``clk`` mean at ss, -0.023 to +0.019 ns
+at tt and -0.013 to +0.014 ns at ff (Runs, r27). A block clocked early or
 late shifts every ``clk`` budget by the same amount.
 
 ``reg_clk`` needs no balancing. Its ports are budgeted against ``reg_clk``

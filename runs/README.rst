@@ -100,6 +100,7 @@ Records:
 - `r24: the clock leaf trim on the routed layout <r24_clock_trim.rst>`_
 - `r25: sign-off of the three revisions on the trimmed base <r25_signoff_three.rst>`_
 - `r26: the charge history survivor <r26_mutant_history.rst>`_
+- `r27: port registers matched to the clk mean in the leaf trim <r27_port_window.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, written by ``signoff run --record``. Release 1.0's figures

@@ -20,8 +20,9 @@ rewires five spares, so that only metal and via masks change.
 
 ![Spare groups over the placed base: gates green, flops red, full groups blue](doc/images/cfeb_spares.png)
 
-**Status: release 1.3, SIGNOFF PASS on all three revisions, one own clock
-target open.** On
+**Status: release 1.3, SIGNOFF PASS on all three revisions of the trimmed
+base; the port registers matched to the `clk` mean since, and the clock
+check passes on that base (r27); its sign-off runs are not recorded yet.** On
 the layout of the released base (flow of commit `2e82611`, RTL frozen at
 `38b5103`, ECO patches unchanged) the three revisions ended with SIGNOFF
 PASS in whole sign-off runs written with `--record`: `cfeb` 29 checks,
@@ -65,7 +66,7 @@ Runs are described in [runs/](runs/README.rst).
 | `clk` latest sink (own clock check) | <= 3.5 ns at ss and ff; aim 3.3 ns at ss | 3.206 ns at ss, 1.767 ns at tt, 1.162 ns at ff | r24 |
 | `reg_clk` latest sink (own clock check) | <= 3.5 ns at ss and ff | 0.789 ns at ss, 0.444 ns at tt, 0.301 ns at ff | r24 |
 | `clk` skew over its register clock pins (own clock check) | <= 0.30 ns at ss (ours) | 0.276 ns at ss (0.357 ns before the leaf trim), 0.182 ns at tt, 0.119 ns at ff | r24 |
-| Port registers about the `clk` mean (own clock check) | within 0.05 ns at every corner (ours) | **-0.100 to +0.069 ns at ss, -0.059 to +0.034 ns at tt** (pending), -0.036 to +0.022 ns at ff; the sign-off's own bar met (0.081 ns at ss, at most 0.5) | r24, r25 |
+| Port registers about the `clk` mean (own clock check) | within 0.05 ns at every corner (ours) | -0.044 to +0.040 ns at ss, -0.023 to +0.019 ns at tt, -0.013 to +0.014 ns at ff (-0.100 to +0.069 ns at ss before they were matched) | r27 |
 | Cells from the port to every `clk` register (own clock check) | all equal | 7 for all 7,500 registers and 16 SRAM pins | r24 |
 | Spare flops with a clock gate in their clock path | none | 0 of 24 | r24 |
 | Latest `clk` sink at ss over three placements | within 0.10 ns | 3.205, 3.222 and 3.245 ns (0.040 ns) | r21 |
