@@ -138,7 +138,7 @@ carry the long branch from there.
 Results
 -------
 
-On release 1.3's base (Runs, r25) the script moved two pins of the cone
+On release 1.3's base (Runs, r25 and r28) the script moved two pins of the cone
 onto the clamp and removed the wires of six nets. One inverter is enough,
 as on release 1.2's base, and three strip copies that feed the clamp needed
 a source buffer, where release 1.2's base needed two.
@@ -182,7 +182,7 @@ Sign-off
 --------
 
 ``signoff/cfeb_eco.toml`` ended in SIGNOFF PASS with 30 checks on release
-1.3's base (Runs, r25), as it did on the bases of releases 1.2, 1.1 and 1.0
+1.3's base (Runs, r25 and r28), as it did on the bases of releases 1.2, 1.1 and 1.0
 (Runs, r18, r15 and r11). The ``frozen`` check found ports, pins, pin
 order, outline, clock tree and placement unchanged, and the goal on added
 and moved cells read 5 of 200.
@@ -288,7 +288,7 @@ ECO and metal-only folders that make was given.
 Metal-only results
 ~~~~~~~~~~~~~~~~~~
 
-On release 1.3's base (Runs, r25) the clamp took five spares and changed
+On release 1.3's base (Runs, r28) the clamp took five spares and changed
 no cell.
 
 ======================= ===================================================
@@ -296,7 +296,8 @@ Spares used             ``inv_2`` and ``maj3_1`` of ``window_1``, the
                         ``buf_8`` of ``strip_0`` and of ``strip_1``, the
                         ``buf_4`` of ``col_07_4``
 Cells added or moved    0 of 200 (none removed or resized)
-Nets rerouted           14 (the router moved none that it was not asked to)
+Nets rerouted           15 (one of them moved by the router, which was not
+                        asked to route it; 14 in r25)
 Router violations       0
 Antenna violations      0
 Clamp paths, extracted  setup +7.75 ns, hold +0.86 ns
@@ -317,7 +318,8 @@ the metal-only revision).
 
 ``signoff/cfeb_metal.toml`` ended in SIGNOFF PASS with 30 checks on
 release 1.3's base (Runs, r23), once its electrical check passed with the
-nearer source buffer, and again after the leaf trim (Runs, r25):
+nearer source buffer, and again after the leaf trim and on the matched
+base (Runs, r25 and r28):
 
 ::
 
