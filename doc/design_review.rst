@@ -192,11 +192,13 @@ R17  Bands repeated at a fixed pitch put taps of   high     No net of the tree i
      taps differ by 0.40 to 0.81 ns against a               about 300 um hang on that feed, each one net
      0.30 ns skew target.                                   with every position of the section on it.
 R18  A gate counted as a stage left the stages     high     Every register is exactly seven cells from the  clock check's stage count (every ``clk``
-     under each gate to the builder: an                     port. Every gate position drives one leaf of at register 7), skew and port window at each
-     ``sdlclkp_4`` with 124 registers gets a level          most 25 registers, a gate with more registers   corner (Runs, r20)
-     more than one with 12, and the gated                   is copied, and every ungated group has the
-     registers come late of the ungated port                same gate cell with its enable tied on, so the
-     registers.                                             gate's delay is matched at every corner.
+     under each gate to the builder: an                     port. Every gate position drives one leaf of at register 7), skew and port window at
+     ``sdlclkp_4`` with 124 registers gets a level          most 25 registers (and after the trim at most   each corner (Runs, r20, r27)
+     more than one with 12, and the gated                   one more, of split-off port registers), a gate
+     registers come late of the ungated port                with more registers is copied, and every
+     registers.                                             ungated group has the same gate cell with its
+                                                            enable tied on, so the gate's delay is matched
+                                                            at every corner.
 R19  The 48 ``reg_clk`` registers listed as sinks  medium   ``reg_clk`` has a tree of its own (a root under clock check per clock: insertion delay of
      of the ``clk`` tree make one skew figure               its pin and a level of leaves), and skew and    both clocks at ss and ff, skew and port
      over two asynchronous clocks.                          the port mean are measured per clock.           window of ``clk`` alone (Runs, r20)

@@ -101,9 +101,12 @@ Records:
 - `r25: sign-off of the three revisions on the trimmed base <r25_signoff_three.rst>`_
 - `r26: the charge history survivor <r26_mutant_history.rst>`_
 - `r27: port registers matched to the clk mean in the leaf trim <r27_port_window.rst>`_
+- `r28: sign-off of the three revisions on the matched base <r28_signoff_three.rst>`_
+- `r29: the queue tail survivor <r29_mutant_queue_tail.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, written by ``signoff run --record``. Release 1.0's figures
 are those of r10 and r11 (commit c1ffc20), release 1.1's those of r15
-(commit 7dc4d8d), release 1.2's those of r18 (commit 88b421a), and the first build of
-release 1.3's those of r23 (commit 921d572).
+(commit 7dc4d8d), release 1.2's those of r18 (commit 88b421a), the first build of
+release 1.3's those of r23 (commit 921d572), and the trimmed base's those
+of r25 (commit 86ed750).

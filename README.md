@@ -20,34 +20,33 @@ rewires five spares, so that only metal and via masks change.
 
 ![Spare groups over the placed base: gates green, flops red, full groups blue](doc/images/cfeb_spares.png)
 
-**Status: release 1.3, SIGNOFF PASS on all three revisions of the trimmed
-base; the port registers matched to the `clk` mean since, and the clock
-check passes on that base (r27); its sign-off runs are not recorded yet.** On
-the layout of the released base (flow of commit `2e82611`, RTL frozen at
-`38b5103`, ECO patches unchanged) the three revisions ended with SIGNOFF
-PASS in whole sign-off runs written with `--record`: `cfeb` 29 checks,
-`cfeb-eco` 30 and `cfeb-metal` 30. `signoff run --release` then passed on
-all three on the same layout, 30, 31 and 31 checks with the record compared
-(r25). `make signoff` on a clean checkout of commit `86ed750` rebuilt
-the base and both ECO revisions (every final DEF byte-identical to the
-working copy's) and ended with SIGNOFF PASS for `cfeb` (29 checks),
-`cfeb-eco` (30) and `cfeb-metal` (30), with every own check passed except
-the clock check: floorplan with spares, base record, mutant proofs, both
-scan shifts, four-state run, feed points, both ECO proofs, metal cone,
-supply wiring and mask list (80.7 minutes, r25). The lock check was not
-applicable in that clone, which has no lock folder beside it. The clock
-check ends OPEN, not
-pass, because one of our own clock targets is missed and stands in
-`signoff/pending` with its figures: the port registers' window about the
-`clk` mean (0.100 ns at ss and 0.059 ns at tt against 0.05 ns). The skew
-target, missed in the first build of this release, is now met by a leaf
-trim on the routed layout (0.276 ns at ss, r24), and the hand-off views
-read back within tolerance. The figures below come from those runs and
-from the own checks on the same layout. Timing is flat, because the design
-is one level. Release 1.2 (commit `88b421a`, runs r16 to r18), release 1.1
-(commit `7dc4d8d`, runs r13 to r15) and release 1.0 (commit `c1ffc20`,
-runs r10 and r11) remain buildable from their commits, and so does the
-first build of release 1.3 (commit `921d572`, runs r19 to r23).
+**Status: release 1.3, SIGNOFF PASS on all three revisions, every own
+check passed.** On the layout of the released base (flow of commit
+`f7dcb7d`, RTL frozen at `38b5103`, ECO patches unchanged) the three
+revisions ended with SIGNOFF PASS in whole sign-off runs written with
+`--record`: `cfeb` 29 checks, `cfeb-eco` 30 and `cfeb-metal` 30.
+`signoff run --release` then passed on all three on the same layout,
+30, 31 and 31 checks with the record compared (r28). `make signoff` on a clean
+checkout of commit `fc3077b` rebuilt the base and both ECO revisions
+(every final DEF byte-identical to the working copy's) and ended with
+SIGNOFF PASS for `cfeb` (29 checks), `cfeb-eco` (30) and `cfeb-metal`
+(30), with every own check passed: floorplan with spares, base record,
+mutant proofs, clock check, both scan shifts, four-state run, feed
+points, both ECO proofs, metal cone, supply wiring and mask list (72.4
+minutes, r28). The lock check was not applicable in that clone, which
+has no lock folder beside it. The clock check now meets all of our own
+clock targets: the skew by a leaf trim on the routed layout (0.276 ns at
+ss, r24), and the port registers' window about the `clk` mean by matching
+their leaves, trading clock pins with registers of leaves at the mean and
+splitting early ones off onto leaves of their own (within 0.044 ns at
+ss, r27). The hand-off views read back within tolerance. The figures
+below come from those runs and from the own checks on the same layout.
+Timing is flat, because the design is one level. Release 1.2 (commit
+`88b421a`, runs r16 to r18), release 1.1 (commit `7dc4d8d`, runs r13 to
+r15) and release 1.0 (commit `c1ffc20`, runs r10 and r11) remain
+buildable from their commits, and so do the first build of release 1.3
+(commit `921d572`, runs r19 to r23) and its trimmed base (commit
+`86ed750`, runs r24 and r25).
 
 ## Targets and results
 
@@ -55,39 +54,39 @@ Runs are described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off of `cfeb`, `cfeb-eco`, `cfeb-metal` | SIGNOFF PASS | SIGNOFF PASS, 29, 30 and 30 checks; `--release` 30, 31 and 31 | r25 |
-| Die area | <= 2,940,000 um2 | 2029.06 x 1447.04 um, 2,936,131 um2 | r25 |
-| Core | | 2008.82 x 1425.28 um, 2,863,131 um2 | r25 |
+| Sign-off of `cfeb`, `cfeb-eco`, `cfeb-metal` | SIGNOFF PASS | SIGNOFF PASS, 29, 30 and 30 checks; `--release` 30, 31 and 31 | r28 |
+| Die area | <= 2,940,000 um2 | 2029.06 x 1447.04 um, 2,936,131 um2 | r28 |
+| Core | | 2008.82 x 1425.28 um, 2,863,131 um2 | r28 |
 | Start utilization by the specification's definition | 46% (own check: within two points) | 47.0% without spares, 47.7% with them | r20 |
 | Spare cells | about 6,000 um2 | 82 groups, 930 cells (24 scan flops), 5,690 um2 | r20 |
 | Global route before detailed routing, edges over the adjusted capacity | none (aim) | 3, all with free tracks (release 1.2: 12); 0 violations after detailed routing | r22 |
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.2 ns uncertainty, 12.475 ns | slack >= 0 | base +0.976 ns func, +22.02 ns shift; all-layer +0.978 ns; metal-only +0.983 ns; TNS 0 | r25 |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.083 ns on all three | r25 |
-| `clk` latest sink (own clock check) | <= 3.5 ns at ss and ff; aim 3.3 ns at ss | 3.206 ns at ss, 1.767 ns at tt, 1.162 ns at ff | r24 |
-| `reg_clk` latest sink (own clock check) | <= 3.5 ns at ss and ff | 0.789 ns at ss, 0.444 ns at tt, 0.301 ns at ff | r24 |
-| `clk` skew over its register clock pins (own clock check) | <= 0.30 ns at ss (ours) | 0.276 ns at ss (0.357 ns before the leaf trim), 0.182 ns at tt, 0.119 ns at ff | r24 |
-| Port registers about the `clk` mean (own clock check) | within 0.05 ns at every corner (ours) | -0.044 to +0.040 ns at ss, -0.023 to +0.019 ns at tt, -0.013 to +0.014 ns at ff (-0.100 to +0.069 ns at ss before they were matched) | r27 |
-| Cells from the port to every `clk` register (own clock check) | all equal | 7 for all 7,500 registers and 16 SRAM pins | r24 |
-| Spare flops with a clock gate in their clock path | none | 0 of 24 | r24 |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.2 ns uncertainty, 12.475 ns | slack >= 0 | base +0.976 ns func; all-layer +0.981 ns; metal-only +0.984 ns; TNS 0 | r28 |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.083 ns on all three | r28 |
+| `clk` latest sink (own clock check) | <= 3.5 ns at ss and ff; aim 3.3 ns at ss | 3.206 ns at ss, 1.767 ns at tt, 1.162 ns at ff | r27 |
+| `reg_clk` latest sink (own clock check) | <= 3.5 ns at ss and ff | 0.789 ns at ss, 0.444 ns at tt, 0.301 ns at ff | r27 |
+| `clk` skew over its register clock pins (own clock check) | <= 0.30 ns at ss (ours) | 0.276 ns at ss (0.357 ns before the leaf trim), 0.182 ns at tt, 0.119 ns at ff | r24, r27 |
+| Port registers about the `clk` mean (own clock check) | within 0.05 ns at every corner (ours) | -0.044 to +0.040 ns at ss, -0.023 to +0.019 ns at tt, -0.013 to +0.014 ns at ff (-0.100 to +0.069 ns at ss before they were matched); the sign-off's own bar met (0.043 ns at ss, at most 0.5) | r27, r28 |
+| Cells from the port to every `clk` register (own clock check) | all equal | 7 for all 7,500 registers and 16 SRAM pins | r27 |
+| Spare flops with a clock gate in their clock path | none | 0 of 24 | r27 |
 | Latest `clk` sink at ss over three placements | within 0.10 ns | 3.205, 3.222 and 3.245 ns (0.040 ns) | r21 |
-| Clock slew at any pin of the tree (own clock check) | <= 0.50 ns at every corner and mode | 0.476 ns at ss, 0.307 ns at tt, 0.217 ns at ff | r24 |
-| Clock slew at register clock pins (own clock check) | <= 0.150 ns at tt | 0.142 ns | r24 |
-| Clock slew at register clock pins, sign-off | <= 150 ps at tt | 136.3 ps | r25 |
-| Tree cells, clock power, hold buffers against release 1.2 | reported | 661 buffers, 329 tied gate cells, 186 gate copies against 928 buffers; clock power 15.76 against 13.04 mW at tt (*estimate*; 16.78 mW before the trim), sequential power 21.65 against 21.69 mW; 26 against 54 hold buffers; hold at ff +0.083 against +0.074 ns | r20, r24, r25 |
-| Trigger latency from the last input word | <= 14 cycles | 10 cycles | r25 (bench) |
-| Capture of one pretrigger | <= 64 cycles | 55 cycles | r25 (bench) |
-| Readout, header to header | <= 128 cycles | 100 cycles | r25 (bench) |
-| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.28% (*estimate*) | r25 |
-| Power on the workload, tt | none | 116.7 mW, of which 67.4 mW in the macros (*estimate*) | r25 |
-| Cells | 58,000 planned in the locked limits, twice the specification's 29,000 | 29,984 synthesized; 477,651 um2 of cells placed | r25 |
-| DRC and LVS | clean | 0 DRC markers, 188 of 188 LVS items, on every revision | r25 |
-| Line and branch coverage | >= 90% | 100% and 100% (ECO revisions 100% and 99.7%) | r25 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; of the 7 survivors 6 are proved equal at their ports (2 in r12, 3 in r19, 1 in r26) and 1 is unexamined | r25, r19, r26 |
-| All-layer ECO cells added and moved | <= 200 | 5 added (`inv_1`, `maj3_1`, three source buffers), 0 moved, removed or resized | r25 |
-| Metal-only ECO cells added and moved | <= 200 (0 expected) | 0; spares used 5, 14 nets rerouted | r25 |
-| Metal-only masks | layers below mcon unchanged | 8 masks change (mcon, met1, via, met2, via2, met3, via3, met4); every layer below mcon, via4 and met5 unchanged; supply wiring unchanged | r25 |
-| Released base record | rebuilt base equal to the record | pass on the base of `f4a47ca` (120,348 components, 36 layers) | r25 |
-| Hand-off views read back (`make handoff-check handoff-check-eco handoff-check-metal`) | pass | pass on all three revisions, largest difference 12.5 ps (tolerance 5 ps plus 0.5%) | r24, r25 |
+| Clock slew at any pin of the tree (own clock check) | <= 0.50 ns at every corner and mode | 0.476 ns at ss, 0.307 ns at tt, 0.217 ns at ff | r27 |
+| Clock slew at register clock pins (own clock check) | <= 0.150 ns at tt | 0.143 ns | r27 |
+| Clock slew at register clock pins, sign-off | <= 150 ps at tt | 139.9 ps | r28 |
+| Tree cells, clock power, hold buffers against release 1.2 | reported | 661 buffers, 329 tied gate cells, 186 gate copies against 928 buffers; clock power 15.85 against 13.04 mW at tt (*estimate*; 16.78 mW before the trim), sequential power 21.65 against 21.69 mW; 26 against 54 hold buffers; hold at ff +0.083 against +0.074 ns | r20, r24, r28 |
+| Trigger latency from the last input word | <= 14 cycles | 10 cycles | r28 (bench) |
+| Capture of one pretrigger | <= 64 cycles | 55 cycles | r28 (bench) |
+| Readout, header to header | <= 128 cycles | 100 cycles | r28 (bench) |
+| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.28% (*estimate*) | r28 |
+| Power on the workload, tt | none | 116.8 mW, of which 67.4 mW in the macros (*estimate*) | r28 |
+| Cells | 58,000 planned in the locked limits, twice the specification's 29,000 | 29,984 synthesized; 477,727 um2 of cells placed | r28 |
+| DRC and LVS | clean | 0 DRC markers, 188 of 188 LVS items, on every revision | r28 |
+| Line and branch coverage | >= 90% | 100% and 100% (ECO revisions 100% and 99.7%) | r28 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; of the 7 survivors 6 are proved equal at their ports (2 in r12, 3 in r19, 1 in r26) and 1 is unexamined (r29) | r28, r19, r26, r29 |
+| All-layer ECO cells added and moved | <= 200 | 5 added (`inv_1`, `maj3_1`, three source buffers), 0 moved, removed or resized | r28 |
+| Metal-only ECO cells added and moved | <= 200 (0 expected) | 0; spares used 5, 15 nets rerouted | r28 |
+| Metal-only masks | layers below mcon unchanged | 8 masks change (mcon, met1, via, met2, via2, met3, via3, met4); every layer below mcon, via4 and met5 unchanged; supply wiring unchanged | r28 |
+| Released base record | rebuilt base equal to the record | pass on the base of `f7dcb7d` (120,337 components, 36 layers) | r28 |
+| Hand-off views read back (`make handoff-check handoff-check-eco handoff-check-metal`) | pass | pass on all three revisions, largest difference 12.5 ps (tolerance 5 ps plus 0.5%) | r28 |
 
 Figures marked *estimate* rest on the SRAMs' typical-only timing views,
 which carry a 10% derate at every corner.
@@ -115,6 +114,15 @@ Closed:
   It trimmed 283 of 564 leaves and took the skew from 0.357 to 0.276 ns
   at ss, under our 0.30 ns, and the clock power from 16.78 to 15.76 mW at
   tt (r24, r25).
+- The 221 port registers lie within -0.044 to +0.040 ns of the `clk`
+  mean at ss, -0.023 to +0.019 ns at tt and -0.013 to +0.014 ns at ff,
+  against our 0.05 ns. In the trim stage their leaves take the cell
+  nearest the mean, 18 outlying port registers trade clock pins with a
+  register of a leaf at the mean (same gating, same register counts), and
+  four early ones are split off onto two leaves of their own under their
+  own gates, still seven cells from the port (doc/spec.rst, Clock tree;
+  r27). Splits of late port registers were tried and came out later than
+  foreseen, so they are not made.
 - The hand-off views of all three revisions read back within tolerance.
   The one arc that failed, the hold of `ro_ready` at ss, came from the
   router's timer taking two inputs of one gate, which carry copies of one
@@ -133,32 +141,30 @@ Closed:
   keeps its own at its commit. Both ECO revisions are reapplied on the new
   base with the same patches. The all-layer revision adds five cells, the
   metal-only one uses five spares and changes no cell, and both are proved
-  equal to the patched RTL through the patched synthesis (r23, r25).
+  equal to the patched RTL through the patched synthesis (r23, r25, r28).
 - Design review rows R17 to R21 are each covered by the check or run that
   doc/design_review.rst names.
 
 Open, and known weaknesses:
 
-- The port registers lie -0.100 to +0.069 ns about the `clk` mean at ss
-  and -0.059 to +0.034 ns at tt against our 0.05 ns. At ss their leaves
-  span 2.95 to 3.12 ns, wider than the window at any mean: the earliest
-  three (strip 7, 24 or 25 registers each) would take their pins over the
-  slew bound at tt on a smaller cell, and the latest are at full size
-  (r24). The item stands in `signoff/pending`. The sign-off's own port bar
-  is met.
 - The designed tree still draws more clock power than release 1.2's
-  builder tree (15.76 against 13.04 mW at tt) and more cell area
-  (477,651 against 452,971 um2), mostly in the tied gate cells (r20, r25).
+  builder tree (15.85 against 13.04 mW at tt) and more cell area
+  (477,727 against 452,971 um2), mostly in the tied gate cells (r20, r28).
 - On the other spare grid of r21 one tree pin came to 0.506 ns at ss, over
   the 0.50 ns limit; the base is within it. A placement change must still
   pass `make clock-check`. The three placements of r21 were built before
-  the trim stage existed, and the trim has been run on the base alone.
+  the trim stage existed, and the trim, with its port register trades and
+  splits, has been run on the base alone.
 - The global route still ends with 3 edges over the adjusted capacity on
   the base, all with free tracks, at channel 2-3's east end, which gave up
   three rows of strip (r22).
 - One mutant stays unexamined: `queue_manager.sv:311`, whose case needs
   the crossing counter, slot table, copy engine and formatter together,
-  and which the slot protocol models do not cover (r19).
+  and which the slot protocol models do not cover (r19). No bench
+  sequence that the specification allows was found to kill it, a miter
+  at the queue manager's ports fails on inputs its neighbours never give,
+  and a miter with stand-ins for the neighbours gave no answer and would
+  rest on an unproved ordering claim (r29).
 - The spare tie nets are routed by the router, partly on met2.
 - The power, IR and SRAM timing figures rest on the SRAMs' typical-only
   views and are estimates.
