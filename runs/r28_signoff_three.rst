@@ -101,6 +101,9 @@ Hand-off views
 working copy passed, with the same largest difference as in r25 (12.5 ps,
 ``scan_out[4]``, late rise, ss, shift mode; 6.3 ps in ``func`` mode).
 
+The CI command (``.ci/run``) passed on a clean clone of ``f19eab5`` in
+262 s.
+
 Not checked here
 ----------------
 
