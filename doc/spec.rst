@@ -696,6 +696,263 @@ the groups differ from the spare table, when a spare flop stands outside
 the logic column, or when a gate input is off its group's tie net or a
 gate output is connected or a gate is not dont_touch.
 
+Power consumption
+-----------------
+
+On release 1.3 the block draws 116.8 mW at tt on the bench workload of
+14,420 cycles (sign-off run r28). The figure is an estimate, because the
+SRAMs have typical views only. The macros take 67.4 mW and the logic
+49.4 mW. The macros are left as they are, so the logic is where power can
+be recovered.
+
+============================================ ======= =========
+Component at tt (run r28)                    Cells   Power mW
+============================================ ======= =========
+clock trunk, root to sections                82      3.30
+gate positions (``sdlclkp_4``)               580     3.64
+leaves                                       593     8.91
+registers                                    7,548   21.65
+combinational logic                          34,743  11.89
+SRAM macros                                  8       67.42
+total                                                116.81
+============================================ ======= =========
+
+Clock tree and registers take 37.5 mW together. The macro figure is that
+of the sign-off report, while the macro instances of its power table add
+up to 27.4 mW.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+We split the sign-off power table by unit. Registers belong to the unit
+that their name gives. Positions and leaves go with the registers they
+clock, and a combinational cell with the unit that most of its loads
+belong to. Cells of the tree above the positions are counted once, as
+the trunk.
+
+==================================== ========= ======== ========== =========== ========
+Unit                                 Registers Clocked  Registers  Positions   Logic
+                                               every    mW         and leaves  mW
+                                               cycle               mW
+==================================== ========= ======== ========== =========== ========
+Input packer                         1,433     1,433    5.26       2.35        3.24
+Hit finder                           1,010     1,010    3.48       1.98        0.70
+Pattern finder                       805       805      2.61       1.38        0.09
+Pretrigger                           593       593      1.98       0.94        0.34
+Queue manager and copy engine        676       552      2.37       1.69        1.57
+Read slices and history wrappers     996       252      2.06       1.97        0.91
+Pedestal and threshold banks         708       60       0.21       0.28        0.26
+Formatter                            1,003     327      2.61       1.16        2.07
+Register file and port               215       173      0.68       0.31        0.01
+Other (see below)                    85        79       0.32       0.17        0.12
+Spare flops                          24        24       0.08       0.06        0.01
+SRAM clock pins and input buffers                                  0.28        2.51
+Clock trunk                                                        3.30
+Fill, taps and spare gates                                                     0.07
+Total                                7,548     5,308    21.65      15.85       11.89
+==================================== ========= ======== ========== =========== ========
+
+The counts are those of the synthesis register list of release 1.3. The
+RTL of the queue manager holds 36 more registers (``older``) and that of
+the register port 8 more (write data bits 12 to 15), which synthesis
+removes as unused. The other registers are the event buffer wrappers'
+66, the trigger unit's 7 stage strobes, the core reset synchronizer and
+the register port's synchronizers. A register counts as clocked every
+cycle when its leaf hangs under a position with ``GATE`` tied on.
+
+Clock cost of a register
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most register power is spent at the clock pin. A register whose output
+never toggled on the workload spends only its clock power, and a register
+behind a gate that stayed closed spends nothing.
+
+=================================================== ========== ===========
+Figure at tt (run r28)                              Count      Power
+=================================================== ========== ===========
+``sdfxtp_1`` clocked every cycle, output quiet      87         3.19 uW
+``sdfrtp_1`` clocked every cycle, output quiet      113        3.78 uW
+``sdfxtp_1`` clocked every cycle, all               3,698      3.32 uW
+hit finder ``charge``, new data once a sample       576        3.31 uW
+bank register behind a closed gate                  648        0.001 uW
+leaf per register, tied-on positions                5,308      1.43 uW
+leaf per added register (slope over ``clkbuf_16``)  157 leaves 0.84 uW
+leaf per added register (slope over ``clkbuf_4``)   50 leaves  0.58 uW
+tied-on ``sdlclkp_4`` position                      329        8.13 uW
+closed ``sdlclkp_4`` position (bank gates)          104        2.19 uW
+=================================================== ========== ===========
+
+So a register clocked every cycle costs 3.19 uW at its pin (3.78 uW with
+an asynchronous reset), 1.43 uW of leaf and 0.35 uW of position
+(5.94 uW over 16.9 registers a leaf). The design review used 3.25 and
+1.6 uW. Data that changes once a sample adds only about 0.1 uW to the
+register.
+
+Register groups and their enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 clocks a group of registers only in the cycles in which its
+next value can differ from its present value. Each group has its own
+``clock_gate`` on the positions that its registers take over. Below,
+stage k of the trigger pipeline loads at the k-th edge after the packer
+loads the sample, ``stage_valid[n]`` is ``sample_valid`` delayed by n
+cycles, and an enable is sampled for the coming edge.
+
+- Each group's enable is derived from its own next-state function. It is
+  on in every cycle after any register, strobe or setting that the group
+  reads has changed.
+- A qualified stage (candidates, pairs, quads) returns to zero one cycle
+  after it loaded, so its enable covers that cycle too.
+- A bank write is carried down every later stage at that stage's own
+  depth, not only to the stage that reads the bank. A pedestal write
+  reaches the charge one cycle later, the sums and half-strips two,
+  the strip charges and layer counts three, and so on to the pattern
+  finder's last stage at seven.
+- Every group that release 1.3 clocked every cycle also loads while the
+  core reset is asserted and in the first cycle after its release. Its
+  enable flop is set by the reset, so the gate is open then.
+- A group converted from a hold multiplexer keeps exactly its release
+  1.3 load condition, which holds it through a reset.
+- Every enable is a flop, or an OR of at most two flops, and never a long
+  decode.
+
+Load rates are those of the workload, where a sample arrives every four
+cycles and writes, clears and events are about zero (106 events in
+14,420 cycles, 0.007 a cycle). Reset and write loads are left out of the
+rates.
+
+============== ============================= ===== ========================================= =======
+Unit           Group (stage)                 Regs  Enable                                    Load
+                                                                                             rate
+============== ============================= ===== ========================================= =======
+Input packer   ``word_store``, per layer and 432   word k of a sample arrives, registered    1/4
+               word (18 gates)                     from ``adc_frame`` one cycle early
+Input packer   ``sample_data``, per layer    576   word 3 arrives, registered per layer      1/4
+Input packer   ``history_wdata``, per layer  192   words 1 to 3 arrive                       3/4
+Hit finder     ``charge`` (1)                576   ``sample_valid``, or a pedestal write     1/4
+                                                   in the cycle before
+Hit finder     ``lower_sum``, ``upper_sum``  224   stage 2 flop (stage 1 enable delayed)     1/4
+               (2)
+Hit finder     ``halfstrip_q`` (2)           90    stage 2 flop, or a threshold write in     1/4
+                                                   the cycle before
+Hit finder     ``strip_charge`` (3)          120   stage 3 flop                              1/4
+Pattern finder layer counts (3)              426   stage 3 flop                              1/4
+Pattern finder group quality and offset (4)  208   stage 4 flop                              1/4
+Pattern finder best shape per key (5)        112   stage 5 flop                              1/4
+Pattern finder quarters (6)                  36    stage 6 flop                              1/4
+Pattern finder best pattern (7)              11    stage 7 flop                              1/4
+Pretrigger     ``falling``                   8     stage 3 enable or ``decide``              1/2
+Pretrigger     ``strip_peak`` (4)            8     stage 4 flop                              1/4
+Pretrigger     ``near`` (6)                  24    stage 6 flop                              1/4
+Pretrigger     held charge, peak and near    152   ``decide``, registered                    1/4
+Pretrigger     ``candidate_q``,              152   ``decide`` or the cycle after             1/2
+               ``entry_charge``,
+               ``entry_quality``
+Pretrigger     pair stage, ``others_pair``   79    ``stage_valid[6]`` or ``[7]``, registered 1/2
+Pretrigger     quad stage, ``others_quad``   43    ``stage_valid[7]`` or ``[8]``, registered 1/2
+Pretrigger     ``ring``, ``bx`` new and held 38    ``sample_hold``, registered               1/4
+Pretrigger     ``ring``, ``bx`` peak         19    ``peak_advance``, registered              1/4
+Register file  event counters                64    event or clear                            0.007
+Register file  ``drop_count``                16    drop, lost count or clear                 0
+Register file  settings                      19    write decode                              0
+Register file  ``capture_last``,             14    capture end or clear                      0.007
+               ``capture_max``
+============== ============================= ===== ========================================= =======
+
+The hit finder's stage flops also carry the pedestal and threshold
+writes at the depths above. ``decide`` is ``stage_valid[6]``,
+``sample_hold`` is ``stage_valid[3]`` and ``peak_advance`` is
+``stage_valid[7]``, so the pretrigger's hold multiplexers already loaded
+once a sample. The ungated remainder is ``adc_word`` (144) and the
+packer's 89 reset registers, the ``tp_*`` and ``pt_*`` port registers,
+``falling_held``, ``counted`` and ``gap``, the queue manager, the
+formatter's ungated registers, the register port and the banks' pedestal
+window.
+
+Smallest group worth a gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A group that takes over positions already in the tree costs nothing new.
+A group that needs a position of its own pays an ``sdlclkp_4`` whose
+clock pin toggles every cycle (2.19 uW closed) and, at its load rate r,
+the gated clock (5.94 uW) and the fixed part of a small leaf (about
+4 uW, from the intercept over ``clkdlybuf4s18_1`` leaves). Each register
+moved onto it from an every-cycle leaf saves (1 - r) times its pin and
+its marginal leaf load (about 0.75 uW, between the two slopes above),
+3.19 + 0.75 uW.
+
+=========== ============== ================= ===================
+Load rate   Position costs Saving a register Smallest group
+=========== ============== ================= ===================
+0           2.19 uW        3.94 uW           1 register
+1/4         4.68 uW        2.96 uW           2 registers
+1/2         7.16 uW        1.97 uW           4 registers
+3/4         9.65 uW        0.99 uW           10 registers
+=========== ============== ================= ===================
+
+The review's estimate of about three registers lies within this range.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate's clock leads its registers by the gate and leaf stages, about
+0.64 ns at ss (0.365 and 0.279 ns). An enable flop is clocked with the
+registers, so its path to ``GATE`` has the period less that lead, the
+setup uncertainty and the gate's setup. The ``GATE`` setup of
+``sdlclkp_4`` at ss is 0.34 to 0.45 ns for a falling enable and 0.21 to
+0.29 ns for a rising one, over 0.10 to 0.40 ns of ``CLK`` slew and 0.05
+to 0.15 ns of ``GATE`` slew. The budget is therefore 12.475 - 0.64 - 0.20
+- 0.45, or 11.2 ns, before the 5% OCV on the two clock paths. A flop, or
+an OR of two flops, meets it with a wide margin anywhere in the logic
+column. The lead adds 0.64 ns to the hold margin at the gate. An enable
+that reaches many copies of a gate is duplicated at its source per
+region, so that its wire stays within the slew limit.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+For each gated group we take its registers' clock pin power by cell, the
+share of its leaves, and the share of its positions' gated clock, all
+from run r28, and scale them by (1 - r). Register power from data
+changes stays, since gating does not change what a register loads.
+
+============== ========= ============== ===========
+Unit           Registers Clocks removed Saving mW
+                         a cycle
+============== ========= ============== ===========
+Input packer   1,200     804            3.88
+Hit finder     1,010     758            3.72
+Pattern finder 793       595            2.76
+Pretrigger     523       322            1.53
+Register file  113       112            0.63
+Total          3,639     2,590          12.53
+============== ========= ============== ===========
+
+On release 1.3 about 6,130 registers are clocked a cycle (5,308 every
+cycle, the rest behind the banks', slices', copy and formatter gates at
+the rates that their gates' power shows), so gating removes 42% of them.
+
+- Clock and registers: 37.49 - 12.53 + 0.26 = 25.2 mW, against a target
+  of 27 mW. The 0.26 mW are about 50 enable flops clocked every cycle
+  (one per packer layer and word, the stage flops and their copies).
+- Logic (total less macros): 49.39 - 12.53 + 0.26 - 0.24 = 36.9 mW,
+  against a target of 39 mW. The 0.24 mW are the hold multiplexers that
+  the converted groups lose.
+- The margin is about 2 mW on each target, half of the review's 4 mW. Its
+  estimate of 23 and 35 mW took 1.6 uW of leaf per register and 2,950
+  register clocks removed a cycle, where run r28 gives 1.43 uW and the
+  group rates above give 2,590.
+- The saving assumes that the tree stage puts each enable's registers on
+  full leaves of their own. The gated registers now share 209 leaves, in
+  645 pairs of leaf and group, and every position added beyond the
+  present count costs about 5 uW at a load rate of 1/4. The 436 extra
+  positions of keeping today's leaves would take about 2 mW, nearly all
+  the margin.
+
+These figures are derived before the change. The measured ones will come
+from the sign-off runs of release 1.4 in the run record, the first of
+them run r30 (Runs).
+
 Sign-off configuration
 ----------------------
 
