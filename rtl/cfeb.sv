@@ -42,6 +42,7 @@ module cfeb #(
 
   // SAMPLES AND CROSSINGS
   logic         sample_valid;
+  logic         sample_load;
   logic [575:0] sample_data;
   logic [6:0]   sample_ring;
   logic [1:0]   sample_count;
@@ -115,6 +116,7 @@ module cfeb #(
     .fc_l1a        (fc_l1a),
     .fc_bc0        (fc_bc0),
     .sample_valid  (sample_valid),
+    .sample_load   (sample_load),
     .sample_data   (sample_data),
     .sample_ring   (sample_ring),
     .sample_count  (sample_count),
@@ -157,6 +159,7 @@ module cfeb #(
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .sample_valid (sample_valid),
+    .sample_load  (sample_load),
     .sample_data  (sample_data),
     .sample_ring  (sample_ring),
     .sample_count (sample_count),
@@ -255,6 +258,7 @@ module cfeb #(
   register_file u_register_file (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .acc_valid     (acc_valid),
     .acc_we        (acc_we),
     .acc_addr      (acc_addr),

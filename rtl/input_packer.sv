@@ -2,10 +2,12 @@
 module input_packer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [143:0] adc_data,
   input  logic         adc_frame,
   input  logic         fc_bc0,
   output logic         sample_valid,
+  output logic         sample_load,       // sample_valid and sample_data load at this edge
   output logic [575:0] sample_data,
   output logic [6:0]   sample_ring,
   output logic [1:0]   sample_count,
@@ -81,6 +83,43 @@ module input_packer (
     end
   end
 
+  logic [191:0] history_next;
+
+  // LOAD STROBES
+  // The word that the next cycle brings is known a cycle early except for a
+  // frame, which always brings word 0. Each layer keeps its own copy of the
+  // phase, so that every gate's enable comes from flops of its own region.
+  logic       started_next;
+  logic [1:0] last_word_next;
+  logic [3:0] phase [LAYERS];   // bit k: word k follows unless a frame comes
+  logic [3:0] word_load [LAYERS];
+
+  assign started_next = started || word_valid;
+  assign last_word_next = word_valid ? word : last_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        phase[layer] <= 4'd0;
+      end
+    end else begin
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        for (int k = 0; k < 4; k++) begin
+          phase[layer][k] <= started_next && last_word_next == 2'(k - 1);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      word_load[layer][0] = frame || phase[layer][0];
+      for (int k = 1; k < 4; k++) begin
+        word_load[layer][k] = !frame && phase[layer][k];
+      end
+    end
+  end
+
   // SAMPLE ASSEMBLY
   logic [143:0] word_store [3];
   logic [11:0]  crossing_a;
@@ -88,12 +127,7 @@ module input_packer (
   logic [575:0] sample_next;
 
   assign sample_done = word_valid && (word == 2'd3);
-
-  always_ff @(posedge clk) begin
-    if (word_valid && (word != 2'd3)) begin
-      word_store[word] <= adc_word;
-    end
-  end
+  assign sample_load = sample_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,9 +146,75 @@ module input_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_done) begin
-      sample_data <= sample_next;
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
+    for (genvar k = 0; k < 3; k++) begin : g_word
+      logic word_clock;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .enable  (word_load[layer][k]),
+        .scan_en (scan_en),
+        .gclk    (word_clock)
+      );
+
+      logic [23:0] stored;
+
+      always_ff @(posedge word_clock) begin
+        stored <= adc_word[24*layer +: 24];
+      end
+
+      assign word_store[k][24*layer +: 24] = stored;
+    end
+
+    logic sample_clock;
+
+    clock_gate u_sample_gate (
+      .clk     (clk),
+      .enable  (word_load[layer][3]),
+      .scan_en (scan_en),
+      .gclk    (sample_clock)
+    );
+
+    logic [95:0] sample_part;
+
+    always_ff @(posedge sample_clock) begin
+      sample_part <= sample_next[96*layer +: 96];
+    end
+
+    assign sample_data[96*layer +: 96] = sample_part;
+
+    logic history_clock;
+
+    clock_gate u_history_gate (
+      .clk     (clk),
+      .enable  (word_load[layer][1] || word_load[layer][2] || word_load[layer][3]),
+      .scan_en (scan_en),
+      .gclk    (history_clock)
+    );
+
+    logic [31:0] history_part;
+
+    always_ff @(posedge history_clock) begin
+      history_part <= history_next[32*layer +: 32];
+    end
+
+    assign history_wdata[32*layer +: 32] = history_part;
+
+    // LOAD CONDITION CHECKS
+    // Each enable must equal the load condition of the hold multiplexer that it
+    // replaced, computed from the word phase registers.
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        word_enable_check: assert (word_load[layer][2:0] === {word_valid && word == 2'd2,
+                                                              word_valid && word == 2'd1,
+                                                              word_valid && word == 2'd0})
+          else $error("word store enable of layer %0d differs from its load condition", layer);
+        sample_enable_check: assert (word_load[layer][3] === sample_done)
+          else $error("sample enable of layer %0d differs from its load condition", layer);
+        history_enable_check: assert ((word_load[layer][1] || word_load[layer][2] || word_load[layer][3])
+                                      === (word_valid && word != 2'd0))
+          else $error("history enable of layer %0d differs from its load condition", layer);
+      end
     end
   end
 
@@ -150,8 +250,6 @@ module input_packer (
   // HISTORY WRITES
   // History word k of a layer holds bits 32k to 32k+31 of its 96-bit sample, so it is
   // written as soon as ADC word k+1 has arrived.
-  logic [191:0] history_next;
-
   always_comb begin
     for (int layer = 0; layer < LAYERS; layer++) begin
       case (word)
@@ -174,10 +272,5 @@ module input_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid && (word != 2'd0)) begin
-      history_wdata <= history_next;
-    end
-  end
 
 endmodule

@@ -4,6 +4,8 @@ module pattern_finder #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [7:3]  stage_next_load, // stage n's inputs change at this edge
   input  logic [89:0] halfstrip,     // layer L half-strip h at [15*L+h], h up to 14
   input  logic        result_valid,  // the sample is in the last stage
   output logic [47:0] key_quality,   // best-shape quality of key k at [3*k +: 3]
@@ -66,6 +68,75 @@ module pattern_finder #(
   localparam int SHAPE_LEVELS = SHAPE_BITS;
   localparam int SHAPE_SPLIT = (SHAPE_LEVELS + 1) / 2;
 
+  // STAGE ENABLES
+  // Stage n is clocked in the cycle after stage n-1 has loaded, and while the
+  // core reset is asserted and at the first edge after it. The layer counts and
+  // the best shapes are gated by key quarter, each gate with its own enable flop.
+  logic [3:0] count_load;
+  logic [3:0] group_load;
+  logic [3:0] shape_load;
+  logic       quarter_load;
+  logic       best_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_load   <= '1;
+      group_load   <= '1;
+      shape_load   <= '1;
+      quarter_load <= 1'b1;
+      best_load    <= 1'b1;
+    end else begin
+      count_load   <= {4{stage_next_load[3]}};
+      group_load   <= {4{stage_next_load[4]}};
+      shape_load   <= {4{stage_next_load[5]}};
+      quarter_load <= stage_next_load[6];
+      best_load    <= stage_next_load[7];
+    end
+  end
+
+  logic [3:0] count_clock;
+  logic [3:0] group_clock;
+  logic [3:0] shape_clock;
+  logic       quarter_clock;
+  logic       best_clock;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter_gate
+    clock_gate u_count_gate (
+      .clk     (clk),
+      .enable  (count_load[quarter]),
+      .scan_en (scan_en),
+      .gclk    (count_clock[quarter])
+    );
+
+    clock_gate u_group_gate (
+      .clk     (clk),
+      .enable  (group_load[quarter]),
+      .scan_en (scan_en),
+      .gclk    (group_clock[quarter])
+    );
+
+    clock_gate u_shape_gate (
+      .clk     (clk),
+      .enable  (shape_load[quarter]),
+      .scan_en (scan_en),
+      .gclk    (shape_clock[quarter])
+    );
+  end
+
+  clock_gate u_quarter_gate (
+    .clk     (clk),
+    .enable  (quarter_load),
+    .scan_en (scan_en),
+    .gclk    (quarter_clock)
+  );
+
+  clock_gate u_best_gate (
+    .clk     (clk),
+    .enable  (best_load),
+    .scan_en (scan_en),
+    .gclk    (best_clock)
+  );
+
   // HALF-STRIP WINDOWS
   // Half-strip 15 is never set, since strip 7 cannot lean right, so no window is centred
   // beyond half-strip 15.
@@ -102,9 +173,19 @@ module pattern_finder #(
       // fewer bits.
       localparam int COUNT_BITS = $clog2(layers_reached(key, shape) + 1);
       logic [COUNT_BITS-1:0] count;
+      logic [COUNT_BITS-1:0] count_next;
+
+      assign count_next = COUNT_BITS'(count_layers(in_shape));
+
+      always_ff @(posedge count_clock[key/4]) begin
+        count <= count_next;
+      end
 
       always_ff @(posedge clk) begin
-        count <= COUNT_BITS'(count_layers(in_shape));
+        if (rst_n) begin
+          count_hold_check: assert (count_load[key/4] || count_next === count)
+            else $error("layer count of key %0d shape %0d changes with its gate off", key, shape);
+        end
       end
 
       assign layer_count[key][shape] = 3'(count);
@@ -154,15 +235,33 @@ module pattern_finder #(
     for (genvar group = 0; group < SHAPE_GROUPS; group++) begin : g_group
       localparam int OFFSET_BITS = $clog2(group_leaves(group));
 
+      logic [2:0] quality;
+
+      always_ff @(posedge group_clock[key/4]) begin
+        quality <= shape_work_quality[key][group];
+      end
+
+      assign group_quality[key][group] = quality;
+
       always_ff @(posedge clk) begin
-        group_quality[key][group] <= shape_work_quality[key][group];
+        if (rst_n) begin
+          group_hold_check: assert (group_load[key/4] || shape_work_quality[key][group] === quality)
+            else $error("group quality of key %0d changes with its gate off", key);
+        end
       end
 
       if (OFFSET_BITS > 0) begin : g_offset
         logic [OFFSET_BITS-1:0] offset;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge group_clock[key/4]) begin
           offset <= shape_work_offset[key][group][OFFSET_BITS-1:0];
+        end
+
+        always_ff @(posedge clk) begin
+          if (rst_n) begin
+            offset_hold_check: assert (group_load[key/4] || shape_work_offset[key][group][OFFSET_BITS-1:0] === offset)
+              else $error("group offset of key %0d changes with its gate off", key);
+          end
         end
 
         assign group_offset[key][group] = SHAPE_SPLIT'(offset);
@@ -198,10 +297,24 @@ module pattern_finder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int key = 0; key < 16; key++) begin
-      best_shape_quality[key] <= group_work_quality[key][0];
-      best_shape[key]         <= group_work_shape[key][0];
+  for (genvar key = 0; key < 16; key++) begin : g_best_shape
+    logic [2:0]            quality;
+    logic [SHAPE_BITS-1:0] shape;
+
+    always_ff @(posedge shape_clock[key/4]) begin
+      quality <= group_work_quality[key][0];
+      shape   <= group_work_shape[key][0];
+    end
+
+    assign best_shape_quality[key] = quality;
+    assign best_shape[key] = shape;
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        shape_hold_check: assert (shape_load[key/4]
+                                  || {group_work_quality[key][0], group_work_shape[key][0]} === {quality, shape})
+          else $error("best shape of key %0d changes with its gate off", key);
+      end
     end
   end
 
@@ -238,11 +351,22 @@ module pattern_finder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge quarter_clock) begin
     for (int quarter = 0; quarter < 4; quarter++) begin
       quarter_quality[quarter] <= key_work_quality[quarter];
       quarter_shape[quarter]   <= key_work_shape[quarter];
       quarter_offset[quarter]  <= key_work_offset[quarter];
+    end
+  end
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        quarter_hold_check: assert (quarter_load
+                                    || {key_work_quality[quarter], key_work_shape[quarter], key_work_offset[quarter]}
+                                       === {quarter_quality[quarter], quarter_shape[quarter], quarter_offset[quarter]})
+          else $error("key quarter %0d changes with its gate off", quarter);
+      end
     end
   end
 
@@ -274,10 +398,19 @@ module pattern_finder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge best_clock) begin
     best_quality       <= quarter_work_quality[0];
     best_pattern_shape <= quarter_work_shape[0];
     best_key           <= quarter_work_key[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      best_hold_check: assert (best_load
+                               || {quarter_work_quality[0], quarter_work_shape[0], quarter_work_key[0]}
+                                  === {best_quality, best_pattern_shape, best_key})
+        else $error("best pattern changes with its gate off");
+    end
   end
 
   // TRIGGER PRIMITIVE

@@ -2,6 +2,10 @@
 module pretrigger (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         charge_next_load,  // strip charges change at this edge
+  input  logic         near_next_load,    // key qualities change at this edge
+  input  logic [5:2]   sample_strobe,     // stage_valid[2] to [5], one cycle ahead of the strobes below
   input  logic [119:0] strip_charge,   // strip j at [15*j +: 15]
   input  logic [47:0]  key_quality,    // key k at [3*k +: 3]
   input  logic         sample_hold,    // sample count, ring slot and crossing are taken
@@ -24,6 +28,85 @@ module pretrigger (
   // The new sample (p+1) arrives in the free-running registers below. Its values are copied
   // into the held registers (sample p) at decide, after the candidates of peak p are taken.
 
+  // STAGE ENABLES
+  // The compare stages are clocked in the cycle after an input has changed. The
+  // candidates return to zero one edge after decide, so they are clocked at
+  // decide and at the edge after it, and the selection follows them. These were
+  // clocked in every cycle before the gates, so they also load while the core
+  // reset is asserted and at the first edge after it. The held registers keep
+  // the load conditions of their hold multiplexers and have no reset load.
+  logic falling_load;
+  logic peak_load;
+  logic near_load;
+  logic entry_load;
+  logic pair_load;
+  logic quad_load;
+  logic hold_load;       // sample_hold
+  logic decide_load;     // decide
+  logic advance_load;    // peak_advance
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      falling_load <= 1'b1;
+      peak_load    <= 1'b1;
+      near_load    <= 1'b1;
+      entry_load   <= 1'b1;
+      pair_load    <= 1'b1;
+      quad_load    <= 1'b1;
+    end else begin
+      falling_load <= charge_next_load || decide;
+      peak_load    <= charge_next_load;
+      near_load    <= near_next_load;
+      entry_load   <= sample_strobe[5] || decide;
+      pair_load    <= entry_load;
+      quad_load    <= pair_load;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_load    <= 1'b0;
+      decide_load  <= 1'b0;
+      advance_load <= 1'b0;
+    end else begin
+      hold_load    <= sample_strobe[2];
+      decide_load  <= sample_strobe[5];
+      advance_load <= decide;
+    end
+  end
+
+  logic falling_clock;
+  logic peak_clock;
+  logic near_clock;
+  logic entry_clock;
+  logic pair_clock;
+  logic quad_clock;
+  logic hold_clock;
+  logic decide_clock;
+  logic advance_clock;
+
+  clock_gate u_falling_gate (.clk(clk), .enable(falling_load), .scan_en(scan_en), .gclk(falling_clock));
+  clock_gate u_peak_gate    (.clk(clk), .enable(peak_load),    .scan_en(scan_en), .gclk(peak_clock));
+  clock_gate u_near_gate    (.clk(clk), .enable(near_load),    .scan_en(scan_en), .gclk(near_clock));
+  clock_gate u_entry_gate   (.clk(clk), .enable(entry_load),   .scan_en(scan_en), .gclk(entry_clock));
+  clock_gate u_pair_gate    (.clk(clk), .enable(pair_load),    .scan_en(scan_en), .gclk(pair_clock));
+  clock_gate u_quad_gate    (.clk(clk), .enable(quad_load),    .scan_en(scan_en), .gclk(quad_clock));
+  clock_gate u_hold_gate    (.clk(clk), .enable(hold_load),    .scan_en(scan_en), .gclk(hold_clock));
+  clock_gate u_decide_gate  (.clk(clk), .enable(decide_load),  .scan_en(scan_en), .gclk(decide_clock));
+  clock_gate u_advance_gate (.clk(clk), .enable(advance_load), .scan_en(scan_en), .gclk(advance_clock));
+
+  // LOAD CONDITION CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      hold_enable_check: assert (hold_load === sample_hold)
+        else $error("sample hold enable differs from its load condition");
+      decide_enable_check: assert (decide_load === decide)
+        else $error("decide enable differs from its load condition");
+      advance_enable_check: assert (advance_load === peak_advance)
+        else $error("peak advance enable differs from its load condition");
+    end
+  end
+
   // CHARGE COMPARES
   logic [14:0] charge [8];
   logic [14:0] charge_held [8];
@@ -42,15 +125,26 @@ module pretrigger (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [7:0] falling_next;
+  logic [7:0] strip_peak_next;
+
+  always_comb begin
     for (int strip = 0; strip < 8; strip++) begin
-      falling[strip] <= charge_held[strip] > charge[strip];
+      falling_next[strip] = charge_held[strip] > charge[strip];
     end
-    strip_peak[0] <= right_lower[0];
+    strip_peak_next[0] = right_lower[0];
     for (int strip = 1; strip < 7; strip++) begin
-      strip_peak[strip] <= !right_lower[strip-1] && right_lower[strip];
+      strip_peak_next[strip] = !right_lower[strip-1] && right_lower[strip];
     end
-    strip_peak[7] <= !right_lower[6] && charge[7] != 15'd0;
+    strip_peak_next[7] = !right_lower[6] && charge[7] != 15'd0;
+  end
+
+  always_ff @(posedge falling_clock) begin
+    falling <= falling_next;
+  end
+
+  always_ff @(posedge peak_clock) begin
+    strip_peak <= strip_peak_next;
   end
 
   // NEAR QUALITY
@@ -76,23 +170,27 @@ module pretrigger (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [2:0] near_next [8];
+
+  always_comb begin
     for (int strip = 0; strip < 8; strip++) begin
-      near[strip][2] <= near_level[strip][3];
-      near[strip][1] <= near_level[strip][5] || (near_level[strip][1] && !near_level[strip][3]);
-      near[strip][0] <= (near_level[strip][0] && !near_level[strip][1])
-                     || (near_level[strip][2] && !near_level[strip][3])
-                     || (near_level[strip][4] && !near_level[strip][5]);
+      near_next[strip][2] = near_level[strip][3];
+      near_next[strip][1] = near_level[strip][5] || (near_level[strip][1] && !near_level[strip][3]);
+      near_next[strip][0] = (near_level[strip][0] && !near_level[strip][1])
+                         || (near_level[strip][2] && !near_level[strip][3])
+                         || (near_level[strip][4] && !near_level[strip][5]);
     end
   end
 
+  always_ff @(posedge near_clock) begin
+    near <= near_next;
+  end
+
   // HELD SAMPLE
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      charge_held     <= charge;
-      strip_peak_held <= strip_peak;
-      near_held       <= near;
-    end
+  always_ff @(posedge decide_clock) begin
+    charge_held     <= charge;
+    strip_peak_held <= strip_peak;
+    near_held       <= near;
   end
 
   logic counted;   // p >= 2 when the new sample is number 3 or later
@@ -157,12 +255,20 @@ module pretrigger (
 
   // Entries of strips that are not candidates hold zero charge, and a candidate's charge is
   // at least one, so the selection needs no valid bits.
-  always_ff @(posedge clk) begin
-    candidate_q <= candidate;
+  logic [14:0] entry_charge_next [8];
+  logic [2:0]  entry_quality_next [8];
+
+  always_comb begin
     for (int strip = 0; strip < 8; strip++) begin
-      entry_charge[strip]  <= candidate[strip] ? charge_held[strip] : 15'd0;
-      entry_quality[strip] <= candidate[strip] ? peak_quality[strip] : 3'd0;
+      entry_charge_next[strip]  = candidate[strip] ? charge_held[strip] : 15'd0;
+      entry_quality_next[strip] = candidate[strip] ? peak_quality[strip] : 3'd0;
     end
+  end
+
+  always_ff @(posedge entry_clock) begin
+    candidate_q   <= candidate;
+    entry_charge  <= entry_charge_next;
+    entry_quality <= entry_quality_next;
   end
 
   // SELECTION
@@ -184,34 +290,101 @@ module pretrigger (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [14:0] pair_charge_next [4];
+  logic [2:0]  pair_quality_next [4];
+  logic [3:0]  pair_strip_next;
+  logic [2:0]  others_pair_next;
+  logic [14:0] quad_charge_next [2];
+  logic [2:0]  quad_quality_next [2];
+  logic [1:0]  quad_strip_next [2];
+
+  always_comb begin
     for (int node = 0; node < 4; node++) begin
       if (entry_charge[2*node+1] > entry_charge[2*node]) begin
-        pair_charge[node]  <= entry_charge[2*node+1];
-        pair_quality[node] <= entry_quality[2*node+1];
-        pair_strip[node]   <= 1'b1;
+        pair_charge_next[node]  = entry_charge[2*node+1];
+        pair_quality_next[node] = entry_quality[2*node+1];
+        pair_strip_next[node]   = 1'b1;
       end else begin
-        pair_charge[node]  <= entry_charge[2*node];
-        pair_quality[node] <= entry_quality[2*node];
-        pair_strip[node]   <= 1'b0;
+        pair_charge_next[node]  = entry_charge[2*node];
+        pair_quality_next[node] = entry_quality[2*node];
+        pair_strip_next[node]   = 1'b0;
       end
     end
-    others_pair <= candidate_count == 4'd0 ? 3'd0 : 3'(candidate_count - 4'd1);
-  end
-
-  always_ff @(posedge clk) begin
+    others_pair_next = candidate_count == 4'd0 ? 3'd0 : 3'(candidate_count - 4'd1);
     for (int node = 0; node < 2; node++) begin
       if (pair_charge[2*node+1] > pair_charge[2*node]) begin
-        quad_charge[node]  <= pair_charge[2*node+1];
-        quad_quality[node] <= pair_quality[2*node+1];
-        quad_strip[node]   <= {1'b1, pair_strip[2*node+1]};
+        quad_charge_next[node]  = pair_charge[2*node+1];
+        quad_quality_next[node] = pair_quality[2*node+1];
+        quad_strip_next[node]   = {1'b1, pair_strip[2*node+1]};
       end else begin
-        quad_charge[node]  <= pair_charge[2*node];
-        quad_quality[node] <= pair_quality[2*node];
-        quad_strip[node]   <= {1'b0, pair_strip[2*node]};
+        quad_charge_next[node]  = pair_charge[2*node];
+        quad_quality_next[node] = pair_quality[2*node];
+        quad_strip_next[node]   = {1'b0, pair_strip[2*node]};
       end
     end
-    others_quad <= others_pair;
+  end
+
+  always_ff @(posedge pair_clock) begin
+    for (int node = 0; node < 4; node++) begin
+      pair_charge[node]  <= pair_charge_next[node];
+      pair_quality[node] <= pair_quality_next[node];
+      pair_strip[node]   <= pair_strip_next[node];
+    end
+    others_pair <= others_pair_next;
+  end
+
+  always_ff @(posedge quad_clock) begin
+    quad_charge  <= quad_charge_next;
+    quad_quality <= quad_quality_next;
+    quad_strip   <= quad_strip_next;
+    others_quad  <= others_pair;
+  end
+
+  // HOLD CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      falling_hold_check: assert (falling_load || falling_next === falling)
+        else $error("falling flags change with their gate off");
+      peak_hold_check: assert (peak_load || strip_peak_next === strip_peak)
+        else $error("strip peaks change with their gate off");
+      candidate_hold_check: assert (entry_load || candidate === candidate_q)
+        else $error("candidates change with their gate off");
+      others_hold_check: assert ((pair_load || others_pair_next === others_pair)
+                                 && (quad_load || others_pair === others_quad))
+        else $error("lost counts change with their gate off");
+    end
+  end
+
+  for (genvar strip = 0; strip < 8; strip++) begin : g_strip_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        near_hold_check: assert (near_load || near_next[strip] === near[strip])
+          else $error("near quality of strip %0d changes with its gate off", strip);
+        entry_hold_check: assert (entry_load || {entry_charge_next[strip], entry_quality_next[strip]}
+                                                === {entry_charge[strip], entry_quality[strip]})
+          else $error("entry of strip %0d changes with its gate off", strip);
+      end
+    end
+  end
+
+  for (genvar node = 0; node < 4; node++) begin : g_pair_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        pair_hold_check: assert (pair_load || {pair_charge_next[node], pair_quality_next[node], pair_strip_next[node]}
+                                              === {pair_charge[node], pair_quality[node], pair_strip[node]})
+          else $error("pair %0d changes with its gate off", node);
+      end
+    end
+  end
+
+  for (genvar node = 0; node < 2; node++) begin : g_quad_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        quad_hold_check: assert (quad_load || {quad_charge_next[node], quad_quality_next[node], quad_strip_next[node]}
+                                              === {quad_charge[node], quad_quality[node], quad_strip[node]})
+          else $error("quad %0d changes with its gate off", node);
+      end
+    end
   end
 
   logic [2:0] raise_quality;
@@ -235,17 +408,16 @@ module pretrigger (
   logic [6:0]  ring_peak;
   logic [11:0] bx_peak;
 
-  always_ff @(posedge clk) begin
-    if (sample_hold) begin
-      ring_new  <= sample_ring;
-      bx_new    <= sample_bx;
-      ring_held <= ring_new;
-      bx_held   <= bx_new;
-    end
-    if (peak_advance) begin
-      ring_peak <= ring_held;
-      bx_peak   <= bx_held;
-    end
+  always_ff @(posedge hold_clock) begin
+    ring_new  <= sample_ring;
+    bx_new    <= sample_bx;
+    ring_held <= ring_new;
+    bx_held   <= bx_new;
+  end
+
+  always_ff @(posedge advance_clock) begin
+    ring_peak <= ring_held;
+    bx_peak   <= bx_held;
   end
 
   // OUTPUT

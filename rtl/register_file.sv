@@ -2,6 +2,7 @@
 module register_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        acc_valid,
   input  logic        acc_we,
   input  logic [7:0]  acc_addr,
@@ -61,26 +62,85 @@ module register_file (
   assign cfg_wdata = acc_wdata;
 
   // SETTINGS
+  // Each setting wider than one bit has a gate of its own in place of its hold
+  // multiplexer, enabled by its own write.
+  logic level_clock;
+  logic holdoff_clock;
+  logic latency_clock;
+  logic window_clock;
+
+  clock_gate u_level_gate (
+    .clk     (clk),
+    .enable  (write && acc_addr == ADDR_PT_LEVEL),
+    .scan_en (scan_en),
+    .gclk    (level_clock)
+  );
+
+  clock_gate u_holdoff_gate (
+    .clk     (clk),
+    .enable  (write && acc_addr == ADDR_PT_HOLDOFF),
+    .scan_en (scan_en),
+    .gclk    (holdoff_clock)
+  );
+
+  clock_gate u_latency_gate (
+    .clk     (clk),
+    .enable  (write && acc_addr == ADDR_L1A_LATENCY),
+    .scan_en (scan_en),
+    .gclk    (latency_clock)
+  );
+
+  clock_gate u_window_gate (
+    .clk     (clk),
+    .enable  (write && acc_addr == ADDR_L1A_WINDOW),
+    .scan_en (scan_en),
+    .gclk    (window_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pt_enable   <= 1'b0;
-      pt_level    <= 3'd4;
-      pt_holdoff  <= 4'd4;
+      pt_enable <= 1'b0;
+    end else if (write && acc_addr == ADDR_CONTROL) begin
+      pt_enable <= acc_wdata[0];
+    end
+  end
+
+  always_ff @(posedge level_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pt_level <= 3'd4;
+    end else begin
+      pt_level <= acc_wdata[2:0];
+    end
+  end
+
+  always_ff @(posedge holdoff_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pt_holdoff <= 4'd4;
+    end else begin
+      pt_holdoff <= acc_wdata[3:0];
+    end
+  end
+
+  always_ff @(posedge latency_clock or negedge rst_n) begin
+    if (!rst_n) begin
       l1a_latency <= 8'd64;
-      l1a_window  <= 4'd3;
-    end else if (write) begin
-      case (acc_addr)
-        ADDR_CONTROL:     pt_enable   <= acc_wdata[0];
-        ADDR_PT_LEVEL:    pt_level    <= acc_wdata[2:0];
-        ADDR_PT_HOLDOFF:  pt_holdoff  <= acc_wdata[3:0];
-        ADDR_L1A_LATENCY: l1a_latency <= acc_wdata[7:0];
-        ADDR_L1A_WINDOW:  l1a_window  <= acc_wdata[3:0];
-        default:          ;
-      endcase
+    end else begin
+      l1a_latency <= acc_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge window_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      l1a_window <= 4'd3;
+    end else begin
+      l1a_window <= acc_wdata[3:0];
     end
   end
 
   // COUNTERS
+  // A counter is clocked on its event or a clear. The drop count was clocked in
+  // every cycle before its gate, so it also loads while the core reset is
+  // asserted and at the first edge after it.
   logic [15:0] pt_count;
   logic [15:0] drop_count;
   logic [15:0] l1a_count;
@@ -88,57 +148,154 @@ module register_file (
   logic [15:0] event_count;
   logic [3:0]  drop_increment;
   logic [16:0] drop_sum;
+  logic [15:0] drop_next;
+  logic        drop_reset_load;
+  logic        drop_load;
 
   assign drop_increment = {3'b000, ev_pt_dropped} + {1'b0, pt_lost};
   assign drop_sum = {1'b0, drop_count} + {13'd0, drop_increment};
+  assign drop_next = clear ? 16'd0 : (drop_sum[16] ? 16'hFFFF : drop_sum[15:0]);
+  assign drop_load = drop_reset_load || clear || ev_pt_dropped || pt_lost != 3'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pt_count       <= '0;
-      drop_count     <= '0;
-      l1a_count      <= '0;
-      l1a_miss_count <= '0;
-      event_count    <= '0;
-    end else if (clear) begin
-      pt_count       <= '0;
-      drop_count     <= '0;
-      l1a_count      <= '0;
-      l1a_miss_count <= '0;
-      event_count    <= '0;
+      drop_reset_load <= 1'b1;
     end else begin
-      if (ev_pt_taken && pt_count != 16'hFFFF) begin
-        pt_count <= pt_count + 16'd1;
-      end
-      drop_count <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
-      if (ev_l1a && l1a_count != 16'hFFFF) begin
-        l1a_count <= l1a_count + 16'd1;
-      end
-      if (ev_l1a_miss && l1a_miss_count != 16'hFFFF) begin
-        l1a_miss_count <= l1a_miss_count + 16'd1;
-      end
-      if (ev_event && event_count != 16'hFFFF) begin
-        event_count <= event_count + 16'd1;
-      end
+      drop_reset_load <= 1'b0;
+    end
+  end
+
+  logic pt_count_clock;
+  logic drop_clock;
+  logic l1a_count_clock;
+  logic l1a_miss_clock;
+  logic event_count_clock;
+
+  clock_gate u_pt_count_gate (
+    .clk     (clk),
+    .enable  (clear || ev_pt_taken),
+    .scan_en (scan_en),
+    .gclk    (pt_count_clock)
+  );
+
+  clock_gate u_drop_gate (
+    .clk     (clk),
+    .enable  (drop_load),
+    .scan_en (scan_en),
+    .gclk    (drop_clock)
+  );
+
+  clock_gate u_l1a_count_gate (
+    .clk     (clk),
+    .enable  (clear || ev_l1a),
+    .scan_en (scan_en),
+    .gclk    (l1a_count_clock)
+  );
+
+  clock_gate u_l1a_miss_gate (
+    .clk     (clk),
+    .enable  (clear || ev_l1a_miss),
+    .scan_en (scan_en),
+    .gclk    (l1a_miss_clock)
+  );
+
+  clock_gate u_event_count_gate (
+    .clk     (clk),
+    .enable  (clear || ev_event),
+    .scan_en (scan_en),
+    .gclk    (event_count_clock)
+  );
+
+  always_ff @(posedge pt_count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pt_count <= '0;
+    end else if (clear) begin
+      pt_count <= '0;
+    end else if (pt_count != 16'hFFFF) begin
+      pt_count <= pt_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge drop_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= drop_next;
+    end
+  end
+
+  always_ff @(posedge l1a_count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      l1a_count <= '0;
+    end else if (clear) begin
+      l1a_count <= '0;
+    end else if (l1a_count != 16'hFFFF) begin
+      l1a_count <= l1a_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge l1a_miss_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      l1a_miss_count <= '0;
+    end else if (clear) begin
+      l1a_miss_count <= '0;
+    end else if (l1a_miss_count != 16'hFFFF) begin
+      l1a_miss_count <= l1a_miss_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge event_count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      event_count <= '0;
+    end else if (clear) begin
+      event_count <= '0;
+    end else if (event_count != 16'hFFFF) begin
+      event_count <= event_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      drop_hold_check: assert (drop_load || drop_next === drop_count)
+        else $error("drop count changes with its gate off");
     end
   end
 
   // CAPTURE LENGTH
   logic [6:0] capture_last;
   logic [6:0] capture_max;
+  logic       last_clock;
+  logic       max_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_last_gate (
+    .clk     (clk),
+    .enable  (capture_end),
+    .scan_en (scan_en),
+    .gclk    (last_clock)
+  );
+
+  clock_gate u_max_gate (
+    .clk     (clk),
+    .enable  (clear || capture_end),
+    .scan_en (scan_en),
+    .gclk    (max_clock)
+  );
+
+  always_ff @(posedge last_clock or negedge rst_n) begin
     if (!rst_n) begin
       capture_last <= '0;
-      capture_max  <= '0;
     end else begin
-      if (capture_end) begin
-        capture_last <= capture_len;
-      end
-      if (clear) begin
-        capture_max <= '0;
-      end else if (capture_end && capture_len > capture_max) begin
-        capture_max <= capture_len;
-      end
+      capture_last <= capture_len;
+    end
+  end
+
+  always_ff @(posedge max_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_max <= '0;
+    end else if (clear) begin
+      capture_max <= '0;
+    end else if (capture_len > capture_max) begin
+      capture_max <= capture_len;
     end
   end
 

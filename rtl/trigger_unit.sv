@@ -6,6 +6,7 @@ module trigger_unit #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         sample_valid,
+  input  logic         sample_load,       // sample_data loads at this edge
   input  logic [575:0] sample_data,
   input  logic [6:0]   sample_ring,
   input  logic [1:0]   sample_count,
@@ -44,6 +45,33 @@ module trigger_unit #(
     end
   end
 
+  // STAGE CHANGES
+  // load_stage[n] is set in the cycle in which stage n loads, so that stage n+1
+  // loads at the next edge. A bank write is carried down every later stage at
+  // that stage's depth: a pedestal write enters at the charges (stage 1), a
+  // threshold write at the half-strips (stage 2). The flops are set by the core
+  // reset, so every stage loads while it is asserted and just after it.
+  logic       pedestal_write;
+  logic       threshold_write;
+  logic       threshold_written;
+  logic [6:1] load_stage;
+
+  assign pedestal_write = cfg_we && cfg_addr >= 8'd64 && cfg_addr <= 8'd111;
+  assign threshold_write = cfg_we && cfg_addr >= 8'd16 && cfg_addr <= 8'd21;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_stage        <= '1;
+      threshold_written <= 1'b1;
+    end else begin
+      load_stage[1]     <= sample_load || pedestal_write;
+      load_stage[2]     <= load_stage[1];
+      load_stage[3]     <= load_stage[2] || threshold_written;
+      load_stage[6:4]   <= load_stage[5:3];
+      threshold_written <= threshold_write;
+    end
+  end
+
   // BANKS
   logic [575:0] pedestal;
   logic [71:0]  threshold;
@@ -68,7 +96,13 @@ module trigger_unit #(
   logic [119:0] strip_charge;
 
   hit_finder u_hit_finder (
-    .clk          (clk),
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .charge_next_load    (sample_load || pedestal_write),
+    .stage2_next_load    (load_stage[1]),
+    .stage3_next_load    (load_stage[2] || threshold_written),
+    .threshold_next_load (threshold_write),
     .sample_data  (sample_data),
     .pedestal     (pedestal),
     .threshold    (threshold),
@@ -83,7 +117,9 @@ module trigger_unit #(
     .NUM_SHAPES (NUM_SHAPES)
   ) u_pattern_finder (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .stage_next_load ({load_stage[6:3], load_stage[2] || threshold_written}),
     .halfstrip    (halfstrip),
     .result_valid (stage_valid[7]),
     .key_quality  (key_quality),
@@ -95,8 +131,12 @@ module trigger_unit #(
 
   // PRETRIGGER
   pretrigger u_pretrigger (
-    .clk          (clk),
-    .rst_n        (rst_n),
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .charge_next_load (load_stage[3]),
+    .near_next_load   (load_stage[5]),
+    .sample_strobe    (stage_valid[5:2]),
     .strip_charge (strip_charge),
     .key_quality  (key_quality),
     .sample_hold  (stage_valid[3]),
