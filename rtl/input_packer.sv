@@ -83,8 +83,6 @@ module input_packer (
     end
   end
 
-  logic [191:0] history_next;
-
   // LOAD STROBES
   // The word that the next cycle brings is known a cycle early except for a
   // frame, which always brings word 0. Each layer keeps its own copy of the
@@ -183,23 +181,6 @@ module input_packer (
 
     assign sample_data[96*layer +: 96] = sample_part;
 
-    logic history_clock;
-
-    clock_gate u_history_gate (
-      .clk     (clk),
-      .enable  (word_load[layer][1] || word_load[layer][2] || word_load[layer][3]),
-      .scan_en (scan_en),
-      .gclk    (history_clock)
-    );
-
-    logic [31:0] history_part;
-
-    always_ff @(posedge history_clock) begin
-      history_part <= history_next[32*layer +: 32];
-    end
-
-    assign history_wdata[32*layer +: 32] = history_part;
-
     // LOAD CONDITION CHECKS
     // Each enable must equal the load condition of the hold multiplexer that it
     // replaced, computed from the word phase registers.
@@ -211,9 +192,6 @@ module input_packer (
           else $error("word store enable of layer %0d differs from its load condition", layer);
         sample_enable_check: assert (word_load[layer][3] === sample_done)
           else $error("sample enable of layer %0d differs from its load condition", layer);
-        history_enable_check: assert ((word_load[layer][1] || word_load[layer][2] || word_load[layer][3])
-                                      === (word_valid && word != 2'd0))
-          else $error("history enable of layer %0d differs from its load condition", layer);
       end
     end
   end
@@ -250,6 +228,8 @@ module input_packer (
   // HISTORY WRITES
   // History word k of a layer holds bits 32k to 32k+31 of its 96-bit sample, so it is
   // written as soon as ADC word k+1 has arrived.
+  logic [191:0] history_next;
+
   always_comb begin
     for (int layer = 0; layer < LAYERS; layer++) begin
       case (word)
@@ -269,6 +249,14 @@ module input_packer (
       if (word_valid && (word != 2'd0)) begin
         history_waddr <= ring_base + {6'd0, word - 2'd1};
       end
+    end
+  end
+
+  // The history words load in three cycles of four and lie along the macros'
+  // pins, so a gate would cost more leaves than it saves.
+  always_ff @(posedge clk) begin
+    if (word_valid && (word != 2'd0)) begin
+      history_wdata <= history_next;
     end
   end
 

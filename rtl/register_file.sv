@@ -140,7 +140,9 @@ module register_file (
   // COUNTERS
   // A counter is clocked on its event or a clear. The drop count was clocked in
   // every cycle before its gate, so it also loads while the core reset is
-  // asserted and at the first edge after it.
+  // asserted and at the first edge after it. The event counter stays on the
+  // core clock, because its event comes from ro_ready and its registers are
+  // port registers of that input.
   logic [15:0] pt_count;
   logic [15:0] drop_count;
   logic [15:0] l1a_count;
@@ -169,7 +171,6 @@ module register_file (
   logic drop_clock;
   logic l1a_count_clock;
   logic l1a_miss_clock;
-  logic event_count_clock;
 
   clock_gate u_pt_count_gate (
     .clk     (clk),
@@ -197,13 +198,6 @@ module register_file (
     .enable  (clear || ev_l1a_miss),
     .scan_en (scan_en),
     .gclk    (l1a_miss_clock)
-  );
-
-  clock_gate u_event_count_gate (
-    .clk     (clk),
-    .enable  (clear || ev_event),
-    .scan_en (scan_en),
-    .gclk    (event_count_clock)
   );
 
   always_ff @(posedge pt_count_clock or negedge rst_n) begin
@@ -244,12 +238,12 @@ module register_file (
     end
   end
 
-  always_ff @(posedge event_count_clock or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_count <= '0;
     end else if (clear) begin
       event_count <= '0;
-    end else if (event_count != 16'hFFFF) begin
+    end else if (ev_event && event_count != 16'hFFFF) begin
       event_count <= event_count + 16'd1;
     end
   end
