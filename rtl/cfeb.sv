@@ -188,7 +188,8 @@ module cfeb #(
 
   // EVENT BUFFERS
   sram_512x32 u_event_buffer_low (
-    .clk   (clk),
+    .clk     (clk),
+    .scan_en (scan_en),
     .we    (eb_we),
     .waddr (eb_waddr),
     .wdata (eb_wdata[31:0]),
@@ -198,7 +199,8 @@ module cfeb #(
   );
 
   sram_512x32 u_event_buffer_high (
-    .clk   (clk),
+    .clk     (clk),
+    .scan_en (scan_en),
     .we    (eb_we),
     .waddr (eb_waddr),
     .wdata (eb_wdata[63:32]),

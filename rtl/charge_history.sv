@@ -42,7 +42,8 @@ module charge_history (
 
     // MEMORY
     sram_256x32 u_memory (
-      .clk   (clk),
+      .clk     (clk),
+      .scan_en (scan_en),
       .we    (write_enable),
       .waddr (write_address),
       .wdata (write_data[32*layer +: 32]),

@@ -1,6 +1,7 @@
 // Memory of 256 words by 32 bits with one write port and one registered read port.
 module sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        we,
   input  logic [7:0]  waddr,
   input  logic [31:0] wdata,
@@ -28,14 +29,23 @@ module sram_256x32 (
 
   // READ DATA REGISTER
   // The macro drives dout1 after the falling edge, so it is taken at the next rising edge.
+  // The register is clocked only in the cycle after a read, through a gate in
+  // place of its hold multiplexer.
+  logic read_clock;
+
   always_ff @(posedge clk) begin
     read_pending <= re;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_dout;
-    end
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_pending),
+    .scan_en (scan_en),
+    .gclk    (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    rdata <= macro_dout;
   end
 
 endmodule
