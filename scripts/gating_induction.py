@@ -1,0 +1,197 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+CASES = Path("tests/cases/gating").resolve()
+
+
+# CLOCK GATES AS ENABLES
+# A register on a gated clock is clocked by clk and loads only when its gate's
+# enable is high, which is what the latch gate does with the scan enable low.
+def enabled_gates(text):
+    # A gated clock name can repeat in several generate blocks, so each gate
+    # takes the first register block after it that its clock drives.
+    pattern = r"\.enable\s*\(([^;]*?)\),\s*\.scan_en\s*\(\w+\),\s*\.gclk\s*\((\w+)\)"
+    position = 0
+    while match := re.compile(pattern).search(text, position):
+        enable, gated_clock = match.groups()
+        block = re.compile(rf"always_ff @\(posedge {gated_clock}( or negedge rst_n)?\) begin(\s*)(if \(!rst_n\) begin(.*?)end else )?",
+                           re.S).search(text, match.end())
+        position = match.end()
+        if not block:
+            continue
+        if block.group(1):
+            replaced = (f"always_ff @(posedge clk or negedge rst_n) begin{block.group(2)}if (!rst_n) begin"
+                        f"{block.group(4)}end else if (!({enable})) begin{block.group(2)}end else ")
+        else:
+            replaced = f"always_ff @(posedge clk) if ({enable}) begin{block.group(2)}"
+        text = text[:block.start()] + replaced + text[block.end():]
+    # A vector of gates in a generate loop, enable and clock indexed alike.
+    pattern = r"\.enable\s*\((\w+)\[(\w+)\]\),\s*\.scan_en\s*\(\w+\),\s*\.gclk\s*\((\w+)\[\2\]\)"
+    for enable, _, gated_clock in re.findall(pattern, text):
+        text = re.sub(rf"always_ff @\(posedge {gated_clock}\[([^\]]+)\]\) begin",
+                      rf"always_ff @(posedge clk) if ({enable}[\1]) begin", text)
+    return text
+
+
+# A control is judged on the ports alone, so the gated unit's own checks are
+# taken out of its copy.
+def without_checks(text):
+    return re.sub(r"\w+_check:\s*assert\s*\(.*?\)\s*else\s*\$error\(.*?\);", ";", text, flags=re.S)
+
+
+def ports(text, module):
+    header = re.search(rf"module\s+{module}\s*(#\s*\(.*?\))?\s*\((.*?)\);", text, re.S).group(2)
+    found = []
+    for line in header.splitlines():
+        line = re.sub(r"//.*", "", line).strip().rstrip(",")
+        match = re.match(r"(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)$", line)
+        if match:
+            found.append((match.group(1), match.group(2) or "", match.group(3)))
+    return found
+
+
+# PROOFS
+# Each gated unit against its release 1.3 version at the ports of the latter,
+# from a reset, with later resets free. A control moves one enable of the gated
+# unit by a cycle and passes only when a port is found different.
+PACKER = dict(golden="input_packer_r13", candidate="input_packer_ports", candidate_wrapper="input_packer_ports.sv",
+              coupled="input_packer.coupled")
+TRIGGER = dict(golden="trigger_side_r13", candidate="trigger_side", golden_wrapper="trigger_side_r13.sv",
+               candidate_wrapper="trigger_side.sv", coupled="trigger_side.coupled")
+PROOFS = {
+    "input_packer": dict(PACKER, helpers="input_packer.helpers.sv", depth=2),
+    "input_packer_control": dict(PACKER, patch="sample_phase_early.patch", control=True, depth=24),
+    "trigger_side": dict(TRIGGER, helpers="trigger_side.helpers.sv", depth=3),
+    "trigger_side_control": dict(TRIGGER, patch="charge_late.patch", control=True, depth=30),
+}
+
+
+def prove(work, name, wall):
+    entry = dict(golden_wrapper=None, candidate_wrapper=None, patch=None, coupled=None, helpers=None, depth=0,
+                 control=False)
+    entry.update(PROOFS[name])
+    for key in ("golden_wrapper", "candidate_wrapper", "patch", "coupled", "helpers"):
+        entry[key] = CASES / entry[key] if entry[key] else None
+    options = argparse.Namespace(folder=work / name, wall=wall, **entry)
+    folder = options.folder.resolve()
+    shutil.rmtree(folder, ignore_errors=True)
+    (folder / "rtl").mkdir(parents=True)
+    rtl_files = json.loads(Path("design.json").read_text())["files"]
+    for path in rtl_files:
+        shutil.copy(path, folder / "rtl")
+    if options.patch and subprocess.run(["patch", "-d", str(folder), "-p1", "-i", str(options.patch.resolve())],
+                                        capture_output=True).returncode != 0:
+        print(f"{folder.name}: the patch does not apply")
+        return False
+
+    # SOURCES
+    sources = [folder / path for path in rtl_files] + sorted((CASES / "release_1_3").glob("*.sv"))
+    sources += [path.resolve() for path in (options.golden_wrapper, options.candidate_wrapper) if path]
+    (folder / "read").mkdir()
+    read = []
+    for path in sources:
+        copy = folder / "read" / path.name
+        text = enabled_gates(path.read_text())
+        copy.write_text(without_checks(text) if options.control else text)
+        read.append(copy)
+    golden_text = next(path.read_text() for path in read if re.search(rf"module\s+{options.golden}\b", path.read_text()))
+    golden_ports = ports(golden_text, options.golden)
+
+    # MITER
+    # Both units share every input. The reset is held for the first twelve clk
+    # cycles and, once asserted again, for at least twelve. It reaches the units
+    # from a flop on clk, so that it is asserted and released at clock edges.
+    inputs = [port for port in golden_ports if port[0] == "input"]
+    outputs = [port for port in golden_ports if port[0] == "output"]
+    lines = ["module proof_top ("]
+    lines.append(",\n".join(f"  input logic {width} {name}" for _, width, name in inputs))
+    lines.append(");\n\n  logic unit_rst_n = 1'b0;\n  logic checking = 1'b0;\n")
+    for _, width, name in outputs:
+        lines.append(f"  logic {width} golden_{name};\n  logic {width} gated_{name};")
+    for instance, module in (("golden", options.golden), ("gated", options.candidate)):
+        connections = [f"    .{name} ({'unit_rst_n' if name == 'rst_n' else name})" for _, _, name in inputs]
+        connections += [f"    .{name} ({instance}_{name})" for _, _, name in outputs]
+        lines.append(f"\n  {module} {instance} (\n" + ",\n".join(connections) + "\n  );")
+    lines.append("""
+  logic [3:0] low_cycles = 4'd0;
+  logic       started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started    <= 1'b1;
+    unit_rst_n <= rst_n;
+    checking   <= checking || (started && rst_n);
+    low_cycles <= rst_n ? 4'd0 : ((low_cycles == 4'd15) ? 4'd15 : low_cycles + 4'd1);
+  end
+
+  always_comb begin
+    if (!started) assume (!rst_n);
+    if (low_cycles != 4'd0 && low_cycles < 4'd12) assume (!rst_n);""")
+    # Registers that no reset sets power up with equal values in both units.
+    if options.coupled:
+        for line in options.coupled.read_text().splitlines():
+            if line.strip():
+                golden_name, gated_name = line.split()
+                lines.append(f"    if (!started) assume (golden.{golden_name} == gated.{gated_name});")
+    if options.helpers and not options.control:
+        lines += [f"    {line}" for line in options.helpers.read_text().splitlines() if line.strip()]
+    for _, _, name in outputs:
+        lines.append(f"    if (checking) assert (golden_{name} == gated_{name});")
+    lines.append("  end\n\nendmodule")
+    (folder / "proof_top.sv").write_text("\n".join(lines) + "\n")
+
+    # PROOF
+    models = sorted(str(path.resolve()) for path in Path("tb/models").glob("*.v"))
+    searched = options.helpers or options.control
+    engine = f"depth {options.depth}\n\n[engines]\nsmtbmc yices\n" if searched else "\n[engines]\nabc pdr\n"
+    (folder / "proof.sby").write_text(
+        f"[options]\nmode prove\n{engine}\n[script]\n"
+        f"read_slang {' '.join(str(path) for path in read)} {' '.join(models)} proof_top.sv --top proof_top\n"
+        f"prep -top proof_top\n\n[files]\n{folder / 'proof_top.sv'}\n")
+    start = time.time()
+    subprocess.run(f"cd {folder} && timeout {options.wall} sby -f proof.sby > proof.log 2>&1", shell=True)
+    seconds = time.time() - start
+    status_file = folder / "proof" / "status"
+    status = status_file.read_text().split()[0] if status_file.exists() else "no answer"
+    print(f"{folder.name}: {options.candidate} against {options.golden}, {status.lower()}, {seconds:.0f} s")
+    log = (folder / "proof.log").read_text(errors="replace")
+    for line in log.splitlines():
+        if "summary: engine" in line or "summary: successful" in line or "Property proved" in line:
+            print(f"  {line.split('summary:', 1)[-1].strip()}")
+
+    # A control counts only when a port differs, not when an assumption or helper fails.
+    if options.control:
+        top = (folder / "proof_top.sv").read_text().splitlines()
+        failed = [top[int(number) - 1].strip() for number in re.findall(r"failed assertion \S+ at proof_top\.sv:(\d+)", log)]
+        for line in dict.fromkeys(failed):
+            print(f"  differs: {line}")
+        return status == "FAIL" and bool(failed) and all("golden_" in line for line in failed)
+    return status == "PASS"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("work", type=Path)
+    parser.add_argument("names", nargs="+")
+    parser.add_argument("--wall", type=int, default=600)
+    options = parser.parse_args()
+
+    failed = False
+    for name in options.names:
+        if name not in PROOFS:
+            print(f"{name}: no such proof")
+            failed = True
+            continue
+        failed |= not prove(options.work.resolve(), name, options.wall)
+    print(f"gating induction proofs: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
