@@ -13,6 +13,9 @@ export EQUIVALENCE_WALL
 # MUTANT PROOFS
 -include tools/mutants.mk
 
+# GATING PROOFS
+-include tools/gating.mk
+
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
 
 # PROGRAMS THAT THE BUILD NEEDS
