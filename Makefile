@@ -187,6 +187,8 @@ power-sources-check: $(BUILD_DIR)/1_floorplan.odb
 
 OWN_CHECKS += clock-check scan-check-place scan-check-final sim-fourstate power-sources-check
 
+-include tests/gating.mk
+
 # HAND-OFF AND ECO
 -include flow/handoff.mk
 -include eco/eco.mk
