@@ -14,8 +14,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Sizes and loads are derived in the specification (Clock tree).
 set latency_limit 3.5        ;# ns at ss and ff, both clocks
 set leaf_size 25             ;# registers under one leaf buffer
+set port_leaf_size 8         ;# port registers under one leaf buffer
 set strip_width 60           ;# um, the column's strips
 set section_length 300       ;# um of a strip or band that one driver takes
+set feed_sections 5          ;# sections that one band feed drives
 set driver_master sky130_fd_sc_hd__clkbuf_16
 set position_master sky130_fd_sc_hd__sdlclkp_4
 set leaf_master sky130_fd_sc_hd__clkbuf_8
@@ -84,6 +86,19 @@ proc split_groups {members size span} {
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $members]
   set cut [expr {max(1, int(round(double($count) * ($groups / 2) / $groups)))}]
+  # A group that fits one leaf by count but not by span is cut at its widest
+  # gap, so that a gated group spread over a few clusters takes a leaf for
+  # each cluster rather than for each half.
+  if {$count <= $size} {
+    set widest -1
+    for {set index 1} {$index < $count} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+  }
   concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
     [split_groups [lrange $sorted $cut end] $size $span]
 }
@@ -171,6 +186,18 @@ proc region_of {x y} {
 # and ungated registers see the same cells at every corner.
 set clock_net [$block findNet clk]
 set ungated [dict create]
+set ungated_ports [dict create]
+
+# Port registers take leaves of their own, a third of the size of the others, so
+# that the trim has cells fine enough to bring each leaf to the mean. They are
+# found by the same query as in the trim stage.
+set port_registers [dict create]
+foreach pin [concat \
+    [get_fanout -from [get_ports {adc_* fc_* ro_ready}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports {tp_* ro_data* ro_valid ro_last}] -startpoints_only -flat]] {
+  if {[get_property $pin is_port]} continue
+  dict set port_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+}
 set gates {}
 set macro_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -188,7 +215,11 @@ foreach iterm [$clock_net getITerms] {
     lappend macro_pins [list $iterm {*}[iterm_location $iterm]]
   } else {
     lassign [iterm_location $iterm] x y
-    dict lappend ungated [region_of $x $y] [list $iterm $x $y]
+    if {[dict exists $port_registers [string map {\\ {}} [$inst getName]]]} {
+      dict lappend ungated_ports [region_of $x $y] [list $iterm $x $y]
+    } else {
+      dict lappend ungated [region_of $x $y] [list $iterm $x $y]
+    }
   }
 }
 
@@ -209,6 +240,13 @@ dict for {region members} $ungated {
   set index 0
   foreach group [split_groups $members $leaf_size [expr {$leaf_span * $dbu}]] {
     lappend positions [list clock_${region}_group_$index "" 0 $group $region]
+    incr index
+  }
+}
+dict for {region members} $ungated_ports {
+  set index 0
+  foreach group [split_groups $members $port_leaf_size [expr {$leaf_span * $dbu}]] {
+    lappend positions [list clock_${region}_ports_$index "" 0 $group $region]
     incr index
   }
 }
@@ -289,11 +327,21 @@ foreach region [lsort -dictionary [dict keys $region_positions]] {
   set sections [expr {max(1, int(ceil($length / double($section_length * $dbu))))}]
   set pitch [expr {max(1.0, $length / double($sections))}]
   dict set branch_sections $region [list $axis $low_end $pitch $sections]
-  foreach section [lsort -unique -integer [lmap value $along { expr {min($sections - 1, int(($value - $low_end) / $pitch))} }]] {
+  set used [lsort -unique -integer [lmap value $along { expr {min($sections - 1, int(($value - $low_end) / $pitch))} }]]
+  # A band feed with more than five sections reaches the 0.5 ns slew limit at
+  # its far end, so the far half of its sections takes a second feed from the
+  # mouth.
+  set far_feed ""
+  if {$kind eq "band" && [llength $used] > $feed_sections} {
+    set far_feed [trunk_driver clock_feed_${region}_far [dict get $segments $kind] $feed_x [expr {$feed_y + 4 * $dbu}]]
+    set far_sections [lrange $used 0 [expr {[llength $used] / 2 - 1}]]
+  }
+  foreach section $used {
     set middle [expr {$low_end + ($section + 0.5) * $pitch}]
     set x [expr {$axis == 0 ? $middle : $feed_x}]
     set y [expr {$axis == 0 ? $feed_y : $middle}]
-    dict set branch_nets "$region $section" [trunk_driver clock_${region}_$section $feed $x $y]
+    set driver [expr {$far_feed ne "" && $section in $far_sections ? $far_feed : $feed}]
+    dict set branch_nets "$region $section" [trunk_driver clock_${region}_$section $driver $x $y]
   }
 }
 
@@ -371,6 +419,7 @@ foreach position $positions {
   incr position_count
   incr leaf_count
 }
+puts "clock tree: [dict size $port_registers] port registers"
 puts [format "clock tree: %d strips, %d bands, %d positions (%d gates copied, %d tied on), %d leaves" \
   $strip_count [llength $bands] $position_count $clone_count $tied_count $leaf_count]
 
@@ -550,7 +599,7 @@ proc feed_means {} {
   set sums {strip 0.0 band 0.0}
   set counts {strip 0 band 0}
   foreach net [$::block getNets] {
-    if {![regexp {^clock_feed_((strip|band)_\d+)$} [$net getName] -> region kind]} continue
+    if {![regexp {^clock_feed_((strip|band)_\d+)(?:_far)?$} [$net getName] -> region kind]} continue
     set offset [bias $region feed]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
@@ -807,8 +856,13 @@ if {$latency_fault} {
 # TIMING REPAIR
 # Setup first at the slow corner, then hold with a margin, which binds at the
 # fast corner. Shift paths are repaired too because the scan enable is free.
+# The trim later moves each port register's clock toward the clk mean, which
+# takes from the hold slack of an input's path where a leaf is early. Those
+# paths are repaired with 0.15 ns of hold to spare, so that the move is not
+# bound by them.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
+set_input_delay {*}[at_mean_arrival clk] -min -0.15 [get_ports {adc_data[*] adc_frame fc_l1a fc_bc0 ro_ready}]
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose

@@ -672,7 +672,15 @@ proc split_ports {bound_ss bound_tt round moved_nets} {
     } else {
       continue
     }
-    if {[llength $outliers] > $split_most || [llength $outliers] == [llength $pins]} continue
+    # A leaf that is early as a whole steps too coarsely between cells within
+    # the slew bound, so its earliest half splits off. Each half then carries
+    # fewer pins and can take a weaker cell in the next round.
+    if {[llength $outliers] == [llength $pins]} {
+      if {![llength $early] || [llength $pins] < 2} continue
+      set ordered [lsort -real -index 0 [lmap pin $outliers { list [mid_arrival $pin] $pin }]]
+      set outliers [lmap item [lrange $ordered 0 [expr {[llength $pins] / 2 - 1}]] { lindex $item 1 }]
+    }
+    if {[llength $outliers] > $split_most} continue
     set data {}
     foreach pin $outliers {
       foreach data_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
