@@ -25,6 +25,20 @@ figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 200
 
+# POWER GOALS
+# Release 1.4 clocks only the registers whose next value can differ. Its own
+# goals at tt on the workload are derived in the specification (Power
+# consumption): clock and registers at most 27 mW, logic at most 39 mW.
+[[goal]]
+figure = "clock_register_power_mw"
+value = "clock_power_mw + sequential_power_mw"
+max = 27
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 39
+
 # MODES
 [[mode]]
 name = "func"
