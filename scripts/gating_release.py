@@ -6,7 +6,8 @@ import sys
 from pathlib import Path
 
 COMMIT = "38b5103"
-UNITS = ["input_packer", "hit_finder", "pattern_finder", "pretrigger", "trigger_unit", "register_file"]
+UNITS = ["input_packer", "hit_finder", "pattern_finder", "pretrigger", "trigger_unit", "register_file",
+         "sram_256x32", "sram_512x32"]
 SUFFIX = "_r13"
 
 
