@@ -46,6 +46,13 @@ def without_checks(text):
     return re.sub(r"\w+_check:\s*assert\s*\(.*?\)\s*else\s*\$error\(.*?\);", ";", text, flags=re.S)
 
 
+# The checks of the gated units are sampled at clk, which in the proof would lag
+# the state by a cycle. As claims of the induction they hold on the present state.
+def present_checks(text):
+    return re.sub(r"always_ff @\(posedge clk\) begin(\s*)if \(rst_n\) begin(\s*)(\w+_check:)",
+                  r"always_comb begin\1if (rst_n) begin\2\3", text)
+
+
 def ports(text, module):
     header = re.search(rf"module\s+{module}\s*(#\s*\(.*?\))?\s*\((.*?)\);", text, re.S).group(2)
     found = []
@@ -68,16 +75,27 @@ TRIGGER = dict(golden="trigger_side_r13", candidate="trigger_side", golden_wrapp
 PROOFS = {
     "input_packer": dict(PACKER, helpers="input_packer.helpers.sv", depth=2),
     "input_packer_control": dict(PACKER, patch="sample_phase_early.patch", control=True, depth=24),
-    "trigger_side": dict(TRIGGER, helpers="trigger_side.helpers.sv", depth=3),
-    "trigger_side_control": dict(TRIGGER, patch="charge_late.patch", control=True, depth=30),
+    "trigger_side": dict(TRIGGER, helpers="trigger_side.helpers.sv", present_checks=True, depth=1),
+    "trigger_side_control": dict(TRIGGER, patch="charge_late.patch", control=True, depth=30, engine="abc bmc3"),
 }
+
+# The memories have no reset, so their registers start equal. Both macros see
+# the same ports in every cycle, so a read of the same address returns the same
+# free word in both.
+for words in (256, 512):
+    MEMORY = dict(golden=f"sram_{words}x32_r13", candidate=f"sram_{words}x32_ports",
+                  candidate_wrapper=f"sram_{words}x32_ports.sv", coupled=f"sram_{words}x32.coupled",
+                  macros="macro_read_ports.sv", assumptions="sram.assumptions.sv")
+    PROOFS[f"sram_{words}x32"] = dict(MEMORY, helpers="sram.helpers.sv", depth=2)
+    PROOFS[f"sram_{words}x32_control"] = dict(MEMORY, patch=f"read_early_{words}.patch", control=True, depth=8,
+                                              engine="abc bmc3")
 
 
 def prove(work, name, wall):
     entry = dict(golden_wrapper=None, candidate_wrapper=None, patch=None, coupled=None, helpers=None, depth=0,
-                 control=False)
+                 control=False, present_checks=False, macros=None, assumptions=None, engine="smtbmc yices")
     entry.update(PROOFS[name])
-    for key in ("golden_wrapper", "candidate_wrapper", "patch", "coupled", "helpers"):
+    for key in ("golden_wrapper", "candidate_wrapper", "patch", "coupled", "helpers", "macros", "assumptions"):
         entry[key] = CASES / entry[key] if entry[key] else None
     options = argparse.Namespace(folder=work / name, wall=wall, **entry)
     folder = options.folder.resolve()
@@ -99,6 +117,8 @@ def prove(work, name, wall):
     for path in sources:
         copy = folder / "read" / path.name
         text = enabled_gates(path.read_text())
+        if options.present_checks:
+            text = present_checks(text)
         copy.write_text(without_checks(text) if options.control else text)
         read.append(copy)
     golden_text = next(path.read_text() for path in read if re.search(rf"module\s+{options.golden}\b", path.read_text()))
@@ -108,18 +128,31 @@ def prove(work, name, wall):
     # Both units share every input. The reset is held for the first twelve clk
     # cycles and, once asserted again, for at least twelve. It reaches the units
     # from a flop on clk, so that it is asserted and released at clock edges.
+    # A unit without a reset is checked from the first cycle.
     inputs = [port for port in golden_ports if port[0] == "input"]
     outputs = [port for port in golden_ports if port[0] == "output"]
+    reset = any(name == "rst_n" for _, _, name in inputs)
     lines = ["module proof_top ("]
     lines.append(",\n".join(f"  input logic {width} {name}" for _, width, name in inputs))
-    lines.append(");\n\n  logic unit_rst_n = 1'b0;\n  logic checking = 1'b0;\n")
+    lines.append(");\n\n  logic unit_rst_n = 1'b0;\n  logic checking = 1'b0;\n" if reset else
+                 ");\n\n  logic checking = 1'b1;\n")
     for _, width, name in outputs:
         lines.append(f"  logic {width} golden_{name};\n  logic {width} gated_{name};")
     for instance, module in (("golden", options.golden), ("gated", options.candidate)):
         connections = [f"    .{name} ({'unit_rst_n' if name == 'rst_n' else name})" for _, _, name in inputs]
         connections += [f"    .{name} ({instance}_{name})" for _, _, name in outputs]
         lines.append(f"\n  {module} {instance} (\n" + ",\n".join(connections) + "\n  );")
-    lines.append("""
+    if not reset:
+        lines.append("""
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin""")
+    else:
+        lines.append("""
   logic [3:0] low_cycles = 4'd0;
   logic       started = 1'b0;
 
@@ -133,6 +166,8 @@ def prove(work, name, wall):
   always_comb begin
     if (!started) assume (!rst_n);
     if (low_cycles != 4'd0 && low_cycles < 4'd12) assume (!rst_n);""")
+    if options.assumptions:
+        lines += [f"    {line}" for line in options.assumptions.read_text().splitlines() if line.strip()]
     # Registers that no reset sets power up with equal values in both units.
     if options.coupled:
         for line in options.coupled.read_text().splitlines():
@@ -147,13 +182,16 @@ def prove(work, name, wall):
     (folder / "proof_top.sv").write_text("\n".join(lines) + "\n")
 
     # PROOF
-    models = sorted(str(path.resolve()) for path in Path("tb/models").glob("*.v"))
+    models = sorted(str(path.resolve()) for path in Path("tb/models").glob("*.v")
+                    if not (options.macros and path.name.startswith("sky130_sram")))
+    if options.macros:
+        models.append(str(options.macros.resolve()))
     searched = options.helpers or options.control
-    engine = f"depth {options.depth}\n\n[engines]\nsmtbmc yices\n" if searched else "\n[engines]\nabc pdr\n"
+    engine = f"depth {options.depth}\n\n[engines]\n{options.engine}\n" if searched else "\n[engines]\nabc pdr\n"
     (folder / "proof.sby").write_text(
-        f"[options]\nmode prove\n{engine}\n[script]\n"
+        f"[options]\nmode {'bmc' if options.engine.startswith('abc bmc') else 'prove'}\n{engine}\n[script]\n"
         f"read_slang {' '.join(str(path) for path in read)} {' '.join(models)} proof_top.sv --top proof_top\n"
-        f"prep -top proof_top\n\n[files]\n{folder / 'proof_top.sv'}\n")
+        f"prep -top proof_top\n{'setundef -undriven -anyseq' if options.macros else ''}\n\n[files]\n{folder / 'proof_top.sv'}\n")
     start = time.time()
     subprocess.run(f"cd {folder} && timeout {options.wall} sby -f proof.sby > proof.log 2>&1", shell=True)
     seconds = time.time() - start
@@ -168,7 +206,24 @@ def prove(work, name, wall):
     # A control counts only when a port differs, not when an assumption or helper fails.
     if options.control:
         top = (folder / "proof_top.sv").read_text().splitlines()
-        failed = [top[int(number) - 1].strip() for number in re.findall(r"failed assertion \S+ at proof_top\.sv:(\d+)", log)]
+        lines = re.findall(r"failed assertion \S+ at proof_top\.sv:(\d+)", log)
+        # The trace writer can fail on a large design after a search engine has
+        # found the failing frame. The failing output is then named through the
+        # engine's map of outputs to checks.
+        outputs = re.findall(r"Output (\d+) of miter \S+ was asserted in frame (\d+)", log)
+        if not lines and outputs and "returned FAIL" in log:
+            checks = json.loads((folder / "proof/model/design_aiger.ywa").read_text())["asserts"]
+            design = (folder / "proof/model/design.il").read_text()
+            for output, frame in outputs:
+                name = re.escape(checks[int(output)][-1].lstrip("\\"))
+                source = re.search(rf'attribute \\src "proof_top\.sv:(\d+)[^"]*"\n(\s*attribute.*\n)*\s*cell \S+ \\_witness_\.{name}\n', design)
+                if not source:
+                    print(f"  output {output} of frame {frame} is not found among the checks")
+                    return False
+                print(f"  frame {frame}, no trace written")
+                lines.append(source.group(1))
+            status = "FAIL"
+        failed = [top[int(number) - 1].strip() for number in lines]
         for line in dict.fromkeys(failed):
             print(f"  differs: {line}")
         return status == "FAIL" and bool(failed) and all("golden_" in line for line in failed)

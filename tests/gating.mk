@@ -10,11 +10,18 @@ gating-controls:
 # Every unit that the gates changed is proved equal at its ports to its release
 # 1.3 copy, each proof beside a control that must be found different. The
 # copies are regenerated first and must match the committed ones.
+# The memory wrappers see their macros as free read words, equal in both
+# versions for equal addresses.
 # The trigger side (packer and trigger unit of each version joined) stays
-# unproved and out of the list. Its induction of depth 3 fails in the step, so
-# the register pairs of trigger_side.helpers.sv are not yet an inductive
-# invariant. It runs with GATING_INDUCTION="trigger_side trigger_side_control".
-GATING_INDUCTION ?= input_packer input_packer_control
+# unproved and out of the list. With the claims of trigger_side.helpers.sv
+# (register pairs from the reset depth of their stage, stage enables, the gate
+# checks of the RTL on the present state) the induction passes its base case
+# and gives no answer in the step within 600 s, at depth 1 and at depth 2.
+# The counterexamples before the last claims each named a missing pair or a
+# wrong stage depth. Its control is found different at tp_valid in frame 26.
+# Both run with GATING_INDUCTION="trigger_side trigger_side_control".
+GATING_INDUCTION ?= input_packer input_packer_control sram_256x32 sram_256x32_control \
+                    sram_512x32 sram_512x32_control
 
 .PHONY: gating-proofs
 gating-proofs:
