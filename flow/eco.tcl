@@ -304,6 +304,10 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# The padding steers the legalizer only. The router of the base may set an
+# antenna diode beside a tie cell (a diode has no poly, so npc.2 stays clean),
+# and the check would read that as a fault of the base.
+set_placement_padding -masters $tie_cell -left 0 -right 0
 check_placement -verbose
 
 # ROUTING
