@@ -79,6 +79,39 @@ PROOFS = {
     "trigger_side_control": dict(TRIGGER, patch="charge_late.patch", control=True, depth=30, engine="abc bmc3"),
 }
 
+# The trigger unit split at its stage registers. Each unit sees the stage
+# enables of the trigger unit and free data inputs that hold their value unless
+# their strobe was given at the last edge. Each such assumption is proved as a
+# claim on the unit that drives the input.
+HITS = dict(golden="hit_finder_side_r13", candidate="hit_finder_side", golden_wrapper="hit_finder_side_r13.sv",
+            candidate_wrapper="hit_finder_side.sv", modules=["stage_enables.sv"],
+            assumptions="hit_finder.assumptions.sv")
+PATTERNS = dict(golden="pattern_finder_side_r13", candidate="pattern_finder_side",
+                golden_wrapper="pattern_finder_side_r13.sv", candidate_wrapper="pattern_finder_side.sv",
+                modules=["stage_enables.sv"], assumptions="pattern_finder.assumptions.sv")
+PEAKS = dict(golden="pretrigger_side_r13", candidate="pretrigger_side", golden_wrapper="pretrigger_side_r13.sv",
+             candidate_wrapper="pretrigger_side.sv", modules=["stage_enables.sv"], coupled="pretrigger.coupled",
+             assumptions="pretrigger.assumptions.sv")
+STAGE_OUTPUTS = dict(claim="stage_output_hold.sv", modules=["stage_enables.sv", "hit_finder_side.sv"])
+KEY_QUALITIES = dict(claim="key_quality_hold.sv", modules=["stage_enables.sv", "pattern_finder_side.sv"])
+PROOFS.update({
+    "hit_finder": dict(HITS, helpers="hit_finder.helpers.sv", present_checks=True, depth=1),
+    "hit_finder_control": dict(HITS, patch="hit_finder_charge_late.patch", control=True, depth=20, engine="abc pdr"),
+    "pattern_finder": dict(PATTERNS, helpers="pattern_finder.helpers.sv", present_checks=True, depth=1),
+    "pattern_finder_control": dict(PATTERNS, patch="shape_late.patch", control=True, depth=30, engine="abc pdr"),
+    "pretrigger": dict(PEAKS, helpers="pretrigger.helpers.sv", present_checks=True, depth=1),
+    "pretrigger_control": dict(PEAKS, patch="entry_late.patch", control=True, depth=30, engine="abc bmc3"),
+    "sample_hold": dict(claim="sample_hold.sv"),
+    "sample_hold_control": dict(claim="sample_hold.sv", patch="sample_phase_early.patch", control=True, depth=20),
+    "stage_output_hold": dict(STAGE_OUTPUTS),
+    "stage_output_hold_sum_control": dict(STAGE_OUTPUTS, patch="sum_early.patch", control=True, depth=8),
+    "stage_output_hold_strip_control": dict(STAGE_OUTPUTS, patch="strip_charge_early.patch", control=True, depth=8),
+    "key_quality_hold": dict(KEY_QUALITIES),
+    "key_quality_hold_control": dict(KEY_QUALITIES, patch="shape_late.patch", control=True, depth=10),
+    "bank_hold": dict(claim="bank_hold.sv"),
+    "bank_hold_control": dict(claim="bank_hold.sv", patch="pedestal_address_low.patch", control=True, depth=4),
+})
+
 # The memories have no reset, so their registers start equal. Both macros see
 # the same ports in every cycle, so a read of the same address returns the same
 # free word in both.
@@ -93,10 +126,12 @@ for words in (256, 512):
 
 def prove(work, name, wall):
     entry = dict(golden_wrapper=None, candidate_wrapper=None, patch=None, coupled=None, helpers=None, depth=0,
-                 control=False, present_checks=False, macros=None, assumptions=None, engine="smtbmc yices")
+                 control=False, present_checks=False, macros=None, assumptions=None, engine="smtbmc yices",
+                 modules=[], claim=None)
     entry.update(PROOFS[name])
-    for key in ("golden_wrapper", "candidate_wrapper", "patch", "coupled", "helpers", "macros", "assumptions"):
+    for key in ("golden_wrapper", "candidate_wrapper", "patch", "coupled", "helpers", "macros", "assumptions", "claim"):
         entry[key] = CASES / entry[key] if entry[key] else None
+    entry["modules"] = [CASES / path for path in entry["modules"]]
     options = argparse.Namespace(folder=work / name, wall=wall, **entry)
     folder = options.folder.resolve()
     shutil.rmtree(folder, ignore_errors=True)
@@ -112,6 +147,7 @@ def prove(work, name, wall):
     # SOURCES
     sources = [folder / path for path in rtl_files] + sorted((CASES / "release_1_3").glob("*.sv"))
     sources += [path.resolve() for path in (options.golden_wrapper, options.candidate_wrapper) if path]
+    sources += [path.resolve() for path in options.modules]
     (folder / "read").mkdir()
     read = []
     for path in sources:
@@ -119,8 +155,20 @@ def prove(work, name, wall):
         text = enabled_gates(path.read_text())
         if options.present_checks:
             text = present_checks(text)
-        copy.write_text(without_checks(text) if options.control else text)
+        # A claim is judged on its own assertions alone, since the gate checks of
+        # a unit hold only with its inputs stable.
+        copy.write_text(without_checks(text) if options.control or options.claim else text)
         read.append(copy)
+
+    # A claim on one unit is its own top, with its checks written as assertions.
+    if options.claim:
+        (folder / "proof_top.sv").write_text(options.claim.read_text())
+    else:
+        write_miter(folder, options, read)
+    return run_proof(folder, options, read)
+
+
+def write_miter(folder, options, read):
     golden_text = next(path.read_text() for path in read if re.search(rf"module\s+{options.golden}\b", path.read_text()))
     golden_ports = ports(golden_text, options.golden)
 
@@ -181,6 +229,8 @@ def prove(work, name, wall):
     lines.append("  end\n\nendmodule")
     (folder / "proof_top.sv").write_text("\n".join(lines) + "\n")
 
+
+def run_proof(folder, options, read):
     # PROOF
     models = sorted(str(path.resolve()) for path in Path("tb/models").glob("*.v")
                     if not (options.macros and path.name.startswith("sky130_sram")))
@@ -197,7 +247,8 @@ def prove(work, name, wall):
     seconds = time.time() - start
     status_file = folder / "proof" / "status"
     status = status_file.read_text().split()[0] if status_file.exists() else "no answer"
-    print(f"{folder.name}: {options.candidate} against {options.golden}, {status.lower()}, {seconds:.0f} s")
+    subject = options.claim.stem if options.claim else f"{options.candidate} against {options.golden}"
+    print(f"{folder.name}: {subject}, {status.lower()}, {seconds:.0f} s")
     log = (folder / "proof.log").read_text(errors="replace")
     for line in log.splitlines():
         if "summary: engine" in line or "summary: successful" in line or "Property proved" in line:
@@ -226,8 +277,27 @@ def prove(work, name, wall):
         failed = [top[int(number) - 1].strip() for number in lines]
         for line in dict.fromkeys(failed):
             print(f"  differs: {line}")
+        if options.claim:
+            return status == "FAIL" and bool(failed)
         return status == "FAIL" and bool(failed) and all("golden_" in line for line in failed)
     return status == "PASS"
+
+
+# COPIES OF THE TRIGGER UNIT
+# The split proofs drive each unit as the trigger unit does, so every line of
+# the copied enable chain and of each unit's connections must be a line of the
+# trigger unit. Only the scan enable, held low, and the pattern finder's
+# result_valid, left free, are connected otherwise.
+def copy_differences(cases=CASES):
+    original = {line.strip() for line in Path("rtl/trigger_unit.sv").read_text().splitlines()}
+    body = (cases / "stage_enables.sv").read_text().split(");", 1)[1].rsplit("endmodule", 1)[0]
+    lines = [("stage_enables.sv", line) for line in body.splitlines()]
+    for unit in ("hit_finder", "pattern_finder", "pretrigger"):
+        block = re.search(rf"^  {unit} .*?^  \);", (cases / f"{unit}_side.sv").read_text(), re.S | re.M)
+        lines += [(f"{unit}_side.sv", line) for line in (block.group(0) if block else "(no instance)").splitlines()]
+    return [f"{name}: {line.strip()}" for name, line in lines
+            if line.strip() and not line.strip().startswith("//")
+            and not re.match(r"\.(scan_en|result_valid)\b", line.strip()) and line.strip() not in original]
 
 
 def main():
@@ -238,6 +308,10 @@ def main():
     options = parser.parse_args()
 
     failed = False
+    if any("stage_enables.sv" in PROOFS.get(name, {}).get("modules", []) for name in options.names):
+        for line in copy_differences():
+            print(f"not in the trigger unit: {line}")
+            failed = True
     for name in options.names:
         if name not in PROOFS:
             print(f"{name}: no such proof")

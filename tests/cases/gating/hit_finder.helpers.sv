@@ -1,0 +1,10 @@
+if (started && !checking) assert (low_cycles != 4'd0);
+if (started) assert (gated.u_hit_finder.charge_load == {6{gated.load_stage[1]}});
+if (started) assert (gated.u_hit_finder.sum_load == {2{gated.load_stage[2]}});
+if (started) assert (gated.u_hit_finder.threshold_load == gated.threshold_written);
+if (started) assert (gated.u_hit_finder.strip_charge_load == gated.load_stage[3]);
+if (checking || low_cycles >= 4'd2) assert (golden.u_hit_finder.charge == gated.u_hit_finder.charge);
+if (checking || low_cycles >= 4'd3) assert (golden.u_hit_finder.lower_sum == gated.u_hit_finder.lower_sum);
+if (checking || low_cycles >= 4'd3) assert (golden.u_hit_finder.upper_sum == gated.u_hit_finder.upper_sum);
+if (checking || low_cycles >= 4'd3) assert (golden.u_hit_finder.halfstrip_q == gated.u_hit_finder.halfstrip_q);
+if (checking || low_cycles >= 4'd4) assert (golden.u_hit_finder.strip_charge == gated.u_hit_finder.strip_charge);

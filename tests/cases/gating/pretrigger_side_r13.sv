@@ -1,0 +1,56 @@
+// Release 1.3 pretrigger with the ports of the gated one and the trigger unit's strobes.
+module pretrigger_side_r13 (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         sample_valid,
+  input  logic         sample_load,
+  input  logic         cfg_we,
+  input  logic [7:0]   cfg_addr,
+  input  logic [119:0] strip_charge,
+  input  logic [47:0]  key_quality,
+  input  logic [1:0]   sample_count,
+  input  logic [6:0]   sample_ring,
+  input  logic [11:0]  sample_bx,
+  input  logic         pt_enable,
+  input  logic [2:0]   pt_level,
+  input  logic [3:0]   pt_holdoff,
+  output logic         pt_valid,
+  output logic [2:0]   pt_strip,
+  output logic [2:0]   pt_quality,
+  output logic [6:0]   pt_ring,
+  output logic [11:0]  pt_bx,
+  output logic [2:0]   pt_lost
+);
+
+  // The strobe chain is the same in both releases.
+  logic [7:1] stage_valid;
+  logic [6:1] load_stage;
+  logic       pedestal_write;
+  logic       threshold_write;
+  logic       threshold_written;
+
+  stage_enables u_stages (.*);
+
+  pretrigger_r13 u_pretrigger (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .strip_charge (strip_charge),
+    .key_quality  (key_quality),
+    .sample_hold  (stage_valid[3]),
+    .decide       (stage_valid[6]),
+    .peak_advance (stage_valid[7]),
+    .sample_count (sample_count),
+    .sample_ring  (sample_ring),
+    .sample_bx    (sample_bx),
+    .pt_enable    (pt_enable),
+    .pt_level     (pt_level),
+    .pt_holdoff   (pt_holdoff),
+    .pt_valid     (pt_valid),
+    .pt_strip     (pt_strip),
+    .pt_quality   (pt_quality),
+    .pt_ring      (pt_ring),
+    .pt_bx        (pt_bx),
+    .pt_lost      (pt_lost)
+  );
+
+endmodule
