@@ -12,7 +12,16 @@ gating-controls:
 # copies are regenerated first and must match the committed ones.
 # The memory wrappers see their macros as free read words, equal in both
 # versions for equal addresses.
-# The trigger side (packer and trigger unit of each version joined) stays
+# The trigger unit is proved split at its stage registers. The hit finder,
+# pattern finder and pretrigger each see the trigger unit's stage enables and
+# free data inputs that hold their value unless their stage loaded at the last
+# edge, or in a reset. Each of these holds is proved as a claim on the unit
+# that drives the input: sample data on the packer, pedestals and thresholds on
+# the banks, half-strips and strip charges on the hit finder, key qualities on
+# the pattern finder. The enable chain and the connections of the three units
+# are copies, which must be lines of the trigger unit. The pretrigger's held
+# registers, which no reset sets, start equal in both versions.
+# The trigger side joined (packer and trigger unit of each version) stays
 # unproved and out of the list. With the claims of trigger_side.helpers.sv
 # (register pairs from the reset depth of their stage, stage enables, the gate
 # checks of the RTL on the present state) the induction passes its base case
@@ -21,7 +30,12 @@ gating-controls:
 # wrong stage depth. Its control is found different at tp_valid in frame 26.
 # Both run with GATING_INDUCTION="trigger_side trigger_side_control".
 GATING_INDUCTION ?= input_packer input_packer_control sram_256x32 sram_256x32_control \
-                    sram_512x32 sram_512x32_control
+                    sram_512x32 sram_512x32_control \
+                    sample_hold sample_hold_control bank_hold bank_hold_control \
+                    hit_finder hit_finder_control \
+                    stage_output_hold stage_output_hold_sum_control stage_output_hold_strip_control \
+                    pattern_finder pattern_finder_control key_quality_hold key_quality_hold_control \
+                    pretrigger pretrigger_control
 
 .PHONY: gating-proofs
 gating-proofs:
