@@ -14,7 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Sizes and loads are derived in the specification (Clock tree).
 set latency_limit 3.5        ;# ns at ss and ff, both clocks
 set leaf_size 25             ;# registers under one leaf buffer
-set port_leaf_size 8         ;# port registers under one leaf buffer
+set port_leaf_size 4         ;# port registers under one leaf buffer
 set strip_width 60           ;# um, the column's strips
 set section_length 300       ;# um of a strip or band that one driver takes
 set feed_sections 5          ;# sections that one band feed drives
@@ -188,7 +188,7 @@ set clock_net [$block findNet clk]
 set ungated [dict create]
 set ungated_ports [dict create]
 
-# Port registers take leaves of their own, a third of the size of the others, so
+# Port registers take leaves of their own of at most four, so
 # that the trim has cells fine enough to bring each leaf to the mean. They are
 # found by the same query as in the trim stage.
 set port_registers [dict create]
@@ -329,12 +329,13 @@ foreach region [lsort -dictionary [dict keys $region_positions]] {
   dict set branch_sections $region [list $axis $low_end $pitch $sections]
   set used [lsort -unique -integer [lmap value $along { expr {min($sections - 1, int(($value - $low_end) / $pitch))} }]]
   # A band feed with more than five sections reaches the 0.5 ns slew limit at
-  # its far end, so the far half of its sections takes a second feed from the
-  # mouth.
+  # its far end, so the farthest third of its sections takes a second feed
+  # from the mouth. An even split left the near feed with half the wire and
+  # 0.12 ns ahead of the others, more than its sections could take up.
   set far_feed ""
   if {$kind eq "band" && [llength $used] > $feed_sections} {
     set far_feed [trunk_driver clock_feed_${region}_far [dict get $segments $kind] $feed_x [expr {$feed_y + 4 * $dbu}]]
-    set far_sections [lrange $used 0 [expr {[llength $used] / 2 - 1}]]
+    set far_sections [lrange $used 0 [expr {[llength $used] / 3 - 1}]]
   }
   foreach section $used {
     set middle [expr {$low_end + ($section + 0.5) * $pitch}]

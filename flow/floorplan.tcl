@@ -361,9 +361,12 @@ set fixed_height [expr {$fixed_height + $row_raise}]
 # The core is sized so that the standard cells (flops at their scan twin's
 # area) and the taps fill 46% of the core less the macros, their keep-outs and
 # the routing strips, at 1.4:1. The routing strips are scaled together until
-# the outline and the stack agree. If that outline is larger than the locked
-# die goal, the die is the goal and the strips share the height that is left,
-# so that utilization rises above 46% and each channel's shortfall is reported.
+# the outline and the stack agree. The die is the locked die goal, and the
+# strips share the height that is left: where that outline is larger than the
+# goal, utilization rises above 46% and each channel's shortfall is reported,
+# and where it is smaller, as with the gated netlist of release 1.4, the
+# outline, macros and pins of the earlier releases stay and utilization falls
+# below 46%.
 set target_utilization 0.46
 set aspect 1.4
 set die_goal ""
@@ -450,16 +453,13 @@ set die_area [expr {($core_width + 2 * $core_x0) * ($core_height + 2 * $core_y0)
 note ""
 note [format "outline at %.0f%%: core %.2f x %.2f um, die %.0f um2, routing strips at %.2f of their nets" \
   [expr {100 * $target_utilization}] $core_width $core_height $die_area $scale]
-set goal_bound 0
-if {$die_area > $die_goal} {
-  set goal_bound 1
-  set die_height [expr {sqrt($die_goal / $aspect)}]
-  set core_height [expr {$die_height - 2 * $core_y0}]
-  set scale [expr {($core_height - $macro_height - $fixed_height) / $routing_height}]
-  set core_width [expr {$die_height * $aspect - 2 * $core_x0}]
-  note [format "over the die goal of %.0f um2: die %.2f x %.2f um, routing strips at %.2f of their nets" \
-    $die_goal [expr {$core_width + 2 * $core_x0}] $die_height $scale]
-}
+set goal_bound 1
+set die_height [expr {sqrt($die_goal / $aspect)}]
+set core_height [expr {$die_height - 2 * $core_y0}]
+set scale [expr {($core_height - $macro_height - $fixed_height) / $routing_height}]
+set core_width [expr {$die_height * $aspect - 2 * $core_x0}]
+note [format "at the die goal of %.0f um2: die %.2f x %.2f um, routing strips at %.2f of their nets" \
+  $die_goal [expr {$core_width + 2 * $core_x0}] $die_height $scale]
 
 # Every channel is laid out from its parts, with its routing strip snapped to
 # whole rows. Two rows of strip move from the south band, one to the read

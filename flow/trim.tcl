@@ -210,6 +210,7 @@ set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 
 set reach [expr {25 * [$block getDbUnitsPerMicron]}]
+set port_rows 8          ;# rows either side in which a port leaf looks for a gap
 
 # The free gaps of one row near x, with the cell's own space counted free.
 proc free_gaps {inst y x} {
@@ -244,10 +245,10 @@ proc free_gaps {inst y x} {
 # The masters of a list that fit a free gap within reach, in the cell's row or
 # the two rows on either side, each at the place nearest the cell's, on the
 # row's sites and in the row's orientation.
-proc fitting {names inst} {
+proc fitting {names inst {rows_apart 2}} {
   lassign [$inst getLocation] x y
   set rows {}
-  for {set step -2} {$step <= 2} {incr step} {
+  for {set step -$rows_apart} {$step <= $rows_apart} {incr step} {
     set row_y [expr {$y + $step * $::row_height}]
     if {[dict exists $::row_ends $row_y]} { lappend rows $row_y [free_gaps $inst $row_y $x] }
   }
@@ -307,7 +308,9 @@ proc choose {leaf {mean ""}} {
   set trace [expr {[info exists ::env(TRIM_TRACE)] && [string match $::env(TRIM_TRACE) [$inst getName]]}]
   set best ""
   set fastest ""
-  set options [fitting $leaf_cells $inst]
+  # A leaf of port registers looks further for a gap, since around the pins
+  # the rows are full and the wider cells that it may need found no room.
+  set options [fitting $leaf_cells $inst [expr {$mean eq "" ? 2 : $::port_rows}]]
   if {$mean ne ""} {
     set options [concat [list $own] [lsearch -all -inline -not -exact $options $own]]
   } elseif {[lsearch -exact $options $own] < 0} {
@@ -672,15 +675,7 @@ proc split_ports {bound_ss bound_tt round moved_nets} {
     } else {
       continue
     }
-    # A leaf that is early as a whole steps too coarsely between cells within
-    # the slew bound, so its earliest half splits off. Each half then carries
-    # fewer pins and can take a weaker cell in the next round.
-    if {[llength $outliers] == [llength $pins]} {
-      if {![llength $early] || [llength $pins] < 2} continue
-      set ordered [lsort -real -index 0 [lmap pin $outliers { list [mid_arrival $pin] $pin }]]
-      set outliers [lmap item [lrange $ordered 0 [expr {[llength $pins] / 2 - 1}]] { lindex $item 1 }]
-    }
-    if {[llength $outliers] > $split_most} continue
+    if {[llength $outliers] > $split_most || [llength $outliers] == [llength $pins]} continue
     set data {}
     foreach pin $outliers {
       foreach data_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
