@@ -201,6 +201,36 @@ foreach inst $created {
   puts [format "drive: %s %s, output slew %.3f ns" $name [[$inst getMaster] getName] [get_property $output slew_max]]
 }
 
+# A clamp cell at its largest size that still misses the target hands its
+# loads to a buffer beside it. On the gated base the majority cell at maj3_4
+# read 0.597 ns here and 0.751 ns after extraction against the 0.75 ns limit.
+set output_buffers {}
+foreach inst $created {
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  if {[get_property $output slew_max] <= $slew_target} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $output] getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_8] eco_clamp_buffer_[llength $output_buffers]]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  connect_power $buffer
+  set copy [odb::dbNet_create $block [$net getName]_buffered]
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal]} {
+      $load connect $copy
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $copy
+  dict set touched [$copy getName] 1
+  lappend output_buffers $buffer
+  lappend created $buffer
+  estimate_parasitics -placement
+  puts [format "output buffer: %s takes the loads of %s, output slew %.3f ns" [$buffer getName] [$inst getName] \
+    [get_property [get_pins [$buffer getName]/X] slew_max]]
+}
+
 # SOURCE BUFFERS
 # The clamp's inputs hang a branch from each strip copy to the reserve. Where
 # that branch takes the slew at a clamp input over the target, a buffer beside

@@ -386,6 +386,44 @@ dict for {role inst} $roles {
   puts [format "drive: %s on %s %s, output slew %.3f ns" $role [$inst getName] [[$inst getMaster] getName] [output_slew $inst]]
 }
 
+# OUTPUT BUFFERS
+# A clamp role that no spare size brings under the target hands its loads to
+# the buf_8 (or buf_4) of the spare group nearest to it, as the all-layer
+# revision does with a new buffer. On the gated base the majority's loads lay
+# far from the window reserve, and its spare maj3_1 read 1.825 ns here.
+set output_buffers [dict create]
+dict for {role inst} $roles {
+  if {[output_slew $inst] <= $slew_target} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set buffer [nearest_spare sky130_fd_sc_hd__buf_8 $x $y]
+  set light [nearest_spare sky130_fd_sc_hd__buf_4 $x $y]
+  if {$light ne "" && ($buffer eq "" || [distance $light $x $y] < [distance $buffer $x $y])} {
+    set buffer $light
+  }
+  if {$buffer eq ""} {
+    error "no free spare buffer is left to drive the output of $role"
+  }
+  take_spare $buffer
+  set output_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[is_signal $iterm] && [$iterm isOutputSignal]} { set output_net [$iterm getNet] }
+  }
+  set copy [odb::dbNet_create $block [$output_net getName]_buffered]
+  foreach load [$output_net getITerms] {
+    if {![$load isOutputSignal]} {
+      $load connect $copy
+    }
+  }
+  [$buffer findITerm A] connect $output_net
+  [$buffer findITerm X] connect $copy
+  dict set targets eco_output_buffer_[dict size $output_buffers] [list $x $y]
+  dict set output_buffers eco_output_buffer_[dict size $output_buffers] $buffer
+  estimate_parasitics -placement
+  puts [format "output buffer: %s takes the loads of %s, output slew %.3f ns" [$buffer getName] $role [output_slew $buffer]]
+}
+
 # SOURCE BUFFERS
 # Where a clamp input's slew is over the target, the buf_8 of the full spare
 # group nearest to the strip copy's driver takes over the clamp's pins and the
@@ -459,7 +497,7 @@ dict for {role inst} $roles {
 puts "source buffers: [dict size $source_buffers]"
 
 # An input that the clamp left open goes back to the tie net.
-set used [dict merge $roles $source_buffers]
+set used [dict merge $roles $source_buffers $output_buffers]
 dict for {role inst} $used {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
@@ -566,7 +604,7 @@ dict for {role inst} $used {
     [dict get $spare_groups [$inst getName]] [expr {double([distance $inst $x $y]) / $dbu}]]
 }
 puts $channel "Distances in um, from the point of the reserve where the all-layer revision puts the cell,"
-puts $channel "and for a source buffer from the strip copy's driver."
+puts $channel "for a source buffer from the strip copy's driver, and for an output buffer from its clamp cell."
 close $channel
 puts "spares used: [dict size $used]"
 
