@@ -231,6 +231,20 @@ dict for {name inst} $own {
   }
 }
 
+# A window start flop whose data pin a shared gate drives reads the strip
+# from outside the own gates too. On the gated base synthesis shared 10 of
+# the 22 gates that read the key strip, some of them at the data pins.
+foreach flop $start_flops {
+  set iterm [$flop findITerm D]
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "NULL" || [dict exists $own [[$driver getInst] getName]]} {
+    continue
+  }
+  if {[dict exists $strip_nets [$iterm getNet]] || [dict exists $strip_dependent [[$driver getInst] getName]]} {
+    lappend boundary $iterm
+  }
+}
+
 set cone_x 0
 set cone_y 0
 foreach iterm $boundary {
