@@ -220,14 +220,14 @@ findings on that plan, each shown with a failing case, are R22 to R25.
 ==== ============================================= ======== =============================================== ==========================================
 #    Failing case                                  Severity Fix or reason for none                          Covered by
 ==== ============================================= ======== =============================================== ==========================================
-R22  Enables made only of ``stage_valid`` and      high     Every group that release 1.3 clocked every      port proofs of each changed unit against
-     write strobes are low through the core reset.          cycle also loads while the core reset is        release 1.3 from reset, with a reset in
-     With such enables the queue manager's window           asserted and in the first cycle after its       any cycle (``make gating-proofs``), the
-     limits keep their reset values 0, 0, 0, 0 and          release, through a core flop that the reset     held testbench's reset runs
-     1 and never take 64, 67, 63, 66 and 0 from             sets. A group converted from a hold multiplexer (``reset_core``, ``reset_both``,
-     the reset values of ``L1A_LATENCY`` and                keeps exactly its old load condition, which     ``after_reset``)
-     ``L1A_WINDOW``, so every slot closes at its            holds it through a reset.
-     first crossing and no L1A matches until a
+R22  Enables made only of ``stage_valid`` and      high     Every group that release 1.3 clocked every      port proofs from reset with a reset in any
+     write strobes are low through the core reset.          cycle also loads while the core reset is        cycle (``make gating-proofs``: packer,
+     With such enables the queue manager's window           asserted and in the first cycle after its       register file and memory wrappers proved;
+     limits keep their reset values 0, 0, 0, 0 and          release, through its enable flop, which the     the trigger side unproved, Runs r32), the
+     1 and never take 64, 67, 63, 66 and 0 from             reset sets. A group converted from a hold       held testbench's reset runs (``reset_core``,
+     the reset values of ``L1A_LATENCY`` and                multiplexer keeps exactly its old load          ``reset_both``, ``after_reset``) and the
+     ``L1A_WINDOW``, so every slot closes at its            condition, which holds it through a reset. The  hold assertions, which the reset load keeps
+     first crossing and no L1A matches until a              queue manager is not gated in this release.     quiet
      write. The pretrigger's unreset quad stage
      keeps a candidate through a reset in its
      decide cycle, and after the release strip j's
@@ -235,10 +235,10 @@ R22  Enables made only of ``stage_valid`` and      high     Every group that rel
      release 1.3.
 R23  An enable on the cycle after the stage before high     Each group's enable is derived from its own     per-group assertions (gate off implies
      it loaded misses the edge at which a                   next-state function and is on in every cycle    next state equal to present state) in
-     qualified stage returns to zero.                       after any register, strobe or setting that the  every testbench run, and the port proofs,
-     ``candidate_q``, ``entry_charge`` and                  group reads has changed. A qualified stage also each seen to fail on an enable moved by
-     ``entry_quality`` then hold their candidates           loads in the cycle after it loaded, and a bank  one cycle (``make gating-controls``)
-     until the next decide, ``raise`` stays high            write is carried down every later stage at that
+     qualified stage returns to zero.                       after any register, strobe or setting that the  every testbench run, each seen to fail on
+     ``candidate_q``, ``entry_charge`` and                  group reads has changed. A qualified stage also an enable moved by one cycle (``make
+     ``entry_quality`` then hold their candidates           loads in the cycle after it loaded, and a bank  gating-controls``); the port proof of the
+     until the next decide, ``raise`` stays high            write is carried down every later stage at that trigger side gives no answer (Runs, r32)
      in cycles 11 to 14, ``pt_valid`` is offered            stage's depth. The specification lists each
      four times and ``DROP_COUNT`` grows by 3 a             stage's enable and load rate (Power
      pretrigger. A pedestal write carried only to           consumption).
@@ -247,8 +247,8 @@ R23  An enable on the cycle after the stage before high     Each group's enable 
      sample that is no peak on release 1.3 can
      pretrigger.
 R24  Targets of 30 mW for clock and registers and  medium   Targets of 27 and 39 mW. The specification      sign-off power figures of release 1.4
-     41 mW of logic were about 5 mW looser than             derives the saving from the register counts,    against the derivation, in the run record
-     the register counts give. At about 3.25 uW             load rates and power figures of release 1.3     (Runs, r30)
+     41 mW of logic were about 5 mW looser than             derives the saving from the register counts,    against the derivation, in the run records
+     the register counts give. At about 3.25 uW             load rates and power figures of release 1.3     (Runs, r30 and r34)
      for a ``dfxtp_1`` clock pin and 1.6 uW of              before the change (25.2 and 36.9 mW expected),
      leaf a clocked register, removing about 2,950          and takes the smallest group worth a gate from
      of 6,100 register clocks a cycle gives about           the same figures (Power consumption).
@@ -257,10 +257,12 @@ R24  Targets of 30 mW for clock and registers and  medium   Targets of 27 and 39
      small gated leaf pays for itself from about
      three.
 R25  For a group converted from a hold             medium   Such a group is checked against its release 1.3 enable assertions against the release 1.3
-     multiplexer, an assertion that the next state          load condition, computed from the release 1.3   load condition in every testbench run, and
-     equals the present state while the gate is             state and not from the gate (for the packer,    the port proofs, each seen to fail on an
-     off fails on every word that the register              from a word count kept from ``adc_frame``).     enable moved by one cycle (``make
-     skips if it reads the D pin, and can never                                                             gating-controls``)
-     fail if it uses the load signal that drives
-     the gate.
+     multiplexer, an assertion that the next state          load condition, computed from the release 1.3   load condition in every testbench run (the
+     equals the present state while the gate is             state and not from the gate: for the packer,    packer's words, the pretrigger's held
+     off fails on every word that the register              from its word phase registers, where the gates  registers), and for the register file and
+     skips if it reads the D pin, and can never             take per-layer phase flops set a cycle early).  the memory wrappers, whose gates take the old
+     fail if it uses the load signal that drives            Where the enable is the old condition itself,   condition itself, the port proofs alone;
+     the gate.                                              the port proof covers it.                       each seen to fail on an enable moved by
+                                                                                                            one cycle (``make gating-controls``,
+                                                                                                            ``make gating-proofs``)
 ==== ============================================= ======== =============================================== ==========================================

@@ -138,32 +138,38 @@ carry the long branch from there.
 Results
 -------
 
-On release 1.3's base (Runs, r25 and r28) the script moved two pins of the cone
-onto the clamp and removed the wires of six nets. One inverter is enough,
-as on release 1.2's base, and three strip copies that feed the clamp needed
-a source buffer, where release 1.2's base needed two.
+On release 1.4's base (Runs, r34) synthesis of the gated netlist had
+shared 10 of the 22 cone gates that read the key strip with other logic,
+and two shared buffers drove the data pins of window start bits 2 and 3
+directly. The script takes such data pins into its boundary as well, so it
+moved five pins onto the clamp and copied eight shared gates, and one clamp
+output that ``maj3_4`` could not drive went to a ``buf_8`` beside it.
 
 =========================== ======================================
-Cells added                 5: ``inv_1``, ``maj3_1``, three ``buf_8``
+Cells added                 16: the clamp (``maj3_4``, two inverters),
+                            its output buffer, two source buffers,
+                            eight copies of shared gates
 Cells removed               0
 Cells resized               0
 Cells moved                 0
-Added and moved             5 of 200
-Fill                        25 cells taken out for the new cells;
-                            against the base 217 removed and 215 placed
+Added and moved             16 of 200
+Fill                        25 cells taken out for the new cells
 Router violations           0
 Antenna violations          0
-Clamp paths, extracted      setup +7.94 ns, hold +0.84 ns
+Clamp paths, extracted      setup +7.40 ns, hold +0.87 ns
 =========================== ======================================
 
 On this base the patched synthesis is equivalent to the patched RTL, and
 the routed netlist is equivalent register by register to the patched
-synthesis (17,543 points, none differing). The tree's gate cells with their
+synthesis (17,963 points, none differing). Before the boundary took the
+data pins, the same proof ended inconclusive with 185 differing points
+and the sign-off's gate simulation read a window start of -4 for strip 2,
+so both checks see an incomplete clamp. The tree's gate cells with their
 enables tied on and the gate copies have no partner in the RTL, and the
 checker gave no answer comparing the layout with the RTL directly in four
 settings, so the proof goes through the synthesis (Runs, r23). The cone
 check finds 4 points different, all data inputs of the window start
-register.
+register. Release 1.3's base needed five cells (Runs, r28).
 
 The slack figures come from the script's own reports after routing. The
 sign-off run below times the design afresh. At the die goal the logic
@@ -287,6 +293,12 @@ ECO and metal-only folders that make was given.
 
 Metal-only results
 ~~~~~~~~~~~~~~~~~~
+
+On release 1.4's base the metal-only revision is open (Runs, r34). The
+clamp there needs copies of the shared gates that lead to window start
+bits 2 and 3, an ``o21ai``, an ``o221ai`` and two ``or3``, and the frozen
+spare table holds none of those functions, so no spare can stand in for
+them without a change to the table. The figures below are release 1.3's.
 
 On release 1.3's base (Runs, r28) the clamp took five spares and changed
 no cell.

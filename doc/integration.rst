@@ -217,39 +217,37 @@ and skew are in the results table of the README, and ``make
 handoff-check`` prints both ends of each clock's tree as the models hold
 them.
 
-Release 1.3 has a designed tree with the same structure on every build,
-and its leaves are sized again on the routed layout, with the port
-registers matched to the ``clk`` mean (Runs, r24 and r27). On its
-base (flow of the release commit) the clock check gives, from the driving
-cell's input to the register and SRAM clock pins (ns):
+Release 1.4 keeps the designed tree of release 1.3, with the gated groups
+on positions of their own, and its leaves are sized again on the routed
+layout, with the port registers matched to the ``clk`` mean (Runs, r24,
+r27 and r31). On its base (flow of the release commit) the clock check
+gives, from the driving cell's input to the register and SRAM clock pins
+(ns):
 
 ============== ======== ========== ======== ========== ========
 Corner         Clock    Earliest   Mean     Latest     Skew
 ============== ======== ========== ======== ========== ========
-ss_100C_1v60   clk      2.930      3.049    3.206      0.276
-tt_025C_1v80   clk      1.586      1.655    1.767      0.182
-ff_n40C_1v95   clk      1.043      1.091    1.162      0.119
-ss_100C_1v60   reg_clk  0.689      0.754    0.789      0.100
-tt_025C_1v80   reg_clk  0.382      0.422    0.444      0.061
-ff_n40C_1v95   reg_clk  0.256      0.285    0.301      0.044
+ss_100C_1v60   clk      2.860      3.015    3.140      0.281
+tt_025C_1v80   clk      1.541      1.642    1.712      0.171
+ff_n40C_1v95   clk      1.013      1.083    1.130      0.117
+ss_100C_1v60   reg_clk  0.561      0.618    0.645      0.084
+tt_025C_1v80   reg_clk  0.312      0.347    0.364      0.052
+ff_n40C_1v95   reg_clk  0.211      0.236    0.249      0.038
 ============== ======== ========== ======== ========== ========
 
 Earliest, mean and skew are over the registers; latest is over the
-registers and SRAM clock pins. The trim raised the earliest registers and
-left the latest sink where it was (3.205 ns at ss before it, 3.206 ns
-after).
+registers and SRAM clock pins. Release 1.3's ``clk`` came to 3.206 ns at
+ss and 1.162 ns at ff at its latest sink, so a chip tree balanced to
+release 1.3 must be balanced again, by 0.066 ns at ss and 0.032 ns at ff.
 
-The latest sink moved by 0.040 ns at ss over three placements of the same
-scripts (Runs, r21), against 1.46 ns over the trials of release 1.2's tree.
-Release 1.2's ``clk`` came to 3.152 ns at ss and 1.157 ns at ff at its
-latest sink, so a chip tree balanced to release 1.2 must be balanced again.
-The ECO revisions keep the base's tree. The clamp adds no register, so no
-sink is added.
+The latest sink moved by 0.087 ns at ss over three placements of the same
+scripts (Runs, r33). The ECO revisions keep the base's tree. The clamp adds
+no register, so no sink is added.
 
 Once ``clk`` is balanced this way, the port budgets above count from the
 same clock edge as the neighbours' registers: the 221 port registers lie
-within -0.044 to +0.040 ns of the ``clk`` mean at ss, -0.023 to +0.019 ns
-at tt and -0.013 to +0.014 ns at ff (Runs, r27). A block clocked early or
+within -0.040 to +0.040 ns of the ``clk`` mean at ss, -0.031 to +0.034 ns
+at tt and -0.024 to +0.024 ns at ff (Runs, r31). A block clocked early or
 late shifts every ``clk`` budget by the same amount.
 
 ``reg_clk`` needs no balancing. Its ports are budgeted against ``reg_clk``

@@ -813,8 +813,11 @@ cycles, and an enable is sampled for the coming edge.
   enable flop is set by the reset, so the gate is open then.
 - A group converted from a hold multiplexer keeps exactly its release
   1.3 load condition, which holds it through a reset.
-- Every enable is a flop, or an OR of at most two flops, and never a long
-  decode.
+- Every enable of the trigger pipeline and the packer is a flop, or an OR
+  or AND of at most two flops (four phase flops for the packer's enable
+  check), and never a long decode. The register file's enables are the
+  decode of its access registers, as its hold multiplexers were, and the
+  SRAM wrappers' enable is the ``read_pending`` flop.
 
 Load rates are those of the workload, where a sample arrives every four
 cycles and writes, clears and events are about zero (106 events in
@@ -825,10 +828,10 @@ rates.
 Unit           Group (stage)                 Regs  Enable                                    Load
                                                                                              rate
 ============== ============================= ===== ========================================= =======
-Input packer   ``word_store``, per layer and 432   word k of a sample arrives, registered    1/4
-               word (18 gates)                     from ``adc_frame`` one cycle early
-Input packer   ``sample_data``, per layer    576   word 3 arrives, registered per layer      1/4
-Input packer   ``history_wdata``, per layer  192   words 1 to 3 arrive                       3/4
+Input packer   ``word_store``, per layer and 432   word k follows (phase flop of the layer,  1/4
+               word (18 gates)                     set a cycle early) and no frame, or for
+                                                   word 0 a frame
+Input packer   ``sample_data``, per layer    576   word 3 follows and no frame               1/4
 Hit finder     ``charge`` (1)                576   ``sample_valid``, or a pedestal write     1/4
                                                    in the cycle before
 Hit finder     ``lower_sum``, ``upper_sum``  224   stage 2 flop (stage 1 enable delayed)     1/4
@@ -852,19 +855,35 @@ Pretrigger     pair stage, ``others_pair``   79    ``stage_valid[6]`` or ``[7]``
 Pretrigger     quad stage, ``others_quad``   43    ``stage_valid[7]`` or ``[8]``, registered 1/2
 Pretrigger     ``ring``, ``bx`` new and held 38    ``sample_hold``, registered               1/4
 Pretrigger     ``ring``, ``bx`` peak         19    ``peak_advance``, registered              1/4
-Register file  event counters                64    event or clear                            0.007
-Register file  ``drop_count``                16    drop, lost count or clear                 0
+Register file  event counters (taken, L1A,   48    event or clear                            0.007
+               L1A miss)
+Register file  ``drop_count``                16    drop, lost count or clear, and a flop     0
+                                                   set by the reset
 Register file  settings                      19    write decode                              0
 Register file  ``capture_last``,             14    capture end or clear                      0.007
                ``capture_max``
+SRAM wrappers  read data of the six history  256   ``read_pending`` (the read in the cycle   low
+               memories and two event              before)
+               buffers
 ============== ============================= ===== ========================================= =======
+
+The table is the RTL as built. Three changes followed the first layout of
+the gated design (run r30). The history words (192 registers, load rate
+3/4) stay on their hold multiplexer, because they lie along the history
+macros' pins and their gate took nine leaves of about four registers for
+each layer, more than the quarter of their clocks that it saved. The
+event counter stays on the core clock, because its event comes from
+``ro_ready`` and its 16 registers are port registers of that input. The
+SRAM read data registers were added, since the first layout measured
+0.69 mW in the history read registers alone against a clock and register
+total only 0.2 mW under the goal.
 
 The hit finder's stage flops also carry the pedestal and threshold
 writes at the depths above. ``decide`` is ``stage_valid[6]``,
 ``sample_hold`` is ``stage_valid[3]`` and ``peak_advance`` is
 ``stage_valid[7]``, so the pretrigger's hold multiplexers already loaded
-once a sample. The ungated remainder is ``adc_word`` (144) and the
-packer's 89 reset registers, the ``tp_*`` and ``pt_*`` port registers,
+once a sample. The ungated remainder is ``adc_word`` (144), the history
+words (192) and the packer's 89 reset registers, the event counter, the ``tp_*`` and ``pt_*`` port registers,
 ``falling_held``, ``counted`` and ``gap``, the queue manager, the
 formatter's ungated registers, the register port and the banks' pedestal
 window.
@@ -949,9 +968,50 @@ the rates that their gates' power shows), so gating removes 42% of them.
   positions of keeping today's leaves would take about 2 mW, nearly all
   the margin.
 
-These figures are derived before the change. The measured ones will come
-from the sign-off runs of release 1.4 in the run record, the first of
-them run r30 (Runs).
+These figures are derived before the change.
+
+Measured on release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power of the released base (Runs, r34), at tt on the same
+workload, against run r28:
+
+============================ ========== ========== =========
+Component (mW)               r28        r34        Goal
+============================ ========== ========== =========
+clock tree                   15.85      12.85
+registers                    21.65      13.24
+clock and registers          37.49      26.09      27
+combinational logic          11.89      11.07
+logic (total less macros)    49.39      37.15      39
+macros                       67.42      67.43
+total                        116.81     104.58
+============================ ========== ========== =========
+
+================ ========= ============ =========== =========================
+Unit             Gated     Mean enable  Registers   Positions and leaves
+                 registers duty         mW (r28)    mW (r28)
+================ ========= ============ =========== =========================
+Input packer     1,008     0.249        2.99 (5.26) 2.06 (2.35)
+Hit finder       1,010     0.254        1.11 (3.48) 0.68 (1.98)
+Pattern finder   793       0.254        0.80 (2.61) 0.55 (1.38)
+Pretrigger       523       0.381        0.99 (1.98) 0.60 (0.94)
+Register file    97        0.007        0.32 (0.68) 0.31 (0.31)
+SRAM read data   256       0.23         with the    with the memories
+                                        memories
+================ ========= ============ =========== =========================
+
+The duty is the gated clock's edges over the core clock's on the
+workload, taken from the sign-off's activity and averaged over the gated
+registers of the unit. The saving in registers is 8.4 mW, as derived for
+the registers' pins. The clock tree saved 3.0 mW against 4.1 mW derived
+for leaves and positions: the tree holds 690 positions against 580, since
+the gated groups' registers are placed by their data and fill their
+leaves less than the ungated groups did, and every ``sdlclkp_4`` is
+clocked in every cycle. The trunk rose from 3.30 to 3.73 mW with the
+positions. 195 tied gate cells remain (329 on release 1.3). The worst
+slack at the gates' enable pins is +4.39 ns for setup and +0.37 ns for
+hold.
 
 Sign-off configuration
 ----------------------
@@ -977,8 +1037,10 @@ an estimate.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 38b5103. Later RTL changes need a reason
-from a report, a review or a failing test. Before the freeze, the
+The RTL of release 1.4 is frozen at commit 0bf887c, the last commit of
+the clock gating (Power consumption), whose sign-off power report is run
+r34. Release 1.3's RTL was frozen at commit 38b5103. Later RTL changes
+need a reason from a report, a review or a failing test. Before the freeze, the
 edge-window clamp was applied to a copy and compared with the base: only
 the data inputs of the window-start register differ (Thulite-CFEB
 edge-window clamp ECO).
@@ -989,15 +1051,17 @@ The first layout's outline was set by the macro stack (die 2296.32 x
 start 50.1%, runs r10). Release 1.1 takes the outline of the floorplan
 section, which the locked die area of 2,940,000 um2 bounds. Release 1.2
 keeps that outline and adds the spare cells, which are counted in the
-start below.
+start below. Release 1.4 keeps the same outline, macros and pins. Its
+netlist is about 11,000 um2 smaller, so the floorplan no longer reaches
+the die goal at 46% and takes the goal as it stands.
 
 ================ =====================================
 Frozen figure    Value
 ================ =====================================
 die              2029.06 x 1447.04 um, 2,936,131 um2
 core             2008.82 x 1425.28 um, 2,863,131 um2
-start            47.0% of the placeable area
-start, spares    47.7% (5,630 um2 of spares added)
+start            45.7% of the placeable area (47.0% on release 1.3)
+start, spares    46.4% (5,690 um2 of spares added; 47.7% on release 1.3)
 ================ =====================================
 
 ECO revision

@@ -68,6 +68,17 @@ r25  2e82611,  sign-off of three   +0.976    0       +0.083    3 edges, all 0   
      86ed750                                                   tracks
 r26  a0e2886,  mutant proof        not run   not run not run   not run      not run  not run
      6ae0334
+r30  ec272b4,  gated RTL, power    +0.64     0       +0.05     not read     0        not read
+     0bf887c   on two layouts
+r31  0bf887c,  tree on the gated   +0.89     0       +0.08     1 edge, with 0        not read
+     423c054   design, 17 builds                               free tracks
+r32  0bf887c   gate assertions and not run   not run not run   not run      not run  not run
+               port proofs
+r33  b21e76f   three placements    +0.64     0       +0.05     0 to 1 edge  0        not read
+r34  423c054,  sign-off of the     +1.036    0       +0.083    1 edge, with 0        467,485 um2
+     7387bbf   base (FAIL:                                     free tracks
+               mutants) and ECO
+r35  0bf887c   mutants redrawn     not run   not run not run   not run      not run  not run
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
@@ -103,10 +114,17 @@ Records:
 - `r27: port registers matched to the clk mean in the leaf trim <r27_port_window.rst>`_
 - `r28: sign-off of the three revisions on the matched base <r28_signoff_three.rst>`_
 - `r29: the queue tail survivor <r29_mutant_queue_tail.rst>`_
+- `r30: the gated RTL and its first power figures <r30_gated_rtl.rst>`_
+- `r31: the tree on the gated design <r31_tree_gated.rst>`_
+- `r32: cycle equivalence of the gated units with release 1.3 <r32_gating_checks.rst>`_
+- `r33: three placements of the gated design through routing and the trim <r33_three_placements.rst>`_
+- `r34: sign-off of the gated base and its ECO revisions <r34_signoff_gated.rst>`_
+- `r35: mutants drawn again on the gated RTL <r35_mutants_gated.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, written by ``signoff run --record``. Release 1.0's figures
 are those of r10 and r11 (commit c1ffc20), release 1.1's those of r15
 (commit 7dc4d8d), release 1.2's those of r18 (commit 88b421a), the first build of
-release 1.3's those of r23 (commit 921d572), and the trimmed base's those
-of r25 (commit 86ed750).
+release 1.3's those of r23 (commit 921d572), the trimmed base's those
+of r25 (commit 86ed750), the matched base's those of r28 (commit 1026cd1),
+and release 1.4's those of r34.
