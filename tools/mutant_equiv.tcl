@@ -20,7 +20,13 @@ set proofs {
     charge_history_31         {unit charge_history compare after_reset}
     strip_banks_110           {unit cfeb compare after_reset}
     queue_manager_311         {unit cfeb compare after_reset}
+    trigger_unit_104          {unit trigger_unit compare after_reset}
+    trigger_unit_104_control  {unit trigger_unit compare after_reset_differ}
 }
+
+# Attempts that the checkers answer with a difference stay out of the default
+# list, and are kept so that the difference can be shown again.
+dict set proofs hit_finder_53 {unit hit_finder compare after_reset}
 
 # MUTANTS PROVED BY INDUCTION
 # A miter of the unit and its mutant, from a reset held for twelve cycles,
@@ -62,6 +68,24 @@ set history_entry [list around tests/cases/mutants/history_copy.sv models tests/
 dict set proofs charge_history_31_induction [list method induction unit history_copy patch charge_history_31 {*}$history_entry depth 8]
 dict set proofs charge_history_31_control [list method induction unit history_copy patch charge_history_31_control expect fail \
     {*}$history_entry depth 30]
+
+# The pretrigger is driven by the input packer through the trigger unit's
+# stage strobes, because its first candidates after a reset are blocked only
+# by the packer's sample count. Its charges and key qualities are free and held
+# unless their stage loaded, as the gating proofs claim on the hit finder and
+# the pattern finder. With the sample count free at the pretrigger's own
+# inputs, pretrigger_66_ports finds the mutant different, so that entry stays
+# out of the default list.
+set stage_holds {(!started || !unit_rst_n || golden.strip_charge_stage_before || strip_charge == golden.strip_charge_before) && (!started || !unit_rst_n || golden.key_quality_stage_before || key_quality == golden.key_quality_before)}
+set pretrigger_entry [list around tests/cases/mutants/packer_pretrigger.sv models tests/cases/gating/stage_enables.sv \
+    gates enables assume $stage_holds]
+dict set proofs pretrigger_66_ports [list method induction unit pretrigger_side patch pretrigger_66 \
+    around tests/cases/gating/pretrigger_side.sv models tests/cases/gating/stage_enables.sv gates enables assume $stage_holds \
+    helpers tests/cases/mutants/miter_reset.helpers.sv depth 32]
+dict set proofs pretrigger_66_induction [list method induction unit packer_pretrigger patch pretrigger_66 {*}$pretrigger_entry \
+    helpers tests/cases/mutants/pretrigger_66.helpers.sv depth 3]
+dict set proofs pretrigger_66_control [list method induction unit packer_pretrigger patch pretrigger_66_control expect fail \
+    {*}$pretrigger_entry helpers tests/cases/mutants/miter_reset.helpers.sv depth 40 wall 900]
 
 set channel [open design.json r]
 set design_text [read $channel]

@@ -8,7 +8,9 @@ MUTANT_PROOFS ?= scan_port_10 scan_port_10_control scan_port_10_eco scan_port_10
   window_start_range window_start_range_control slot_start_range event_start_range \
   strip_banks_110_induction strip_banks_110_control \
   readout_formatter_218_induction readout_formatter_218_control \
-  charge_history_31_induction charge_history_31_control
+  charge_history_31_induction charge_history_31_control \
+  trigger_unit_104 trigger_unit_104_control \
+  pretrigger_66_induction pretrigger_66_control
 MUTANT_WALL ?= 300
 export MUTANT_WALL
 
