@@ -76,7 +76,12 @@ register pins 0.145 ns at tt, seven cells to every ``clk`` register and
 SRAM pin, no spare flop behind a gate. Passed: the floorplan check with
 spares (start 46.4%), both scan shifts, the four-state run, the feed
 points of all three configurations, the supply wiring, ``make
-gating-controls`` (four controls, r32).
+gating-controls`` (four controls, r32), ``make gating-proofs`` (all
+entries and controls as in r32, 20 min with the hand-off), ``make
+mutant-equiv`` (r35), the placed netlist against the RTL, ``signoff run
+--early`` on the placed DEF, and the hand-off views of the base and the
+all-layer revision read back (largest difference 11.3 ps, on
+``scan_out[6]`` in the shift mode at ss).
 
 All-layer ECO (``cfeb-eco``)
 ----------------------------
