@@ -122,3 +122,9 @@ of those functions (inverters, buffers, ``nand2``/``nand3``,
 metal-only revision was not built and not signed off on release 1.4's
 base. A rebuild before the boundary fix used 7 spares and 0 cells, but
 its clamp was incomplete in the same way, so it is not counted.
+
+CI
+--
+
+``.ci/run`` passed on a clean clone of ``78b4426`` in 163 s (the lock,
+design, bench and coverage checks, the placed flow and its checks).

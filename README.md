@@ -38,7 +38,8 @@ power 26.09 mW against 27 mW and logic power 37.15 mW against 39 mW at tt
 (116.8 mW in all on release 1.3, 104.6 mW now, *estimates*). Our clock
 check misses the skew target (0.345 against 0.30 ns at ss) and the port
 window at ss (-0.063 to +0.040 against 0.05 ns); tt and ff are within it
-(r31, r34). `make signoff` was not run on a clean checkout for this
+(r31, r34). CI (`.ci/run`) passed on a clean clone of commit `78b4426`
+in 163 s. `make signoff` was not run on a clean checkout for this
 release. Release 1.3 (commit `1026cd1`, RTL `38b5103`, runs r19 to r29),
 release 1.2 (commit `88b421a`) and release 1.1 (commit `7dc4d8d`) remain
 buildable from their commits.
