@@ -459,6 +459,16 @@ leaf        ``clkbuf_2`` to ``clkbuf_16``;     at most 25 registers within 100 u
   pF) on a feed of about 0.3 pF.
 - A leaf carries at most 25 registers (0.043 pF of pins) within a span of
   100 um. Its slew at ss is held to 0.22 ns, which gives 0.15 ns at tt.
+  A group that fits a leaf by count but not by span is cut at its widest
+  gap, so that a gated group spread over a few clusters takes a leaf for
+  each cluster. Port registers take leaves of their own of at most four,
+  so that their trim has cells fine enough within the slew bound
+  (Runs, r31).
+- A band feed with more than five sections gives the farthest third of
+  them a second feed from the mouth, since six ``clkbuf_16`` inputs over
+  1,376 um took a feed to 0.519 ns at ss.
+- The tree stage repairs the input ports' paths with 0.15 ns of hold to
+  spare, so that the trim can move early port leaves later.
 - Every leaf hangs under a position, and every position is an
   ``sdlclkp_4`` that drives only that leaf (after the trim, that leaf and
   at most one more of split-off port registers, below). A gate whose registers need
