@@ -110,7 +110,8 @@ Setup +1.036 ns, hold +0.083 ns, clock slew 136.2 ps, IR drop 0.27%,
 power 104.94 mW (clock and registers 26.14 mW, logic 37.51 mW), cell area
 467,651 um2, 16 cells added and 0 moved of 200 (21 min 11 s). Its mutant
 draw on the patched RTL caught 27 of 30 (90%), with the charge history's
-read enable set aside in this run.
+read enable set aside in this run. ``signoff run --release`` then passed
+with 31 checks, the record compared (20 min 11 s).
 
 Metal-only ECO (``cfeb-metal``)
 -------------------------------

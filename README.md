@@ -27,7 +27,8 @@ clocks each register group only in the cycles in which its next value can
 differ, with every port unchanged in every cycle (doc/spec.rst, Power
 consumption). The RTL is frozen at `0bf887c`; the layout figures below
 come from the flow of `423c054` with the ECO scripts of `7387bbf` (runs
-r30 to r35). `cfeb-eco` ended in SIGNOFF PASS (30 checks). The base
+r30 to r35). `cfeb-eco` ended in SIGNOFF PASS (30 checks with
+`--record`, then 31 with `--release`, the record compared). The base
 `cfeb` passed 28 checks and failed the mutant bar alone, 25 of 30 caught
 against 26: one survivor (`charge_history.sv:31`, a read enable that loses
 its reset) was set aside by the sign-off's own analysis in two runs on the
@@ -40,7 +41,7 @@ check misses the skew target (0.345 against 0.30 ns at ss) and the port
 window at ss (-0.063 to +0.040 against 0.05 ns); tt and ff are within it
 (r31, r34). CI (`.ci/run`) passed on a clean clone of commit `78b4426`
 in 163 s. `make signoff` was not run on a clean checkout for this
-release. Release 1.3 (commit `1026cd1`, RTL `38b5103`, runs r19 to r29),
+release, and `--release` was run on `cfeb-eco` alone. Release 1.3 (commit `1026cd1`, RTL `38b5103`, runs r19 to r29),
 release 1.2 (commit `88b421a`) and release 1.1 (commit `7dc4d8d`) remain
 buildable from their commits.
 
@@ -51,7 +52,7 @@ Runs are described in [runs/](runs/README.rst).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off of `cfeb` | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, mutants failed (83.3%, at least 85%) | r34, r35 |
-| Sign-off of `cfeb-eco` | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +1.036 ns, hold +0.083 ns | r34 |
+| Sign-off of `cfeb-eco` | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` 31 checks; setup +1.036 ns, hold +0.083 ns | r34 |
 | Sign-off of `cfeb-metal` | SIGNOFF PASS | open: not built on this base (spare table lacks the clamp's gate functions) | r34 |
 | All-layer ECO cells added and moved | <= 200 | 16 added (clamp, its output buffer, two source buffers, eight copies of shared gates), 0 moved; proved equal to the patched synthesis (17,963 points, none differing) | r34 |
 | Clock and register power at tt on the workload | <= 27 mW (ours) | 26.09 mW: clock 12.85, registers 13.24 (release 1.3: 37.49, 15.85 and 21.65) (*estimate*) | r34 |
