@@ -536,8 +536,24 @@ leaf        ``clkbuf_2`` to ``clkbuf_16``;     at most 25 registers within 100 u
   off onto a new leaf under their own gate, with the cell and gap that
   bring them nearest the mean. Late ones are not split: a split adds load
   to the gate, and under another gate the new input wire made them later
-  than foreseen (Runs, r27). After routing, port registers outside the
-  bounds move again, for at most three rounds.
+  than foreseen (Runs, r27). A port leaf whose registers all lie outside
+  the bounds on one side hands the smaller half of them to a new leaf
+  under its own gate, so that each part can take a cell between the ones
+  that the whole leaf's load allows. After routing, port registers outside
+  the bounds choose again and move again for four rounds, and two more
+  rounds only choose cells, since a move or a split adds wires that the
+  choice cannot yet see (Runs, r36).
+- On the gated design a few heavy leaves of gates near the root (the
+  readout formatter's read and extract gates above all) sit 0.3 ns and
+  more before the latest register, and no slower cell keeps their 20 to
+  24 registers within the slew bound. After the first round's choices,
+  and before the port leaves are matched, each leaf whose earliest
+  register lies more than 0.28 ns before the latest is cut along the
+  longer side of its registers into parts of at most five, each further
+  part on a new leaf under the same gate. Each part takes the option that
+  brings its latest register nearest the mean of all registers within the
+  same bounds, so that the mean and with it the port window move little.
+  The stage count does not change (Runs, r36).
 
 Stage delays at ss on the base, from the tree stage's global route:
 

@@ -668,12 +668,24 @@ proc split_ports {bound_ss bound_tt round moved_nets} {
     }
     # Early registers split off under their own gate, late ones under one of
     # the gates nearby of the same gating whose leaf lies before the mean.
+    # A leaf whose registers are all outside on one side hands the smaller
+    # half of them to a new leaf under its own gate, so that each part can
+    # take a cell between the ones that its whole load allows: three port registers read
+    # 0.064 ns early on clkbuf_4 and 0.059 ns late on clkdlybuf4s18_2, and on
+    # clkbuf_1 0.181 ns of slew at tt.
+    set own_gate [expr {[llength $early] > 0}]
     if {[llength $early]} {
       set outliers $early
+    } elseif {[llength $late] == [llength $pins] && [llength $pins] >= 2} {
+      set outliers $late
+      set own_gate 1
     } elseif {[llength $late] && $::split_late} {
       set outliers $late
     } else {
       continue
+    }
+    if {[llength $outliers] == [llength $pins] && [llength $pins] >= 2} {
+      set outliers [lrange $pins [expr {([llength $pins] + 1) / 2}] end]
     }
     if {[llength $outliers] > $split_most || [llength $outliers] == [llength $pins]} continue
     set data {}
@@ -700,7 +712,7 @@ proc split_ports {bound_ss bound_tt round moved_nets} {
       set x [expr {$x + $px / [llength $outliers]}]
       set y [expr {$y + $py / [llength $outliers]}]
     }
-    if {[llength $early]} {
+    if {$own_gate} {
       set hosts [list $inst]
       set names $leaf_cells
     } else {
@@ -745,6 +757,141 @@ proc split_ports {bound_ss bound_tt round moved_nets} {
   }
   foreach new $created { lappend leaves [leaf_entry $new] }
   return $created
+}
+
+# EARLY LEAF SPLITS
+# The register skew at ss (0.30 ns, ours) is set by heavy leaves of gates
+# near the root, the readout formatter's above all, that sit 0.3 ns and more
+# before the latest register and that no smaller cell can slow within the
+# register pin slew: a read gate leaf of 24 registers on clkbuf_16 read
+# 2.883 ns at ss with 0.095 ns of slew at tt, and on clkbuf_8 2.917 ns with
+# 0.141 ns. Halves of 12 took no cell slower than clkbuf_4 and stayed at
+# 2.91 to 2.94 ns, while parts of five took delay cells at about 3.05 ns
+# and two parts of six only clkbuf_4 at 2.93 ns. So after the first round's
+# choices, and before the port leaves are matched to the mean, each leaf whose earliest register lies more than
+# skew_aim before the latest register is cut along the longer side of its
+# registers into parts of at most split_size. The first part stays on the
+# leaf and each other part goes to a new leaf under the same gate. Each part
+# takes the option that brings its latest register nearest the mean of all
+# registers, within the slew bound and each register's hold and setup
+# floors: taken towards the trim target instead, the parts raised the mean by
+# 0.011 ns and pushed the early port registers out of the window. The added
+# load on the gate only delays its other leaves, which are early as well.
+set skew_aim 0.28        ;# ns at ss from the latest register, below the 0.30 ns target
+set split_least 4        ;# registers that a leaf needs before it splits
+set split_size 5         ;# registers of each part: parts of five all took delay cells, two of six only clkbuf_4
+# The floors of a part's registers: each keeps its hold and setup slack, or
+# at least the trim's floors.
+proc part_floors {part} {
+  global hold_floor setup_floor
+  set floors {}
+  foreach pin $part {
+    set cell [get_cells -of_objects $pin]
+    set cell_pins [lmap item [get_pins -of_objects $cell] { expr {[get_property $item is_clock] ? [continue] : $item} }]
+    lappend floors [list [expr {min([worst_slack $cell_pins min], $hold_floor)}] \
+      [expr {min([worst_slack $cell_pins max], $setup_floor)}]]
+  }
+  return $floors
+}
+proc part_data {part} {
+  set data {}
+  foreach pin $part {
+    foreach data_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+      if {![get_property $data_pin is_clock]} { lappend data $data_pin }
+    }
+  }
+  return $data
+}
+# Gives the leaf the option, its own placement included where it has one,
+# nearest the aim within the bounds, and returns {late cell}, or "" with the
+# leaf at its first placement where none keeps them.
+proc aim_leaf {inst part aim {own ""}} {
+  global leaf_cells hold_floor
+  set data [part_data $part]
+  set cells [lmap pin $part { get_cells -of_objects $pin }]
+  set floors [part_floors $part]
+  lassign [leaf_figures $part $data] - - - hold_before
+  set options [fitting $leaf_cells $inst]
+  if {$own ne "" && [lsearch -exact $options $own] < 0} { lappend options $own }
+  set first [list [$inst getMaster] {*}[$inst getLocation]]
+  set best ""
+  foreach option $options {
+    take $inst $option
+    lassign [leaf_figures $part $data] early late slew hold
+    if {$slew > $::pin_slew || $hold < min($hold_before, $hold_floor) || ![register_floors_kept $cells $floors]} continue
+    if {$best eq "" || abs($late - $aim) < abs([lindex $best 1] - $aim)} { set best [list $option $late] }
+  }
+  if {$best eq ""} {
+    take $inst $first
+    return ""
+  }
+  take $inst [lindex $best 0]
+  list [lindex $best 1] [short [[$inst getMaster] getName]]
+}
+proc split_early {round moved_nets} {
+  global leaves skew_aim split_least split_size
+  refresh_leaves
+  set moved [lmap net $moved_nets { $net getName }]
+  set latest 0.0
+  set arrivals [dict create]
+  foreach leaf $leaves {
+    set values [lmap pin [lindex $leaf 1] { mid_arrival $pin }]
+    dict set arrivals [[lindex $leaf 0] getName] $values
+    set latest [expr {max($latest, [tcl::mathfunc::max {*}$values])}]
+  }
+  set floor [expr {$latest - $skew_aim}]
+  set aim [corner_mean $::setup_corner]
+  report_line [format "round %d: leaves with a register before %.3f ns at ss (%.2f ns before the latest) split into parts of at most %d, each aimed at the mean, %.3f ns" \
+    $round $floor $skew_aim $split_size $aim]
+  set created {}
+  set resized {}
+  foreach leaf $leaves {
+    lassign $leaf inst pins data_pins port_pins
+    set values [dict get $arrivals [$inst getName]]
+    if {[llength $port_pins] || [[[$inst findITerm X] getNet] getName] in $moved
+        || [llength $pins] < $split_least || [tcl::mathfunc::min {*}$values] >= $floor} continue
+    set places [lmap pin $pins { pin_place $pin }]
+    set xs [lmap place $places { lindex $place 0 }]
+    set ys [lmap place $places { lindex $place 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lmap item [lsort -real -index 1 [lmap pin $pins place $places { list $pin [lindex $place $axis] }]] { lindex $item 0 }]
+    set count [expr {max(2, ([llength $order] + $split_size - 1) / $split_size)}]
+    set parts {}
+    for {set index 0} {$index < $count} {incr index} {
+      lappend parts [lrange $order [expr {$index * [llength $order] / $count}] [expr {($index + 1) * [llength $order] / $count - 1}]]
+    }
+    set news {}
+    foreach part [lrange $parts 1 end] {
+      set x 0.0
+      set y 0.0
+      foreach pin $part {
+        lassign [pin_place $pin] px py
+        set x [expr {$x + $px / [llength $part]}]
+        set y [expr {$y + $py / [llength $part]}]
+      }
+      set new [new_leaf $inst $part [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]]
+      set result [aim_leaf $new $part $aim]
+      if {$result eq ""} {
+        remove_leaf $new $part $inst
+        report_line [format "round %d: %d registers of %s stay: no cell and gap for a new leaf keeps the bounds" \
+          $round [llength $part] [$inst getName]]
+        continue
+      }
+      lappend created $new
+      lappend news [format "%d onto %s (%s, %.3f ns)" [llength $part] [$new getName] [lindex $result 1] [lindex $result 0]]
+    }
+    if {![llength $news]} continue
+    # The old leaf's net lost registers, so it is routed again either way.
+    set own [list [$inst getMaster] {*}[$inst getLocation]]
+    set result [aim_leaf $inst [lindex $parts 0] $aim $own]
+    lappend resized $inst
+    report_line [format "round %d: %s (%d registers from %.3f ns at ss) split: %s; the rest %s" \
+      $round [$inst getName] [llength $pins] [tcl::mathfunc::min {*}$values] [join $news ", "] \
+      [expr {$result eq "" ? "keep their cell" : [format "on %s, %.3f ns" [lindex $result 1] [lindex $result 0]]}]]
+  }
+  foreach new $created { lappend leaves [leaf_entry $new] }
+  refresh_leaves
+  list $created $resized
 }
 
 # ROUTING
@@ -797,6 +944,8 @@ proc route_leaves {insts nets round} {
 set final_slew 0.145     ;# ns at tt, checked after routing
 set first_bounds {0.045 0.040}   ;# ns of the mean at ss and tt, foreseen
 set later_bounds {0.045 0.040}   ;# ns of the mean at ss and tt, routed
+set last_round 6         ;# release 1.3 took three; the early splits move the mean
+set last_change 4        ;# the last round that may move or split port registers
 set predicted [dict create]
 set moved_leaves [dict create]
 set limited [dict create]
@@ -816,6 +965,19 @@ for {set round 1} {1} {incr round} {
       dict set predicted [[lindex $leaf 0] getName] $line
     }
   }
+  if {$round == 1} {
+    lassign [split_early $round {}] created resized
+    foreach new $created {
+      lappend changed $new
+      dict set predicted [$new getName] "split off early"
+      dict set moved_leaves [$new getName] 1
+    }
+    foreach inst $resized {
+      if {$inst ni $changed} { lappend changed $inst }
+      dict set predicted [$inst getName] "split early"
+      dict set moved_leaves [$inst getName] 1
+    }
+  }
   if {[llength $port_leaves]} {
     set mean [corner_mean $setup_corner]
     report_line [format "round %d: %d leaves of port registers matched to the mean, %.3f ns at ss" \
@@ -828,13 +990,20 @@ for {set round 1} {1} {incr round} {
       }
     }
   }
+  # The last rounds only choose cells: a move or a split adds wires that the
+  # choice cannot yet see (a split leaf foreseen 0.019 ns from the mean was
+  # routed 0.076 ns after it), and leaves under one gate move each other, so
+  # their choices need rounds of their own to settle.
   set bounds [expr {$round == 1 ? $first_bounds : $later_bounds}]
-  set moved_nets [move_ports {*}$bounds $round]
-  foreach net $moved_nets { dict set moved_leaves [[[$net getFirstOutput] getInst] getName] 1 }
-  foreach new [split_ports {*}$bounds $round $moved_nets] {
-    lappend changed $new
-    dict set predicted [$new getName] "split off"
-    dict set moved_leaves [$new getName] 1
+  set moved_nets {}
+  if {$round <= $last_change} {
+    set moved_nets [move_ports {*}$bounds $round]
+    foreach net $moved_nets { dict set moved_leaves [[[$net getFirstOutput] getInst] getName] 1 }
+    foreach new [split_ports {*}$bounds $round $moved_nets] {
+      lappend changed $new
+      dict set predicted [$new getName] "split off"
+      dict set moved_leaves [$new getName] 1
+    }
   }
   if {[llength $moved_nets] || [llength $changed]} { global_connect }
   if {![llength $changed] && ![llength $moved_nets]} {
@@ -856,13 +1025,15 @@ for {set round 1} {1} {incr round} {
       report_line [format "round %d: %s routed with slew %.3f ns at tt and hold %.3f ns" $round [$inst getName] $slew $hold]
     }
   }
-  # Port registers outside the later bounds as routed. A trimmed or split
-  # leaf that holds them chooses again on its new wires; the others move.
+  # Port registers outside the later bounds as routed. A leaf that holds
+  # them chooses again, a trimmed or split one on its new wires and any other
+  # against the mean that the early splits moved (by 0.011 ns at ss on the
+  # gated base); the registers that stay outside move.
   set mean_ss [corner_mean $setup_corner]
   set mean_tt [corner_mean $slew_corner]
   foreach leaf $leaves {
     lassign $leaf inst pins data_pins port_pins
-    if {$leaf in $round_leaves || ![dict exists $predicted [$inst getName]]} continue
+    if {$leaf in $round_leaves} continue
     foreach pin $port_pins {
       if {abs([mid_arrival $pin] - $mean_ss) > [lindex $later_bounds 0]
           || abs([mid_arrival $pin $slew_corner] - $mean_tt) > [lindex $later_bounds 1]} {
@@ -884,8 +1055,8 @@ for {set round 1} {1} {incr round} {
   }
   report_line "round $round: $outside port registers outside the later bounds as routed"
   if {![llength $round_leaves] && !$outside} break
-  if {$round == 3} {
-    if {$over_bounds} { error "trimmed leaves still over the bounds after three rounds" }
+  if {$round == $last_round} {
+    if {$over_bounds} { error "trimmed leaves still over the bounds after the last round" }
     break
   }
 }
