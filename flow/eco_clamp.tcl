@@ -151,6 +151,15 @@ puts [format "window start cone: %d gates, %d of them only in the cone, %d readi
 # its signal pins free: a new cell for the all-layer revision, a spare for the
 # metal-only one.
 
+# A copy's pins are found through clamp_pin, which the sourcing script may
+# define as well: the metal-only revision makes a function that no spare has
+# from several spares, whose outer pins lie on different cells.
+if {[info procs clamp_pin] eq ""} {
+  proc clamp_pin {cell pin} {
+    $cell findITerm $pin
+  }
+}
+
 # The clamp reads each strip bit from the copy nearest to the cone, so that
 # the strip flops, whose buffered nets already reach the cone, get no new long
 # branch. Copies driven inside the cone's own gates are left out, because
@@ -288,7 +297,7 @@ while {[llength $boundary]} {
       continue
     }
     set pin_net [$pin getNet]
-    set copy_pin [$copy findITerm [[$pin getMTerm] getName]]
+    set copy_pin [clamp_pin $copy [[$pin getMTerm] getName]]
     if {[$pin isOutputSignal]} {
       if {$pin_net eq $net} {
         set copy_net [odb::dbNet_create $block eco_clamp_copy_${copies}_out]

@@ -228,20 +228,120 @@ proc spare_master {master_name} {
   return [lindex $sizes end]
 }
 
+# COMPOSED FUNCTIONS
+# A copied gate whose function no spare has is made from several spares. Each
+# entry lists its parts in order: the part's cell, the label of its output
+# (the copied gate's output pin for the last part, else an internal net named
+# after the copy), and its input pins with the copied gate's pin or the
+# internal net that each reads. On the gated base the clamp copies an
+# o21ai_1, an o221ai_1 and an or3_1 (twice), and the spare table has none of
+# them.
+set compositions [dict create \
+  sky130_fd_sc_hd__and2_ {
+    {nand2_1 t {A A B B}} {inv_1 X {A t}}
+  } \
+  sky130_fd_sc_hd__and3_ {
+    {nand3_1 t {A A B B C C}} {inv_1 X {A t}}
+  } \
+  sky130_fd_sc_hd__or2_ {
+    {nor2_1 t {A A B B}} {inv_1 X {A t}}
+  } \
+  sky130_fd_sc_hd__or3_ {
+    {nor3_1 t {A A B B C C}} {inv_1 X {A t}}
+  } \
+  sky130_fd_sc_hd__o21ai_ {
+    {nor2_1 t {A A1 B A2}} {inv_1 u {A t}} {nand2_1 Y {A u B B1}}
+  } \
+  sky130_fd_sc_hd__o22ai_ {
+    {nor2_1 t {A A1 B A2}} {inv_1 u {A t}} {nor2_1 v {A B1 B B2}} {inv_1 w {A v}}
+    {nand2_1 Y {A u B w}}
+  } \
+  sky130_fd_sc_hd__o221ai_ {
+    {nor2_1 t {A A1 B A2}} {inv_1 u {A t}} {nor2_1 v {A B1 B B2}} {inv_1 w {A v}}
+    {nand3_1 Y {A u B w C C1}}
+  }]
+set composed_pins [dict create]
+set composed_count 0
+set composed_inverters [dict create]
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no signal output"
+}
+
 # CLAMP
 # Each clamp cell first takes the spare nearest to the strip driver, where the
-# all-layer revision creates it, and moves to its final spare below.
+# all-layer revision creates it, and moves to its final spare below. Every
+# part of a composed function is a role of its own.
 set roles [dict create]
-proc clamp_cell {master_name name near} {
+proc take_role {master_name role x y} {
   global roles
-  lassign [$near getLocation] x y
   set inst [nearest_spare [spare_master $master_name] $x $y]
+  if {$inst eq ""} {
+    error "no free spare is left for $role ($master_name)"
+  }
   take_spare $inst
-  dict set roles $name $inst
+  dict set roles $role $inst
   return $inst
 }
 
+proc clamp_cell {master_name name near} {
+  global block compositions composed_pins composed_count composed_inverters
+  lassign [$near getLocation] x y
+  lassign [function_of $master_name] family
+  if {[llength [spare_sizes $family]] || ![dict exists $compositions $family]} {
+    return [take_role $master_name $name $x $y]
+  }
+  set parts [dict get $compositions $family]
+  set internal [dict create]
+  set last [expr {[llength $parts] - 1}]
+  set index 0
+  foreach part $parts {
+    lassign $part cell label inputs
+    set role [expr {$index == $last ? $name : "${name}_$label"}]
+    set inst [take_role sky130_fd_sc_hd__$cell $role $x $y]
+    foreach {pin source} $inputs {
+      if {[dict exists $internal $source]} {
+        [$inst findITerm $pin] connect [dict get $internal $source]
+        if {[string match inv_* $cell]} {
+          dict set composed_inverters $role ${name}_$source
+        }
+      } else {
+        dict set composed_pins $name $source [$inst findITerm $pin]
+      }
+    }
+    if {$index == $last} {
+      dict set composed_pins $name $label [output_iterm $inst]
+      set output $inst
+    } else {
+      set net [odb::dbNet_create $block ${name}_$label]
+      [output_iterm $inst] connect $net
+      dict set internal $label $net
+    }
+    incr index
+  }
+  incr composed_count
+  puts "composed: $name ($master_name) from [llength $parts] spares"
+  return $output
+}
+
+# The copy loop asks for a composed copy's pins through the last part.
+proc clamp_pin {cell pin} {
+  global composed_pins roles
+  dict for {role inst} $roles {
+    if {$inst eq $cell && [dict exists $composed_pins $role $pin]} {
+      return [dict get $composed_pins $role $pin]
+    }
+  }
+  $cell findITerm $pin
+}
+
 source flow/eco_clamp.tcl
+puts "composed: $composed_count copies made of several spares"
 
 # DEAD GATES
 # A gate of the old cone that nothing reads any more stays where it is, and
@@ -360,6 +460,30 @@ foreach round {1 2} {
   }
 }
 
+# COMPOSED INVERTERS
+# An inverter inside a composed function takes the free inverter nearest to
+# the part that drives it, so that the weak nor2_1 or nor3_1 ahead of it
+# drives a short net and the inverter the long one. On the gated base the or3
+# copy's nor3_1 lay 80 um from its inverter in another group and read 1.8 ns
+# of slew at ss through the output buffer that it then took.
+dict for {role driver_role} $composed_inverters {
+  set inst [dict get $roles $role]
+  lassign [[dict get $roles $driver_role] getLocation] x y
+  set best ""
+  foreach master_name {sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__inv_2} {
+    set candidate [nearest_spare $master_name $x $y]
+    if {$candidate ne "" && ($best eq "" || [distance $candidate $x $y] < [distance $best $x $y])} {
+      set best $candidate
+    }
+  }
+  if {$best ne "" && [distance $best $x $y] < [distance $inst $x $y]} {
+    move_role $role $best
+    dict set targets $role [list $x $y]
+  }
+  puts [format "composed inverter: %s on %s, %.1f um from its driver" $role [[dict get $roles $role] getName] \
+    [expr {double([distance [dict get $roles $role] $x $y]) / $dbu}]]
+}
+
 # DRIVE STRENGTH
 # The all-layer revision's sizing rule, with a larger spare of the same
 # function in place of a larger cell.
@@ -418,70 +542,241 @@ dict for {role inst} $roles {
   }
   [$buffer findITerm A] connect $output_net
   [$buffer findITerm X] connect $copy
+  estimate_parasitics -placement
+  # A buffer whose own output is still over the target is compared with the
+  # three free buffers of each size nearest to the clamp cell and nearest to
+  # the point halfway to its loads' centre, and the one with the lowest
+  # estimated slew at its own output and the clamp cell's stays. On the gated
+  # base a buf_4 beside the clamp's inverter read 0.631 ns here and 0.756 ns
+  # at ss in the sign-off, its loads spread over three spare groups and a
+  # gate of the old cone.
+  if {[output_slew $buffer] > $slew_target} {
+    set load_x 0
+    set load_y 0
+    set loads [lmap load [$copy getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] lx ly
+      incr load_x $lx
+      incr load_y $ly
+    }
+    set middle_x [expr {($x + $load_x / [llength $loads]) / 2}]
+    set middle_y [expr {($y + $load_y / [llength $loads]) / 2}]
+    set candidates {}
+    foreach master_name {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4} {
+      if {![dict exists $free_spares $master_name]} {
+        continue
+      }
+      foreach point [list [list $x $y] [list $middle_x $middle_y]] {
+        lassign $point px py
+        set ranked [lsort -integer -index 0 [lmap spare [dict get $free_spares $master_name] { list [distance $spare $px $py] $spare }]]
+        foreach item [lrange $ranked 0 2] {
+          if {[lindex $item 1] ni $candidates} {
+            lappend candidates [lindex $item 1]
+          }
+        }
+      }
+    }
+    set best [list [expr {max([output_slew $buffer], [output_slew $inst])}] $buffer]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm X] disconnect
+    foreach candidate $candidates {
+      take_spare $candidate
+      [$candidate findITerm A] connect $output_net
+      [$candidate findITerm X] connect $copy
+      estimate_parasitics -placement
+      set worst [expr {max([output_slew $candidate], [output_slew $inst])}]
+      [$candidate findITerm A] disconnect
+      [$candidate findITerm X] disconnect
+      free_spare $candidate
+      if {$worst < [lindex $best 0]} {
+        set best [list $worst $candidate]
+      }
+    }
+    set chosen [lindex $best 1]
+    if {$chosen ne $buffer} {
+      free_spare $buffer
+      take_spare $chosen
+      set buffer $chosen
+    }
+    [$buffer findITerm A] connect $output_net
+    [$buffer findITerm X] connect $copy
+    estimate_parasitics -placement
+    # Still over the target, the loads are cut in two along the longer side
+    # of their spread, and the farther half from the buffer takes a buffer of
+    # its own, nearest to that half's centre, driven by the clamp cell.
+    if {[output_slew $buffer] > $slew_target && [llength $loads] >= 2} {
+      set places [lmap load $loads { [$load getInst] getLocation }]
+      set xs [lmap place $places { lindex $place 0 }]
+      set ys [lmap place $places { lindex $place 1 }]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set order [lmap item [lsort -integer -index 1 [lmap load $loads place $places { list $load [lindex $place $axis] }]] { lindex $item 0 }]
+      set halves [list [lrange $order 0 [expr {[llength $order] / 2 - 1}]] [lrange $order [expr {[llength $order] / 2}] end]]
+      lassign [$buffer getLocation] bx by
+      set far ""
+      foreach half $halves {
+        set hx 0
+        set hy 0
+        foreach load $half {
+          lassign [[$load getInst] getLocation] lx ly
+          incr hx $lx
+          incr hy $ly
+        }
+        set hx [expr {$hx / [llength $half]}]
+        set hy [expr {$hy / [llength $half]}]
+        set reach [expr {abs($hx - $bx) + abs($hy - $by)}]
+        if {$far eq "" || $reach > [lindex $far 0]} {
+          set far [list $reach $half $hx $hy]
+        }
+      }
+      lassign $far - half hx hy
+      set before [expr {max([output_slew $buffer], [output_slew $inst])}]
+      set second [nearest_spare sky130_fd_sc_hd__buf_8 $hx $hy]
+      set light [nearest_spare sky130_fd_sc_hd__buf_4 $hx $hy]
+      if {$light ne "" && ($second eq "" || [distance $light $hx $hy] < [distance $second $hx $hy])} {
+        set second $light
+      }
+      if {$second ne ""} {
+        take_spare $second
+        set second_net [odb::dbNet_create $block [$output_net getName]_buffered_far]
+        foreach load $half {
+          $load connect $second_net
+        }
+        [$second findITerm A] connect $output_net
+        [$second findITerm X] connect $second_net
+        estimate_parasitics -placement
+        set after [expr {max([output_slew $buffer], [output_slew $second], [output_slew $inst])}]
+        if {$after < $before} {
+          set far_role eco_output_buffer_[dict size $output_buffers]_far
+          dict set output_buffers $far_role $second
+          dict set targets $far_role [list $hx $hy]
+          puts [format "output buffer: %s takes %d far loads of %s, output slews %.3f and %.3f ns" \
+            [$second getName] [llength $half] $role [output_slew $buffer] [output_slew $second]]
+        } else {
+          foreach load $half {
+            $load connect $copy
+          }
+          [$second findITerm A] disconnect
+          [$second findITerm X] disconnect
+          odb::dbNet_destroy $second_net
+          free_spare $second
+          estimate_parasitics -placement
+        }
+      }
+    }
+  }
   dict set targets eco_output_buffer_[dict size $output_buffers] [list $x $y]
   dict set output_buffers eco_output_buffer_[dict size $output_buffers] $buffer
-  estimate_parasitics -placement
   puts [format "output buffer: %s takes the loads of %s, output slew %.3f ns" [$buffer getName] $role [output_slew $buffer]]
 }
 
 # SOURCE BUFFERS
-# Where a clamp input's slew is over the target, the buf_8 of the full spare
-# group nearest to the strip copy's driver takes over the clamp's pins and the
-# copy's far loads, as the new buffer does in the all-layer revision. Where the
-# full groups' buf_8 are taken or lie farther than the spare grid's reach, the
-# nearest light group's buf_4 serves instead: on release 1.3's base a third
-# copy needed a buffer, and the only free buf_8 stood 300 um from its driver,
-# which left the driver's net at 2.06 ns of slew.
+# Where a clamp input's slew is over the target, a spare buffer takes over
+# the clamp's pins on that strip copy: the buf_8 or buf_4 nearest to those
+# pins. Where the copy's driver lies farther than driver_reach from them, a
+# second spare buffer by the driver feeds that one, so that the long wire
+# hangs on a buffer and the copy's net gains only a pin beside its driver.
+# The copy's own loads stay where they are. On release 1.3's base a single
+# buffer stood by the driver and took the far loads as well; on the gated
+# base the composed copies put up to ten clamp pins on one copy, and such a
+# buffer, a light group's buf_4 about 600 um from the clamp, read 1.10 ns of
+# slew at ss. A buffer by the clamp alone, fed from a strip flop 600 um away,
+# put 169 fF on the flop.
+set driver_reach [expr {150 * $dbu}]
+estimate_parasitics -placement
 set source_buffers [dict create]
-set near_load [expr {40 * $dbu}]
-set buffer_reach [expr {75 * $dbu}]
+set clamp_cells [dict create]
+dict for {role inst} $roles {
+  dict set clamp_cells [$inst getName] 1
+}
+proc nearest_buffer {x y} {
+  set buffer [nearest_spare sky130_fd_sc_hd__buf_8 $x $y]
+  set light [nearest_spare sky130_fd_sc_hd__buf_4 $x $y]
+  if {$light ne "" && ($buffer eq "" || [distance $light $x $y] < [distance $buffer $x $y])} {
+    set buffer $light
+  }
+  if {$buffer eq ""} {
+    error "no free spare buffer is left near ([expr {$x / $::dbu}], [expr {$y / $::dbu}])"
+  }
+  take_spare $buffer
+  return $buffer
+}
+set source_nets {}
 dict for {role inst} $roles {
   foreach iterm [$inst getITerms] {
     if {![is_signal $iterm] || [$iterm isOutputSignal]} {
       continue
     }
     set net [$iterm getNet]
-    set driver [net_driver $net]
-    if {[string match eco_* [$net getName]] || $driver eq "NULL"} {
+    if {[string match eco_* [$net getName]] || [net_driver $net] eq "NULL" || $net in $source_nets} {
       continue
     }
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {![info exists source_copy([$net getName])]} {
-      if {[get_property $pin slew_max] <= $slew_target} {
-        continue
-      }
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-      set buffer [nearest_spare sky130_fd_sc_hd__buf_8 $driver_x $driver_y]
-      if {$buffer eq "" || [distance $buffer $driver_x $driver_y] > $buffer_reach} {
-        set light [nearest_spare sky130_fd_sc_hd__buf_4 $driver_x $driver_y]
-        if {$light ne "" && ($buffer eq "" || [distance $light $driver_x $driver_y] < [distance $buffer $driver_x $driver_y])} {
-          set buffer $light
-        }
-      }
-      if {$buffer eq ""} {
-        error "no free spare buffer is left to drive [$net getName]"
-      }
-      take_spare $buffer
-      set index [dict size $source_buffers]
-      dict set source_buffers eco_strip_buffer_$index $buffer
-      dict set targets eco_strip_buffer_$index [list $driver_x $driver_y]
-      set copy [odb::dbNet_create $block eco_strip_copy_$index]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $copy
-      set source_copy([$net getName]) $copy
-      foreach load [$net getITerms] {
-        if {[$load isOutputSignal] || [$load getInst] eq $buffer} {
-          continue
-        }
-        lassign [[$load getInst] getLocation] load_x load_y
-        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $near_load} {
-          $load connect $copy
-          puts "source buffer [$buffer getName] takes over [[$load getInst] getName]/[[$load getMTerm] getName]"
-        }
-      }
+    if {[get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max] > $slew_target} {
+      lappend source_nets $net
     }
-    $iterm connect $source_copy([$net getName])
   }
+}
+foreach net $source_nets {
+  set pins {}
+  set x 0
+  set y 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal] || ![dict exists $clamp_cells [[$load getInst] getName]]} {
+      continue
+    }
+    lappend pins $load
+    lassign [[$load getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  set index [dict size $source_buffers]
+  set buffer [nearest_buffer $x $y]
+  dict set source_buffers eco_strip_buffer_$index $buffer
+  dict set targets eco_strip_buffer_$index [list $x $y]
+  set copy [odb::dbNet_create $block eco_strip_copy_$index]
+  foreach pin $pins {
+    $pin connect $copy
+  }
+  [$buffer findITerm X] connect $copy
+  lassign [[[net_driver $net] getInst] getLocation] driver_x driver_y
+  set feed ""
+  if {abs($driver_x - $x) + abs($driver_y - $y) > $driver_reach} {
+    set feed [nearest_buffer $driver_x $driver_y]
+    dict set source_buffers eco_strip_feed_$index $feed
+    dict set targets eco_strip_feed_$index [list $driver_x $driver_y]
+    set feed_net [odb::dbNet_create $block eco_strip_feed_$index]
+    [$feed findITerm A] connect $net
+    [$feed findITerm X] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
+    # A feed whose output slew is still over the target gets a repeater
+    # halfway to the buffer that it feeds: on the gated base the feeds' buf_4
+    # read up to 0.92 ns at ss over about 600 um.
+    estimate_parasitics -placement
+    if {[output_slew $feed] > $slew_target} {
+      lassign [$feed getLocation] feed_x feed_y
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set middle_x [expr {($feed_x + $buffer_x) / 2}]
+      set middle_y [expr {($feed_y + $buffer_y) / 2}]
+      set repeater [nearest_buffer $middle_x $middle_y]
+      dict set source_buffers eco_strip_repeater_$index $repeater
+      dict set targets eco_strip_repeater_$index [list $middle_x $middle_y]
+      set repeated_net [odb::dbNet_create $block eco_strip_repeated_$index]
+      [$buffer findITerm A] connect $repeated_net
+      [$repeater findITerm A] connect $feed_net
+      [$repeater findITerm X] connect $repeated_net
+      estimate_parasitics -placement
+      puts [format "source buffer: %s repeats the feed of %s halfway, output slews %.3f and %.3f ns" \
+        [$repeater getName] [$buffer getName] [output_slew $feed] [output_slew $repeater]]
+    }
+  } else {
+    [$buffer findITerm A] connect $net
+  }
+  estimate_parasitics -placement
+  puts [format "source buffer: %s takes %d clamp pins from %s%s, output slew %.3f ns" \
+    [$buffer getName] [llength $pins] [$net getName] \
+    [expr {$feed eq "" ? "" : [format ", fed by %s (output slew %.3f ns)" [$feed getName] [output_slew $feed]]}] \
+    [output_slew $buffer]]
 }
 
 # Input slews
@@ -604,7 +899,8 @@ dict for {role inst} $used {
     [dict get $spare_groups [$inst getName]] [expr {double([distance $inst $x $y]) / $dbu}]]
 }
 puts $channel "Distances in um, from the point of the reserve where the all-layer revision puts the cell,"
-puts $channel "for a source buffer from the strip copy's driver, and for an output buffer from its clamp cell."
+puts $channel "for a source buffer from the clamp pins that it drives, for its feed from the strip copy's driver,"
+puts $channel "for a repeater from the point halfway along its feed, and for an output buffer from its clamp cell."
 close $channel
 puts "spares used: [dict size $used]"
 
