@@ -1,6 +1,6 @@
 # Written by scripts/base_layers.py record from the released base revision.
-base_commit f7da22d9490775fe388c331998cfe901f08186ee
-components 119304 665713c5407f235949beca3c8faedaabe15c5584855f1ce6aece93d974070501
+base_commit a616789887dcfe1f8339bc5045b8495a63645186
+components 119322 75d903801df1811cbde582d7479c3c4f6ea1003a33623c8ef732c35f42c60ed0
 master sky130_fd_sc_hd__a2111oi_2 2 93fd7b07a3df33e3ee9a0ffe8548bcce7c6900af76efe51e269969ebd9bae2b8
 master sky130_fd_sc_hd__a2111oi_4 1 465ba538d69aeca3a4c85c4a8de1d5f7f1864323d3879e2544c21c1065e934b3
 master sky130_fd_sc_hd__a211o_1 16 0afd716bbde0e54bb6be4e4a3bd1a0bc6312c739d18be1b88a0351c29c6175f0
@@ -61,15 +61,15 @@ master sky130_fd_sc_hd__buf_4 1594 3737ff85a8cc82eb2046d4eee46f59aad53baee7ff845
 master sky130_fd_sc_hd__buf_6 383 f345a0288184eae1c3c8213315986870f4e5da4d60fca03428f22d341cf89119
 master sky130_fd_sc_hd__buf_8 29 d31e3261b9fe55ebdebf9e61fce845dae2279f82e0d9dc4ee0d8d32a39994ccf
 master sky130_fd_sc_hd__bufinv_8 1 effdf1764fed78db5299cfc67328b6b7a48afcc11e9451b430817b643b735bb7
-master sky130_fd_sc_hd__clkbuf_1 417 4dee0ef5e8647d6de46e3aea05c4edc5cb6d429e5e9602521f0504bd666e252d
-master sky130_fd_sc_hd__clkbuf_16 222 6a54b812f3cdbeb5fc74034c7e1da7628d996298b098129e8b6dcc99346cd06d
-master sky130_fd_sc_hd__clkbuf_2 113 aa3e044604ecc797b71f06885941306d2b423a0a480e74330adaeed9c96a3d00
-master sky130_fd_sc_hd__clkbuf_4 286 a747de1fec5f7e79895be71ac42163c8c2aaa73a96c07a4bcd24f63568433746
-master sky130_fd_sc_hd__clkbuf_8 219 2b217f9ce47f4a5eebc7a5d9af0d056e1b0f3c6a6609c7e3733bc4c4ffec55a6
-master sky130_fd_sc_hd__clkdlybuf4s15_1 13 dcabd3b65974e5b1e01ddfe6551d4611c574b45a3d960109ada57214f1ad2c1e
-master sky130_fd_sc_hd__clkdlybuf4s15_2 32 98ef20ad346eaf02824954490e32d2c5e45c3f6178670fff565baa44418210c0
-master sky130_fd_sc_hd__clkdlybuf4s18_1 54 31bdf19a5fa09f8acae42b31c4cb26ce84b3cdf6a279d5abd924f00e0ca483d2
-master sky130_fd_sc_hd__clkdlybuf4s18_2 53 61b11f2a28ff640d911ab68c0fb97f5c72b416bd1054a3d2f0114c7072b32780
+master sky130_fd_sc_hd__clkbuf_1 418 163b4a361a109895f785a8f0296b96c649c70d48e74cf8ed76b4a3618d078928
+master sky130_fd_sc_hd__clkbuf_16 225 c9d4142fe7fc1c450b5eabdac256a4bd013b99306c333e4dc0c5928a88063531
+master sky130_fd_sc_hd__clkbuf_2 112 209b0b9225da864bd20e6148e5df8b008b417d0a0e61e03287f63f9dac262679
+master sky130_fd_sc_hd__clkbuf_4 283 5264d573f3a0a1a9451127e63ae40d79948ca75740c2dab1c32745b2325489a2
+master sky130_fd_sc_hd__clkbuf_8 209 794988dcc1458ac23caafb160fd9f8b38d9c771842ec87951e8d7f19d3e91534
+master sky130_fd_sc_hd__clkdlybuf4s15_1 15 29dbfb06c1953b798ad96c69563dc418005bd0f2b04c8e2e107d147fa7efee07
+master sky130_fd_sc_hd__clkdlybuf4s15_2 50 0591bccf038b6fe4d8e354f3d70bed1f9fb2443131b7fc56e5e44112822c65d9
+master sky130_fd_sc_hd__clkdlybuf4s18_1 56 6368c8952cd7372e34815872d91edd1cab0a3ac9b601d6c472e216c1e2d6f71a
+master sky130_fd_sc_hd__clkdlybuf4s18_2 87 629f02123aef1da78cbbdd95c5833e870f6674195b5a6842feafac9704bca024
 master sky130_fd_sc_hd__clkdlybuf4s25_1 5 81ab85459591f9ce2fcbd868483707be1850fa2acf91f22c775cdb558c3e3045
 master sky130_fd_sc_hd__clkdlybuf4s25_2 7 d52a9119c8e8b50b3de69c86ad23527e5991bf8a5941ddac7169dfd2a7beacba
 master sky130_fd_sc_hd__clkdlybuf4s50_1 32 d761bea8c8ddef346da46a6064aaecc2f901c9cb127b9d4e56013858ab29dd52
@@ -83,10 +83,10 @@ master sky130_fd_sc_hd__dlygate4sd3_1 114 1d5b5107eef4f741ce4573ce158c9945fb0b9d
 master sky130_fd_sc_hd__fa_1 560 7778ee6581bd6cb4ac5ccfd93a5842e979bc1f76f111c2c24a2f0888c8f73f74
 master sky130_fd_sc_hd__fa_2 755 f98c83e9a5d5afc3774752461397803503e38e641020ec97e8ee3e64282f135f
 master sky130_fd_sc_hd__fa_4 1 b2a570856d259bcfab6d49709351cf0e96ae064224c8ce45710ca70d973e4a8d
-master sky130_fd_sc_hd__fill_1 16272 8898d65f369e0eb393ad0ed37890d4d617a0cbc628f053169605f4e94ade6fa2
-master sky130_fd_sc_hd__fill_2 14154 131aafc81acbbc437a4d5c7bde96ba07732b7906af26308dae0be60f5e745b0b
-master sky130_fd_sc_hd__fill_4 11653 d5499e0f046acbedf999525a714c32b608e7797f33b0d24b1fe84003dfe530ff
-master sky130_fd_sc_hd__fill_8 22185 1e27a48f0fd2cb4e411a95968a8e8c0d8407184f365a79406024f1cde7615ac8
+master sky130_fd_sc_hd__fill_1 16285 b139158dead6a5246132e2da0079e00e81954b354b2cc78631bcf8ef65412332
+master sky130_fd_sc_hd__fill_2 14157 8f1b15b586a084320cb592d11df79760657c085fe7e5dd8074bdb026c8287656
+master sky130_fd_sc_hd__fill_4 11669 76c39524d96893aefac9bae8b2208337af11ad6e6e1f231e7f86719603c67ceb
+master sky130_fd_sc_hd__fill_8 22125 41ec3568baab82b120ba88df0c3a12fea2eb449aed036c4754e4f3fef18302bc
 master sky130_fd_sc_hd__inv_1 3878 4f862c5a1902b50792aed80fefa1c111b31427dc1c1dad8859738ee575298209
 master sky130_fd_sc_hd__inv_12 24 4101d2a88d57f8dadbd48c4c33ff9d5b59e3800b67ac6dcea8cce198651b7e47
 master sky130_fd_sc_hd__inv_2 2541 76754f675380bffa7ae77746f2d96d5073b9a1e0669412204b443ebc8ad4d6dd
@@ -191,32 +191,32 @@ layer 22/21 2371264 184bf078d05841786a5f7779ed259e3734addf45760c17a5494bd3d9c8f9
 layer 22/22 682240 678396628079571cf4b9ef6713657b740a16e3e2ae97e4e877e85bd46bf1011a
 layer 33/42 8232640 de0aada680084b3adf9cee2d18ceffb80b3759a6e28972b7210c494607e3693c
 layer 33/43 10125440 539ac9832ee923df77be5c899bc968fb4309dc82e918c10522a3f3d4b4a06c0e
-layer 64/5 232916 1143259fd1a20ec762fffdadde9cb53ede1157d032a501a7cd65211fd1c98825
-layer 64/16 240178 6fd34f055421ef56faf775fc0794487fbf0e1c6a40c3ccd0b6659f3db734020f
+layer 64/5 232955 3e0a2c07c295f39da55e5fa551aa9061ffec6331d69b598e6dc105636883e50e
+layer 64/16 240217 3acb101650e9d8441d072a32070a4992360d818dc533a55a14135fc28e9704c0
 layer 64/18 8 f9642fcf4c05c2d3099d11741952585a293585c288fec654c6371cbd65a2b545
-layer 64/20 356434 904e312f07254e26d36dbcaa54a2d2f6a6f34ea38e7cf1a6076bff22a3266709
-layer 64/59 232916 1acc2c56f78940548de6f012f1c0bcb550ef4a608af18908bd16ffa1c4d5b96b
+layer 64/20 356452 decbd2e674d44b5ba12c59ab97594bfd7a04a416e7d60ff1dfcf200075de4ddd
+layer 64/59 232955 027b6dbc73ca17f128c90e767c8c0548d1511f9a3107d2a7091904d8b5b0e874
 layer 65/5 288 acf0a80ce8a9fbb385bbfde25c692dfeec129c004f417014a9500f59001ff8fc
-layer 65/20 1613892 757355adf5bd8000fb26d7b3d3e0968a6eee9c5cca4413391ef583ca990d4df4
+layer 65/20 1614096 09572efa9579200214ceb0353e83290178855baf9fb1c3751911b5c56391b3d3
 layer 65/44 582842 54d46bf679e77fc232f4a33350b730cb3ed72f3894a04b85d2dea6e7941d56fb
 layer 66/5 19648 1155c373bbf3cb48d1a5559171a1602c4963e276eee516d0e13d43579e686be3
 layer 66/15 674 f2b2ad3b28d11ef9c868bdbef5f6dfdb37da7ca8cb90f96ed3ae617d38ff8a46
-layer 66/20 3277953 40475471f061b935eb5074487c6a19f710d10cfb83b7992174cdb0857f434aab
-layer 66/44 8164057 976b70f4502de779aa5cad65d40b9ae856b4273c8e6b85d23021bc30cd36388f
+layer 66/20 3278157 3925b590b513ed0b78160235b7f1af514947b415a694710d1cbefcf8ec204536
+layer 66/44 8165261 704eeae2ad9194db10d7a234d375628082e22fa95650249b5923a97c244d9a91
 layer 66/83 3059712 d277d2c788cdf7d98cee483668a36c3a728975180fcd2b1e2c97c1bb8f3ab156
-layer 67/5 565442 e6e8c397eb1560a41ce0452e8502dc84a7ed78f8f8311ed9039d2fff5cdc5025
-layer 67/16 726869 8ba567f04ac8797304a228186717e0a7d9e0e70fcb370b4da02f9e721cf9ffc7
-layer 67/20 6698820 fb12a36d5b2ed68c7c75e21167792bc6c821bcdaeeb6ef42cedd9d30152ecb80
+layer 67/5 565769 a7ec64c8c5d6ae7a47f10d4950a891a0a766b2400b5038851bc3b022cc351dc4
+layer 67/16 727341 cb6a42e10f29dd67b5b1043c9af2494315f93779821cbe564fa201b257c2e118
+layer 67/20 6699182 411cfa6963444c593a13606d61057158d84f49dd3f703905790a476d0f03e6a5
 layer 67/48 16120 fd3133a2beb55de7213b4882edf93e5c658febf364c66d288d25c32da801f3bd
-layer 78/44 290113 ceae5556e0bf916ac9d39f017f0b1d0eeba21214260c547af1ec81a1f78b2afe
+layer 78/44 290129 c71d20cb21d0010efd661a6094b2fd132f18a69282b0baf119e923059b9df0bc
 layer 81/2 174720 b2c7240cb48bd70520c40795349705d0a6db219bcf2842b54bd4214bff58f527
-layer 81/4 391808 b887f016d7e1faf33093a8a0f206ed19820b7b62725df2c1b976f9bcfdfc4eaf
+layer 81/4 391826 68e1be4d76ac4e3b703cce90045a1ce933117d5be34d6187a708918e122f7068
 layer 81/23 160 c85fc5c41168bdda7e49914e7941c2234770b9dac169325576747ad7aa166d4e
-layer 83/44 4384944 76611f5d4b30a8035b6d6e4ff25509f149a17afc42ed6197033591ab97458b26
-layer 93/44 1063223 3f59a42a2ce837b0c5fa53d19603a5ebbdcb78ffc7b26767bf7052be64991f31
-layer 94/20 720935 5e4edbe43ce4dee2554b5f2bc878fca0a52d8b8b7c16f17eaa2eb7bc963e1fa7
-layer 95/20 969114 0d7f0184fd7cc494874b868fc980dcd357488304dcb162bf7493e80f4bdfce92
-layer 122/16 236794 e31afe2e7434b2456d2c9ee776f11078976de5b518d38db5cbf53fbed598e34b
+layer 83/44 4384962 fd4cb64b9a20f1f37f8a1de1721c74d11c6b3bbb2f77236ca1d151c1d64681ab
+layer 93/44 1063241 1eaf93906dd3daf8dbda0b51d313532ff16f40b8ff1c2bc1d88066cafb9e75ae
+layer 94/20 720953 dd3b668f740188c1d8cf7976126943cb40bc3a3b7884ed2521d3f1a1400d8c57
+layer 95/20 969160 b80c6a491a6849a9dcc8340c1e6cbc052f35c542008d5a2205404f8d21fd3527
+layer 122/16 236833 47d60ade51ce037c694286232cbd60d55d42aab5c02c0231618432fe32e65261
 layer 235/0 1023360 143fb03b7a3a73c732c78bb591f4e932acdb901851d21cded1cb0666a2c17eee
-layer 235/4 576297 b13bdf54f3daeaeb24211c0b925659bf9a588cd88ae7640ccc60a29e92b1e3e4
-layer 236/0 43363 8b58a011a064843e6e547ce67dd3ef53f2f41a92d92333b81a3fb0f632d6009e
+layer 235/4 576315 94cab15657341facdd7fccdf103bf9f70aea5b5262a9cc32e38cde181d63bcd8
+layer 236/0 43409 4b3206e5cfba75e48d3b0f34bb31bec29924599f868a0dd957df11f2e4dab9ff
