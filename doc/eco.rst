@@ -143,20 +143,23 @@ shared 10 of the 22 cone gates that read the key strip with other logic,
 and two shared buffers drove the data pins of window start bits 2 and 3
 directly. The script takes such data pins into its boundary as well, so it
 moved five pins onto the clamp and copied eight shared gates, and one clamp
-output that ``maj3_4`` could not drive went to a ``buf_8`` beside it.
+output that ``maj3_4`` could not drive went to a ``buf_8`` beside it. On
+r34's base it added 16 cells. On the trimmed base of release 1.4 (Runs,
+r36), with the same script:
 
 =========================== ======================================
-Cells added                 16: the clamp (``maj3_4``, two inverters),
-                            its output buffer, two source buffers,
-                            eight copies of shared gates
+Cells added                 17: the clamp (``maj3_4``, ``inv_4``),
+                            its output buffer, five source buffers,
+                            eight copies of shared gates, one antenna
+                            diode
 Cells removed               0
 Cells resized               0
 Cells moved                 0
-Added and moved             16 of 200
-Fill                        25 cells taken out for the new cells
+Added and moved             17 of 200
+Fill                        452 fill cells out, 440 in
 Router violations           0
 Antenna violations          0
-Clamp paths, extracted      setup +7.40 ns, hold +0.87 ns
+Clamp paths                 setup +7.40 ns, hold +0.87 ns (global route)
 =========================== ======================================
 
 On this base the patched synthesis is equivalent to the patched RTL, and
@@ -230,14 +233,31 @@ spare:
 - An inverter starts as ``inv_1`` and moves to the nearest ``inv_2`` when
   the placement estimate of its output slew is over 0.5 ns, the rule by
   which the all-layer revision sizes its cells.
-- Where a clamp input is slower than 0.5 ns, the ``buf_8`` of the full
-  group nearest to the strip copy's driver becomes the source buffer, and
-  takes over the clamp's pins and the copy's loads beyond 40 um.
 - A shared gate that the clamp must copy takes a spare of the same
-  function, of its own drive strength or the next larger.
+  function, of its own drive strength or the next larger. A function that
+  no spare has is made from several spares, as listed in the script's
+  composition table: ``or2`` and ``or3`` as a ``nor2`` or ``nor3`` and an
+  inverter, ``and2`` and ``and3`` as a ``nand2`` or ``nand3`` and an
+  inverter, ``o21ai`` as ``nand2(not nor2(A1, A2), B1)``, and ``o22ai``
+  and ``o221ai`` in the same way with two ``nor2`` and a ``nand2`` or
+  ``nand3``. Each part is a clamp cell of its own, and each inverter of a
+  composed function then takes the free inverter nearest to the part that
+  drives it, so that the weak ``nor`` drives a short net.
+- A clamp cell whose output is still over 0.5 ns hands its loads to the
+  ``buf_8`` or ``buf_4`` nearest to it. Where that buffer is over 0.5 ns
+  too, the three nearest free buffers of each size around the clamp cell
+  and around the point halfway to its loads are tried, and if the best is
+  still over, the farther half of the loads takes a buffer of its own.
+- Where a clamp input is slower than 0.5 ns, the buffer nearest to the
+  clamp's pins on that strip copy takes them over. Where the copy's
+  driver lies more than 150 um away, a second buffer beside the driver
+  feeds it, and a feed still over 0.5 ns gets a repeater halfway. The
+  copy's own loads stay on it.
 
 ``reports/spares.rpt`` lists each spare used, its group and its distance
-from that point (for a source buffer, from the strip copy's driver).
+from that point (for a source buffer, from the clamp pins that it drives;
+for a feed, from the strip copy's driver; for a repeater, from the point
+halfway along its feed; for an output buffer, from its clamp cell).
 
 What is cut and rerouted
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,14 +314,39 @@ ECO and metal-only folders that make was given.
 Metal-only results
 ~~~~~~~~~~~~~~~~~~
 
-On release 1.4's base the metal-only revision is open (Runs, r34). The
-clamp there needs copies of the shared gates that lead to window start
-bits 2 and 3, an ``o21ai``, an ``o221ai`` and two ``or3``, and the frozen
-spare table holds none of those functions, so no spare can stand in for
-them without a change to the table. The figures below are release 1.3's.
+On release 1.4's trimmed base (Runs, r36) the clamp copies an ``o21ai``,
+an ``o221ai`` and two ``or3``, which the frozen spare table does not hold
+(on r34's base the revision stayed open for that reason). Each is composed
+of spares, and the strip inputs are buffered by the clamp's pins.
+
+======================= ===================================================
+Spares used             36: the ``maj3_1`` and an ``inv_2`` of the clamp,
+                        eight copies in 16 spares (four of them composed
+                        of 3, 5, 2 and 2 spares), five source buffers,
+                        five feeds, three repeaters and five output
+                        buffers
+Cells added or moved    0 of 200 (none removed or resized)
+Nets rerouted           115 (67 with changed pins, 48 moved by the router)
+Router violations       0
+Antenna violations      0
+Clamp paths             setup +5.84 ns, hold +1.18 ns (global route)
+Masks changed           mcon, met1, via, met2, via2, met3, via3 and met4
+======================= ===================================================
+
+The metal-only netlist is proved equal to the patched synthesis register
+by register (17,963 points, none differing), the cone check against the
+base layout compares 34,366 points and finds the four window start data
+inputs alone different, the supply nets' special wires and vias are the
+base's, and no layer below mcon differs in merged geometry. Eight builds
+led to this one (Runs, r36): a composed ``or3``'s ``nor3_1`` driving its
+inverter 80 um away read 1.82 ns at ss through an output buffer, a light
+``buf_4`` by a strip driver that took the clamp's pins and the far loads
+read 1.10 ns, a buffer by the clamp's pins fed straight from a strip flop
+put 169 fF on the flop, unrepeated feeds read 0.92 ns, and one output
+buffer's spread loads 0.756 to 0.766 ns, against 0.75 ns.
 
 On release 1.3's base (Runs, r28) the clamp took five spares and changed
-no cell.
+no cell:
 
 ======================= ===================================================
 Spares used             ``inv_2`` and ``maj3_1`` of ``window_1``, the

@@ -219,35 +219,35 @@ them.
 
 Release 1.4 keeps the designed tree of release 1.3, with the gated groups
 on positions of their own, and its leaves are sized again on the routed
-layout, with the port registers matched to the ``clk`` mean (Runs, r24,
-r27 and r31). On its base (flow of the release commit) the clock check
-gives, from the driving cell's input to the register and SRAM clock pins
-(ns):
+layout: heavy early leaves are split, and the port registers are matched to
+the ``clk`` mean (Runs, r24, r27, r31 and r36). On its base (flow of the
+release commit) the clock check gives, from the driving cell's input to the
+register and SRAM clock pins (ns):
 
 ============== ======== ========== ======== ========== ========
 Corner         Clock    Earliest   Mean     Latest     Skew
 ============== ======== ========== ======== ========== ========
-ss_100C_1v60   clk      2.860      3.015    3.140      0.281
-tt_025C_1v80   clk      1.541      1.642    1.712      0.171
-ff_n40C_1v95   clk      1.013      1.083    1.130      0.117
-ss_100C_1v60   reg_clk  0.561      0.618    0.645      0.084
-tt_025C_1v80   reg_clk  0.312      0.347    0.364      0.052
-ff_n40C_1v95   reg_clk  0.211      0.236    0.249      0.038
+ss_100C_1v60   clk      2.945      3.048    3.224      0.279
+tt_025C_1v80   clk      1.577      1.661    1.777      0.200
+ff_n40C_1v95   clk      1.033      1.095    1.163      0.131
+ss_100C_1v60   reg_clk  0.559      0.657    0.692      0.133
+tt_025C_1v80   reg_clk  0.309      0.369    0.391      0.081
+ff_n40C_1v95   reg_clk  0.208      0.250    0.266      0.058
 ============== ======== ========== ======== ========== ========
 
 Earliest, mean and skew are over the registers; latest is over the
 registers and SRAM clock pins. Release 1.3's ``clk`` came to 3.206 ns at
 ss and 1.162 ns at ff at its latest sink, so a chip tree balanced to
-release 1.3 must be balanced again, by 0.066 ns at ss and 0.032 ns at ff.
+release 1.3 must be balanced again, by 0.018 ns at ss and 0.001 ns at ff.
 
-The latest sink moved by 0.087 ns at ss over three placements of the same
-scripts (Runs, r33). The ECO revisions keep the base's tree. The clamp adds
+The latest sink moved by 0.077 ns at ss over three placements of the same
+scripts (Runs, r36). The ECO revisions keep the base's tree. The clamp adds
 no register, so no sink is added.
 
 Once ``clk`` is balanced this way, the port budgets above count from the
 same clock edge as the neighbours' registers: the 221 port registers lie
-within -0.040 to +0.040 ns of the ``clk`` mean at ss, -0.031 to +0.034 ns
-at tt and -0.024 to +0.024 ns at ff (Runs, r31). A block clocked early or
+within -0.047 to +0.044 ns of the ``clk`` mean at ss, -0.033 to +0.031 ns
+at tt and -0.024 to +0.020 ns at ff (Runs, r36). A block clocked early or
 late shifts every ``clk`` budget by the same amount.
 
 ``reg_clk`` needs no balancing. Its ports are budgeted against ``reg_clk``
@@ -294,6 +294,15 @@ measures the drop from there to every cell. The chip's drop up to the
 strap ends adds to that, and the chip's grid must keep its own drop at the
 strap ends within the part of the 3% that the block leaves. The block's
 measured share is in the results table of the README.
+
+The sign-off's power estimate at tt on the workload, with 5 mW for each
+SRAM macro as the limits state, is 104.76 mW for the release 1.4 base:
+67.43 mW in the macros, 13.02 mW in the clock tree, 13.24 mW in the
+registers and 11.07 mW in other logic (Runs, r36). Release 1.3's base came
+to 116.81 mW, 12.05 mW more, almost all of it in the registers and the
+tree that clock gating now stops. The ECO revisions differ by less than
+0.4 mW. The macro figures rest on the SRAMs' typical views, so all of
+these are estimates, and a chip budget should keep a margin on them.
 
 Scan
 ----

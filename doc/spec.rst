@@ -577,7 +577,14 @@ transition the register mean on the global route is 2.936 ns at ss, and
   registers within 0.05 ns of the ``clk`` mean at every corner.
   ``make clock-check`` measures all of these per clock on the extracted
   layout, with the stage count and the spare flops' paths.
-- The base meets every one of these targets: 3.206 ns at ss and 1.162 ns
+- Release 1.4's gated base meets every one of these targets (Runs, r36):
+  3.224 ns at ss and 1.163 ns at ff for ``clk``, 0.692 and 0.266 ns for
+  ``reg_clk``, a ``clk`` skew of 0.279 ns at ss (0.345 ns before the early
+  leaf splits), 0.474 ns at the slowest pin of the tree, 0.144 ns at
+  register clock pins at tt, and the port registers from -0.047 to +0.044
+  ns of the mean at ss, -0.033 to +0.031 ns at tt and -0.024 to +0.020 ns
+  at ff.
+- Release 1.3's base met every one of these targets: 3.206 ns at ss and 1.162 ns
   at ff for ``clk``, 0.789 and 0.301 ns for ``reg_clk``, a ``clk`` skew of
   0.276 ns at ss (0.357 ns before the trim), 0.476 ns at the slowest pin
   of the tree, 0.143 ns at register clock pins at tt, and the port
@@ -999,20 +1006,21 @@ These figures are derived before the change.
 Measured on release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off power of the released base (Runs, r34), at tt on the same
-workload, against run r28:
+The sign-off power of the gated base before and after the leaf trim of
+r36 (Runs, r34 and r36), at tt on the same workload, against run r28. The
+released base is r36's; its 39 added leaves cost 0.17 mW of clock power.
 
-============================ ========== ========== =========
-Component (mW)               r28        r34        Goal
-============================ ========== ========== =========
-clock tree                   15.85      12.85
-registers                    21.65      13.24
-clock and registers          37.49      26.09      27
-combinational logic          11.89      11.07
-logic (total less macros)    49.39      37.15      39
-macros                       67.42      67.43
-total                        116.81     104.58
-============================ ========== ========== =========
+============================ ========== ========== ========== =========
+Component (mW)               r28        r34        r36        Goal
+============================ ========== ========== ========== =========
+clock tree                   15.85      12.85      13.02
+registers                    21.65      13.24      13.24
+clock and registers          37.49      26.09      26.26      27
+combinational logic          11.89      11.07      11.07
+logic (total less macros)    49.39      37.15      37.33      39
+macros                       67.42      67.43      67.43
+total                        116.81     104.58     104.76
+============================ ========== ========== ========== =========
 
 ================ ========= ============ =========== =========================
 Unit             Gated     Mean enable  Registers   Positions and leaves

@@ -79,6 +79,10 @@ r34  423c054,  sign-off of the     +1.036    0       +0.083    1 edge, with 0   
      7387bbf   base (FAIL:                                     free tracks
                mutants) and ECO
 r35  0bf887c   mutants redrawn     not run   not run not run   not run      not run  not run
+r36  a4afc3f,  trim splits, metal  +1.036    0       +0.063    1 edge, with 0        467,981 um2
+     a616789   clamp from spares,                              free tracks
+               sign-off of three
+               (base: mutants)
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
@@ -120,6 +124,7 @@ Records:
 - `r33: three placements of the gated design through routing and the trim <r33_three_placements.rst>`_
 - `r34: sign-off of the gated base and its ECO revisions <r34_signoff_gated.rst>`_
 - `r35: mutants drawn again on the gated RTL <r35_mutants_gated.rst>`_
+- `r36: early leaf splits in the trim, the metal-only clamp from composed spares, and sign-off of the three revisions <r36_trim_metal_signoff.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, written by ``signoff run --record``. Release 1.0's figures
@@ -127,4 +132,5 @@ are those of r10 and r11 (commit c1ffc20), release 1.1's those of r15
 (commit 7dc4d8d), release 1.2's those of r18 (commit 88b421a), the first build of
 release 1.3's those of r23 (commit 921d572), the trimmed base's those
 of r25 (commit 86ed750), the matched base's those of r28 (commit 1026cd1),
-and release 1.4's those of r34.
+release 1.4's gated base before the trim those of r34, and release 1.4's
+those of r36.

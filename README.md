@@ -11,7 +11,7 @@ designed structure, drawn by the tree stage in one pass, and its leaves
 are sized again on the routed layout: every `clk` register is seven cells
 from the port. The base revision carries 83
 groups of spare cells. Two more revisions apply the edge-window clamp to
-the routed base database: `cfeb_eco` adds sixteen cells, and `cfeb_metal`
+the routed base database: `cfeb_eco` adds seventeen cells, and `cfeb_metal`
 rewires spares, so that only metal and via masks change. Release 1.4
 clocks each register group only in the cycles in which its next value can
 differ.
@@ -26,24 +26,15 @@ differ.
 clocks each register group only in the cycles in which its next value can
 differ, with every port unchanged in every cycle (doc/spec.rst, Power
 consumption). The RTL is frozen at `0bf887c`; the layout figures below
-come from the flow of `423c054` with the ECO scripts of `7387bbf` (runs
-r30 to r35). `cfeb-eco` ended in SIGNOFF PASS (30 checks with
-`--record`, then 31 with `--release`, the record compared). The base
-`cfeb` passed 28 checks and failed the mutant bar alone, 25 of 30 caught
-against 26: one survivor (`charge_history.sv:31`, a read enable that loses
-its reset) was set aside by the sign-off's own analysis in two runs on the
-same RTL and not in this one (r35). `cfeb-metal` is open: on the gated
-base the clamp needs copies of gates whose functions the frozen spare
-table does not hold (r34). The power goals are met: clock and register
-power 26.09 mW against 27 mW and logic power 37.15 mW against 39 mW at tt
-(116.8 mW in all on release 1.3, 104.6 mW now, *estimates*). Our clock
-check misses the skew target (0.345 against 0.30 ns at ss) and the port
-window at ss (-0.063 to +0.040 against 0.05 ns); tt and ff are within it
-(r31, r34). CI (`.ci/run`) passed on a clean clone of commit `78b4426`
-in 163 s. `make signoff` was not run on a clean checkout for this
-release, and `--release` was run on `cfeb-eco` alone. Release 1.3 (commit `1026cd1`, RTL `38b5103`, runs r19 to r29),
-release 1.2 (commit `88b421a`) and release 1.1 (commit `7dc4d8d`) remain
-buildable from their commits.
+come from the flow of `a4afc3f` with the ECO scripts of `a616789`, and the
+base record names `a616789` (runs r30 to r36). `cfeb-eco` and `cfeb-metal` ended in SIGNOFF PASS, 30 checks each with `--record` (r36). The base `cfeb` passed 28 checks and failed the mutant bar alone, 25 of 30 caught against 26; that item stands in `signoff/pending` with a reason that starts with `tool:` (see Open below), so the base is not signed off. The power
+goals are met: clock and register power 26.26 mW against 27 mW and logic
+power 37.33 mW against 39 mW at tt (116.8 mW in all on release 1.3,
+104.8 mW now, *estimates*). Our clock check passes on the base: skew
+0.279 ns at ss and the port registers within -0.047 to +0.044 ns of the
+`clk` mean at ss (r36). `make signoff` on a clean checkout and `--release` on the ECO revisions are in progress for this commit. Release 1.3 (commit `1026cd1`, RTL
+`38b5103`, runs r19 to r29), release 1.2 (commit `88b421a`) and release
+1.1 (commit `7dc4d8d`) remain buildable from their commits.
 
 ## Targets and results
 
@@ -51,37 +42,38 @@ Runs are described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off of `cfeb` | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, mutants failed (83.3%, at least 85%) | r34, r35 |
-| Sign-off of `cfeb-eco` | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` 31 checks; setup +1.036 ns, hold +0.083 ns | r34 |
-| Sign-off of `cfeb-metal` | SIGNOFF PASS | open: not built on this base (spare table lacks the clamp's gate functions) | r34 |
-| All-layer ECO cells added and moved | <= 200 | 16 added (clamp, its output buffer, two source buffers, eight copies of shared gates), 0 moved; proved equal to the patched synthesis (17,963 points, none differing) | r34 |
-| Clock and register power at tt on the workload | <= 27 mW (ours) | 26.09 mW: clock 12.85, registers 13.24 (release 1.3: 37.49, 15.85 and 21.65) (*estimate*) | r34 |
-| Logic power (total less macros) at tt | <= 39 mW (ours) | 37.15 mW: clock 12.85, registers 13.24, combinational 11.07 (release 1.3: 49.39) (*estimate*) | r34 |
-| Total power on the workload, tt | none | 104.6 mW, of which 67.4 mW in the macros (release 1.3: 116.8 mW) (*estimate*) | r34 |
+| Sign-off of `cfeb` | SIGNOFF PASS | SIGNOFF FAIL with `--record`, 28 passed, mutants failed (83.3%, at least 85%); listed in `signoff/pending` (`tool:`) after the run | r36 |
+| Sign-off of `cfeb-eco` | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--record`; setup +1.036 ns, hold +0.063 ns | r36 |
+| Sign-off of `cfeb-metal` | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--record`; 0 cells, 36 spares; setup +1.036 ns, hold +0.064 ns | r36 |
+| All-layer ECO cells added and moved | <= 200 | 17 added (clamp, its output buffer, source buffers, eight copies of shared gates), 0 moved; proved equal to the patched synthesis (17,963 points, none differing) | r36 |
+| Metal-only ECO | 0 cells, metal and via masks only | 36 spares rewired (four copies composed of several spares), 0 cells added, removed, resized or moved; proved equal to the patched synthesis (17,963 points); only the window start data inputs differ from the base; supply wiring unchanged; masks changed: mcon, met1 to met4, via to via3 | r36 |
+| Clock and register power at tt on the workload | <= 27 mW (ours) | 26.26 mW: clock 13.02, registers 13.24 (release 1.3: 37.49, 15.85 and 21.65) (*estimate*) | r36 |
+| Logic power (total less macros) at tt | <= 39 mW (ours) | 37.33 mW: clock 13.02, registers 13.24, combinational 11.07 (release 1.3: 49.39) (*estimate*) | r36 |
+| Total power on the workload, tt | none | 104.8 mW, of which 67.4 mW in the macros (release 1.3: 116.8 mW) (*estimate*) | r36 |
 | Gated registers, mean enable duty on the workload | reported | packer 1,008 (0.249), hit finder 1,010 (0.254), pattern finder 793 (0.254), pretrigger 523 (0.381), register file 97 (0.007), SRAM read data 256 (0.23) | r34 |
-| Tied gate cells | reported | 195 (release 1.3: 329); 690 positions (580) | r34 |
+| Tied gate cells | reported | 195 (release 1.3: 329); 690 positions (580); the trim changes no gate | r34, r36 |
 | Cycle equivalence with release 1.3 | every port, every cycle | held testbench passes unchanged (12 runs, four-state, gate simulation); hold and enable assertions in every run, each kind failing on an enable moved by one cycle; port proofs of the packer, hit finder, pattern finder, pretrigger, register file and both memory wrappers, each beside a failing control; the joined packer and trigger unit unproved | r32 |
-| Die area | <= 2,940,000 um2 | 2029.06 x 1447.04 um, 2,936,131 um2 (release 1.3's outline) | r34 |
-| Start utilization by the specification's definition | 46% (own check: within two points) | 45.7% without spares, 46.4% with them | r34 |
-| Cell area | not above 477,727 um2 (ours) | 467,485 um2; 28,338 synthesized cells, 43,363 placed | r34 |
+| Die area | <= 2,940,000 um2 | 2029.06 x 1447.04 um, 2,936,131 um2 (release 1.3's outline) | r36 |
+| Start utilization by the specification's definition | 46% (own check: within two points) | 45.7% without spares, 46.4% with them | r36 |
+| Cell area | not above 477,727 um2 (ours) | 467,981 um2; 28,338 synthesized cells, 43,409 placed | r36 |
 | Global route before detailed routing, edges over the adjusted capacity | at most 3, none as the aim | 0 (release 1.3: 3) | r34 |
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.2 ns uncertainty, 12.475 ns | slack >= 0 | base +1.036 ns func; TNS 0 | r34 |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | base +0.083 ns | r34 |
-| Slack at the gates' enable pins | reported | setup +4.39 ns, hold +0.37 ns | r34 |
-| `clk` latest sink (own clock check) | <= 3.5 ns at ss and ff; aim 3.3 ns at ss | 3.224 ns at ss, 1.777 ns at tt, 1.163 ns at ff | r34 |
-| `clk` skew over its register clock pins (own clock check) | <= 0.30 ns at ss (ours) | **0.345 ns at ss (missed)**, 0.225 ns at tt, 0.142 ns at ff | r31, r34 |
-| Port registers about the `clk` mean (own clock check) | within 0.05 ns at every corner (ours) | **-0.063 to +0.040 ns at ss (missed)**, -0.040 to +0.034 ns at tt, -0.030 to +0.022 ns at ff; the sign-off's own bar met (0.181 ns, at most 0.5) | r31, r34 |
-| Cells from the port to every `clk` register (own clock check) | all equal | 7 for all 7,565 registers and 16 SRAM pins | r34 |
-| Spare flops with a clock gate in their clock path | none | 0 of 24 | r34 |
-| Latest `clk` sink at ss over three placements, through the trim | within 0.10 ns, every tree pin <= 0.50 ns | base 3.224 and density 0.60 3.148 ns (tree pins 0.474 and 0.460 ns); the spare grid's build stopped in the trim (a port leaf at 0.145 ns at tt) | r33 |
-| Clock slew at any pin of the tree (own clock check) | <= 0.50 ns at every corner and mode | 0.474 ns at ss, 0.301 ns at tt, 0.211 ns at ff | r34 |
-| Clock slew at register clock pins (own clock check, sign-off) | <= 0.150 ns at tt | 0.145 ns; sign-off 136.2 ps | r34 |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.2 ns uncertainty, 12.475 ns | slack >= 0 | base +1.036 ns func; TNS 0 | r36 |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | base +0.063 ns | r36 |
+| Slack at the gates' enable pins | reported | setup +4.39 ns, hold +0.37 ns at the 495 enable pins of real gates (timing session on the final database, flow's extraction at ss and ff) | r36 |
+| `clk` latest sink (own clock check) | <= 3.5 ns at ss and ff; aim 3.3 ns at ss | 3.224 ns at ss, 1.777 ns at tt, 1.163 ns at ff | r36 |
+| `clk` skew over its register clock pins (own clock check) | <= 0.30 ns at ss (ours) | 0.279 ns at ss, 0.200 ns at tt, 0.131 ns at ff (0.345 ns at ss before the early leaf splits) | r36 |
+| Port registers about the `clk` mean (own clock check) | within 0.05 ns at every corner (ours) | -0.047 to +0.044 ns at ss, -0.033 to +0.031 ns at tt, -0.024 to +0.020 ns at ff; the sign-off's own bar met (0.172 ns, at most 0.5) | r36 |
+| Cells from the port to every `clk` register (own clock check) | all equal | 7 for all 7,565 registers and 16 SRAM pins | r36 |
+| Spare flops with a clock gate in their clock path | none | 0 of 24 | r36 |
+| Latest `clk` sink at ss over three placements, through the trim | within 0.10 ns, every tree pin <= 0.50 ns | base 3.224, spare grid 3.225 and density 0.60 3.148 ns, 0.077 ns apart; tree pins 0.474, 0.474 and 0.460 ns; the clock check passes on the first two, and the denser one misses our skew target (0.309 ns) | r36 |
+| Clock slew at any pin of the tree (own clock check) | <= 0.50 ns at every corner and mode | 0.474 ns at ss, 0.301 ns at tt, 0.211 ns at ff | r36 |
+| Clock slew at register clock pins (own clock check, sign-off) | <= 0.150 ns at tt | 0.144 ns; sign-off 143.8 ps | r36 |
 | Trigger latency, capture, readout | <= 14, <= 64, <= 128 cycles | 10, 55 and 100 cycles | r34 (bench) |
-| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.27% (*estimate*) | r34 |
-| DRC and LVS | clean | 0 DRC markers, 187 of 187 LVS items on the base | r34 |
-| Line and branch coverage | >= 90% | 100% and 99.3% | r34 |
-| Hand-off views read back (`make handoff-check handoff-check-eco`) | pass | pass on the base and the all-layer revision, largest difference 11.3 ps (tolerance 5 ps plus 0.5%); metal-only not built | r34 |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (83.3%), 16 of 20 (80%); 7 of the 9 survivors proved equal at their ports, 1 different, 1 unexamined | r35 |
+| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.27% (*estimate*) | r36 |
+| DRC and LVS | clean | 0 DRC markers, 187 of 187 LVS items on the base | r36 |
+| Line and branch coverage | >= 90% | 100% and 99.3% | r36 |
+| Hand-off views read back (`make handoff-check handoff-check-eco handoff-check-metal`) | pass | pass on all three revisions, largest difference 11.2 ps (tolerance 5 ps plus 0.5%) | r36 |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (83.3%), 16 of 20 (80%); 7 of the 9 survivors proved equal at their ports, 1 different, 1 unexamined; listed in `signoff/pending` as a sign-off limit (`tool:`) | r35, r36 |
 
 Figures marked *estimate* rest on the SRAMs' typical-only timing views,
 which carry a 10% derate at every corner.
@@ -107,44 +99,51 @@ Closed:
   wrappers equal at their ports to their release 1.3 copies from reset,
   each input's stability proved as a claim on its driver, each proof
   beside a control that is found different (r32).
-- Both power goals are met with 0.9 and 1.8 mW to spare, against 2 mW
-  derived before the change (r30, r34).
+- Both power goals are met with 0.7 and 1.7 mW to spare, against 2 mW
+  derived before the change (r30, r36).
 - The all-layer ECO is reapplied with the same patch and signs off. On
   the gated base synthesis shares window start logic with other loads,
-  and the clamp now copies shared gates up to the start register's data
-  pins (doc/eco.rst, r34).
+  and the clamp copies shared gates up to the start register's data
+  pins (doc/eco.rst, r34, r36).
 - The tree keeps seven cells from the port to every register, and the
   gated groups take over positions that had a tied-on gate (195 tied
   cells left). The leaf grouping cuts a group at its widest gap, port
   registers take leaves of their own, a long band feed gives its far
   third a second feed, and the input paths are repaired with 0.15 ns of
   hold to spare (r31).
+- Our clock check passes on the base (r36). The leaf trim cuts heavy
+  early leaves into parts of at most five under the same gate, each aimed
+  at the register mean (skew 0.345 to 0.279 ns at ss), a port leaf whose
+  registers all lie outside on one side hands its smaller half to a new
+  leaf, and two rounds at the end only choose cells (port window -0.047 to
+  +0.044 ns at ss).
+- The three placements run through routing and the trim: latest sinks at
+  ss 0.077 ns apart and every tree pin under 0.50 ns (r36).
+- The metal-only revision is built on this base: copies of gate functions
+  that the spare table lacks (`o21ai`, `o221ai`, `or3`) are composed of
+  several spares, and its strip inputs are buffered by the clamp (r36,
+  doc/eco.rst).
 - The outline, macros, pins and spare table of release 1.3 stay; start
   utilization is 46.4% with spares.
 
 Open, and known weaknesses:
 
-- The sign-off's mutant bar: 25 of 30 caught on this run against 26. The
-  held bench cannot be changed, and the draw and design may not be
-  changed to remove a mutant. The set-aside of `charge_history.sv:31`
-  depends on whether the sign-off's own analysis finishes in its time (it
-  did in two other runs on the same RTL, r35).
-  Of the nine survivors of that run, seven are proved equal at their
-  units' ports by `make mutant-equiv` (two new: `trigger_unit.sv:104`
-  and `pretrigger.sv:66`), `hit_finder.sv:53` differs (a strip below its
-  pedestal gets charge 1) and the held bench does not kill it, and
-  `queue_manager.sv:311` stays unexamined (r29, r35).
-- Our clock check: skew 0.345 ns at ss against 0.30 ns, and the port
-  window at ss -0.063 to +0.040 ns against 0.05 ns. On release 1.3's
-  tree scripts both were met; sixteen tree builds on the gated design are
-  recorded in r31, one of which (on a smaller outline that the locked
-  supply list rejects) met both.
-- The metal-only revision: the clamp's copies of an `o21ai`, an
-  `o221ai` and two `or3` have no spare of their function, and the spare
-  table is frozen with the base (r34). Its supply wiring and mask list
-  were not checked on this base.
-- The three placements: the spare grid's build stopped in the trim, so
-  the aim is shown on two of the three (r33).
+- The base's sign-off mutant bar: 25 of 30 caught against 26, in every
+  whole run of the released base. It stands in `signoff/pending` as
+  `cfeb:mutants:all` with a reason that starts with `tool:`: the
+  sign-off's own analysis set `charge_history.sv:31` aside in two of five
+  runs of the same RTL and bench and not in the others, and its proofs
+  leave three more survivors undecided. `make mutant-equiv` stands in: it
+  proves those four equal at their units' ports, each beside a failing
+  control. The held bench cannot be changed, and the draw and design may
+  not be changed to remove a mutant. Of the nine survivors of both draws,
+  seven are proved equal at their units' ports, `hit_finder.sv:53`
+  differs (a strip below its pedestal gets charge 1) and the held bench
+  does not kill it, and `queue_manager.sv:311` stays unexamined (r29,
+  r35). So the base ends in SIGNOFF OPEN at best, and `--release` was not
+  run on it.
+- The denser of the three placements misses our skew target by 0.009 ns
+  (r36).
 - The joined proof of the packer and trigger unit gives no answer; the
   trigger unit's own wiring rests on a line-by-line copy check and the
   bench (r32).
