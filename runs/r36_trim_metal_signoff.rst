@@ -175,9 +175,9 @@ macros 67.43; clock and registers 26.26 mW (goal 27), logic 37.33 mW
 (goal 39).
 
 The mutant check drew the same 30 as in r35 and again kept
-``charge_history.sv:31`` a survivor: its own analysis, which set that
-mutant aside in two of the five runs of this RTL and bench, did not
-finish. ``signoff/pending`` now lists ``cfeb:mutants:all`` with a reason
+``charge_history.sv:31`` a survivor: its own analysis, which sets that
+mutant aside when it finishes in its time, did not finish (see the clean
+checkout below). ``signoff/pending`` now lists ``cfeb:mutants:all`` with a reason
 that starts with ``tool:``; ``make mutant-equiv`` stands in for the four
 survivors that it proves equal (r35).
 
@@ -226,3 +226,50 @@ passed; the largest difference is 11.2 ps on each revision
 floorplan check with spares, both scan shifts (8 chains, 7,613 scan
 flops), the four-state run and the feed points of all three
 configurations passed.
+
+make signoff on a clean checkout
+--------------------------------
+
+A clean clone of ``b2959a8``, with a copy of the lock beside it, built
+``make gds`` at four threads in 7 min 45 s; its final DEF was
+byte-identical to the working copy's. The clone was then fast-forwarded
+to ``8e8372c`` (records, documents and the pending list only, which no
+stage reads), and ``make signoff THREADS=4`` exited 0 in 97 min:
+
+::
+
+    SIGNOFF PASS cfeb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfeb-eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cfeb-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+The lock passed in all three, and each record check compared the run with
+``runs/signoff.csv`` within 2%. In this run the sign-off's own analysis
+set ``charge_history.sv:31`` aside, so the base caught 26 of 30, and it
+noted that nothing failed under the pending row ``cfeb:mutants:all``. Of
+six runs of the base RTL and bench (r35 and this one), two set that mutant
+aside; all five runs of the patched RTL did. Every own
+check passed: the floorplan check with spares, the base record, ``make
+mutant-equiv``, ``make clock-check``, both scan shifts, the four-state
+run, the feed points, ``make gating-controls`` and ``make gating-proofs``,
+both ECO proofs, the metal cone, the supply wiring and the mask list. The
+final DEFs of all three revisions are byte-identical to the working
+copy's.
+
+Release runs
+------------
+
+``signoff run --release`` on each configuration in the clean clone, one at
+a time, after ``make signoff``:
+
+- ``cfeb``: SIGNOFF FAIL, 29 passed, the record compared; the mutant
+  check kept ``charge_history.sv:31`` a survivor again (25 of 30), and at
+  a release nothing may be open, so the pending row does not make the
+  verdict OPEN (19 min).
+- ``cfeb-eco``: SIGNOFF PASS, 31 checks, the record compared (19 min).
+- ``cfeb-metal``: SIGNOFF PASS, 31 checks, the record compared (21 min).
+
+CI
+--
+
+``.ci/run`` passed on a clean clone of ``8e8372c`` in 186 s.
+

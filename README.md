@@ -27,12 +27,12 @@ clocks each register group only in the cycles in which its next value can
 differ, with every port unchanged in every cycle (doc/spec.rst, Power
 consumption). The RTL is frozen at `0bf887c`; the layout figures below
 come from the flow of `a4afc3f` with the ECO scripts of `a616789`, and the
-base record names `a616789` (runs r30 to r36). `cfeb-eco` and `cfeb-metal` ended in SIGNOFF PASS, 30 checks each with `--record` (r36). The base `cfeb` passed 28 checks and failed the mutant bar alone, 25 of 30 caught against 26; that item stands in `signoff/pending` with a reason that starts with `tool:` (see Open below), so the base is not signed off. The power
+base record names `a616789` (runs r30 to r36). `make signoff` on a clean checkout of `8e8372c` with the lock beside it exited 0: SIGNOFF PASS for `cfeb` (30 checks), `cfeb-eco` (31) and `cfeb-metal` (31), with every own check passing (r36). The base's mutant bar depends on whether the sign-off's own analysis sets one survivor aside in its time: it did in that run (26 of 30) and not in the `--record` run of the same layout (25 of 30, SIGNOFF FAIL), so the item stands in `signoff/pending` with a reason that starts with `tool:` (see Open below). In the same clone `signoff run --release` passed on `cfeb-eco` and `cfeb-metal` (31 checks each, the record compared) and failed on `cfeb` at the mutant bar (25 of 30). The power
 goals are met: clock and register power 26.26 mW against 27 mW and logic
 power 37.33 mW against 39 mW at tt (116.8 mW in all on release 1.3,
 104.8 mW now, *estimates*). Our clock check passes on the base: skew
 0.279 ns at ss and the port registers within -0.047 to +0.044 ns of the
-`clk` mean at ss (r36). `make signoff` on a clean checkout and `--release` on the ECO revisions are in progress for this commit. Release 1.3 (commit `1026cd1`, RTL
+`clk` mean at ss (r36). CI (`.ci/run`) passed on a clean clone of `8e8372c` in 186 s. Release 1.3 (commit `1026cd1`, RTL
 `38b5103`, runs r19 to r29), release 1.2 (commit `88b421a`) and release
 1.1 (commit `7dc4d8d`) remain buildable from their commits.
 
@@ -42,9 +42,9 @@ Runs are described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off of `cfeb` | SIGNOFF PASS | SIGNOFF FAIL with `--record`, 28 passed, mutants failed (83.3%, at least 85%); listed in `signoff/pending` (`tool:`) after the run | r36 |
-| Sign-off of `cfeb-eco` | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--record`; setup +1.036 ns, hold +0.063 ns | r36 |
-| Sign-off of `cfeb-metal` | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--record`; 0 cells, 36 spares; setup +1.036 ns, hold +0.064 ns | r36 |
+| Sign-off of `cfeb` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in `make signoff` on a clean checkout (mutants 26 of 30); SIGNOFF FAIL with `--record` in the working copy, 28 passed, mutants 25 of 30; the mutant bar is listed in `signoff/pending` (`tool:`); `--release` SIGNOFF FAIL on the mutant bar (25 of 30) | r36 |
+| Sign-off of `cfeb-eco` | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--record`, 31 on the clean checkout; `--release` SIGNOFF PASS, 31 checks; setup +1.036 ns, hold +0.063 ns | r36 |
+| Sign-off of `cfeb-metal` | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--record`, 31 on the clean checkout; `--release` SIGNOFF PASS, 31 checks; 0 cells, 36 spares; setup +1.036 ns, hold +0.064 ns | r36 |
 | All-layer ECO cells added and moved | <= 200 | 17 added (clamp, its output buffer, source buffers, eight copies of shared gates), 0 moved; proved equal to the patched synthesis (17,963 points, none differing) | r36 |
 | Metal-only ECO | 0 cells, metal and via masks only | 36 spares rewired (four copies composed of several spares), 0 cells added, removed, resized or moved; proved equal to the patched synthesis (17,963 points); only the window start data inputs differ from the base; supply wiring unchanged; masks changed: mcon, met1 to met4, via to via3 | r36 |
 | Clock and register power at tt on the workload | <= 27 mW (ours) | 26.26 mW: clock 13.02, registers 13.24 (release 1.3: 37.49, 15.85 and 21.65) (*estimate*) | r36 |
@@ -73,7 +73,7 @@ Runs are described in [runs/](runs/README.rst).
 | DRC and LVS | clean | 0 DRC markers, 187 of 187 LVS items on the base | r36 |
 | Line and branch coverage | >= 90% | 100% and 99.3% | r36 |
 | Hand-off views read back (`make handoff-check handoff-check-eco handoff-check-metal`) | pass | pass on all three revisions, largest difference 11.2 ps (tolerance 5 ps plus 0.5%) | r36 |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (83.3%), 16 of 20 (80%); 7 of the 9 survivors proved equal at their ports, 1 different, 1 unexamined; listed in `signoff/pending` as a sign-off limit (`tool:`) | r35, r36 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%) on the clean checkout, 25 of 30 (83.3%) in the `--record` run, 16 of 20 (80%) in both; 7 of the 9 survivors proved equal at their ports, 1 different, 1 unexamined; listed in `signoff/pending` as a sign-off limit (`tool:`) | r35, r36 |
 
 Figures marked *estimate* rest on the SRAMs' typical-only timing views,
 which carry a 10% derate at every corner.
@@ -128,20 +128,22 @@ Closed:
 
 Open, and known weaknesses:
 
-- The base's sign-off mutant bar: 25 of 30 caught against 26, in every
-  whole run of the released base. It stands in `signoff/pending` as
-  `cfeb:mutants:all` with a reason that starts with `tool:`: the
-  sign-off's own analysis set `charge_history.sv:31` aside in two of five
-  runs of the same RTL and bench and not in the others, and its proofs
-  leave three more survivors undecided. `make mutant-equiv` stands in: it
+- The base's sign-off mutant bar: 26 of 30 caught in `make signoff` on a
+  clean checkout, 25 against 26 in the `--record` run of the same layout.
+  It stands in `signoff/pending` as `cfeb:mutants:all` with a reason that
+  starts with `tool:`: the sign-off's own analysis set
+  `charge_history.sv:31` aside in two of six runs of the base RTL and
+  bench (and in all five runs of the patched RTL) and not in the others,
+  and its proofs leave three more survivors undecided. `make mutant-equiv` stands in: it
   proves those four equal at their units' ports, each beside a failing
   control. The held bench cannot be changed, and the draw and design may
   not be changed to remove a mutant. Of the nine survivors of both draws,
   seven are proved equal at their units' ports, `hit_finder.sv:53`
   differs (a strip below its pedestal gets charge 1) and the held bench
   does not kill it, and `queue_manager.sv:311` stays unexamined (r29,
-  r35). So the base ends in SIGNOFF OPEN at best, and `--release` was not
-  run on it.
+  r35). Whether a whole run of the base passes therefore depends on the
+  sign-off's own time: two of six runs of this RTL and bench passed the
+  bar (r35, r36), and `signoff run --release` on the base failed on it.
 - The denser of the three placements misses our skew target by 0.009 ns
   (r36).
 - The joined proof of the packer and trigger unit gives no answer; the
