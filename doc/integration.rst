@@ -265,7 +265,8 @@ access after a release is served.
 
 - No port accepts a transfer while the logic behind it is in reset.
   ``tp_valid``, ``ro_valid`` and ``ro_last`` are 0 from the cycle that
-  ``rst_n`` is asserted, and ``reg_ack`` is 0 while either reset is
+  ``rst_n`` is asserted, and ``reg_ack`` is 0 while ``reg_rst_n`` is
+  asserted and from the third ``reg_clk`` edge after ``rst_n`` is
   asserted.
 - The block bounds the wire from each reset pin to its synchronizers to
   one ``clk`` period, without clock latency, and has no hold check on it.

@@ -75,8 +75,8 @@ in the cycle that carries word 0, every fourth cycle. In word w,
 strip 2w+1 of layer L (0 to 5). Charges are unsigned 12-bit values.
 
 - After ``rst_n`` is released, nothing is sampled until the first
-  ``adc_frame`` that the core takes (see Resets). That frame's sample is
-  sample 0 after reset.
+  ``adc_frame`` that the core takes (see Resets). The first sample completed
+  after that frame is sample 0 after reset.
 - A bunch crossing is two cycles. Crossing A of a sample holds words 0
   and 1, crossing B words 2 and 3.
 - A frame that comes early, late or not at all is handled as given in
@@ -92,8 +92,13 @@ Bunch counter and fast commands
   crossings counts twice.
 - The crossing number is 12 bits and counts 0 to 3563, then wraps to 0.
   A crossing in which ``fc_bc0`` is seen has number 0. After a core reset
-  the first crossing (crossing A of sample 0) has number 0.
+  the crossing that the first frame taken starts has number 0, also when
+  its sample is cut.
 - Fast commands before the first ``adc_frame`` after reset are ignored.
+- ``fc_bc0`` is sent once an orbit of 3564 crossings. If it comes again
+  within ``L1A_LATENCY + L1A_WINDOW`` crossings, the age of a slot whose
+  peak crossing is 0 starts again from 0, so such a slot stays allocated
+  while ``fc_bc0`` keeps that period.
 
 Trigger primitive
 -----------------
@@ -126,7 +131,10 @@ Pretrigger
 ----------
 
 The six-layer charge of strip j in sample n, Q[j](n), is the sum of q[j]
-over the six layers (15 bits). The near quality N[j](n) is the highest
+over the six layers (15 bits). Around a pedestal write, the hits of a
+sample (its trigger primitive and near quality) and its six-layer charges
+can be computed with different values of that pedestal, but every rule
+uses one value of Q[j](n) for the sample. The near quality N[j](n) is the highest
 key quality (best shape of each key) among keys 2j-2 to 2j+3 that exist.
 
 Strip j has a candidate with peak p when all of these hold:
@@ -182,9 +190,9 @@ Slots and L1A match
   lowest slot number on equal ages, and the others stay open. An L1A that matches no slot is counted as unmatched.
 - A matched slot joins the readout queue at once, so events leave in L1A
   order. The formatter starts it only after its capture has ended.
-- An unmatched slot is freed in the first cycle of the first crossing in
-  which its age is at least ``L1A_LATENCY + L1A_WINDOW``, or when its
-  capture ends if that is later. A slot is then closed for good, and an
+- An unmatched slot is freed in the cycle after the first cycle of the
+  first crossing in which its age is at least ``L1A_LATENCY +
+  L1A_WINDOW``, or when its capture ends if that is later. A slot is then closed for good, and an
   L1A in the last crossing of the window still matches.
 - A pretrigger is taken in the second cycle of the crossing in which its
   slot's age is 9, after that crossing's L1A was acted on, so the first
@@ -222,8 +230,11 @@ Data. The 2880 data bits are a stream, least significant bit first, of
 layer 0 to 5, in each layer strip position 0 to 4 (strip w+i). Bit b of
 the stream is bit b mod 32 of data word b / 32. A value is the charge
 less the pedestal of its layer and strip, saturated at 0, and 0 for a
-position outside strips 0 to 7. The pedestal is the one in the bank when
-the word is read out, not when it was captured.
+position outside strips 0 to 7. The formatter subtracts up to 12 words
+ahead of the port. A value uses a pedestal that the bank held in some
+cycle from the later of the event's match and the end of its capture,
+and no earlier than the transfer of the 12th word before the word that
+holds the value's first bit.
 
 Trailer: bits 31:28 are 4'hF, bits 27:16 are 0 and bits 15:0 are the
 CRC-16 of the header and the 90 data words. The CRC has polynomial
@@ -239,8 +250,9 @@ Register port
 A four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until
 ``reg_ack`` rises. The block performs the access in the core domain and
-raises ``reg_ack``. For a read, ``reg_rdata`` holds the data while
-``reg_ack`` is high and is 0 otherwise. The host then drops ``reg_req``
+raises ``reg_ack``. ``reg_rdata`` holds the read data while ``reg_ack``
+is high for a read, and is 0 at all other times, also with the
+acknowledge of a write. The host then drops ``reg_req``
 and the block drops ``reg_ack`` one ``reg_clk`` cycle later. The host may
 raise ``reg_req`` again once ``reg_ack`` is low.
 
@@ -283,8 +295,9 @@ Address    Name            Acc  Reset   Bits
 ``CAPTURE_LAST`` and ``CAPTURE_MAX`` are updated within three cycles
 after a capture's last slot write.
 
-Every counter stops at 0xFFFF and keeps that value until a ``CLEAR``
-write or a core reset. ``DROP_COUNT`` can grow by more than one in a
+A counter steps at the end of its event's cycle or of one of the two
+cycles after it. Every counter stops at 0xFFFF and keeps that value
+until a ``CLEAR`` write or a core reset. ``DROP_COUNT`` can grow by more than one in a
 cycle, and a step that would pass 0xFFFF leaves it at 0xFFFF. The
 candidates that a raised pretrigger beat are counted in the cycle in
 which it is offered, and the pretrigger itself, if it is dropped, one
@@ -328,14 +341,15 @@ first, so it should send the first frame in the fourth cycle after
 and its registers keep their values.
 
 The crossing between the two clocks is reset as one unit. While either
-reset is asserted no access is performed and ``reg_ack`` is 0. An access
+reset is asserted no access is performed. ``reg_ack`` is 0 while
+``reg_rst_n`` is asserted, and from the third rising edge of ``reg_clk``
+after ``rst_n`` is asserted. Before that edge the acknowledge of an
+access that the core performed before the reset can still rise or stay
+high, with its read data. An access
 cut by a reset is not acknowledged. It is not performed either, unless
 the core had already performed it before the reset reached the crossing:
 a write can then have taken effect although the host saw no
-acknowledge, so the host must rewrite after a reset. An acknowledge that
-had already reached the port side when the reset came may show as a
-``reg_ack`` pulse of one ``reg_clk`` cycle, and the access was then
-performed. When both resets are released, a ``reg_req`` that is still
+acknowledge, so the host must rewrite after a reset. When both resets are released, a ``reg_req`` that is still
 high is served once as a new access. No reset of one domain changes the other domain's flops
 asynchronously: each domain sees the other's reset through its own
 synchronizer.
@@ -389,7 +403,9 @@ engine reads the history on a fixed schedule. It reads word k (0 to 2) of
 window sample p-2+i (i = 0 to 7) in cycle 6i+k after the take, and sees
 the history as the words on ``adc_data`` before that cycle left it. The
 history words of a sample are written as its words 1 to 3 come in, also
-for a cut sample, whose words the next sample then overwrites.
+for a cut sample, whose words the next sample then overwrites. History
+word k (0 to 2) of a layer holds bits 32k to 32k+31 of its 96 sample
+bits, strip s at bits 12s to 12s+11.
 
 - A window sample whose word 3 is on ``adc_data`` no later than cycle
   6i+1 after the take is captured as sent.
