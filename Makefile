@@ -8,7 +8,8 @@ THREADS ?= 4
 CORE_PERIOD = 12.475
 SPARE_GRID ?=
 PLACE_DENSITY ?=
-export BUILD_DIR THREADS CORE_PERIOD SPARE_GRID PLACE_DENSITY
+SIGNOFF_OPTIONS ?=
+export BUILD_DIR THREADS CORE_PERIOD SPARE_GRID PLACE_DENSITY SIGNOFF_OPTIONS
 
 include tools/tools.mk
 -include tb/tb.mk
@@ -158,7 +159,7 @@ ci:
 # and the base must be the released one that the record names.
 signoff: gds
 	status=0; \
-	signoff run signoff/cfeb.toml || status=1; \
+	signoff run signoff/cfeb.toml $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) floorplan-check base-record-check $(OWN_CHECKS) || status=1; \
 	$(MAKE) eco-equiv eco-signoff || status=1; \
 	$(MAKE) metal-equiv metal-cone metal-signoff supply-wires-check mask-list || status=1; \

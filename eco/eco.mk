@@ -68,4 +68,4 @@ eco-equiv: $(ECO_DIR)/6_final.v $(ECO_NETLIST) $(NETLIST)
 
 # SIGN-OFF
 eco-signoff: eco $(ECO_NETLIST)
-	signoff run signoff/cfeb_eco.toml
+	signoff run signoff/cfeb_eco.toml $(SIGNOFF_OPTIONS)

@@ -44,4 +44,4 @@ metal-equiv: $(METAL_DIR)/6_final.v $(ECO_NETLIST)
 # elsewhere is judged against its own base. Its bench and gate-level runs take
 # the patched bench through designs/cfeb_eco.json.
 metal-signoff: metal $(ECO_NETLIST)
-	signoff run signoff/cfeb_metal.toml -D base=$(BUILD_DIR) -D eco=$(ECO_DIR) -D metal=$(METAL_DIR)
+	signoff run signoff/cfeb_metal.toml -D base=$(BUILD_DIR) -D eco=$(ECO_DIR) -D metal=$(METAL_DIR) $(SIGNOFF_OPTIONS)

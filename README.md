@@ -174,7 +174,7 @@ Other targets:
 | `make sim-fourstate`, `make sim-random` | the four-state run and the random-start reset runs |
 | `make model` | the Murphi models of the slot lifecycle (needs the `rumur` package; not in CI) |
 | `make gds` | synthesis, floorplan, placement, clock tree, routing, leaf trim, final database and GDS |
-| `make signoff` | everything to GDS, then `signoff run signoff/cfeb.toml`, the own checks with the base record, both ECO revisions with their proofs and sign-off, the supply wiring and the mask list |
+| `make signoff` | everything to GDS, then `signoff run signoff/cfeb.toml`, the own checks with the base record, both ECO revisions with their proofs and sign-off, the supply wiring and the mask list (`SIGNOFF_OPTIONS=--record` or `--release` is passed to the three sign-off runs) |
 | `make eco eco-signoff` | the all-layer ECO on the routed base database and its sign-off |
 | `make eco-equiv eco-cone` | the ECO layout against the patched RTL, and the base against the patched synthesis |
 | `make metal metal-signoff` | the metal-only ECO from the base's spare cells and its sign-off |
