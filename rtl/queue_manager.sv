@@ -35,13 +35,14 @@ module queue_manager (
 );
 
   localparam int SLOTS = 8;
-  localparam logic [8:0] AGE_LIMIT = 9'd511;
   localparam logic [12:0] CROSSINGS = 13'd3564;
+  localparam logic [11:0] LAST_AGE = 12'd3563;
 
-  // Ages saturate at 511, well above the longest window (270 crossings), because an
-  // unmatched slot is freed long before its age could wrap.
-  function automatic logic [8:0] saturate(input logic [12:0] value);
-    return (value > {4'd0, AGE_LIMIT}) ? AGE_LIMIT : value[8:0];
+  // Ages count modulo 3564, as crossing numbers do. When fc_bc0 renumbers the
+  // crossings between a peak and its take, the take age can be 3562 or 3563,
+  // and the age wraps to 0 in a later crossing.
+  function automatic logic [11:0] following(input logic [11:0] age);
+    return (age == LAST_AGE) ? 12'd0 : age + 12'd1;
   endfunction
 
   // FAST COMMAND REGISTER
@@ -97,8 +98,8 @@ module queue_manager (
   logic [2:0]  slot_strip   [SLOTS];
   logic [2:0]  slot_quality [SLOTS];
   logic [3:0]  slot_start   [SLOTS];
-  logic [8:0]  age          [SLOTS];
-  logic [8:0]  reset_age    [SLOTS];   // age in a crossing that fc_bc0 numbers 0
+  logic [11:0] age          [SLOTS];
+  logic [11:0] reset_age    [SLOTS];   // age in a crossing that fc_bc0 numbers 0
   logic [7:0]  closing_ahead;
   logic [7:0]  window_ahead;
   logic [7:0]  closing_reset;
@@ -108,7 +109,7 @@ module queue_manager (
   assign slot_alloc = valid;
 
   // AGE STEP
-  logic [8:0] age_next [SLOTS];
+  logic [11:0] age_next [SLOTS];
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -117,7 +118,7 @@ module queue_manager (
       end else if (crossing_reset) begin
         age_next[slot] = reset_age[slot];
       end else begin
-        age_next[slot] = (age[slot] == AGE_LIMIT) ? AGE_LIMIT : age[slot] + 9'd1;
+        age_next[slot] = following(age[slot]);
       end
     end
   end
@@ -203,12 +204,12 @@ module queue_manager (
   // The take is in the crossing numbered crossing_number, and the age is that
   // number less the peak crossing, modulo 3564.
   logic [12:0] elapsed;
-  logic [8:0]  take_age;
-  logic [8:0]  take_reset_age;
+  logic [11:0] take_age;
+  logic [11:0] take_reset_age;
 
   assign elapsed = {1'b0, crossing_number} - {1'b0, pt_bx};
-  assign take_age = saturate(elapsed[12] ? elapsed + CROSSINGS : elapsed);
-  assign take_reset_age = (pt_bx == 12'd0) ? 9'd0 : saturate(CROSSINGS - {1'b0, pt_bx});
+  assign take_age = 12'(elapsed[12] ? elapsed + CROSSINGS : elapsed);
+  assign take_reset_age = (pt_bx == 12'd0) ? 12'd0 : 12'(CROSSINGS - {1'b0, pt_bx});
 
   // SLOT UPDATE
   logic start_pending;
@@ -227,8 +228,8 @@ module queue_manager (
         slot_strip[slot]   <= 3'd0;
         slot_quality[slot] <= 3'd0;
         slot_start[slot]   <= 4'd0;
-        age[slot]          <= 9'd0;
-        reset_age[slot]    <= 9'd0;
+        age[slot]          <= 12'd0;
+        reset_age[slot]    <= 12'd0;
       end
     end else begin
       fresh         <= taken;
@@ -272,6 +273,16 @@ module queue_manager (
   end
 
   // FLAGS FOR THE NEXT CROSSING
+  // The next crossing's age is age_next plus one, or 0 where age_next is the
+  // last age of the orbit.
+  logic [7:0] wrapping;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      wrapping[slot] = age_next[slot] == LAST_AGE;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closing_ahead <= 8'd0;
@@ -283,12 +294,14 @@ module queue_manager (
       end
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        closing_ahead[slot] <= age_next[slot] >= close_ahead;
-        window_ahead[slot]  <= (open_always || (age_next[slot] >= open_ahead)) && (age_next[slot] < close_ahead);
-        closing_reset[slot] <= reset_age[slot] >= close_limit;
-        window_reset[slot]  <= (reset_age[slot] >= open_limit) && (reset_age[slot] < close_limit);
+        closing_ahead[slot] <= !wrapping[slot] && (age_next[slot] >= {3'd0, close_ahead});
+        window_ahead[slot]  <= (open_always || (!wrapping[slot] && (age_next[slot] >= {3'd0, open_ahead})))
+                            && (wrapping[slot] || (age_next[slot] < {3'd0, close_ahead}));
+        closing_reset[slot] <= reset_age[slot] >= {3'd0, close_limit};
+        window_reset[slot]  <= (reset_age[slot] >= {3'd0, open_limit}) && (reset_age[slot] < {3'd0, close_limit});
         for (int other = 0; other < SLOTS; other++) begin
-          older[slot][other] <= (other > slot) && (age_next[slot] >= age_next[other]);
+          older[slot][other] <= (other > slot)
+                             && (wrapping[other] || (!wrapping[slot] && (age_next[slot] >= age_next[other])));
         end
       end
     end
