@@ -3,7 +3,6 @@ module pretrigger (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         charge_next_load,  // strip charges change at this edge
   input  logic         near_next_load,    // key qualities change at this edge
   input  logic [5:2]   sample_strobe,     // stage_valid[2] to [5], one cycle ahead of the strobes below
   input  logic [119:0] strip_charge,   // strip j at [15*j +: 15]
@@ -25,18 +24,17 @@ module pretrigger (
   output logic [2:0]   pt_lost
 );
 
-  // The new sample (p+1) arrives in the free-running registers below. Its values are copied
-  // into the held registers (sample p) at decide, after the candidates of peak p are taken.
+  // The new sample (p+1) arrives in the strip charges and the near qualities. Its values are
+  // copied into the held registers (sample p) at decide, after the candidates of peak p are taken.
 
   // STAGE ENABLES
-  // The compare stages are clocked in the cycle after an input has changed. The
-  // candidates return to zero one edge after decide, so they are clocked at
-  // decide and at the edge after it, and the selection follows them. These were
-  // clocked in every cycle before the gates, so they also load while the core
-  // reset is asserted and at the first edge after it. The held registers keep
-  // the load conditions of their hold multiplexers and have no reset load.
-  logic falling_load;
-  logic peak_load;
+  // The near qualities are clocked in the cycle after the key qualities have
+  // changed. The candidates return to zero one edge after decide, so they are
+  // clocked at decide and at the edge after it, and the selection follows
+  // them. These were clocked in every cycle before the gates, so they also
+  // load while the core reset is asserted and at the first edge after it. The
+  // held registers keep the load conditions of their hold multiplexers and
+  // have no reset load.
   logic near_load;
   logic entry_load;
   logic pair_load;
@@ -47,15 +45,11 @@ module pretrigger (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      falling_load <= 1'b1;
-      peak_load    <= 1'b1;
       near_load    <= 1'b1;
       entry_load   <= 1'b1;
       pair_load    <= 1'b1;
       quad_load    <= 1'b1;
     end else begin
-      falling_load <= charge_next_load || decide;
-      peak_load    <= charge_next_load;
       near_load    <= near_next_load;
       entry_load   <= sample_strobe[5] || decide;
       pair_load    <= entry_load;
@@ -75,8 +69,6 @@ module pretrigger (
     end
   end
 
-  logic falling_clock;
-  logic peak_clock;
   logic near_clock;
   logic entry_clock;
   logic pair_clock;
@@ -85,8 +77,6 @@ module pretrigger (
   logic decide_clock;
   logic advance_clock;
 
-  clock_gate u_falling_gate (.clk(clk), .enable(falling_load), .scan_en(scan_en), .gclk(falling_clock));
-  clock_gate u_peak_gate    (.clk(clk), .enable(peak_load),    .scan_en(scan_en), .gclk(peak_clock));
   clock_gate u_near_gate    (.clk(clk), .enable(near_load),    .scan_en(scan_en), .gclk(near_clock));
   clock_gate u_entry_gate   (.clk(clk), .enable(entry_load),   .scan_en(scan_en), .gclk(entry_clock));
   clock_gate u_pair_gate    (.clk(clk), .enable(pair_load),    .scan_en(scan_en), .gclk(pair_clock));
@@ -108,6 +98,9 @@ module pretrigger (
   end
 
   // CHARGE COMPARES
+  // The flags come from the charges as they stand at decide, the values that
+  // charge_held keeps. A pedestal write can change the charges at the edge
+  // before decide, so a flag registered one edge later would test an older Q(p+1).
   logic [14:0] charge [8];
   logic [14:0] charge_held [8];
   logic [7:0]  falling;         // Q(p) > Q(p+1)
@@ -119,32 +112,16 @@ module pretrigger (
   always_comb begin
     for (int strip = 0; strip < 8; strip++) begin
       charge[strip] = strip_charge[15*strip +: 15];
+      falling[strip] = charge_held[strip] > charge[strip];
     end
     for (int strip = 0; strip < 7; strip++) begin
       right_lower[strip] = charge[strip] > charge[strip+1];
     end
-  end
-
-  logic [7:0] falling_next;
-  logic [7:0] strip_peak_next;
-
-  always_comb begin
-    for (int strip = 0; strip < 8; strip++) begin
-      falling_next[strip] = charge_held[strip] > charge[strip];
-    end
-    strip_peak_next[0] = right_lower[0];
+    strip_peak[0] = right_lower[0];
     for (int strip = 1; strip < 7; strip++) begin
-      strip_peak_next[strip] = !right_lower[strip-1] && right_lower[strip];
+      strip_peak[strip] = !right_lower[strip-1] && right_lower[strip];
     end
-    strip_peak_next[7] = !right_lower[6] && charge[7] != 15'd0;
-  end
-
-  always_ff @(posedge falling_clock) begin
-    falling <= falling_next;
-  end
-
-  always_ff @(posedge peak_clock) begin
-    strip_peak <= strip_peak_next;
+    strip_peak[7] = !right_lower[6] && charge[7] != 15'd0;
   end
 
   // NEAR QUALITY
@@ -343,10 +320,6 @@ module pretrigger (
   // HOLD CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      falling_hold_check: assert (falling_load || falling_next === falling)
-        else $error("falling flags change with their gate off");
-      peak_hold_check: assert (peak_load || strip_peak_next === strip_peak)
-        else $error("strip peaks change with their gate off");
       candidate_hold_check: assert (entry_load || candidate === candidate_q)
         else $error("candidates change with their gate off");
       others_hold_check: assert ((pair_load || others_pair_next === others_pair)

@@ -134,7 +134,6 @@ module trigger_unit #(
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .charge_next_load (load_stage[3]),
     .near_next_load   (load_stage[5]),
     .sample_strobe    (stage_valid[5:2]),
     .strip_charge (strip_charge),
