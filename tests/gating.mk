@@ -9,7 +9,8 @@ gating-controls:
 # GATING PROOFS
 # Every unit that the gates changed is proved equal at its ports to its release
 # 1.3 copy, each proof beside a control that must be found different. The
-# copies are regenerated first and must match the committed ones.
+# copies are regenerated first, with the patches in their folder applied, and
+# must match the committed ones.
 # The memory wrappers see their macros as free read words, equal in both
 # versions for equal addresses.
 # The trigger unit is proved split at its stage registers. The hit finder,

@@ -2,8 +2,6 @@ if (started && !checking) assert (low_cycles != 4'd0);
 assert (started || !unit_rst_n);
 if (started) assert ((low_cycles == 4'd0) == unit_rst_n);
 assert (golden.u_stages.stage_valid == gated.u_stages.stage_valid);
-assert (gated.u_pretrigger.falling_load == (gated.load_stage[4] || gated.stage_valid[7]));
-assert (gated.u_pretrigger.peak_load == gated.load_stage[4]);
 assert (gated.u_pretrigger.near_load == gated.load_stage[6]);
 assert (gated.u_pretrigger.hold_load == gated.stage_valid[3]);
 assert (gated.u_pretrigger.decide_load == gated.stage_valid[6]);
@@ -26,8 +24,6 @@ if (checking || low_cycles >= 4'd1) assert (golden.u_pretrigger.pt_quality == ga
 if (checking || low_cycles >= 4'd1) assert (golden.u_pretrigger.pt_ring == gated.u_pretrigger.pt_ring);
 if (checking || low_cycles >= 4'd1) assert (golden.u_pretrigger.pt_bx == gated.u_pretrigger.pt_bx);
 if (checking || low_cycles >= 4'd1) assert (golden.u_pretrigger.pt_lost == gated.u_pretrigger.pt_lost);
-if (checking || low_cycles >= 4'd2) assert (golden.u_pretrigger.falling == gated.u_pretrigger.falling);
-if (checking || low_cycles >= 4'd2) assert (golden.u_pretrigger.strip_peak == gated.u_pretrigger.strip_peak);
 if (checking || low_cycles >= 4'd2) assert (golden.u_pretrigger.near == gated.u_pretrigger.near);
 if (checking || low_cycles >= 4'd3) assert (golden.u_pretrigger.candidate_q == gated.u_pretrigger.candidate_q);
 if (checking || low_cycles >= 4'd3) assert (golden.u_pretrigger.entry_charge == gated.u_pretrigger.entry_charge);

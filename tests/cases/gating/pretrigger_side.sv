@@ -35,7 +35,6 @@ module pretrigger_side (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
-    .charge_next_load (load_stage[3]),
     .near_next_load   (load_stage[5]),
     .sample_strobe    (stage_valid[5:2]),
     .strip_charge (strip_charge),

@@ -212,7 +212,6 @@ if (checking || low_cycles >= 4'd1) assert (golden.u_trigger.u_pretrigger.bx_pea
 if (checking || low_cycles >= 4'd9) assert (golden.u_trigger.u_pretrigger.candidate_q == gated.u_trigger.u_pretrigger.candidate_q);
 if (checking || low_cycles >= 4'd1) assert (golden.u_trigger.u_pretrigger.charge_held == gated.u_trigger.u_pretrigger.charge_held);
 if (checking || low_cycles >= 4'd1) assert (golden.u_trigger.u_pretrigger.counted == gated.u_trigger.u_pretrigger.counted);
-if (checking || low_cycles >= 4'd5) assert (golden.u_trigger.u_pretrigger.falling == gated.u_trigger.u_pretrigger.falling);
 if (checking || low_cycles >= 4'd1) assert (golden.u_trigger.u_pretrigger.falling_held == gated.u_trigger.u_pretrigger.falling_held);
 if (checking || low_cycles >= 4'd1) assert (golden.u_trigger.u_pretrigger.gap == gated.u_trigger.u_pretrigger.gap);
 if (checking || low_cycles >= 4'd8) assert (golden.u_trigger.u_pretrigger.near == gated.u_trigger.u_pretrigger.near);
@@ -222,7 +221,6 @@ if (checking || low_cycles >= 4'd11) assert (golden.u_trigger.u_pretrigger.other
 if (checking || low_cycles >= 4'd1) assert (golden.u_trigger.u_pretrigger.ring_held == gated.u_trigger.u_pretrigger.ring_held);
 if (checking || low_cycles >= 4'd1) assert (golden.u_trigger.u_pretrigger.ring_new == gated.u_trigger.u_pretrigger.ring_new);
 if (checking || low_cycles >= 4'd1) assert (golden.u_trigger.u_pretrigger.ring_peak == gated.u_trigger.u_pretrigger.ring_peak);
-if (checking || low_cycles >= 4'd5) assert (golden.u_trigger.u_pretrigger.strip_peak == gated.u_trigger.u_pretrigger.strip_peak);
 if (checking || low_cycles >= 4'd1) assert (golden.u_trigger.u_pretrigger.strip_peak_held == gated.u_trigger.u_pretrigger.strip_peak_held);
 if (started) assert (gated.u_packer.phase[0][0] == (golden.u_packer.started && golden.u_packer.last_word == 2'd3));
 if (started) assert (gated.u_packer.phase[0][1] == (golden.u_packer.started && golden.u_packer.last_word == 2'd0));
@@ -462,7 +460,6 @@ if (started) assert (gated.u_trigger.u_pattern_finder.count_load == {4{gated.u_t
 if (started) assert (gated.u_trigger.u_pattern_finder.group_load == {4{gated.u_trigger.load_stage[4]}});
 if (started) assert (gated.u_trigger.u_pattern_finder.shape_load == {4{gated.u_trigger.load_stage[5]}});
 if (started) assert (gated.u_trigger.u_pattern_finder.quarter_load == gated.u_trigger.load_stage[6]);
-if (started) assert (gated.u_trigger.u_pretrigger.peak_load == gated.u_trigger.load_stage[4]);
 if (started) assert (gated.u_trigger.u_pretrigger.near_load == gated.u_trigger.load_stage[6]);
 if (started && unit_rst_n) assert (!gated.sample_valid || gated.u_trigger.load_stage[1]);
 if (started && unit_rst_n) assert (!gated.u_trigger.stage_valid[1] || gated.u_trigger.load_stage[2]);
@@ -470,7 +467,6 @@ if (started && unit_rst_n) assert (!gated.u_trigger.stage_valid[2] || gated.u_tr
 if (started && unit_rst_n) assert (!gated.u_trigger.stage_valid[3] || gated.u_trigger.load_stage[4]);
 if (started && unit_rst_n) assert (!gated.u_trigger.stage_valid[4] || gated.u_trigger.load_stage[5]);
 if (started && unit_rst_n) assert (!gated.u_trigger.stage_valid[5] || gated.u_trigger.load_stage[6]);
-if (started && unit_rst_n) assert (!gated.u_trigger.stage_valid[3] || gated.u_trigger.u_pretrigger.falling_load);
 if (started && unit_rst_n) assert (!gated.u_trigger.stage_valid[6] || gated.u_trigger.u_pretrigger.entry_load);
 assert (checking || !unit_rst_n);
 assert (started || (low_cycles == 4'd0 && !checking));
