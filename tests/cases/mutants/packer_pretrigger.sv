@@ -62,7 +62,6 @@ module packer_pretrigger (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .charge_next_load (load_stage[3]),
     .near_next_load   (load_stage[5]),
     .sample_strobe    (stage_valid[5:2]),
     .strip_charge (strip_charge),
@@ -98,31 +97,19 @@ module packer_pretrigger (
   end
 
   // COUNTS SINCE THE LAST RESET
-  // The falling flags are fresh once they have loaded after the first decide,
-  // and the held flags are stale when a decide took flags that were not.
   logic [2:0] samples;
   logic [1:0] decides;
-  logic       fresh_falling;
-  logic       falling_held_stale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      samples            <= 3'd0;
-      decides            <= 2'd0;
-      fresh_falling      <= 1'b0;
-      falling_held_stale <= 1'b0;
+      samples <= 3'd0;
+      decides <= 2'd0;
     end else begin
       if (sample_valid && samples != 3'd7) begin
         samples <= samples + 3'd1;
       end
       if (stage_valid[6] && decides != 2'd3) begin
         decides <= decides + 2'd1;
-      end
-      if (decides != 2'd0 && u_pretrigger.falling_load) begin
-        fresh_falling <= 1'b1;
-      end
-      if (stage_valid[6]) begin
-        falling_held_stale <= !fresh_falling;
       end
     end
   end

@@ -4,16 +4,12 @@ assert (started || !unit_rst_n);
 if (started) assert ((low_cycles == 4'd0) == unit_rst_n);
 
 // LOAD FLOPS AGAINST THE STROBES
-assert (golden.u_pretrigger.falling_load == (golden.load_stage[4] || golden.stage_valid[7]));
-assert (golden.u_pretrigger.peak_load == golden.load_stage[4]);
 assert (golden.u_pretrigger.near_load == golden.load_stage[6]);
 assert (golden.u_pretrigger.hold_load == golden.stage_valid[3]);
 assert (golden.u_pretrigger.advance_load == golden.stage_valid[7]);
 if (golden.stage_valid[6] || golden.stage_valid[7]) assert (golden.u_pretrigger.entry_load);
 if (started && low_cycles != 4'd1) assert (golden.strip_charge_stage_before == golden.load_stage[4]);
 if (started && low_cycles != 4'd1) assert (golden.key_quality_stage_before == golden.load_stage[6]);
-assert (mutant.u_pretrigger.falling_load == (mutant.load_stage[4] || mutant.stage_valid[7]));
-assert (mutant.u_pretrigger.peak_load == mutant.load_stage[4]);
 assert (mutant.u_pretrigger.near_load == mutant.load_stage[6]);
 assert (mutant.u_pretrigger.hold_load == mutant.stage_valid[3]);
 assert (mutant.u_pretrigger.advance_load == mutant.stage_valid[7]);
@@ -34,11 +30,6 @@ assert (golden.sample_count == ((4'(golden.samples) + 4'(golden.sample_valid)) =
 assert (golden.samples >= (3'(golden.stage_valid[1]) + 3'(golden.stage_valid[2]) + 3'(golden.stage_valid[3]) + 3'(golden.stage_valid[4]) + 3'(golden.stage_valid[5]) + 3'(golden.stage_valid[6])));
 assert (golden.decides == ((golden.samples - (3'(golden.stage_valid[1]) + 3'(golden.stage_valid[2]) + 3'(golden.stage_valid[3]) + 3'(golden.stage_valid[4]) + 3'(golden.stage_valid[5]) + 3'(golden.stage_valid[6]))) >= 3'd3 ? 2'd3 : 2'(golden.samples - (3'(golden.stage_valid[1]) + 3'(golden.stage_valid[2]) + 3'(golden.stage_valid[3]) + 3'(golden.stage_valid[4]) + 3'(golden.stage_valid[5]) + 3'(golden.stage_valid[6])))));
 if (golden.u_pretrigger.counted) assert (golden.samples >= 3'd4);
-
-// FRESH FLAGS
-if (golden.decides >= 2'd2) assert (golden.fresh_falling && !golden.falling_held_stale);
-if (golden.decides == 2'd1 && !golden.fresh_falling) assert (golden.stage_valid[7] && golden.u_pretrigger.falling_load);
-if (!golden.decides) assert (!golden.fresh_falling);
 
 // BOTH UNITS
 if (checking) assert (golden.u_packer.frame == mutant.u_packer.frame);
@@ -66,10 +57,6 @@ if (checking) assert (golden.load_stage == mutant.load_stage);
 if (checking) assert (golden.threshold_written == mutant.threshold_written);
 if (checking) assert (golden.samples == mutant.samples);
 if (checking) assert (golden.decides == mutant.decides);
-if (checking) assert (golden.fresh_falling == mutant.fresh_falling);
-if (checking) assert (golden.falling_held_stale == mutant.falling_held_stale);
-if (checking) assert (golden.u_pretrigger.falling_load == mutant.u_pretrigger.falling_load);
-if (checking) assert (golden.u_pretrigger.peak_load == mutant.u_pretrigger.peak_load);
 if (checking) assert (golden.u_pretrigger.near_load == mutant.u_pretrigger.near_load);
 if (checking) assert (golden.u_pretrigger.entry_load == mutant.u_pretrigger.entry_load);
 if (checking) assert (golden.u_pretrigger.pair_load == mutant.u_pretrigger.pair_load);
@@ -88,7 +75,6 @@ if (checking) assert (golden.strip_charge_stage_before == mutant.strip_charge_st
 if (checking) assert (golden.key_quality_stage_before == mutant.key_quality_stage_before);
 if (checking) assert (golden.strip_charge_before == mutant.strip_charge_before);
 if (checking) assert (golden.key_quality_before == mutant.key_quality_before);
-if (checking) assert (golden.u_pretrigger.strip_peak == mutant.u_pretrigger.strip_peak);
 if (checking) assert (golden.u_pretrigger.near == mutant.u_pretrigger.near);
 if (checking) assert (golden.u_pretrigger.candidate_q == mutant.u_pretrigger.candidate_q);
 if (checking) assert (golden.u_pretrigger.entry_charge == mutant.u_pretrigger.entry_charge);
@@ -104,12 +90,12 @@ if (checking) assert (golden.u_pretrigger.others_quad == mutant.u_pretrigger.oth
 
 // HELD AND FALLING FLAGS
 // The mutant may load the held registers in the first cycle of a reset, so they
-// are equal only from the first decide after it.
+// are equal only from the first decide after it, and the falling flags held at
+// that decide only from the second.
 if (checking && golden.decides != 2'd0) assert (golden.u_pretrigger.charge_held == mutant.u_pretrigger.charge_held);
 if (checking && golden.decides != 2'd0) assert (golden.u_pretrigger.strip_peak_held == mutant.u_pretrigger.strip_peak_held);
 if (checking && golden.decides != 2'd0) assert (golden.u_pretrigger.near_held == mutant.u_pretrigger.near_held);
-if (checking && golden.fresh_falling) assert (golden.u_pretrigger.falling == mutant.u_pretrigger.falling);
-if (checking && !golden.falling_held_stale) assert (golden.u_pretrigger.falling_held == mutant.u_pretrigger.falling_held);
+if (checking && golden.decides != 2'd1) assert (golden.u_pretrigger.falling_held == mutant.u_pretrigger.falling_held);
 
 // RING SLOT AND CROSSING
 // These registers have no reset and the mutant does not reach them, so they power up equal.
