@@ -82,6 +82,18 @@ package cfeb_model_pkg;
     return value;
   endfunction
 
+  // One position of the sample boundary of a pedestal write in flight, and the pretriggers that it gives
+  class boundary_case;
+    int          boundary;                 // first sample whose strip charges see the new pedestal
+    int          last_raised [8];
+    int          peak [$];
+    int          strip [$];
+    int          lost [$];
+    int          qualities [$];            // bit v set where quality v is allowed
+    int          offer [$];
+    int          adopted;                  // pretriggers already seen in event headers
+  endclass
+
   class cfeb_model;
 
     // REGISTERS
@@ -114,10 +126,37 @@ package cfeb_model_pkg;
     sample_t     partial;
     int          crossing;
     int          crossing_of_word0;
+    bit          crossing_begun;           // a crossing starts in the current cycle
     int          crossing_a [HISTORY];
     int          charge_sum [HISTORY][8];
     int          near_quality [HISTORY][8];
     int          last_raised [8];
+
+    // PEDESTAL WRITE IN FLIGHT
+    // The core performs a write in some cycle between its request and its acknowledge. Every sample completed in that
+    // span, widened by the pretrigger latency, is kept with both pedestals, and each peak decision that reads one of
+    // them is made for every position of the boundary between old and new values. Decisions that differ wait for the
+    // event headers.
+    bit          write_pending;
+    int          pending_layer;
+    int          pending_strip;
+    int          pending_value;
+    int          pending_from;             // first cycle in which a completed sample is open
+    bit          charge_open [HISTORY];     // sample seen with both pedestals
+    int          charge_alt [HISTORY][8];   // strip charges with the new pedestal
+    int          near_alt [HISTORY][8];
+    int          open_last;
+    bit          cases_active;             // peak decisions still read open samples
+    bit          cases_unresolved;         // some decision differs between cases
+    boundary_case cases [$];
+    int          l1a_cycle [$];            // L1As seen while cases are kept
+    int          l1a_crossing [$];
+    bit          l1a_missed [$];
+    bit          unsupported;              // the level test differs between the two pedestals
+    int          eval_strip;               // result of evaluate()
+    int          eval_lost;
+    int          eval_qualities;
+    bit          eval_unsure;
 
     // HISTORY RING, KEPT THROUGH A RESET LIKE THE MACROS
     logic [191:0] ring [RING_WORDS];       // layer L at [32L +: 32]
@@ -133,6 +172,10 @@ package cfeb_model_pkg;
     // TRIGGER PRIMITIVES DUE ON THE PINS
     int          tp_due [$];
     tp_t         tp_value [$];
+    tp_t         tp_other [$];             // value with the other pedestal of a write in flight
+    bit          tp_has_other [$];
+    tp_t         tp_alt;                   // also allowed in the current cycle, when tp_alt_valid
+    bit          tp_alt_valid;
 
     // PRETRIGGERS DUE AT THE QUEUE
     int          offer_due [$];
@@ -180,6 +223,8 @@ package cfeb_model_pkg;
     int          taken_cycle [$];
     int          taken_slot [$];
     int          taken_crossing [$];
+    int          taken_now [$];            // crossing number in force in the take cycle
+    bit          taken_start [$];          // a crossing started in the take cycle
     int          tp_samples;              // samples with a valid best_pattern
     int          first_tp_word3;           // cycle of word 3 of the first such sample
     int          lost_candidates;
@@ -203,6 +248,8 @@ package cfeb_model_pkg;
       taken_cycle.delete();
       taken_slot.delete();
       taken_crossing.delete();
+      taken_now.delete();
+      taken_start.delete();
       lost_candidates = 0;
       late_samples = 0;
     endfunction
@@ -240,6 +287,17 @@ package cfeb_model_pkg;
       end
       tp_due.delete();
       tp_value.delete();
+      tp_other.delete();
+      tp_has_other.delete();
+      write_pending = 0;
+      foreach (charge_open[index]) charge_open[index] = 0;
+      open_last = -1;
+      cases_active = 0;
+      cases_unresolved = 0;
+      cases.delete();
+      l1a_cycle.delete();
+      l1a_crossing.delete();
+      l1a_missed.delete();
       offer_due.delete();
       offer_strip.delete();
       offer_quality.delete();
@@ -280,9 +338,36 @@ package cfeb_model_pkg;
           end
           if (addr >= 'h40 && addr <= 'h6f) begin
             pedestal[(addr - 'h40) / 8][(addr - 'h40) % 8] = int'(data[11:0]);
+            if (write_pending && pending_layer == (addr - 'h40) / 8 && pending_strip == (addr - 'h40) % 8) begin
+              write_pending = 0;
+            end
           end
         end
       endcase
+    endfunction
+
+    // A pedestal write that the core performs before its acknowledge calls write(), and not before its request is
+    // taken. A sample completed more than PT_LATENCY + 4 cycles before the request is taken had its pretriggers
+    // offered before, so its strip charges keep the old pedestal. The caller gives that cycle as open_from, and calls
+    // this no later.
+    function bit pedestal_pending(int addr, logic [15:0] data, int open_from);
+      boundary_case late;
+      if (cases_active || cases_unresolved || addr < 'h40 || addr > 'h6f) return 0;
+      write_pending = 1;
+      pending_layer = (addr - 'h40) / 8;
+      pending_strip = (addr - 'h40) % 8;
+      pending_value = int'(data[11:0]);
+      pending_from = open_from;
+      open_last = -1;
+      cases_active = 1;
+      cases_unresolved = 0;
+      cases.delete();
+      late = new();
+      late.boundary = 1 << 30;
+      late.last_raised = last_raised;
+      late.adopted = 0;
+      cases.push_back(late);
+      return 1;
     endfunction
 
     function logic [15:0] config_value(int addr);
@@ -575,24 +660,182 @@ package cfeb_model_pkg;
     endfunction
 
     // SAMPLE COMPLETE
-    function void finish_sample();
-      tp_t best_pattern;
-      int index;
-      int peak;
-      int best_strip;
+    function int near_of(int strip);
+      int near_best;
+      near_best = 0;
+      for (int key = 2 * strip - 2; key <= 2 * strip + 3; key++) begin
+        if (key >= 0 && key <= 15 && key_quality[key] > near_best) begin
+          near_best = key_quality[key];
+        end
+      end
+      return near_best;
+    endfunction
+
+    function int charge_at(int number, int strip, int boundary);
+      if (strip < 0 || strip > 7) return 0;
+      if (charge_open[number % HISTORY] && number >= boundary) return charge_alt[number % HISTORY][strip];
+      return charge_sum[number % HISTORY][strip];
+    endfunction
+
+    // Near qualities that a sample may show, as a bit per value
+    function int near_choices(int number, int strip);
+      int choices;
+      choices = 1 << near_quality[number % HISTORY][strip];
+      if (charge_open[number % HISTORY]) choices |= 1 << near_alt[number % HISTORY][strip];
+      return choices;
+    endfunction
+
+    function bit [7:0] holdoff_blocked(int last [8], int peak);
+      bit [7:0] blocked;
+      for (int strip = 0; strip < 8; strip++) begin
+        blocked[strip] = pt_holdoff > 0 && last[strip] >= peak - pt_holdoff;
+      end
+      return blocked;
+    endfunction
+
+    // Peak rule for one peak sample and one boundary position
+    function void evaluate(int peak, int boundary, bit [7:0] blocked);
       int best_charge;
       int candidates;
-      int near_best;
-      int quality;
-      int left;
-      int right;
+      int here;
+      int choices_peak;
+      int choices_next;
+      int qualities;
+      bit pass_any;
+      bit pass_all;
+      eval_strip = -1;
+      eval_lost = 0;
+      eval_qualities = 0;
+      eval_unsure = 0;
+      best_charge = -1;
+      candidates = 0;
+      for (int strip = 0; strip < 8; strip++) begin
+        here = charge_at(peak, strip, boundary);
+        choices_peak = near_choices(peak, strip);
+        choices_next = near_choices(peak + 1, strip);
+        qualities = 0;
+        for (int low = 0; low <= 6; low++) begin
+          for (int high = 0; high <= 6; high++) begin
+            if (choices_peak[low] && choices_next[high]) qualities |= 1 << ((low > high) ? low : high);
+          end
+        end
+        pass_any = (qualities >> pt_level) != 0;
+        pass_all = (qualities & ((1 << pt_level) - 1)) == 0;
+        if (charge_at(peak - 1, strip, boundary) <= here && here > charge_at(peak + 1, strip, boundary)
+            && charge_at(peak, strip - 1, boundary) <= here && here > charge_at(peak, strip + 1, boundary)
+            && !blocked[strip]) begin
+          if (pass_any != pass_all) eval_unsure = 1;
+          if (pass_all) begin
+            candidates++;
+            if (here > best_charge) begin
+              best_charge = here;
+              eval_strip = strip;
+              eval_qualities = qualities;
+            end
+          end
+        end
+      end
+      if (candidates > 0) eval_lost = candidates - 1;
+    endfunction
+
+    function void raise_pretrigger(int peak, int strip, int quality, int lost);
+      last_raised[strip] = peak;
+      raised_peak.push_back(peak);
+      raised_strip.push_back(strip);
+      raised_quality.push_back(quality);
+      lost_candidates += lost;
+      offer_due.push_back(cycle + PT_LATENCY);
+      offer_strip.push_back(strip);
+      offer_quality.push_back(quality);
+      offer_peak.push_back(peak);
+      offer_lost.push_back(lost);
+    endfunction
+
+    function int single_quality(int qualities);
+      for (int value = 0; value <= 6; value++) begin
+        if (qualities == (1 << value)) return value;
+      end
+      return -1;
+    endfunction
+
+    // Decision of one peak for every boundary case. One that all cases share is offered now.
+    function void decide_cases(int peak);
+      int strips [];
+      int losts [];
+      int qualities [];
+      bit same;
+      strips = new[cases.size()];
+      losts = new[cases.size()];
+      qualities = new[cases.size()];
+      same = 1;
+      foreach (cases[index]) begin
+        evaluate(peak, cases[index].boundary, holdoff_blocked(cases[index].last_raised, peak));
+        if (eval_unsure) unsupported = 1;
+        strips[index] = eval_strip;
+        losts[index] = eval_lost;
+        qualities[index] = eval_qualities;
+        if (strips[index] != strips[0] || losts[index] != losts[0] || qualities[index] != qualities[0]) same = 0;
+      end
+      if (strips[0] >= 0 && single_quality(qualities[0]) < 0) same = 0;
+      if (same) begin
+        if (strips[0] >= 0) begin
+          raise_pretrigger(peak, strips[0], single_quality(qualities[0]), losts[0]);
+          foreach (cases[index]) cases[index].last_raised[strips[0]] = peak;
+        end
+        return;
+      end
+      cases_unresolved = 1;
+      foreach (cases[index]) begin
+        if (strips[index] >= 0) begin
+          cases[index].peak.push_back(peak);
+          cases[index].strip.push_back(strips[index]);
+          cases[index].lost.push_back(losts[index]);
+          cases[index].qualities.push_back(qualities[index]);
+          cases[index].offer.push_back(cycle + PT_LATENCY);
+          cases[index].last_raised[strips[index]] = peak;
+        end
+      end
+    endfunction
+
+    function void finish_sample();
+      tp_t best_pattern;
+      tp_t other_pattern;
+      int index;
+      int peak;
+      int kept;
+      boundary_case early;
 
       index = sample % HISTORY;
       crossing_a[index] = crossing_of_word0;
 
+      // The same sample with the pedestal of a write in flight
+      charge_open[index] = write_pending && cycle >= pending_from;
+      other_pattern = '0;
+      if (charge_open[index]) begin
+        kept = pedestal[pending_layer][pending_strip];
+        pedestal[pending_layer][pending_strip] = pending_value;
+        other_pattern = find_patterns(partial);
+        for (int strip = 0; strip < 8; strip++) begin
+          charge_alt[index][strip] = 0;
+          for (int layer = 0; layer < 6; layer++) begin
+            charge_alt[index][strip] += q[layer][strip];
+          end
+          near_alt[index][strip] = near_of(strip);
+        end
+        pedestal[pending_layer][pending_strip] = kept;
+        early = new();
+        early.boundary = sample;
+        early.last_raised = cases[cases.size() - 1].last_raised;
+        early.adopted = 0;
+        cases.insert(cases.size() - 1, early);
+        open_last = sample;
+      end
+
       best_pattern = find_patterns(partial);
       tp_due.push_back(cycle + TP_LATENCY);
       tp_value.push_back(best_pattern);
+      tp_other.push_back(other_pattern);
+      tp_has_other.push_back(charge_open[index]);
       if (best_pattern.valid) begin
         if (tp_samples == 0) begin
           first_tp_word3 = cycle;
@@ -605,57 +848,26 @@ package cfeb_model_pkg;
         for (int layer = 0; layer < 6; layer++) begin
           charge_sum[index][strip] += q[layer][strip];
         end
-        near_best = 0;
-        for (int key = 2 * strip - 2; key <= 2 * strip + 3; key++) begin
-          if (key >= 0 && key <= 15 && key_quality[key] > near_best) begin
-            near_best = key_quality[key];
-          end
-        end
-        near_quality[index][strip] = near_best;
+        near_quality[index][strip] = near_of(strip);
       end
 
       // Peak rule for the previous sample, now that its successor is in
       peak = sample - 1;
-      best_strip = -1;
-      best_charge = -1;
-      candidates = 0;
       if (peak >= 2 && pt_enable) begin
-        for (int strip = 0; strip < 8; strip++) begin
-          left = (strip > 0) ? charge_sum[peak % HISTORY][strip - 1] : 0;
-          right = (strip < 7) ? charge_sum[peak % HISTORY][strip + 1] : 0;
-          quality = near_quality[peak % HISTORY][strip];
-          if (near_quality[index][strip] > quality) begin
-            quality = near_quality[index][strip];
-          end
-          if (charge_sum[(peak - 1) % HISTORY][strip] <= charge_sum[peak % HISTORY][strip]
-              && charge_sum[peak % HISTORY][strip] > charge_sum[index][strip]
-              && left <= charge_sum[peak % HISTORY][strip]
-              && charge_sum[peak % HISTORY][strip] > right
-              && quality >= pt_level
-              && !(pt_holdoff > 0 && last_raised[strip] >= peak - pt_holdoff)) begin
-            candidates++;
-            if (charge_sum[peak % HISTORY][strip] > best_charge) begin
-              best_charge = charge_sum[peak % HISTORY][strip];
-              best_strip = strip;
-            end
+        if (cases_active) begin
+          decide_cases(peak);
+        end else begin
+          evaluate(peak, 1 << 30, holdoff_blocked(last_raised, peak));
+          if (eval_strip >= 0) begin
+            raise_pretrigger(peak, eval_strip, single_quality(eval_qualities), eval_lost);
           end
         end
       end
-      if (candidates > 0) begin
-        quality = near_quality[peak % HISTORY][best_strip];
-        if (near_quality[index][best_strip] > quality) begin
-          quality = near_quality[index][best_strip];
-        end
-        last_raised[best_strip] = peak;
-        raised_peak.push_back(peak);
-        raised_strip.push_back(best_strip);
-        raised_quality.push_back(quality);
-        lost_candidates += candidates - 1;
-        offer_due.push_back(cycle + PT_LATENCY);
-        offer_strip.push_back(best_strip);
-        offer_quality.push_back(quality);
-        offer_peak.push_back(peak);
-        offer_lost.push_back(candidates - 1);
+
+      // Decisions no longer read an open sample once two samples follow the last one
+      if (cases_active && !write_pending && (open_last < 0 || sample >= open_last + 2)) begin
+        cases_active = 0;
+        if (!cases_unresolved) cases.delete();
       end
 
       sample++;
@@ -690,6 +902,8 @@ package cfeb_model_pkg;
         taken_cycle.push_back(cycle);
         taken_slot.push_back(slot);
         taken_crossing.push_back(slot_crossing[slot]);
+        taken_now.push_back(crossing);
+        taken_start.push_back(crossing_begun);
         count(COUNT_PT, 1);
       end else begin
         // The lost candidates are counted in the offer cycle and the dropped pretrigger one cycle later, so a read
@@ -730,6 +944,136 @@ package cfeb_model_pkg;
       end else begin
         count(COUNT_MISS, 1);
       end
+      if (cases_active || cases_unresolved) begin
+        l1a_cycle.push_back(cycle);
+        l1a_crossing.push_back(crossing);
+        l1a_missed.push_back(chosen < 0);
+      end
+    endfunction
+
+    // EVENTS OF A PEDESTAL WRITE IN FLIGHT
+    // An event header that the model did not expect is taken when it is the next pretrigger of some boundary case.
+    // The whole header is then compared as usual.
+    // The slot is made as if taken at that case's offer, its L1A is the first of the window that the model counted
+    // as unmatched, and the cases that do not give this pretrigger are dropped.
+    function bit adopt_event(logic [31:0] header);
+      boundary_case kept [$];
+      int next;
+      int peak;
+      int strip;
+      int take;
+      int age;
+      int accept;
+      int slot;
+      int lost_low;
+      int lost_high;
+      int address;
+      if (!cases_unresolved) return 0;
+      foreach (cases[index]) begin
+        next = cases[index].adopted;
+        if (next < cases[index].peak.size()) begin
+          if (header[31:28] == 4'ha && header[23:21] == 3'(cases[index].strip[next])
+              && cases[index].qualities[next][header[20:18]]
+              && header[17:0] == {6'b0, 12'(crossing_a[cases[index].peak[next] % HISTORY])}) begin
+            kept.push_back(cases[index]);
+          end
+        end
+      end
+      if (kept.size() == 0) return 0;
+      next = kept[0].adopted;
+      peak = kept[0].peak[next];
+      strip = kept[0].strip[next];
+      take = kept[0].offer[next];
+      lost_low = 1 << 30;
+      lost_high = 0;
+      foreach (kept[index]) begin
+        if (kept[index].offer[next] != take) return 0;
+        if (kept[index].lost[next] < lost_low) lost_low = kept[index].lost[next];
+        if (kept[index].lost[next] > lost_high) lost_high = kept[index].lost[next];
+      end
+
+      // The L1A that matched it
+      accept = -1;
+      foreach (l1a_cycle[index]) begin
+        age = (l1a_crossing[index] - crossing_a[peak % HISTORY] + NUM_CROSSINGS) % NUM_CROSSINGS;
+        if (accept < 0 && l1a_cycle[index] > take && l1a_missed[index]
+            && age >= l1a_latency && age <= l1a_latency + window_crossings() - 1) begin
+          accept = index;
+        end
+      end
+      if (accept < 0) return 0;
+      slot = -1;
+      for (int index = NUM_SLOTS - 1; index >= 0; index--) begin
+        if (slot_state[index] == SLOT_FREE) slot = index;
+      end
+      if (slot < 0) return 0;
+      l1a_missed[accept] = 0;
+
+      // Counters, as if counted at the take and the match
+      if (count_high[COUNT_MISS] < 'hffff) begin
+        count_high[COUNT_MISS]--;
+        if (count_low[COUNT_MISS] > 0) count_low[COUNT_MISS]--;
+      end
+      count_low[COUNT_PT] = (count_low[COUNT_PT] < 'hffff) ? count_low[COUNT_PT] + 1 : 'hffff;
+      count_high[COUNT_PT] = (count_high[COUNT_PT] < 'hffff) ? count_high[COUNT_PT] + 1 : 'hffff;
+      count_low[COUNT_DROP] = (count_low[COUNT_DROP] + lost_low > 'hffff) ? 'hffff : count_low[COUNT_DROP] + lost_low;
+      count_high[COUNT_DROP] = (count_high[COUNT_DROP] + lost_high > 'hffff) ? 'hffff : count_high[COUNT_DROP] + lost_high;
+
+      // Slot and its window, from the history as sent
+      slot_state[slot] = SLOT_QUEUED;
+      slot_closed[slot] = 0;
+      slot_take[slot] = take;
+      slot_peak[slot] = peak;
+      slot_crossing[slot] = crossing_a[peak % HISTORY];
+      slot_strip[slot] = strip;
+      slot_quality[slot] = int'(header[20:18]);
+      slot_match[slot] = l1a_cycle[accept];
+      slot_raw[slot] = '0;
+      for (int offset = 0; offset < 8; offset++) begin
+        for (int part = 0; part < 3; part++) begin
+          address = 3 * ((peak - 2 + offset) % RING_SLOTS) + part;
+          if (!ring_written[address]) unwritten_reads++;
+          read_words[slot][part] = ring[address];
+        end
+        fill_slot(slot, offset);
+      end
+      readout_queue.push_back(slot);
+      if (take > last_take) last_take = take;
+      if (first_take < 0) first_take = take;
+      last_raised[strip] = peak;
+      raised_peak.push_back(peak);
+      raised_strip.push_back(strip);
+      raised_quality.push_back(int'(header[20:18]));
+      lost_candidates += lost_low;
+      taken_peak.push_back(peak);
+      taken_strip.push_back(strip);
+      taken_cycle.push_back(take);
+      taken_slot.push_back(slot);
+      taken_crossing.push_back(slot_crossing[slot]);
+      taken_now.push_back(-1);
+      taken_start.push_back(0);
+      foreach (kept[index]) kept[index].adopted++;
+      cases = kept;
+      return 1;
+    endfunction
+
+    // Once the events of a write are out, some case must have given exactly the events seen.
+    function bit settle_cases();
+      bit found;
+      if (cases_active) return 0;
+      found = 1;
+      if (cases_unresolved) begin
+        found = 0;
+        foreach (cases[index]) begin
+          if (cases[index].adopted == cases[index].peak.size()) found = 1;
+        end
+      end
+      cases.delete();
+      cases_unresolved = 0;
+      l1a_cycle.delete();
+      l1a_crossing.delete();
+      l1a_missed.delete();
+      return found;
     endfunction
 
     // ONE CORE CYCLE
@@ -754,6 +1098,7 @@ package cfeb_model_pkg;
       end
 
       // Word and crossing phase
+      crossing_begun = 0;
       live = 0;
       first_crossing = 0;
       if (frame) begin
@@ -769,6 +1114,7 @@ package cfeb_model_pkg;
         live = 1;
       end
       crossing_start = live && (word == 0 || word == 2);
+      crossing_begun = crossing_start;
 
       if (crossing_start) begin
         if (first_crossing || bc0) begin
@@ -826,12 +1172,18 @@ package cfeb_model_pkg;
     function tp_t tp_expect();
       tp_t value;
       value = '0;
+      tp_alt = '0;
+      tp_alt_valid = 0;
       while (tp_due.size() > 0 && tp_due[0] <= cycle) begin
         if (tp_due[0] == cycle) begin
           value = tp_value[0];
+          tp_alt = tp_other[0];
+          tp_alt_valid = tp_has_other[0];
         end
         void'(tp_due.pop_front());
         void'(tp_value.pop_front());
+        void'(tp_other.pop_front());
+        void'(tp_has_other.pop_front());
       end
       return value;
     endfunction

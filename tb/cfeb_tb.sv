@@ -70,10 +70,21 @@ module cfeb_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The register clock starts at an odd offset so the two clocks drift past each other.
+  // The register clock starts at an odd offset so the two clocks drift past each other. A test that needs a request
+  // taken on a chosen core cycle sets reg_rise_at, and the low phase that ends after that time is stretched to end
+  // there. The clock is only ever slowed.
+  real reg_rise_at = 0.0;
+  bit  reg_rise_held = 0;
+
   initial begin
     #7.3;
-    forever #25.0 reg_clk = ~reg_clk;
+    forever begin
+      #25.0 reg_clk = ~reg_clk;
+      if (!reg_clk && reg_rise_at > $realtime + 25.0) begin
+        #(reg_rise_at - $realtime - 25.0);
+        reg_rise_held = 1;
+      end
+    end
   end
 
   // ERRORS AND END OF RUN
@@ -122,6 +133,9 @@ module cfeb_tb;
   int          burst_frames [int];        // frames in consecutive cycles ahead of this sample
   bit          missing_frame [int];
   bit          filler_frames = 0;
+
+  // Bus samples sent as given instead of from the baseline and pulses
+  sample_t     fixed_samples [int];
 
   // Pulses on the chamber
   class chamber_pulse;
@@ -403,7 +417,8 @@ module cfeb_tb;
     if (expected.valid) begin
       shapes_seen[expected.key] |= 1 << expected.shape;
     end
-    if ({tp_valid, tp_key, tp_shape, tp_quality} !== expected) begin
+    if ({tp_valid, tp_key, tp_shape, tp_quality} !== expected
+        && !(model.tp_alt_valid && {tp_valid, tp_key, tp_shape, tp_quality} === model.tp_alt)) begin
       fail($sformatf("tp_* seen valid %b key %0d shape %0d quality %0d, expected valid %b key %0d shape %0d quality %0d",
                      tp_valid, tp_key, tp_shape, tp_quality, expected.valid, expected.key, expected.shape,
                      expected.quality));
@@ -429,7 +444,7 @@ module cfeb_tb;
     if (ro_valid === 1'b1) begin
       readout_seen = 1;
       if (!model.reading) begin
-        if (!model.event_available()) begin
+        if (!model.event_available() && !model.adopt_event(ro_data)) begin
           fail($sformatf("ro_valid with no accepted event queued (data %h)", ro_data));
         end else begin
           model.start_event();
@@ -502,7 +517,11 @@ module cfeb_tb;
           sample_number++;
         end
         prune_pulses();
-        bus_sample = make_sample(sample_number);
+        if (fixed_samples.exists(sample_number)) begin
+          bus_sample = fixed_samples[sample_number];
+        end else begin
+          bus_sample = make_sample(sample_number);
+        end
         sent_samples[sample_number % 256] = bus_sample;
         sample_words = cut_words.exists(sample_number) ? cut_words[sample_number] : 4;
         word = 0;
@@ -1876,6 +1895,272 @@ module cfeb_tb;
     report_capture();
   endtask
 
+  // SLOT AGES ACROSS A CROSSING RENUMBERING
+  // fc_bc0 in crossing A of sample p-2 makes the peak crossing X = 4, and a second fc_bc0 after the peak numbers the
+  // crossings from 0 again, so the pretrigger is taken in crossing 3 and the first crossing that the slot takes part
+  // in is crossing 4, at age 0. The L1A in crossing 22 is at age 18, inside the window of 16 to 30.
+  task automatic slot_wrap_case(bit late);
+    int start;
+    int peak;
+    int taken;
+    int done;
+    taken = model.taken_peak.size();
+    done = events_done;
+    start = ahead(5);
+    peak = start + 2;
+    add_pulse(start, 3, 1200);
+    wait_word(peak - 3, 3);
+    bc0_request = 1;
+    if (late) begin
+      // A filler cycle ahead of the frame of sample p+4 starts a crossing of one cycle, and with fc_bc0 in crossing B
+      // of sample p+3 crossing 3 starts in the take cycle itself
+      late_words[peak + 4] = 1;
+      wait_word(peak + 3, 1);
+    end else begin
+      wait_word(peak + 2, 3);
+    end
+    bc0_request = 1;
+    while (model.taken_peak.size() == taken) @(negedge clk);
+    expect_model(model.taken_crossing[taken] == 4 && model.taken_now[taken] == 3 && model.taken_start[taken] == late,
+                 $sformatf("peak crossing 4 taken in crossing 3%s", late ? ", which starts in the take cycle" : ""));
+    l1a_target.push_back(22);
+    drain();
+    expect_counter('h0a, 0);
+    if (events_done != done + 1 || event_words[0][11:0] != 12'd4 || event_words[0][23:21] != 3'd3) begin
+      fail($sformatf("no event of peak crossing 4 and key strip 3 after the renumbering (last header %h)",
+                     event_words[0]));
+    end
+  endtask
+
+  task automatic test_slot_wrap();
+    noise_max = 0;
+    set_trigger(60, 4, 4);
+    write_reg('h04, 16);
+    write_reg('h05, 15);
+    wait_cycles(100);
+    slot_wrap_case(0);
+    slot_wrap_case(1);
+    read_counters();
+    report_capture();
+  endtask
+
+  // PEDESTAL WRITES ON CHOSEN CORE CYCLES
+  // The request is taken by a reg_clk edge phase ns after the clk edge that ends the cycle delay cycles after the
+  // call, which must come at least PT_LATENCY + 4 cycles ahead of it.
+  real write_phases [3] = '{1.5, 5.0, 9.0};
+
+  task automatic wait_port_idle();
+    while (reg_ack === 1'b1 || host_request) @(negedge clk);
+  endtask
+
+  task automatic write_pedestal_at(int addr, int value, int delay, real phase);
+    if (delay < PT_LATENCY + 4 || reg_ack === 1'b1 || host_request) begin
+      fail("pedestal write placed too early or over another access");
+    end
+    if (!model.pedestal_pending(addr, 16'(value), cycle + delay - PT_LATENCY - 5)) begin
+      fail("pedestal write while the events of the last one are unresolved");
+    end
+    reg_rise_held = 0;
+    reg_rise_at = $realtime + (delay + 0.5) * period_ns + phase;
+    write_reg(addr, value);
+    expect_model(reg_rise_held, "register request taken on the chosen core cycle");
+  endtask
+
+  task automatic settle_write(string text);
+    if (!model.settle_cases()) begin
+      fail($sformatf("%s: the pretriggers seen agree with no sample boundary of the write", text));
+    end
+  endtask
+
+  // Layer 4 of strip 4 is at 2000 and the other layers at 100, so Q[4] is 2500 in every sample. A pedestal of 4000
+  // lowers it to 500 from some sample s on, and whatever s is, sample s-1 is a peak. The request of each write is
+  // taken one core cycle later than the one before over 32 cycles, at three points of the clock period.
+  task automatic test_pedestal_write();
+    int done;
+    int start;
+    int missed;
+    logic [15:0] taken;
+    logic [15:0] dropped;
+    logic [15:0] value;
+    string text;
+    noise_max = 0;
+    for (int layer = 0; layer < 6; layer++) write_reg('h10 + layer, (layer == 4) ? 1000 : 4095);
+    write_reg('h02, 0);
+    write_reg('h03, 0);
+    write_reg('h04, 20);
+    write_reg('h05, 4);
+    write_reg('h01, 1);
+    for (int layer = 0; layer < 6; layer++) baseline[layer][4] = (layer == 4) ? 2000 : 100;
+    l1a_hold = 1 << 30;
+    wait_cycles(200);
+    read_reg('h07, taken);
+    read_reg('h08, dropped);
+    missed = 0;
+    foreach (write_phases[round]) begin
+      for (int delay = 0; delay < 32; delay++) begin
+        text = $sformatf("PEDESTAL 0x64 to 4000, request at cycle %0d + %.1f ns", 16 + delay, write_phases[round]);
+        done = events_done;
+        wait_port_idle();
+        wait_word(sample_number + 1, 0);
+        start = cycle;
+        write_pedestal_at('h64, 4000, 16 + delay, write_phases[round]);
+        wait_until_cycle(start + 300);
+        settle_write(text);
+        wait_port_idle();
+        wait_word(sample_number + 1, 0);
+        write_pedestal_at('h64, 0, 16 + delay, write_phases[round]);
+        wait_until_cycle(start + 600);
+        settle_write("PEDESTAL 0x64 back to 0");
+        if (events_done != done + 1 || event_words[0][23:21] != 3'd4) begin
+          missed++;
+          fail($sformatf("%s: %0d events, expected one of key strip 4", text, events_done - done));
+        end
+        read_reg('h07, value);
+        if (value != taken + 1) fail($sformatf("%s: PT_COUNT from %0d to %0d", text, taken, value));
+        taken = value;
+        read_reg('h08, value);
+        if (value != dropped) fail($sformatf("%s: DROP_COUNT from %0d to %0d", text, dropped, value));
+        dropped = value;
+      end
+    end
+    $display("pedestal_write: %0d of %0d steps without the one event", missed, 3 * 32);
+    l1a_hold = 0;
+    drain();
+    read_counters();
+    report_capture();
+  endtask
+
+  // Strip 5 peaks with Q[5] = 3000 in sample p and 1500 around it. Strip 4 is at 3200 in layer 4 under a pedestal of
+  // 4095, which is written to 0 across the peak, so strip 5 is raised exactly when Q[4](p) is still 0. Writing the
+  // pedestal back lowers Q[4] from 3200 to 0, which gives one peak of strip 4.
+  task automatic test_pedestal_space();
+    int done;
+    int start;
+    int peak;
+    int rise;
+    int raised;
+    int missed;
+    int crossing;
+    logic [15:0] taken;
+    logic [15:0] dropped;
+    logic [15:0] value;
+    sample_t bump;
+    string text;
+    noise_max = 0;
+    for (int layer = 0; layer < 6; layer++) write_reg('h10 + layer, (layer == 4) ? 1000 : 4095);
+    write_reg('h02, 0);
+    write_reg('h03, 0);
+    write_reg('h04, 20);
+    write_reg('h05, 4);
+    write_reg('h64, 4095);
+    write_reg('h01, 1);
+    for (int layer = 0; layer < 6; layer++) baseline[layer][5] = 250;
+    baseline[4][4] = 3200;
+    l1a_hold = 1 << 30;
+    wait_cycles(200);
+    read_reg('h07, taken);
+    read_reg('h08, dropped);
+    raised = 0;
+    missed = 0;
+    foreach (write_phases[round]) begin
+      for (int delay = 0; delay < 32; delay++) begin
+        text = $sformatf("PEDESTAL 0x64 to 0, request at cycle %0d + %.1f ns", 16 + delay, write_phases[round]);
+        done = events_done;
+        peak = sample_number + 8;
+        bump = make_sample(peak);
+        for (int layer = 0; layer < 6; layer++) bump[12 * (8 * layer + 5) +: 12] = 12'd500;
+        fixed_samples[peak] = bump;
+        wait_port_idle();
+        wait_word(peak - 6, 0);
+        start = cycle;
+        write_pedestal_at('h64, 0, 16 + delay, write_phases[round]);
+        crossing = model.crossing_a[peak % HISTORY];
+        wait_until_cycle(start + 300);
+        settle_write(text);
+        rise = events_done - done;
+        if (rise > 1 || (rise == 1 && (event_words[0][23:21] != 3'd5 || event_words[0][11:0] != 12'(crossing)))) begin
+          fail($sformatf("%s: %0d events, expected at most one of key strip 5 at the peak", text, rise));
+        end
+        raised += rise;
+        wait_port_idle();
+        wait_word(sample_number + 1, 0);
+        write_pedestal_at('h64, 4095, 16 + delay, write_phases[round]);
+        text = $sformatf("PEDESTAL 0x64 back to 4095, request at cycle %0d + %.1f ns", 16 + delay, write_phases[round]);
+        wait_until_cycle(start + 600);
+        settle_write(text);
+        if (events_done != done + rise + 1 || event_words[0][23:21] != 3'd4) begin
+          missed++;
+          fail($sformatf("%s: %0d events, expected one of key strip 4", text, events_done - done - rise));
+        end
+        read_reg('h07, value);
+        if (value != taken + rise + 1) fail($sformatf("%s: PT_COUNT from %0d to %0d with %0d events", text, taken, value,
+                                                      rise + 1));
+        taken = value;
+        read_reg('h08, value);
+        if (value != dropped) fail($sformatf("%s: DROP_COUNT from %0d to %0d", text, dropped, value));
+        dropped = value;
+      end
+    end
+    $display("pedestal_space: strip 5 raised in %0d of %0d steps, %0d steps without the event of strip 4", raised,
+             3 * 32, missed);
+    l1a_hold = 0;
+    drain();
+    read_counters();
+    report_capture();
+  endtask
+
+  // CHARGES BELOW THEIR PEDESTAL
+  // Every pedestal is 200 and every threshold 0, and each listed sample sends the same row in all six layers. A strip
+  // below its pedestal has q = 0, so it is never a hit, ties with a strip at its pedestal and adds nothing to Q[j].
+  function automatic sample_t row_sample(int row [8]);
+    sample_t value;
+    for (int layer = 0; layer < 6; layer++) begin
+      for (int strip = 0; strip < 8; strip++) begin
+        value[12 * (8 * layer + strip) +: 12] = 12'(row[strip]);
+      end
+    end
+    return value;
+  endfunction
+
+  task automatic test_below_pedestal();
+    int first;
+    int raised;
+    sample_t tie;
+    int alone [8] = '{200, 150, 200, 200, 200, 200, 200, 200};     // no hit and no charge anywhere
+    int beside [8] = '{200, 200, 200, 200, 200, 201, 150, 200};    // strip 5 tops strip 6 with q = 1
+    int lean [8] = '{200, 200, 200, 260, 150, 200, 200, 200};      // strip 3 leans to neither side: half-strip 6
+    int level [8] = '{200, 200, 200, 320, 300, 200, 200, 200};
+    noise_max = 0;
+    for (int index = 0; index < 48; index++) write_reg('h40 + index, 200);
+    foreach (baseline[layer, strip]) baseline[layer][strip] = 200;
+    set_trigger(0, 4, 4);
+    write_reg('h04, 30);
+    auto_l1a = 1;
+    wait_cycles(100);
+    raised = model.raised_peak.size();
+    first = ahead(4);
+    fixed_samples[first] = row_sample(alone);
+    fixed_samples[first + 20] = row_sample(beside);
+    fixed_samples[first + 40] = row_sample(lean);
+
+    // Layer 5 of strip 3 below its pedestal leaves Q[3] = 600 = Q[4], so strip 4 is raised and strip 3 is not
+    tie = row_sample(level);
+    tie[12 * (8 * 5 + 3) +: 12] = 12'd150;
+    fixed_samples[first + 60] = tie;
+    wait_sample(first + 64);
+    drain();
+    expect_model(model.raised_peak.size() == raised + 3
+                 && model.raised_peak[raised] == first + 20 && model.raised_strip[raised] == 5
+                 && model.raised_peak[raised + 1] == first + 40 && model.raised_strip[raised + 1] == 3
+                 && model.raised_peak[raised + 2] == first + 60 && model.raised_strip[raised + 2] == 4,
+                 "pretriggers of strips 5, 3 and 4 only");
+    expect_counter('h07, 3);
+    expect_counter('h08, 0);
+    expect_counter('h0b, 3);
+    read_counters();
+    report_capture();
+  endtask
+
   // TEST LISTS
   // A run may name several tests, separated by commas. Every test after the first starts from both resets and the
   // bench's defaults, as in a run of its own.
@@ -1903,6 +2188,7 @@ module cfeb_tb;
     late_words.delete();
     burst_frames.delete();
     missing_frame.delete();
+    fixed_samples.delete();
     foreach (baseline[layer, strip]) baseline[layer][strip] = 0;
     rst_n = 0;
     reg_rst_n = 0;
@@ -1935,6 +2221,10 @@ module cfeb_tb;
       "frame":           test_frame();
       "registers":       test_registers();
       "drop_saturation": test_drop_saturation();
+      "slot_wrap":       test_slot_wrap();
+      "pedestal_write":  test_pedestal_write();
+      "pedestal_space":  test_pedestal_space();
+      "below_pedestal":  test_below_pedestal();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1959,6 +2249,9 @@ module cfeb_tb;
         run_test(test_name.substr(first, index - 1));
         first = index + 1;
       end
+    end
+    if (model.unsupported) begin
+      fail("a pedestal write in flight changed the level test, which the model does not follow");
     end
     if (model.unwritten_reads > 0) begin
       fail($sformatf("%0d history words read by a capture were never written", model.unwritten_reads));
