@@ -63,13 +63,13 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=peak",
-      "+test=pedestal",
+      "+test=peak,pedestal_space",
+      "+test=pedestal,below_pedestal,pedestal_write",
       "+test=busy,drop_saturation",
       "+test=edge,edge_window",
       "+test=after_reset,reset_capture,reset_readout",
       "+test=backpressure",
-      "+test=l1a,frame",
+      "+test=l1a,frame,slot_wrap",
       "+test=registers"
     ]
   },
