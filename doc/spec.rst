@@ -178,10 +178,11 @@ Cycle Primitive path                         Pretrigger path
 2     pedestal-subtracted charge
 3     hits and half-strip bits               three-layer partial sums per strip
 4     layer count per key and shape          six-layer charge Q[j]
-5     best shape, first half                 Q against the next sample, neighbours
+5     best shape, first half
 6     best shape, each key's quality
 7     best of 16, first two levels           near quality N[j]
-8     best of 16, last two levels            candidates of the previous sample
+8     best of 16, last two levels            candidates of the previous sample, from
+                                             Q compared in this cycle
 9     ``tp_*`` output register               selection, 8 to 4
 10    ``tp_*`` on the pins                   selection, 4 to 2
 11                                           selection, 2 to 1, hold-off update
@@ -877,8 +878,6 @@ Pattern finder group quality and offset (4)  208   stage 4 flop                 
 Pattern finder best shape per key (5)        112   stage 5 flop                              1/4
 Pattern finder quarters (6)                  36    stage 6 flop                              1/4
 Pattern finder best pattern (7)              11    stage 7 flop                              1/4
-Pretrigger     ``falling``                   8     stage 3 enable or ``decide``              1/2
-Pretrigger     ``strip_peak`` (4)            8     stage 4 flop                              1/4
 Pretrigger     ``near`` (6)                  24    stage 6 flop                              1/4
 Pretrigger     held charge, peak and near    152   ``decide``, registered                    1/4
 Pretrigger     ``candidate_q``,              152   ``decide`` or the cycle after             1/2
