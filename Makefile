@@ -139,11 +139,8 @@ floorplan-check: $(BUILD_DIR)/1_floorplan.odb $(BUILD_DIR)/2_place.odb
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-# The mutant check is left to make signoff: on the gated RTL its verdict
-# depends on whether the sign-off's own set-aside analysis of one survivor
-# finishes in its time (Runs, r35).
 ci:
-	signoff run signoff/cfeb.toml --only lock,design,bench,coverage
+	signoff run signoff/cfeb.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) place-check
 	$(MAKE) equiv-2_place
