@@ -233,9 +233,9 @@ proc spare_master {master_name} {
 # entry lists its parts in order: the part's cell, the label of its output
 # (the copied gate's output pin for the last part, else an internal net named
 # after the copy), and its input pins with the copied gate's pin or the
-# internal net that each reads. On the gated base the clamp copies an
-# o21ai_1, an o221ai_1 and an or3_1 (twice), and the spare table has none of
-# them.
+# internal net that each reads. The spare table has none of these functions,
+# and which of them the clamp copies depends on how synthesis shares the
+# window start logic of the base.
 set compositions [dict create \
   sky130_fd_sc_hd__and2_ {
     {nand2_1 t {A A B B}} {inv_1 X {A t}}
@@ -259,6 +259,9 @@ set compositions [dict create \
   sky130_fd_sc_hd__o221ai_ {
     {nor2_1 t {A A1 B A2}} {inv_1 u {A t}} {nor2_1 v {A B1 B B2}} {inv_1 w {A v}}
     {nand3_1 Y {A u B w C C1}}
+  } \
+  sky130_fd_sc_hd__xnor2_ {
+    {xor2_1 t {A A B B}} {inv_1 Y {A t}}
   }]
 set composed_pins [dict create]
 set composed_count 0
