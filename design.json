@@ -69,7 +69,7 @@
       "+test=edge,edge_window",
       "+test=after_reset,reset_capture,reset_readout",
       "+test=backpressure",
-      "+test=l1a,frame,slot_wrap",
+      "+test=l1a,frame,slot_wrap,window_slots",
       "+test=registers"
     ]
   },

@@ -181,6 +181,7 @@ module cfeb_tb;
   int          events_read = 0;
   int          pins_word = 0;             // index of the event word on ro_data
   logic [31:0] event_words [EVENT_WORDS];
+  logic [31:0] event_headers [$];
   int          events_done = 0;
   int          event_peak = 0;
   int          event_strip = 0;
@@ -392,6 +393,9 @@ module cfeb_tb;
 
   function automatic void note_transfer();
     event_words[model.word_index] = ro_data;
+    if (model.word_index == 0) begin
+      event_headers.push_back(ro_data);
+    end
     if (model.word_index == EVENT_WORDS - 1) begin
       events_done++;
     end
@@ -1944,6 +1948,110 @@ module cfeb_tb;
     report_capture();
   endtask
 
+  // WINDOW EDGES ON EVERY SLOT
+  // With L1A_LATENCY at 250 and takes 34 crossings apart, all eight slots are allocated when the last one is taken, so
+  // pretrigger k goes to slot k. Each slot gets one L1A, in the last crossing of its window or in the first after it.
+  // The last age of the window, L1A_LATENCY + L1A_WINDOW - 1, is tried odd and even, since a wrong low bit in the
+  // comparison of one slot moves its window end one crossing earlier when that age is odd and later when it is even.
+  int window_strips [8] = '{3, 5, 1, 6, 2, 4, 0, 7};
+
+  task automatic wait_age(int crossing, int age);
+    while ((model.crossing - crossing + NUM_CROSSINGS) % NUM_CROSSINGS < age) @(negedge clk);
+  endtask
+
+  task automatic window_slots_pass(int window, bit after);
+    int latency;
+    int spacing;
+    int start;
+    int taken;
+    int done;
+    int age;
+    int waited;
+    int crossings [8];
+    logic [7:0] open_slots;
+    logic [15:0] value;
+    string text;
+    latency = 250;
+    spacing = 17;
+    age = after ? latency + window : latency + window - 1;
+    text = $sformatf("L1A_LATENCY %0d, L1A_WINDOW %0d, L1A at age %0d", latency, window, age);
+    write_reg('h04, latency);
+    write_reg('h05, window);
+    write_reg('h0c, 1);
+    taken = model.taken_peak.size();
+    done = event_headers.size();
+    readout_seen = 0;
+
+    // Eight takes, each into the next slot
+    start = ahead();
+    foreach (window_strips[slot]) begin
+      add_pulse(start + spacing * slot, window_strips[slot], 1000 + 100 * slot);
+    end
+    foreach (crossings[slot]) begin
+      wait_sample(start + spacing * slot + 8);
+      if (model.taken_peak.size() != taken + slot + 1 || model.taken_slot[taken + slot] != slot
+          || model.taken_strip[taken + slot] != window_strips[slot]) begin
+        fail($sformatf("%s: pretrigger %0d not taken into slot %0d", text, slot, slot));
+        crossings[slot] = -1;
+      end else begin
+        crossings[slot] = model.taken_crossing[taken + slot];
+        l1a_target.push_back((crossings[slot] + age) % NUM_CROSSINGS);
+      end
+    end
+    read_reg('h06, value);
+    if (value[7:0] != 8'hff) fail($sformatf("%s: STATUS %h with every slot allocated", text, value));
+
+    // One L1A a slot
+    foreach (crossings[slot]) begin
+      if (crossings[slot] < 0) continue;
+      wait_age(crossings[slot], age + 1);
+      wait_cycles(4);
+      if (after) begin
+        expect_counter('h0a, slot + 1);
+        read_reg('h06, value);
+        open_slots = 8'hff << (slot + 1);
+        if (value != {8'd0, open_slots}) begin
+          fail($sformatf("%s: STATUS %h after the L1A of slot %0d", text, value, slot));
+        end
+      end else begin
+        waited = 0;
+        while (event_headers.size() < done + slot + 1 && waited < 300) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (event_headers.size() <= done + slot || event_headers[done + slot][11:0] != 12'(crossings[slot])
+            || event_headers[done + slot][23:21] != 3'(window_strips[slot])) begin
+          fail($sformatf("%s: no event of slot %0d (peak crossing %0d, key strip %0d)", text, slot, crossings[slot],
+                         window_strips[slot]));
+        end
+        expect_counter('h0a, 0);
+      end
+    end
+
+    drain();
+    expect_counter('h07, 8);
+    expect_counter('h08, 0);
+    expect_counter('h09, 8);
+    expect_counter('h0a, after ? 8 : 0);
+    expect_counter('h0b, after ? 0 : 8);
+    expect_counter('h06, 0);
+    if (event_headers.size() != done + (after ? 0 : 8) || (after && readout_seen)) begin
+      fail($sformatf("%s: %0d events read", text, event_headers.size() - done));
+    end
+  endtask
+
+  task automatic test_window_slots();
+    noise_max = 4;
+    set_trigger(60, 4, 4);
+    wait_cycles(100);
+    for (int window = 4; window <= 5; window++) begin
+      window_slots_pass(window, 0);
+      window_slots_pass(window, 1);
+    end
+    read_counters();
+    report_capture();
+  endtask
+
   // PEDESTAL WRITES ON CHOSEN CORE CYCLES
   // The request is taken by a reg_clk edge phase ns after the clk edge that ends the cycle delay cycles after the
   // call, which must come at least PT_LATENCY + 4 cycles ahead of it.
@@ -2222,6 +2330,7 @@ module cfeb_tb;
       "registers":       test_registers();
       "drop_saturation": test_drop_saturation();
       "slot_wrap":       test_slot_wrap();
+      "window_slots":    test_window_slots();
       "pedestal_write":  test_pedestal_write();
       "pedestal_space":  test_pedestal_space();
       "below_pedestal":  test_below_pedestal();

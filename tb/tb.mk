@@ -12,7 +12,7 @@ TB_FILES  = model/cfeb_model.sv tb/cfeb_tb.sv $(TB_MODELS) $(TB_RTL)
 # A run may hold several tests, separated by commas, because the sign-off bench takes at most twelve runs.
 TB_RUNS = workload reset_core reset_reg reset_both peak,pedestal_space pedestal,below_pedestal,pedestal_write \
   busy,queue_full,drop_saturation edge,edge_window after_reset,reset_capture,reset_readout backpressure \
-  l1a,frame,slot_wrap registers
+  l1a,frame,slot_wrap,window_slots registers
 
 TB_BINARY = $(TB_BUILD)/obj/Vcfeb_tb
 
