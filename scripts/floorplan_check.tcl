@@ -630,7 +630,7 @@ verdict [expr {[llength $high_signals] == 0}] "no signal pin or wire above $max_
 # Each chain is followed from scan_in[i] through SCD and Q, and through any
 # repair buffers, to the gate that drives scan_out[i].
 proc is_repeater {inst} {
-  return [regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal|clkdlybuf)_} [[$inst getMaster] getName]]
+  return [regexp {__(buf|bufinv|inv|clkbuf|clkinv|dlygate|dlymetal|clkdlybuf)_} [[$inst getMaster] getName]]
 }
 
 proc clock_port {iterm} {
