@@ -144,27 +144,27 @@ and two shared buffers drove the data pins of window start bits 2 and 3
 directly. The script takes such data pins into its boundary as well, so it
 moved five pins onto the clamp and copied eight shared gates, and one clamp
 output that ``maj3_4`` could not drive went to a ``buf_8`` beside it. On
-r34's base it added 16 cells. On the trimmed base of release 1.4 (Runs,
-r36), with the same script:
+the base of release 1.4's frozen RTL (Runs, r37) synthesis shares three
+gates of the cone, and the same script gives:
 
 =========================== ======================================
-Cells added                 17: the clamp (``maj3_4``, ``inv_4``),
-                            its output buffer, five source buffers,
-                            eight copies of shared gates, one antenna
-                            diode
+Cells added                 11: the clamp (``maj3_1``, ``inv_1``,
+                            ``inv_4``), three copies of shared gates
+                            (``buf_6``, ``o22ai_2``, ``xnor2_1``),
+                            five source buffers
 Cells removed               0
 Cells resized               0
 Cells moved                 0
-Added and moved             17 of 200
-Fill                        452 fill cells out, 440 in
+Added and moved             11 of 200
+Fill                        492 fill cells out, 481 in
 Router violations           0
 Antenna violations          0
-Clamp paths                 setup +7.40 ns, hold +0.87 ns (global route)
+Clamp paths                 setup +7.62 ns, hold +0.64 ns (global route)
 =========================== ======================================
 
 On this base the patched synthesis is equivalent to the patched RTL, and
 the routed netlist is equivalent register by register to the patched
-synthesis (17,963 points, none differing). Before the boundary took the
+synthesis (18,063 points, none differing). Before the boundary took the
 data pins, the same proof ended inconclusive with 185 differing points
 and the sign-off's gate simulation read a window start of -4 for strip 2,
 so both checks see an incomplete clamp. The tree's gate cells with their
@@ -238,9 +238,9 @@ spare:
   no spare has is made from several spares, as listed in the script's
   composition table: ``or2`` and ``or3`` as a ``nor2`` or ``nor3`` and an
   inverter, ``and2`` and ``and3`` as a ``nand2`` or ``nand3`` and an
-  inverter, ``o21ai`` as ``nand2(not nor2(A1, A2), B1)``, and ``o22ai``
+  inverter, ``o21ai`` as ``nand2(not nor2(A1, A2), B1)``, ``o22ai``
   and ``o221ai`` in the same way with two ``nor2`` and a ``nand2`` or
-  ``nand3``. Each part is a clamp cell of its own, and each inverter of a
+  ``nand3``, and ``xnor2`` as an ``xor2`` and an inverter. Each part is a clamp cell of its own, and each inverter of a
   composed function then takes the free inverter nearest to the part that
   drives it, so that the weak ``nor`` drives a short net.
 - A clamp cell whose output is still over 0.5 ns hands its loads to the
@@ -314,36 +314,31 @@ ECO and metal-only folders that make was given.
 Metal-only results
 ~~~~~~~~~~~~~~~~~~
 
-On release 1.4's trimmed base (Runs, r36) the clamp copies an ``o21ai``,
-an ``o221ai`` and two ``or3``, which the frozen spare table does not hold
-(on r34's base the revision stayed open for that reason). Each is composed
-of spares, and the strip inputs are buffered by the clamp's pins.
+On the base of release 1.4's frozen RTL (Runs, r37) the clamp copies a
+``buf_6``, an ``o22ai_2`` and an ``xnor2_1``. The spare table holds
+neither of the last two, so each is composed of spares, and the strip
+inputs are buffered by the clamp's pins.
 
 ======================= ===================================================
-Spares used             36: the ``maj3_1`` and an ``inv_2`` of the clamp,
-                        eight copies in 16 spares (four of them composed
-                        of 3, 5, 2 and 2 spares), five source buffers,
-                        five feeds, three repeaters and five output
-                        buffers
+Spares used             24: the ``maj3_1`` and two inverters of the clamp,
+                        three copies in 8 spares (the ``o22ai`` of 5 and
+                        the ``xnor2`` of 2), five source buffers, five
+                        feeds, two repeaters and one output buffer
 Cells added or moved    0 of 200 (none removed or resized)
-Nets rerouted           115 (67 with changed pins, 48 moved by the router)
+Nets rerouted           63 (47 with changed pins, 16 moved by the router)
 Router violations       0
 Antenna violations      0
-Clamp paths             setup +5.84 ns, hold +1.18 ns (global route)
+Clamp paths             setup +6.91 ns, hold +0.99 ns (global route)
 Masks changed           mcon, met1, via, met2, via2, met3, via3 and met4
 ======================= ===================================================
 
 The metal-only netlist is proved equal to the patched synthesis register
-by register (17,963 points, none differing), the cone check against the
-base layout compares 34,366 points and finds the four window start data
+by register (18,063 points, none differing), the cone check against the
+base layout compares 34,622 points and finds the four window start data
 inputs alone different, the supply nets' special wires and vias are the
-base's, and no layer below mcon differs in merged geometry. Eight builds
-led to this one (Runs, r36): a composed ``or3``'s ``nor3_1`` driving its
-inverter 80 um away read 1.82 ns at ss through an output buffer, a light
-``buf_4`` by a strip driver that took the clamp's pins and the far loads
-read 1.10 ns, a buffer by the clamp's pins fed straight from a strip flop
-put 169 fF on the flop, unrepeated feeds read 0.92 ns, and one output
-buffer's spread loads 0.756 to 0.766 ns, against 0.75 ns.
+base's, and no layer below mcon differs in merged geometry. The rules for
+composed copies, source buffers, feeds and output buffers came from eight
+builds on the base before (Runs, r36).
 
 On release 1.3's base (Runs, r28) the clamp took five spares and changed
 no cell:

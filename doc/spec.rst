@@ -578,13 +578,12 @@ transition the register mean on the global route is 2.936 ns at ss, and
   registers within 0.05 ns of the ``clk`` mean at every corner.
   ``make clock-check`` measures all of these per clock on the extracted
   layout, with the stage count and the spare flops' paths.
-- Release 1.4's gated base meets every one of these targets (Runs, r36):
-  3.224 ns at ss and 1.163 ns at ff for ``clk``, 0.692 and 0.266 ns for
-  ``reg_clk``, a ``clk`` skew of 0.279 ns at ss (0.345 ns before the early
-  leaf splits), 0.474 ns at the slowest pin of the tree, 0.144 ns at
-  register clock pins at tt, and the port registers from -0.047 to +0.044
-  ns of the mean at ss, -0.033 to +0.031 ns at tt and -0.024 to +0.020 ns
-  at ff.
+- Release 1.4's gated base meets every one of these targets (Runs, r37):
+  3.242 ns at ss and 1.183 ns at ff for ``clk``, 0.683 and 0.260 ns for
+  ``reg_clk``, a ``clk`` skew of 0.279 ns at ss, 0.473 ns at the slowest
+  pin of the tree, 0.144 ns at register clock pins at tt, and the port
+  registers from -0.050 to +0.049 ns of the mean at ss, -0.031 to +0.035
+  ns at tt and -0.023 to +0.025 ns at ff.
 - Release 1.3's base met every one of these targets: 3.206 ns at ss and 1.162 ns
   at ff for ``clk``, 0.789 and 0.301 ns for ``reg_clk``, a ``clk`` skew of
   0.276 ns at ss (0.357 ns before the trim), 0.476 ns at the slowest pin
@@ -1006,20 +1005,22 @@ Measured on release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off power of the gated base before and after the leaf trim of
-r36 (Runs, r34 and r36), at tt on the same workload, against run r28. The
-released base is r36's; its 39 added leaves cost 0.17 mW of clock power.
+r36 (Runs, r34 and r36), and of the base of the frozen RTL (Runs, r37),
+at tt on the same workload, against run r28. The released base is r37's.
+Its tree holds 747 gate positions (690 in r36), and the queue manager's
+12-bit ages add 48 registers clocked every cycle.
 
-============================ ========== ========== ========== =========
-Component (mW)               r28        r34        r36        Goal
-============================ ========== ========== ========== =========
-clock tree                   15.85      12.85      13.02
-registers                    21.65      13.24      13.24
-clock and registers          37.49      26.09      26.26      27
-combinational logic          11.89      11.07      11.07
-logic (total less macros)    49.39      37.15      37.33      39
-macros                       67.42      67.43      67.43
-total                        116.81     104.58     104.76
-============================ ========== ========== ========== =========
+============================ ========== ========== ========== ========== =========
+Component (mW)               r28        r34        r36        r37        Goal
+============================ ========== ========== ========== ========== =========
+clock tree                   15.85      12.85      13.02      13.59
+registers                    21.65      13.24      13.24      13.38
+clock and registers          37.49      26.09      26.26      26.97      27
+combinational logic          11.89      11.07      11.07      11.01
+logic (total less macros)    49.39      37.15      37.33      37.98      39
+macros                       67.42      67.43      67.43      67.43
+total                        116.81     104.58     104.76     105.41
+============================ ========== ========== ========== ========== =========
 
 ================ ========= ============ =========== =========================
 Unit             Gated     Mean enable  Registers   Positions and leaves
@@ -1034,17 +1035,20 @@ SRAM read data   256       0.23         with the    with the memories
                                         memories
 ================ ========= ============ =========== =========================
 
-The duty is the gated clock's edges over the core clock's on the
-workload, taken from the sign-off's activity and averaged over the gated
-registers of the unit. The saving in registers is 8.4 mW, as derived for
+The table is run r34's. The duty is the gated clock's edges over the
+core clock's on the workload, taken from the sign-off's activity and
+averaged over the gated registers of the unit. The frozen RTL has 507
+gated registers in the pretrigger, since its falling and strip peak
+flags are no longer registers. The saving in registers is 8.4 mW, as derived for
 the registers' pins. The clock tree saved 3.0 mW against 4.1 mW derived
 for leaves and positions: the tree holds 690 positions against 580, since
 the gated groups' registers are placed by their data and fill their
 leaves less than the ungated groups did, and every ``sdlclkp_4`` is
 clocked in every cycle. The trunk rose from 3.30 to 3.73 mW with the
-positions. 195 tied gate cells remain (329 on release 1.3). The worst
-slack at the gates' enable pins is +4.39 ns for setup and +0.37 ns for
-hold.
+positions. On the base of the frozen RTL (r37) the tree holds 747
+positions, 212 tied gate cells remain (329 on release 1.3), and the worst
+slack at the enable pins of the 535 gates whose enable is not tied is
++3.92 ns for setup and +0.41 ns for hold.
 
 Sign-off configuration
 ----------------------
@@ -1070,9 +1074,14 @@ an estimate.
 RTL freeze
 ----------
 
-The RTL of release 1.4 is frozen at commit 0bf887c, the last commit of
-the clock gating (Power consumption), whose sign-off power report is run
-r34. Release 1.3's RTL was frozen at commit 38b5103. Later RTL changes
+The RTL of release 1.4 is frozen at commit 4bdd748. The clock gating
+(Power consumption) ended at commit 0bf887c, whose sign-off power report
+is run r34. Two defects then followed from failing tests: slot ages that
+lost the wrap from 3563 to 0 after ``fc_bc0`` renumbered the crossings
+(``slot_wrap``, commit 2b5c65a), and a pretrigger lost when a pedestal
+write reached the strip charges in the cycle before the decision
+(``pedestal_write`` and ``pedestal_space``, commit 4bdd748). Release 1.3's
+RTL was frozen at commit 38b5103. Later RTL changes
 need a reason from a report, a review or a failing test. Before the freeze, the
 edge-window clamp was applied to a copy and compared with the base: only
 the data inputs of the window-start register differ (Thulite-CFEB
