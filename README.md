@@ -106,7 +106,7 @@ Closed:
 - The mutant check runs in CI again and passes on its own: 26 of 30 and
   16 of 20, with `charge_history.sv:31` left a survivor, since
   `below_pedestal` kills `hit_finder.sv:53` and `window_slots` kills
-  `queue_manager.sv:299`. Nothing is listed as pending (r37).
+  `queue_manager.sv:299`. The bar is no longer listed as pending (r37).
 - The testbench of release 1.3 passes on the gated design. Each gated
   group has an assertion that runs in every bench run (`*_hold_check`,
   `*_enable_check`), and `make gating-controls` shows each kind failing on
@@ -118,8 +118,9 @@ Closed:
   of the pretrigger carries the same mend as the RTL, and the proofs
   pass again (r37).
 - Both power goals are met on the base, with 0.03 and 1.0 mW to spare (r37).
-- The all-layer ECO is reapplied with the same patch and signs off. On
-  the gated base synthesis shares window start logic with other loads,
+- The all-layer ECO is reapplied with the same patch and meets every
+  locked limit; it misses only our power goal (see Open). On the gated
+  base synthesis shares window start logic with other loads,
   and the clamp copies shared gates up to the start register's data
   pins (doc/eco.rst, r34, r37).
 - The tree keeps seven cells from the port to every register, and the
