@@ -250,3 +250,9 @@ Release run
 ``make signoff``: SIGNOFF PASS, 30 checks, the record compared (18 min).
 The ECO revisions cannot pass a release run while their power goal is
 listed as pending.
+
+CI
+--
+
+``.ci/run`` with the mutant check passed on clean clones of ``ba3cd7d``
+(244 s) and ``0357e02`` (358 s, beside a sign-off run).

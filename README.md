@@ -36,7 +36,7 @@ That miss stands in `signoff/pending`; every locked limit is met in all
 three revisions. In the same clone `signoff run --release` passed on
 `cfeb` (30 checks, the record compared). The mutant check runs in CI again
 and passes on its own (26 of 30). CI (`.ci/run`) passed on a clean clone
-of `ba3cd7d` in 244 s. Release 1.3 (commit `1026cd1`, RTL `38b5103`, runs
+of `0357e02` in 358 s. Release 1.3 (commit `1026cd1`, RTL `38b5103`, runs
 r19 to r29), release 1.2 (commit `88b421a`) and release 1.1 (commit
 `7dc4d8d`) remain buildable from their commits.
 
