@@ -229,27 +229,36 @@ into more leaves, each with its own gate copy. With the span at 130 um
 (``flow/cts.tcl``, not committed), built in a folder of its own from the
 same placement:
 
-================== =========== ========== ============ ============ =================
-Leaf span          Positions   Clock mW   Clock and    Skew ss (ns) Port window ss
-                                          registers mW
-================== =========== ========== ============ ============ =================
-100 um (released)  747         13.59      26.97        0.279        -0.050/+0.049
-130 um             652         13.30      26.67        0.256        -0.057/+0.057
-================== =========== ========== ============ ============ =================
+==================== =========== ========== ============ ============ =================
+Leaf span            Positions   Clock mW   Clock and    Skew ss (ns) Port window ss
+                                            registers mW
+==================== =========== ========== ============ ============ =================
+100 um (released)    747         13.59      26.97        0.279        -0.050/+0.049
+130 um, every leaf   652         13.30      26.67        0.256        -0.057/+0.057
+130 um, gated groups 665         13.44      26.82        0.253        -0.056/+0.059
+==================== =========== ========== ============ ============ =================
 
-The clock power falls by 0.30 mW, enough for both ECO revisions, but our
-clock check fails on the port window at ss and on the ``reg_clk``
-register pin slew at tt (0.161 ns against 0.150 ns), because the same
-span also groups the ``reg_clk`` leaves and the port leaves. A span of
-its own for the gated ``clk`` groups is the next trial; it was not run.
+With every leaf at 130 um the clock power falls by 0.30 mW, enough for
+both ECO revisions, but our clock check fails on the port window at ss
+and on the ``reg_clk`` register pin slew at tt (0.161 ns against 0.150
+ns), because the same span also groups the ``reg_clk`` leaves and the
+port leaves. With the wider span for the gated ``clk`` groups alone the
+``reg_clk`` slew is met and 0.15 mW is saved, but the port window at ss
+still misses (-0.056/+0.059 ns): the trim's port matching no longer
+brings every port leaf within 0.05 ns of the moved mean. Neither trial
+went further than the clock check and the power estimate.
 
 Release run
 -----------
 
-``signoff run signoff/cfeb.toml --release`` in the clean clone after
-``make signoff``: SIGNOFF PASS, 30 checks, the record compared (18 min).
-The ECO revisions cannot pass a release run while their power goal is
-listed as pending.
+``signoff run --release`` in the clean clone after ``make signoff``, one
+at a time:
+
+- ``cfeb``: SIGNOFF PASS, 30 checks, the record compared (18 min).
+- ``cfeb-eco``: SIGNOFF FAIL, 30 passed, the record compared; only the
+  power goal fails (27.025 mW), since a release run allows nothing to be
+  pending (20 min).
+- ``cfeb-metal``: not run, because it would fail on the same item.
 
 CI
 --

@@ -34,7 +34,8 @@ and `cfeb-metal` on one item each: their clock and register power, 27.025
 and 27.027 mW, is over our own goal of 27 mW (the base reads 26.969 mW).
 That miss stands in `signoff/pending`; every locked limit is met in all
 three revisions. In the same clone `signoff run --release` passed on
-`cfeb` (30 checks, the record compared). The mutant check runs in CI again
+`cfeb` (30 checks, the record compared) and failed on `cfeb-eco` at the
+power goal alone. The mutant check runs in CI again
 and passes on its own (26 of 30). CI (`.ci/run`) passed on a clean clone
 of `0357e02` in 358 s. Release 1.3 (commit `1026cd1`, RTL `38b5103`, runs
 r19 to r29), release 1.2 (commit `88b421a`) and release 1.1 (commit
@@ -47,8 +48,8 @@ Runs are described in [runs/](runs/README.rst).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off of `cfeb` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in `make signoff` with `--record` on a clean checkout; `--release` SIGNOFF PASS, 30 checks, the record compared | r37 |
-| Sign-off of `cfeb-eco` | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, in `make signoff` with `--record` on a clean checkout: clock and register power 27.025 mW against our goal of 27 mW (listed in `signoff/pending`); setup +1.120 ns, hold +0.081 ns; `--release` not run | r37 |
-| Sign-off of `cfeb-metal` | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, in `make signoff` with `--record` on a clean checkout: clock and register power 27.027 mW against our goal of 27 mW (listed in `signoff/pending`); 0 cells, 24 spares; setup +1.120 ns, hold +0.082 ns; `--release` not run | r37 |
+| Sign-off of `cfeb-eco` | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, in `make signoff` with `--record` on a clean checkout: clock and register power 27.025 mW against our goal of 27 mW (listed in `signoff/pending`); setup +1.120 ns, hold +0.081 ns; `--release` SIGNOFF FAIL, 30 passed, on the same goal | r37 |
+| Sign-off of `cfeb-metal` | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, in `make signoff` with `--record` on a clean checkout: clock and register power 27.027 mW against our goal of 27 mW (listed in `signoff/pending`); 0 cells, 24 spares; setup +1.120 ns, hold +0.082 ns; `--release` not run (it would fail on the same goal) | r37 |
 | All-layer ECO cells added and moved | <= 200 | 11 added (clamp, three copies of shared gates, five source buffers), 0 moved; proved equal to the patched synthesis (18,063 points, none differing) | r37 |
 | Metal-only ECO | 0 cells, metal and via masks only | 24 spares rewired (two copies composed of several spares), 0 cells added, removed, resized or moved; proved equal to the patched synthesis (18,063 points); only the window start data inputs differ from the base; supply wiring unchanged; masks changed: mcon, met1 to met4, via to via3 | r37 |
 | Clock and register power at tt on the workload | <= 27 mW (ours) | 26.97 mW: clock 13.59, registers 13.38 (release 1.3: 37.49, 15.85 and 21.65) (*estimate*) | r37 |
@@ -156,10 +157,11 @@ Open, and known weaknesses:
   of the mended netlist spreads the gated groups wider and the tree stage
   cuts a group whose span passes 100 um, and the queue manager's 12-bit
   ages add 48 registers clocked every cycle (r37).
-  A trial with a leaf span of 130 um gave 652 positions and 26.67 mW on
-  the base, but missed our clock check's port window at ss (-0.057 to
-  +0.057 ns) and the `reg_clk` pin slew at tt (0.161 ns), because the span
-  also sets the `reg_clk` and port leaves (r37).
+  Two trials widened the leaf span to 130 um: for every leaf (652
+  positions, 26.67 mW on the base) and for the gated groups alone (665
+  positions, 26.82 mW). Both missed our clock check's port window at ss
+  (-0.057/+0.057 and -0.056/+0.059 ns), the first also the `reg_clk` pin
+  slew at tt (r37).
 - Of the eight survivors of the base's mutant draw, seven are proved equal
   at their units' ports by `make mutant-equiv`, and `queue_manager.sv:324`
   (the readout queue push taken without its match condition) stays
