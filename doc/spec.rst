@@ -444,7 +444,7 @@ segment     ``clkbuf_16``                      the spine down the column's west 
 feed        ``clkbuf_16`` or smaller           one net the length of a band (from its mouth) or of
                                                a column strip (from the crest), with its sections
 section     ``clkbuf_2`` to ``clkbuf_16``      one net of about 300 um with every position in it
-position    ``sdlclkp_4``                      one leaf
+position    ``sdlclkp_2``                      one leaf
 leaf        ``clkbuf_2`` to ``clkbuf_16``;     at most 25 registers within 100 um
             after the trim also ``clkbuf_1``
             and ``clkdlybuf4s15`` to ``s25``
@@ -471,14 +471,17 @@ leaf        ``clkbuf_2`` to ``clkbuf_16``;     at most 25 registers within 100 u
 - The tree stage repairs the input ports' paths with 0.15 ns of hold to
   spare, so that the trim can move early port leaves later.
 - Every leaf hangs under a position, and every position is an
-  ``sdlclkp_4`` that drives only that leaf (after the trim, that leaf and
+  ``sdlclkp_2`` that drives only that leaf (after the trim, that leaf and
   at most one more of split-off port registers, below). A gate whose registers need
   more than one leaf is copied, and the copy takes the original's ``CLK``
   section, ``GATE`` and ``SCE`` nets (R21). An ungated group has an
-  ``sdlclkp_4`` with ``GATE`` tied high and ``SCE`` tied low by a
-  ``conb_1`` of its own, so the gate's delay over a buffer (0.43 against
-  0.29 ns at ss for 12 loads) is matched by the same cell at every corner
-  (R18).
+  ``sdlclkp_2`` with ``GATE`` tied high and ``SCE`` tied low by a
+  ``conb_1`` of its own, so the gate's delay, which a buffer would not
+  have, is matched by the same cell at every corner (R18).
+- A position drives one leaf input of a few fF, where an ``sdlclkp_4`` is
+  no faster than an ``sdlclkp_2`` and spends more internal power at every
+  edge. On the base of the frozen RTL the ``sdlclkp_2`` took 0.50 mW off
+  the clock tree (Runs, r38).
 - Spare flops are grouped with the ungated registers of their strip or
   band, so no spare flop has a gate in its clock path (R20). Each SRAM
   clock pin has a position and a leaf of its own beside the pin.
@@ -513,10 +516,11 @@ leaf        ``clkbuf_2`` to ``clkbuf_16``;     at most 25 registers within 100 u
   register at ss, from below for a leaf before it, with its register pins
   within 0.140 ns of slew at tt and every hold check at its registers at
   its slack or above 0.05 ns. A wider cell takes a free gap within 25 um,
-  in its row or two rows off. The gates stay as they are: a smaller gate
-  added no delay ahead of its leaf, and a change to one reroutes its
-  section's net, which moved the latest leaf on that section by 22 ps.
-  Only the trimmed leaves' nets are routed again. A trimmed leaf whose
+  in its row or two rows off. The gates stay as they are, except below
+  for port leaves: a smaller gate added no delay ahead of its leaf, and a
+  change to one reroutes its section's net, which moved the latest leaf
+  on that section by 22 ps. Only the trimmed leaves' nets are routed
+  again. A trimmed leaf whose
   routed pins then read over 0.145 ns at tt chooses again on its new
   wires. The stage count does not change (Runs, r24).
 - Port budgets count from the ``clk`` mean, so in the same stage the
@@ -540,7 +544,13 @@ leaf        ``clkbuf_2`` to ``clkbuf_16``;     at most 25 registers within 100 u
   than foreseen (Runs, r27). A port leaf whose registers all lie outside
   the bounds on one side hands the smaller half of them to a new leaf
   under its own gate, so that each part can take a cell between the ones
-  that the whole leaf's load allows. After routing, port registers outside
+  that the whole leaf's load allows. Between the delay cells the leaf list
+  steps by up to 0.11 ns at ss, so a port leaf of one or two registers
+  can find no cell within the bounds. Where that leaf is alone under its
+  tied gate, it may also change the gate between ``sdlclkp_1``, ``_2``
+  and ``_4``, which moves it by up to about 0.04 ns either way with the
+  leaf's input load, and the gate's section net is routed again (Runs,
+  r38). After routing, port registers outside
   the bounds choose again and move again for four rounds, and two more
   rounds only choose cells, since a move or a split adds wires that the
   choice cannot yet see (Runs, r36).
@@ -946,15 +956,16 @@ Enable timing
 ~~~~~~~~~~~~~
 
 The gate's clock leads its registers by the gate and leaf stages, about
-0.64 ns at ss (0.365 and 0.279 ns). An enable flop is clocked with the
-registers, so its path to ``GATE`` has the period less that lead, the
-setup uncertainty and the gate's setup. The ``GATE`` setup of
-``sdlclkp_4`` at ss is 0.34 to 0.45 ns for a falling enable and 0.21 to
-0.29 ns for a rising one, over 0.10 to 0.40 ns of ``CLK`` slew and 0.05
-to 0.15 ns of ``GATE`` slew. The budget is therefore 12.475 - 0.64 - 0.20
-- 0.45, or 11.2 ns, before the 5% OCV on the two clock paths. A flop, or
-an OR of two flops, meets it with a wide margin anywhere in the logic
-column. The lead adds 0.64 ns to the hold margin at the gate. An enable
+0.69 ns at ss (0.362 and 0.326 ns, the means over the base's gates and
+leaves, Runs, r38). An enable flop is clocked with the registers, so its
+path to ``GATE`` has the period less that lead, the setup uncertainty
+and the gate's setup. The ``GATE`` setup of ``sdlclkp_2`` at ss is 0.34
+to 0.44 ns for a falling enable and 0.19 to 0.26 ns for a rising one,
+over 0.10 to 0.40 ns of ``CLK`` slew and 0.05 to 0.15 ns of ``GATE``
+slew. The budget is therefore 12.475 - 0.69 - 0.20 - 0.44, or 11.1 ns,
+before the 5% OCV on the two clock paths. A flop, or an OR of two flops,
+meets it with a wide margin anywhere in the logic column. The lead adds
+0.69 ns to the hold margin at the gate. An enable
 that reaches many copies of a gate is duplicated at its source per
 region, so that its wire stays within the slew limit.
 
@@ -1043,7 +1054,7 @@ flags are no longer registers. The saving in registers is 8.4 mW, as derived for
 the registers' pins. The clock tree saved 3.0 mW against 4.1 mW derived
 for leaves and positions: the tree holds 690 positions against 580, since
 the gated groups' registers are placed by their data and fill their
-leaves less than the ungated groups did, and every ``sdlclkp_4`` is
+leaves less than the ungated groups did, and every position's gate is
 clocked in every cycle. The trunk rose from 3.30 to 3.73 mW with the
 positions. On the base of the frozen RTL (r37) the tree holds 747
 positions, 212 tied gate cells remain (329 on release 1.3), and the worst

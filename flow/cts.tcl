@@ -19,7 +19,7 @@ set strip_width 60           ;# um, the column's strips
 set section_length 300       ;# um of a strip or band that one driver takes
 set feed_sections 5          ;# sections that one band feed drives
 set driver_master sky130_fd_sc_hd__clkbuf_16
-set position_master sky130_fd_sc_hd__sdlclkp_4
+set position_master sky130_fd_sc_hd__sdlclkp_2   ;# drives one leaf input, where an _4 is no faster
 set leaf_master sky130_fd_sc_hd__clkbuf_8
 set leaf_span 100            ;# um, the longest side of a leaf's group
 set leaf_slew 0.21           ;# ns at ss, for under 0.15 ns at tt

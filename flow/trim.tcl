@@ -11,7 +11,8 @@ source flow/settings.tcl
 # A wider cell takes a free gap nearby. Only the leaf changes; its input and
 # output nets are routed again. The clock gates stay as they are: a smaller
 # gate added no delay ahead of its leaf, and any change to one reroutes its
-# section's net, which moved the latest leaf on that section by 22 ps.
+# section's net, which moved the latest leaf on that section by 22 ps. Only a
+# port leaf's own gate may change (PORT GATES).
 # Leaves of port registers are matched to the mean of all registers instead,
 # and a port register that still lies outside the port window trades its
 # clock pin with a register of a nearby leaf at the mean (PORT REGISTERS).
@@ -292,6 +293,26 @@ proc port_gap {port_pins mean} {
   return $gap
 }
 
+# PORT GATES
+# Between the delay cells the leaf list steps by up to 0.11 ns at ss, so a
+# port leaf of one or two registers can find no cell within the bound. Such
+# a leaf, alone under its tied gate, may then also change the gate between
+# sdlclkp_1, _2 and _4, which moves it by up to about 0.04 ns either way
+# with the leaf's input load. The gate's section net is then routed again.
+set gate_cells {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set changed_gates {}
+proc sole_gate {inst} {
+  set net [[$inst findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set gate [$driver getInst]
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]] || [gating $inst] ne {HI LO}} { return "" }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getInst] ne $inst} { return "" }
+  }
+  return $gate
+}
+
 # A leaf's options are judged on the parasitics of the moment. Of those within
 # the slew and hold bounds, a leaf before the target takes the latest by it,
 # one after the target the earliest. A leaf of port registers, once the mean
@@ -342,12 +363,45 @@ proc choose {leaf {mean ""}} {
       set best [list $option $late]
     }
   }
+  set gate_note ""
+  if {$mean ne "" && ($best eq "" || [lindex $best 2] > [lindex $::later_bounds 0])} {
+    set gate [sole_gate $inst]
+    if {$gate ne ""} {
+      set gate_own [list [$gate getMaster] {*}[$gate getLocation]]
+      set gate_best ""
+      foreach gate_option [fitting $::gate_cells $gate] {
+        if {$gate_option eq $gate_own} continue
+        take $gate $gate_option
+        foreach option [fitting $leaf_cells $inst $::port_rows] {
+          take $inst $option
+          lassign [leaf_figures $pins $data_pins] early late slew hold
+          set gap [port_gap $port_pins $mean]
+          if {$trace} {
+            puts [format "trace %s %s under %s: %.3f ns, slew %.3f ns, hold %.3f ns, port gap %.3f ns" [$inst getName] \
+              [short [[lindex $option 0] getName]] [short [[lindex $gate_option 0] getName]] $late $slew $hold $gap]
+          }
+          if {$slew > $pin_slew || $hold < $hold_bound} continue
+          if {$gate_best eq "" || $gap < [lindex $gate_best 3] - 0.001} {
+            set gate_best [list $gate_option $option $late $gap]
+          }
+        }
+      }
+      if {$gate_best ne "" && ($best eq "" || [lindex $gate_best 3] < [lindex $best 2] - 0.005)} {
+        take $gate [lindex $gate_best 0]
+        set best [lrange $gate_best 1 3]
+        lappend ::changed_gates $gate
+        set gate_note [format ", gate %s -> %s" [short [[lindex $gate_own 0] getName]] [short [[$gate getMaster] getName]]]
+      } else {
+        take $gate $gate_own
+      }
+    }
+  }
   if {$best eq ""} { set best $fastest }
   take $inst [lindex $best 0]
-  if {[lindex $best 0] eq $own} { return "" }
+  if {[lindex $best 0] eq $own && $gate_note eq ""} { return "" }
   lassign [leaf_figures $pins $data_pins] early late slew hold
-  format "%-16s -> %-16s %.3f -> %.3f ns, slew %.3f ns, hold %.3f -> %.3f ns" \
-    [short [[lindex $own 0] getName]] [short [[$inst getMaster] getName]] $late_before $late $slew $hold_before $hold
+  format "%-16s -> %-16s %.3f -> %.3f ns, slew %.3f ns, hold %.3f -> %.3f ns%s" \
+    [short [[lindex $own 0] getName]] [short [[$inst getMaster] getName]] $late_before $late $slew $hold_before $hold $gate_note
 }
 
 # PORT REGISTER MOVES
@@ -1005,6 +1059,10 @@ for {set round 1} {1} {incr round} {
       dict set moved_leaves [$new getName] 1
     }
   }
+  foreach gate $changed_gates {
+    if {$gate ni $changed} { lappend changed $gate }
+  }
+  set changed_gates {}
   if {[llength $moved_nets] || [llength $changed]} { global_connect }
   if {![llength $changed] && ![llength $moved_nets]} {
     global_route -end_incremental
@@ -1065,6 +1123,12 @@ foreach leaf $leaves {
   dict incr sizes [short [[[lindex $leaf 0] getMaster] getName]]
 }
 report_line "trimmed [dict size $predicted] of [llength $leaves] leaves; leaf cells now: $sizes"
+set gate_sizes [dict create]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match sky130_fd_sc_hd__sdlclkp_* $name]} { dict incr gate_sizes [short $name] }
+}
+report_line "gate cells now: $gate_sizes"
 report_line "candidates refused: $limited"
 
 # RESULT
