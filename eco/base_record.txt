@@ -1,245 +1,248 @@
 # Written by scripts/base_layers.py record from the released base revision.
-base_commit ba3cd7d898b4c681728c2c9d8f992c5cd084ca73
-components 119402 1ae0ef9f574c0758abdb9007301250886f3753f222a42a39d2f77e877466ad1e
-master sky130_fd_sc_hd__a2111oi_2 2 9737391e708d14561d9e1fe519779e3a75f31be5aff05d3ddf6cb9434929eab2
-master sky130_fd_sc_hd__a2111oi_4 1 448b477e5a4d91aca50682ed37e638b2b8fe33590701a8a3499762ba5777bb4d
-master sky130_fd_sc_hd__a211o_1 16 6b837636e0c68bc5054d5d94d5d8acf5d35d3c796c5c9b0f1dfcdbbd4da45587
-master sky130_fd_sc_hd__a211o_2 20 b7cc7f6bb78ed4b1a3f283e5a98ffd1be885997617f3aa9ac583d8d1c203243f
-master sky130_fd_sc_hd__a211o_4 31 3424f3077ff1fd993e3dc14bf110e76edf52e0545c269f96762e7d179b6e4ea2
-master sky130_fd_sc_hd__a211oi_1 30 95158d282230aa71796259706d92ba76e116cf05d08911b272911fdec3ca9fae
-master sky130_fd_sc_hd__a211oi_2 4 ff31d361c05354b4ea275250eb1ef0989c618e54caf720c01db1545a8dd81405
-master sky130_fd_sc_hd__a21bo_1 2 98de6e01e37a00a36ad199fcbf5595e37552ab8adf7271cd9c8ddacb45bb8f12
+base_commit da8a2cdffb7409ebc9b2662839a45560ed00cebe
+components 118921 98edae4ee772dc98a892a0577bfe7f81f03745f236c5bf4d1c688435f67f0d19
+master sky130_fd_sc_hd__a2111oi_2 2 d153d941540ad3a094649a35a8d7a46457be7230edd013c722d00c2017654a45
+master sky130_fd_sc_hd__a2111oi_4 1 47a39dd5a1c51035686c6bcc1427fd4aec05febebbde7413458bfb1e4faad687
+master sky130_fd_sc_hd__a211o_1 17 6db92bc7734a81eb6ce07c2ab5dfa326b1f490a7a58c90a1784f37227c3e4517
+master sky130_fd_sc_hd__a211o_2 29 6b0f977b7557127e1359582314359a99c01d9d67f16bc5a4e7e4b2784a627da1
+master sky130_fd_sc_hd__a211o_4 21 22f744fe44e588bb8567c21ee5b91f11c852aa6df151fcd7984645254c490bc4
+master sky130_fd_sc_hd__a211oi_1 30 cf3b8537ce5b7455d3da72b5b7d9b1ffca1f0af63b0e796533a1c45da7835405
+master sky130_fd_sc_hd__a211oi_2 4 d79c42e77a89594e6866ad0256e84992a7c1eb59183453a10fcfafa88af81e3b
+master sky130_fd_sc_hd__a21bo_1 2 b6af7a383b34a0d7c8a1a0fa6a215f585a2b81caed80a1ab8ce7f45a7bc296ae
 master sky130_fd_sc_hd__a21bo_2 1 842db53ab6c42e85d60c651c1858d0d4fe2778f2b9798ffaf7e961d9b1a131ef
-master sky130_fd_sc_hd__a21bo_4 1 ecccb3b9bd1d14b437c0c48d9e58cfd4324a15c744148856ae553223c6ab9fc5
-master sky130_fd_sc_hd__a21boi_0 25 1e2e819d12d734cd47fd747592a31ccc47700a450029f7f433eb7af10008efe8
-master sky130_fd_sc_hd__a21boi_1 13 86152c4517dea621648068843001528859bef2d28bae86f9fff08bc19ff26bf2
-master sky130_fd_sc_hd__a21boi_2 2 3f8c3a396ca8a1cab6f6d3961ad36a611e8dc37b8c5fe77de4e090ab955969ec
-master sky130_fd_sc_hd__a21o_1 70 dc1902237113a38b33b37f0cd00529e535ae587f77d60e4f8169747b436487c3
-master sky130_fd_sc_hd__a21o_2 11 3bb49c17c4aa0587010239ecfd056cac733d334ad3b3c62f8233767c4849a99b
-master sky130_fd_sc_hd__a21o_4 2 7bf1a295e6e7a3eeead083888fe1fad0795b63765b34dc10bdfd61823da5e1bf
-master sky130_fd_sc_hd__a21oi_1 854 1644179f226b553fc1412ff79de9b6f5ba5f11d024b414e6a0d75e131d5c2fcf
-master sky130_fd_sc_hd__a21oi_2 64 3bca5298282b6d2762cab6304ff0bca8f7dfc2a1b49e0c36c1fef610e9e10d7b
-master sky130_fd_sc_hd__a221o_1 169 f399c283ac09d5dae601cd11a58af5b2366212c2dda05f3b0f5d104fcd881b20
-master sky130_fd_sc_hd__a221o_2 18 9df097926efc24e7da798bbc179f1b6cfa2171ab9899eafc84175513abb61776
-master sky130_fd_sc_hd__a221o_4 8 521b2a87fe0c61ac56552cee1b98bc8130416f698751fc2a138ede06744985c9
-master sky130_fd_sc_hd__a221oi_1 537 19619ebccc5b1b499082b1306071ce781d97be02fc009181c5ed4ae7c34acdcf
-master sky130_fd_sc_hd__a221oi_2 121 7dc7f3c5e320874db49a6f3b9d8143da6048fb69b5daae9f0b17a647c5b70c8c
-master sky130_fd_sc_hd__a222oi_1 70 1f3016ca372c0c87c932830f7391d31f0973e7f84f0a552c7f4e950a6a9586a0
-master sky130_fd_sc_hd__a22o_1 3334 c7a6b77e395586be1b9c0cad4551a84417d1f7ae47218a7563f3e6e752db3eaf
-master sky130_fd_sc_hd__a22o_2 87 6395a6bf2c6ea7332bd52b3db7498eed3985f1d889676d3f1ae1292965591909
-master sky130_fd_sc_hd__a22o_4 7 1414c1975032ef5a341c51680e5ebdd567baac085a2d22aa636ba5c2bc27e1fb
-master sky130_fd_sc_hd__a22oi_1 855 f474a3df51601c6a3d1d720ea4e7e21847b1a4627860ffe9b82293f1241329d6
-master sky130_fd_sc_hd__a22oi_2 51 23ca7642e11949232e5cb1280979c9f51a067e0e94bcadf3197f25babf0e2ee3
-master sky130_fd_sc_hd__a2bb2o_1 27 24b4b684d4ee8a41c4c192882d91ab38ef6aad57cab9905a14bb09212bca7f27
+master sky130_fd_sc_hd__a21bo_4 1 e8b30ec495b30cb2e61ad8012293010f6074ec6b38a713621444b948ada03d5b
+master sky130_fd_sc_hd__a21boi_0 24 a8257e662a383dcf5b7848ea3ea509a41bcf50cfddce085a5469e459c0a68d96
+master sky130_fd_sc_hd__a21boi_1 14 a7d457a54dbedd6a1faddae6f840086330f160da14c9607c2028b0dbe15a12bc
+master sky130_fd_sc_hd__a21boi_2 2 e7285915d4d348d0b34b69fc8bae42080663c335bc5c3aa4022e4a5ce8947d29
+master sky130_fd_sc_hd__a21o_1 70 5e11b878b0be26bb86d6e581a03468fb29a837956561eccfe7b6daf795911ac3
+master sky130_fd_sc_hd__a21o_2 12 12f48e51b9b71fd635001bef5169d27f4392efde8c920d2f4a083fa4e766a4b9
+master sky130_fd_sc_hd__a21o_4 1 aa5166b472233162f54c0d6b5f4c86974d65faee031c832006f02709fd053ffa
+master sky130_fd_sc_hd__a21oi_1 858 c3650421a89a72e6a15d478e2f5a9fb3bcf5dafbb434218e902c55ee3568d792
+master sky130_fd_sc_hd__a21oi_2 58 b2793b5c27de24cde16fd0944e0f6b67234b08ff19ab2d40295c8ed3b64939bb
+master sky130_fd_sc_hd__a21oi_4 2 231e726e96398dd20295d949ce64e30916ea885e8d499f2d270a360f33952c0e
+master sky130_fd_sc_hd__a221o_1 167 a0750bcfbbedee60b713b30371e8c72966407bc004cdfc51d7edf53d71e9900d
+master sky130_fd_sc_hd__a221o_2 20 2b4fe825f4fb463beb214a674133f8a2f514f2c895680e7db12e44996bb8032c
+master sky130_fd_sc_hd__a221o_4 8 5b34120d9dc43a66b52dfdc63c113aa67cb2d3624532418d9a5286f85f50d490
+master sky130_fd_sc_hd__a221oi_1 542 8c147c1be3d22f909204987b57c70a344e98c69371d90446310a166ba59a8112
+master sky130_fd_sc_hd__a221oi_2 116 470ef02b3aa8b2c6eea7d6de52d306832c6d1a6489972defcf7e1bf3d850eae7
+master sky130_fd_sc_hd__a222oi_1 70 a1af2afb52b7124fd66473a72000b732c95bc73242265201aabc51264ba43396
+master sky130_fd_sc_hd__a22o_1 3327 7480905669d508b80f4115381fcc7a89786f8fcdf5b76ce7f4a75cd51c7d4726
+master sky130_fd_sc_hd__a22o_2 93 247d7c47b53446ae11a03cf859ebaad82f3bb9992fb25cf0df5731c5c8613a09
+master sky130_fd_sc_hd__a22o_4 8 afbe902fe37915c39f35a83de5ef9aefa414bf590adcf69734062926de230dc1
+master sky130_fd_sc_hd__a22oi_1 853 b7ba2958aa879d820d2926198e94020fe152e93d57be8cf8986f6d7d0599d577
+master sky130_fd_sc_hd__a22oi_2 53 85cf26bda9096ca78dbf14d2bb97be077750b74ccfa132f27ed378dd3c357bfe
+master sky130_fd_sc_hd__a2bb2o_1 27 30b5a884bb1ceff90cc62965f1ac061c6a5ea2f932793b353247afacb6281bcf
 master sky130_fd_sc_hd__a2bb2o_2 1 e308586014af458e8063e986023ac832dd70296589b4a885089a9b12f2800caa
-master sky130_fd_sc_hd__a2bb2o_4 1 951c8e7d462d07bc7c65089bdf9685b399a6273d80235f644f8e754527b1615a
-master sky130_fd_sc_hd__a2bb2oi_1 37 4438f63642daef8559de279051c7f190d6ec64e04c3228e0ccc3b75fe25d4854
-master sky130_fd_sc_hd__a2bb2oi_2 1 7a54388af0a5a78f2d3958085c15bc6b0185619e58cb59608a53352a775ffe0b
-master sky130_fd_sc_hd__a311o_1 1 10990c1610b5a0152fce100828892026a2b0a9bcf857991af7aed94c457ef26c
-master sky130_fd_sc_hd__a311oi_1 1 60945efd6f50e0359c5806d209497bf6b76255b465cc68ef38a37d02ff1b867e
-master sky130_fd_sc_hd__a31o_1 1 bf81c3c4e25e24a7371360dc3b7e4de717237780a7c097baf8faa486c40a3007
+master sky130_fd_sc_hd__a2bb2o_4 1 c34da0aaa254a688e19507328199ede06d298ec26e5d8a657b1e8ad4573aeac8
+master sky130_fd_sc_hd__a2bb2oi_1 37 ac17a853e5f8252b990af42d91ac5ec11bfd44afe180574079b9984da767b4c2
+master sky130_fd_sc_hd__a2bb2oi_2 1 a33b18f805ff512c539740fd3babe89282771f713699446696e02d1dd04ca649
+master sky130_fd_sc_hd__a311o_1 1 0ee44c67faeea10f36cb9b17d5d27bf97788d09b3d9db1f174cc063945b0cc44
+master sky130_fd_sc_hd__a311oi_1 1 e74dbed47ce7c49b6ae7f0bca15836136a5606612ee98185fff5af5b02d76994
+master sky130_fd_sc_hd__a31o_1 1 dae0aa4f6a6c03193419d9fc225c15032454978cf38eacabd0f96afa95aed333
 master sky130_fd_sc_hd__a31o_2 1 4b3d8c2a55d4be645a8155e251142276cd8455b7369a5029a1b0f60192e2f8a8
-master sky130_fd_sc_hd__a31oi_1 27 a1853a1796303fe9b814b6fda9a80e7b9ba022583f48a2ac056248457f591882
-master sky130_fd_sc_hd__a32o_1 324 08dfbc74446c9608900d379766d8f5019c7d21c01928e10d2329d670333abb16
-master sky130_fd_sc_hd__a32o_2 12 fe91273c27b8c976b3908fe723e55f522bb8d823572f82ec607061c937e571e2
-master sky130_fd_sc_hd__a32o_4 1 bbc8eaeab614d2948375727f7f95e535784fa06bafaa5ab76bd01d657abb7c6f
-master sky130_fd_sc_hd__a32oi_1 17 92bd997211315bee0ca159e014f6af4bbc34f5a83421142e8371a14381ac7720
+master sky130_fd_sc_hd__a31oi_1 27 bfd1e5ac3c836497fb7b90cf81862bbf4e75d2124f0948e76b274a71232b4977
+master sky130_fd_sc_hd__a32o_1 325 fefe54504d5524b76d9253e962953368b5289bf135acea52cd8659c72c5fd5eb
+master sky130_fd_sc_hd__a32o_2 11 04fb2e01140f5253d8846b14e4f2c38bef0b1abd16383c1763c05220486f9e17
+master sky130_fd_sc_hd__a32o_4 1 26e8090f0083d4b246a3bf8da2c74ed1853218228a891f75f1f09114456b51c3
+master sky130_fd_sc_hd__a32oi_1 17 cf9a73884011b62d9ee702a0f79a132eb103a330949c11a54dd8148833d3102d
 master sky130_fd_sc_hd__a41oi_1 1 1563714270158901f132da5271eb7498530201768477df37725afeaac3fe6424
-master sky130_fd_sc_hd__and2_1 366 a9c3f13b9a8827e3f2bb43942a7795f48c021315798669c0755d7204e7b1b5ad
-master sky130_fd_sc_hd__and2_2 52 1b5f5b37764e2830bce793aed45cdfe847d333b6d127bc25293f547fb027a2df
-master sky130_fd_sc_hd__and2_4 43 8a21747b32d1e06453547eadd8488de910d4de160343611deac8f81cf766f5f0
-master sky130_fd_sc_hd__and2b_1 12 c4ef5394e089c79d34d12bed832c2abe1430ba882a46cf2a42d9773c27a1cc69
-master sky130_fd_sc_hd__and2b_2 8 29a2bb0b0077081594d4239611d1a4be980af39b3b6afd3b74ec416d4934e637
-master sky130_fd_sc_hd__and2b_4 11 060c744d70f638fdc09d15c408d618a2e769dee90a3078014c7ad561064644bf
-master sky130_fd_sc_hd__and3_1 45 e3fc097980d795f2a4a6f2ae42d3fc3e9368754d7dc32a16c567f9f4bcf1fe05
-master sky130_fd_sc_hd__and3_2 7 50286c04b4f40ed12d2f4a51b4fcf73338a99951df4d5cb8d4431ac536768b48
-master sky130_fd_sc_hd__and3_4 5 083ac4b323245054c564d3777b6c7c072e23a226c82c2c302106b827fda14441
-master sky130_fd_sc_hd__and3b_1 6 71acb1c697898902087a51f480cfb1a3313ce20c2fc429836295e8b40d7d7d43
-master sky130_fd_sc_hd__and3b_2 1 4100b6200ad68629b16cc92ffc519b8a16894c0303b48a63de3429ab7fce1fa9
-master sky130_fd_sc_hd__and3b_4 1 bd23e2637c44db0e5a0e33ad8b229f8bdc44589dd4e737cde38b2b5bfd3c1c5a
-master sky130_fd_sc_hd__and4_1 13 53f93006413cba85f25db78d3451f9b0d185c9041ad6181ef90c59c1ddf42f5b
-master sky130_fd_sc_hd__and4_4 1 2e6c0f9ca146f2b75aad32f785732d90e434cf3d46c7666e55e0e572e6a74d99
-master sky130_fd_sc_hd__and4b_1 5 cbf9783f83378fb07813721a7deb5e94f7f35f00173992421ed0b7e12219bd7d
+master sky130_fd_sc_hd__and2_1 352 0274f387a6a60355f6935668d9f8eaa36e0496c60e742f245a6fc9a121d009be
+master sky130_fd_sc_hd__and2_2 53 c047123b9543b40fc8f4edaa2cb235423d9155278b315d6540c450fe1bfd27e4
+master sky130_fd_sc_hd__and2_4 57 ece8b8a86d67b2c47e8cf70c19070ae9e0297b7fdb6c717c43c98281714db8c9
+master sky130_fd_sc_hd__and2b_1 11 d54889692457dd97e03321e5069610eba470c55edaea0640234e0c3cb581145c
+master sky130_fd_sc_hd__and2b_2 10 ef3c055dd28bfbb8ce372182b16ded487a0ced44441e0fd79e9cbb1c570ded6e
+master sky130_fd_sc_hd__and2b_4 10 813e4616f241e44a1ebcb960c6ff8c35ed25f3fa0b5b0c9f9116c3abee581411
+master sky130_fd_sc_hd__and3_1 44 8ec11a3ddd7cbd3fa7e90355eb6c88a6dd376352e6c2175e84825c37754d3c07
+master sky130_fd_sc_hd__and3_2 8 41346954e3fc82563255d079b246bc06c651772c1bc10e174251a4b31faf67af
+master sky130_fd_sc_hd__and3_4 5 080ef4817920a5af715edc04813d77125c79f1b0481be2fcae10f10d4b3c5610
+master sky130_fd_sc_hd__and3b_1 6 7666eb1c109d305d34a0527bddfcf69124fb1973ddcee9d2598ff802c57a9ae8
+master sky130_fd_sc_hd__and3b_2 1 2ad452023b0a1a0a4bdd409cea10a1b2953131962dfaa4b30d2904689ff2877e
+master sky130_fd_sc_hd__and3b_4 1 5bdfb941e948b3634e1a2d345aa6114a11700d9aef1836f0cbc3ac0c34e99b2c
+master sky130_fd_sc_hd__and4_1 13 31007aa268127fe5b9afba49ee35679fc31571d3b406545deeb87c9191b029e1
+master sky130_fd_sc_hd__and4_2 1 cee96a44a6d4c8e7e85aa6cf85b96fb1b7506f269f019aa9aa4c6122253b27ee
+master sky130_fd_sc_hd__and4b_1 5 21a9e9345b28d46fc86343ba92d22e285f66a400a586ff3f287f26b95cf6aae5
 master sky130_fd_sc_hd__and4b_2 1 7446cbefde59726a05418f215da0608582829da24cdb7892ee6272c01628c1a3
-master sky130_fd_sc_hd__and4b_4 1 704a628ca04b06961e98d2f9514eb114bb7ffa08fe313c9b2abc6f0d55f04b04
-master sky130_fd_sc_hd__and4bb_2 1 2067540f149f17d92fe99de7a7e9e340363cc2fa8dc3f67c2ba1a0be07a351e1
-master sky130_fd_sc_hd__buf_1 2346 2262e1254d9762386447e332ec673f9acdf945cde0de402b7aac2e68204280d2
-master sky130_fd_sc_hd__buf_12 24 6a70c7e2835688c3e8be905c362d3cc0ed52bf87dcdaa76469564d965198c914
-master sky130_fd_sc_hd__buf_16 1 be2e878def484d5dfca10e5eb11fec7c3164d4e5352d73673465f5b8b8252b4a
-master sky130_fd_sc_hd__buf_2 2484 87e7fae95dae00f7e403a19d9fa27bee4fb06806a816e4a82a5ec705e7b93f96
-master sky130_fd_sc_hd__buf_4 1352 5b8e3cf6e6eb6c9dcbbfee88b4a2ff7f79a2f57789335fccea38497d841ddc2c
-master sky130_fd_sc_hd__buf_6 365 9eb8801ff9d56dca0b484d0e0585f350fd80e39a6780ccda28186d7b617042ee
-master sky130_fd_sc_hd__buf_8 23 be5ef5d5c2ebf53499d5b0d4d485752b67b7944dc2bad48ba46e24742d68586f
+master sky130_fd_sc_hd__and4b_4 1 78b42de6bf36bbfa475ef06e054310b71856bb588c847944c6b34f3b925165e9
+master sky130_fd_sc_hd__and4bb_2 1 996e0cc71d1849c8a37f3b49bf73c8fdb2d5d0922594866c16937d50a557bd69
+master sky130_fd_sc_hd__buf_1 2395 d3e2e6d89bcc483aa07f7442d68067c15a78ff4e6169299f3158a9c02863a407
+master sky130_fd_sc_hd__buf_12 19 693b45d406e2eb25626282381364ccee8811287781722344181c9ed98e7892d3
+master sky130_fd_sc_hd__buf_16 1 7e7149021a9590de1da5bffb063f0a056e8134a81af4def0d1792486543195d6
+master sky130_fd_sc_hd__buf_2 2598 7417a7fe5cf48e68b06dad8a52e873fc8a7b5c13309e62a795354f6b46932b78
+master sky130_fd_sc_hd__buf_4 1307 7cb1b0f7cd7664627e29efa14f04658743b29eea72ebffefe5192ca74f505006
+master sky130_fd_sc_hd__buf_6 413 2fbe06f2a6b8a9a0b317b06f3b8e97d0b31fda0e0805247ebae6d0abf14518fc
+master sky130_fd_sc_hd__buf_8 18 84fc2749c7c141aa8cbac2fbd214a23212f42bfe8ec38544c33b4905b85f8c00
 master sky130_fd_sc_hd__bufbuf_16 1 ca5a3903d60fe218f9925be0eb0e2d838acfc94b09ce27fe980bda209223daa6
-master sky130_fd_sc_hd__bufinv_16 1 fd8a2a5d03355595f5963636d6e3ed0aa51cb510058f902aa0276c62e7529e55
-master sky130_fd_sc_hd__bufinv_8 9 b7302b64b7c6e72f8451db4b51756e03bb5a01ea252183a03279ab112acbdc1e
-master sky130_fd_sc_hd__clkbuf_1 576 b55f98882a9666595720ee3d0c6f61551557f47542975f4e6611bd67f87cfdf3
-master sky130_fd_sc_hd__clkbuf_16 223 d93438f1c8d50a359af4b708332009a5ed3352aaabdc5fbead39279a3bdf9bf2
-master sky130_fd_sc_hd__clkbuf_2 156 6130af3259331ee7a6cdc79c0fbc112564f1501f1a669054e1ca02b68dc8476c
-master sky130_fd_sc_hd__clkbuf_4 462 5b0d911dab1735d38a61f57a7ee48c0902f87240969fe0b7133d95a40833b527
-master sky130_fd_sc_hd__clkbuf_8 218 dc9d1d4f6b5b2e46f0c0da20cd000737a39097adeef8941c5d9a1d55a8bcb33d
-master sky130_fd_sc_hd__clkdlybuf4s15_1 8 84319912a789ecf9d20e13166c8864ec1f0ac52a4a13b1dc4d979139e3e272e4
-master sky130_fd_sc_hd__clkdlybuf4s15_2 45 91ece47254a038a71231d1be0867ae4db568ad76945efaaba2c7eaa9558cae85
-master sky130_fd_sc_hd__clkdlybuf4s18_1 76 7a7f8c7e111d8f1d3e926e180361e80f24b6a2d1905aa5511387f51dd7f96418
-master sky130_fd_sc_hd__clkdlybuf4s18_2 108 b55451996a339362ae3fa85d7d4f55b11900fea385cf3b9e3207d3b9b4b973ab
-master sky130_fd_sc_hd__clkdlybuf4s25_1 10 6890e551fafce3d66bdb0302debb69ccf2d0bc67c513efcbe604d4930c4f3e1f
-master sky130_fd_sc_hd__clkdlybuf4s25_2 7 f5b218a2a27d66c7755f6b9ced02df4660aa3d43d6344d4890559c0a8c0bc5a0
-master sky130_fd_sc_hd__clkdlybuf4s50_1 19 e7fcdc49ba4df4a238dfc24c649227bfc24adba4b1a7a8fc10b912b8e0402809
-master sky130_fd_sc_hd__clkinv_1 54 94bb61d66af6c051bb1cb1fe7497a229b10c32d6a7ea515a9c8d4b04caf68c83
-master sky130_fd_sc_hd__clkinv_2 37 7505bb810b48f657e7ae737835cdbf272ecb0b69866566edb2a803b15be4dc26
-master sky130_fd_sc_hd__clkinv_4 64 50a9af85e6a698d7e2e4c0e8de9522747bd293040a0d1b161ebaad7024dbcb03
-master sky130_fd_sc_hd__clkinv_8 8 b38928eb7980f281c9bac437784965d7373c70c172320525841b9d3fa40df877
-master sky130_fd_sc_hd__conb_1 355 c9a6ae13cf2f1458857c3f9c7fd6260c7f97d6d01dd8cfc6e0116d9c87a7eae5
-master sky130_fd_sc_hd__diode_2 130 6ef351fe3234e1dc24ac6e6bc3597b16b72d2a032b2d48959bec314a93ed2fe2
-master sky130_fd_sc_hd__dlygate4sd1_1 1 eedf815b785d11282ed360d6a16a5eb9ef4a0d4b3c8e447547b9f74b4007bf17
-master sky130_fd_sc_hd__dlygate4sd3_1 127 aba8f4d3ed5c2b9bf60bd0e831192e23b93ca54bed1446cdc3078d07602b9d38
-master sky130_fd_sc_hd__fa_1 602 09b0e9a6bf996b74e2db1134cfa5b3e85dc5bf28e383821401b62862702cfb64
-master sky130_fd_sc_hd__fa_2 719 d9a0a8844a40bdcaa731ec90c88ed876180973593a375060ab27c10dfe348cbd
-master sky130_fd_sc_hd__fill_1 16543 32822f7e08808c2f42591618cb2603a68dbf755f5aaf9f727dee87bb4ee3f725
-master sky130_fd_sc_hd__fill_2 14426 17d6d652f6ce7ec58302a3261caf5ee28aa7832f8abce9f528c7f296aef81a79
-master sky130_fd_sc_hd__fill_4 11960 a1a7c7f844e37be17cf463a62b9e2b7cc52c0ccabfcae58c74777d6f95fe1862
-master sky130_fd_sc_hd__fill_8 21557 e1bce454d9e8385baef07a3a14e9f9a8c88ffad1d18a007fe65fe63e570e8225
-master sky130_fd_sc_hd__inv_1 3622 6ca8b8349ce62fa337297d8db500a6b7d8e6782b071bca903bc9542624c29f6c
-master sky130_fd_sc_hd__inv_12 28 e1105320b671aac3f6715083494eee4094ef357c0e5f65f538ddcedd3221453d
-master sky130_fd_sc_hd__inv_16 4 dcd6ac036973ba7f594d9133afd10198c3d607adf5dfbee7e7fa374c6f2677c9
-master sky130_fd_sc_hd__inv_2 2289 e29b92a4bad81869767d0b69870784e7a9a41b9b99fb2de0991379385d6a82b3
-master sky130_fd_sc_hd__inv_4 1094 5b1ae169e596270cc4acaa69658c82fa5f846aabaf71894a2f6f207d136ee12a
-master sky130_fd_sc_hd__inv_6 586 8bc2b7a55e6e01acd63e49e888e1ce0c3acd94c9c7c513a642a58155f0cfef75
-master sky130_fd_sc_hd__inv_8 284 7f8c16d36640a764373af9de4d5de16530c34820741f8754c1eff8484419e336
-master sky130_fd_sc_hd__maj3_1 368 6171e6f1d34d25eb3a2a19c3020b71aaf0711da9e54d2b9d932a969168ac5893
-master sky130_fd_sc_hd__maj3_2 14 e8727081df2d30e5389c05938df08a5a85c3f95a4a3b4220683051c1fde19f09
-master sky130_fd_sc_hd__maj3_4 16 82dc9e12112774a61798043bb5c8313a213144ac9c582e9439e9ab7ba926093b
+master sky130_fd_sc_hd__bufinv_16 1 b8a881ed8325487d0dcef643c056b9429dac21e214acb4d13b3c194f634ef7c9
+master sky130_fd_sc_hd__bufinv_8 7 e3758558b04f54d9d0c4b0bf75ba57a5ec788cc3049bfdd13c22d63fc204a3e3
+master sky130_fd_sc_hd__clkbuf_1 574 02fd30ca48e87da5f617253dc48ef74d6c509edf3c41e7c241b28ac3a86332c3
+master sky130_fd_sc_hd__clkbuf_16 311 2727e66552f2c8225cefcb78b3fb98e3f5725d88aa699f177077cef062a1fd19
+master sky130_fd_sc_hd__clkbuf_2 146 a72291e900cc86379c85562202d2d89c95441d6b7806ed93791629bc4e320c94
+master sky130_fd_sc_hd__clkbuf_4 428 960601fc18605697ee22f21d5395ce6d1e49e69c474fb5cd3e0e6a56b81bcbd4
+master sky130_fd_sc_hd__clkbuf_8 184 d7aa3363569282570e4d86deab87ad3bc69c3b3fd63d926a30330b6573006320
+master sky130_fd_sc_hd__clkdlybuf4s15_1 14 ee5cb4a2fd3ed02058d459552cc45834858c22be0bf63f203b71af5a70bb6e22
+master sky130_fd_sc_hd__clkdlybuf4s15_2 42 45ed7f3481928b3a7f227acf087c30c04d96b9e8e8232b54e0f186bc26065dbc
+master sky130_fd_sc_hd__clkdlybuf4s18_1 71 b6051c106ee85933cbd1c10ed2ba5d441350fcf4f852b0eda19074e7bc224c45
+master sky130_fd_sc_hd__clkdlybuf4s18_2 48 4ed96c0213f74c4ddff7e36ff221bd40b2af4d6465a6605372131391dc52c3bd
+master sky130_fd_sc_hd__clkdlybuf4s25_1 5 69d7470f25bbde48c7756d4d5b2e5fd5595e6d703091432b16a58dc49c45d247
+master sky130_fd_sc_hd__clkdlybuf4s25_2 5 0afa1a1879d40bf8fc309077449a3019ba5d836baec8c48fc0fb7c9ead0f0ddf
+master sky130_fd_sc_hd__clkdlybuf4s50_1 31 9e7bce0bb47bbd2cf8c281f7cb99b142b1d12b8bf7f01d2e98380de9567cdc4c
+master sky130_fd_sc_hd__clkinv_1 52 662d398c536264b654e2b433367aa99acafde3b8430eb9fe7814cdfb161df033
+master sky130_fd_sc_hd__clkinv_16 1 0b0c888f72b04477d3a6b4fca463d1df26e4f31ca99af807a26a16a0b472b925
+master sky130_fd_sc_hd__clkinv_2 26 789ffe6456171ef9ed40205308a9d34e08e6c248b74f21cfc60720a4c38b25f1
+master sky130_fd_sc_hd__clkinv_4 57 20cff50d8780616bfe3dcaeea491cdceff1b7b5df07f54e890dc792099bb15cb
+master sky130_fd_sc_hd__clkinv_8 11 beefd6c8f58d87ef34315ce2c3c8ffbc32a2997bead0006fe1b591352cb06de0
+master sky130_fd_sc_hd__conb_1 355 66cae5856e8765bdfe0b0c10e753bc1807871e146e861fc3fd4c7f71d8cdeee6
+master sky130_fd_sc_hd__diode_2 150 fb4162f0883030be3cb97f052766507eba63dfd73b025b4c32f139df8a655ec5
+master sky130_fd_sc_hd__dlygate4sd3_1 115 c2d14354a28b8ff6983f9900b2d52df3a053f40b3e38e614951e8681a7436c8c
+master sky130_fd_sc_hd__fa_1 594 74ca3688134bc650eb6030cabce0649f23d6bbca69bf7d08c5b7ee07e44fa4f1
+master sky130_fd_sc_hd__fa_2 727 9284ce80f16f25e2cfc591097a8802a10a73e15049c1aa954dc3ed5348b6b970
+master sky130_fd_sc_hd__fill_1 16238 ffe3bb639b6515862ecd6f3ee56ec4ac40feec7fbc98a4faf4da5d6553d95952
+master sky130_fd_sc_hd__fill_2 14026 bcb18c250441bb727b7ef954669385696c2be930d69f606f045ed66859f503a9
+master sky130_fd_sc_hd__fill_4 11836 5e6e4cef8e3f04577fe1f13813248cd13c3555220d9c67241e2be8554dece86e
+master sky130_fd_sc_hd__fill_8 21780 0275820066898603d4ba281b2b436aa128966c14cec83c5f998d1841a9e0492c
+master sky130_fd_sc_hd__inv_1 3628 76100f72ccdfa0b54542b6b97497bff862d6a9a7d7ebed487ed51c9a91136242
+master sky130_fd_sc_hd__inv_12 28 66356b3a8ed2863f2bc645c9b45eb42d3704f96d489aa2d30b7e92696aa707ce
+master sky130_fd_sc_hd__inv_16 2 fea2d5b6d0b325afba93d1b6ff90161a22cb8b0b56b21a7e6cc4b2896a787fd5
+master sky130_fd_sc_hd__inv_2 2311 b61b4b7b130e86697dd5117e0efa58636e4dcb9e07597773984069d547024705
+master sky130_fd_sc_hd__inv_4 1063 12af316db7882d66f09e7229beabe18173b16ce26fcb1e92cfd725a324ae804c
+master sky130_fd_sc_hd__inv_6 588 d1db96aa20bb11b7ebac8e459d2b83836e7cd1a46b31c04fe2148b6af1656fc1
+master sky130_fd_sc_hd__inv_8 316 4ae89f37ee28548bc715a4aa1a8d501c0824343e7deb1ad265a7e9a808c1a237
+master sky130_fd_sc_hd__maj3_1 371 a7a4cf2ebcd27d0c3fcd97c9d4e6bc7f766c4063a173780618b5e7f5e403c9a4
+master sky130_fd_sc_hd__maj3_2 17 50820d1e911c54a13ac0ad50eacde063c970a47bb20913dbf45ccdffd89603ca
+master sky130_fd_sc_hd__maj3_4 10 26d8268a7d61afb8fb36b15043bdbb9b0153c9f19f18b43dc0f581f0ce7616b3
 master sky130_fd_sc_hd__mux2_1 4 4e0957393e4e2374639cdb2aa797ab1d47be4c96e401c65ba2c06abb96eeeb85
-master sky130_fd_sc_hd__mux2_4 1 d2979b0fe4f3d5c3afeb796d2d1d4610c7e3893f619fef331fbb22fcd50c137d
-master sky130_fd_sc_hd__nand2_1 1449 5917d88ea124d1116d4df46c78ff4044ef41a578e3ee466ceb1889e232a16e1b
-master sky130_fd_sc_hd__nand2_2 84 e1f9427c641ab46273f6c324612f977a6d143bbf3130cacecede624191f5937a
-master sky130_fd_sc_hd__nand2_4 3 dbaf275fe0a514fe44961f06d6a4749a47e5d0e30cae940c696952d787c58c25
-master sky130_fd_sc_hd__nand2b_1 272 a18742dd17ba741e448b5940f3fa2303652adfb08ac77714bc5f2300cf7876ac
-master sky130_fd_sc_hd__nand2b_2 13 7c153d69a2d6a2aedb3a3b7a9c639ea79853acd2d7a27246194623fca0642a71
-master sky130_fd_sc_hd__nand2b_4 8 fa0635a925be9136027b2859090abb20e779e32efdcebb054d8e75205a8902f6
-master sky130_fd_sc_hd__nand3_1 233 83a0d91968c4249ce835ed06de787edb56fffbd4accc801ee613ae40d974f6d6
-master sky130_fd_sc_hd__nand3_2 8 683edf367ac393f74ffe1bc6daf215153be1136627b75c3ae54616780d45522d
-master sky130_fd_sc_hd__nand3_4 2 fc0188598ff3de987c2ae8924b3355dce1d9262df819d034e8b4802f142cfdac
-master sky130_fd_sc_hd__nand3b_1 9 47262407d5df8675444795fbe2ff0325ce478e63e232480be56ac3dcfc3e8da9
-master sky130_fd_sc_hd__nand4_1 68 f93b1aa52d17939b58ce253f3b8c337e54006f13f7d57440f16cda91e859c33d
-master sky130_fd_sc_hd__nand4_2 4 47a974ffd51f0124a5ef6778c395c4c084afe44153e02264f8d1e1cf880df2ab
-master sky130_fd_sc_hd__nand4b_1 10 5e3d87a5a73497bc8f4c645be7fb613779584e41296ec2c2707c9aae82aa0f8f
-master sky130_fd_sc_hd__nor2_1 739 e5297dbda37774c3517fdf9b5bcac763144f0759462e494abb51f31a1c78a9f1
-master sky130_fd_sc_hd__nor2_2 88 3042a98609656fede4aff5015db61b58366c19e74430eb3b0df814c81e632873
-master sky130_fd_sc_hd__nor2_4 3 8861704e80389aafcb92b17e515b5b59b3dd849423b44fb8190c961476c45481
-master sky130_fd_sc_hd__nor2b_1 551 32e17f8b877afa56fad3fdb0fb0d34b736c4da63b91f63e2e7193dd06912a894
-master sky130_fd_sc_hd__nor2b_2 34 6ba695507d9ba19313657e9063fbec6f01ca793163be36352a2eb8a21a560897
-master sky130_fd_sc_hd__nor2b_4 2 475940af497fb8a22927a41b6341bc4810c97bbff69ab79fd10fa3672c098692
-master sky130_fd_sc_hd__nor3_1 178 833578599c4693adc9b1a743ea2aa7a7999bba6ac4664ad0930c7085acd5b93a
-master sky130_fd_sc_hd__nor3_2 6 67c5fe6e7fa1e31030024b8aec5c842b99e24f30608e5244cf4ea12084cd9bcd
-master sky130_fd_sc_hd__nor3b_1 4 f1a8380f1984e92533ebbcc1e19ad9a9caaa32606d5ea3576c6fe08d1c21ac67
-master sky130_fd_sc_hd__nor3b_2 1 786689d12a696b37d479caaa8f0e2f009d1a5b894ce87a8162612cf845471bc1
-master sky130_fd_sc_hd__nor4_1 27 cd64befd265ab6d2896ffd87e3189f939a951d0625f7bab88aaebc3d0c84686b
-master sky130_fd_sc_hd__nor4_2 14 61deb316d16052e3706323eb7063441b5ae91536d2af467bb96310cf73da0d72
-master sky130_fd_sc_hd__nor4b_1 10 bce2e38d0d8cabb15955bb93abaf80292aba747ff2611266acde0e38079929b2
-master sky130_fd_sc_hd__nor4b_2 8 bb97d824479580e85ff5a25d028692bbf457b5335d1ade277fa459b3f25844ea
-master sky130_fd_sc_hd__o2111ai_1 15 3ba55629f440eff3ffdebfeb3b4b08c7d3b8e066c37e139e86a4c60de0e3b950
-master sky130_fd_sc_hd__o2111ai_2 3 158d18a6ded5ec6b87ee9a5638046eadea3dfa9f94b55badba2264795cb69872
-master sky130_fd_sc_hd__o211a_1 5 bac61108ae75d46e7721207984441c1e3f44387dfa91070cba3f92a97f64dcff
-master sky130_fd_sc_hd__o211ai_1 40 0e3af1b9d3ab9af14e6d13d88be7ddb62c22ae8976eb5acb36fa439cb0b4395c
-master sky130_fd_sc_hd__o211ai_2 1 8a6710cceb0627097b35b8e6bc3528be1c9b83ce9fdd8e0556f79e441f0ca689
-master sky130_fd_sc_hd__o21a_1 64 0a71ea10e0ec5ba1de4ee9a8a41d54c85d2e47c1124afb47d43e7d0467413824
-master sky130_fd_sc_hd__o21a_2 2 8ee83db0bc69fbe5fe59d072bf07dcfc115c12b4ac8f423fd39e148380d3dc78
-master sky130_fd_sc_hd__o21a_4 1 9e8816f4b0ae753e5612607b569411342c25c90ceca5cf0048f86bc90251c0a2
-master sky130_fd_sc_hd__o21ai_0 773 81754906e69ed4f02f4527d4fd1e2b649d0891102185b4b13b641086648709b4
-master sky130_fd_sc_hd__o21ai_1 558 d4561c3908059cf7f2bfca5f4f39fd6a9b5791015682aec1d0580d40d01d6056
-master sky130_fd_sc_hd__o21ai_2 76 4646d3ab9f532c307fff5f873ed4f0d6d03c336abda581dfa8fbb7f0c7d8165c
+master sky130_fd_sc_hd__mux2_4 1 23337b5eab39457784a7d2bc79d90eb881a43358dbdecb62c87abb09adb6eb15
+master sky130_fd_sc_hd__nand2_1 1453 5c38e53b3495595b6aad33029cb799545442215630dd558541e10c3160ac92d9
+master sky130_fd_sc_hd__nand2_2 78 8f451b5de66b44de98d8f81120dae7c3a9c1d25cdb65e77857397b38d2c688c2
+master sky130_fd_sc_hd__nand2_4 3 310629d11dfce335441110ecfa50739f934d0f0b403009579d11baab53fb8a5e
+master sky130_fd_sc_hd__nand2_8 1 e8c788c2242630f4aa9a43acc50fad54105a5b6156c3a0ce09f921398fccd4e9
+master sky130_fd_sc_hd__nand2b_1 272 f0cd80d6ebb4b1d5361d70461306ae9f140230d5d53b0efcb448630dc74d1b62
+master sky130_fd_sc_hd__nand2b_2 16 4cbf66c9bf623ab8681a894322354bf3f253956b149781da9bfe2f61741af31c
+master sky130_fd_sc_hd__nand2b_4 5 e6e9d5d51f565211102e93dccf73ffe53f0c269a045c37d73d62d9f220061675
+master sky130_fd_sc_hd__nand3_1 229 8c5c7abe2bb5d01a6b057634d6890469e8c78ef44ff923cd3341f960094dff58
+master sky130_fd_sc_hd__nand3_2 12 94020d12047b6b2d350e2c14f6ef5a19375fb9f8644dddb893adeda35507dfd1
+master sky130_fd_sc_hd__nand3_4 2 3aabe73a36606478935b4da9de8a85dbf5a4b3f78b022645f6cbcbcdd2386c57
+master sky130_fd_sc_hd__nand3b_1 9 78ce41462817d95d0036ddfbbf9d8fa032307f226ab45937b7eedf9541e997f0
+master sky130_fd_sc_hd__nand4_1 68 35aa6671e32b3e659c75c6cc4111c8a19c875cce07e4d82d223ca5cb15c9118e
+master sky130_fd_sc_hd__nand4_2 4 502ba69df25a11aba4ec321fdcb8f0adb16395281d750108effec595a29f3f67
+master sky130_fd_sc_hd__nand4b_1 10 13296ffb5896e308e10c164b9d42d14fd8cf67210144d62ea3c042c0d65cf216
+master sky130_fd_sc_hd__nor2_1 747 5d9a6b078b696a7bccd34ac886dd8ac39db5e6367427ebfd982e28976a1c1185
+master sky130_fd_sc_hd__nor2_2 80 2063d8f51bdccdfa9a6b4d8d23c0c37d44b3722c0098e5b71d8f061d3fe3b262
+master sky130_fd_sc_hd__nor2_4 2 f9dad332fc0c14f3a11a86de61bfd68b0b0ab60b0a69402d1e520229bda3dd9f
+master sky130_fd_sc_hd__nor2_8 1 b52ee4484928742c020d79e4a26030e394455645b7e5bf5aaf1df5deee9b0fd5
+master sky130_fd_sc_hd__nor2b_1 552 c6c7b2a173752c7122241e8d620b5fdcf741555b3a5b896145d14000ae5351ed
+master sky130_fd_sc_hd__nor2b_2 33 17b91173de978198d46024a5287b0fb4567a579bf626d1b2c4f36277c19bfd46
+master sky130_fd_sc_hd__nor2b_4 2 7ccbbc85a9f960407f8d2816e6c0e233db386bc2e0d84816f2aeef24d13bd406
+master sky130_fd_sc_hd__nor3_1 178 40952940a65c5dbf494e08f75bd5e97fadd7871580403199bd47b9d30de94697
+master sky130_fd_sc_hd__nor3_2 6 afee0fc6e19d8f80e5aabfa14b96053c5e32f48c257421d4265b0b10ea42450d
+master sky130_fd_sc_hd__nor3b_1 4 05a305af32629b886be1a30236c75e9f5bd3d49219425b0ea120933ce42fea67
+master sky130_fd_sc_hd__nor3b_2 1 7572ae22f4ef500be974a65b2eec9b8bce4236c9c470faf43def2f7f2b079c94
+master sky130_fd_sc_hd__nor4_1 27 05be4f7ab91ffc4e5c11e4d52ffc8b23b81ff1e069727fc2ebce15e5c7ba0a9a
+master sky130_fd_sc_hd__nor4_2 14 642e1c87c67f35c694dca71041b753e2af3891774b23f880807766a65bc7f746
+master sky130_fd_sc_hd__nor4b_1 4 908077edb21b97d921ea8347f9668e4bb43fe549eaf90ae84b541a4e732d31bc
+master sky130_fd_sc_hd__nor4b_2 14 6ada1a1f652218c7f2ecdf96781a377af3b9e9ed2423a394b980dd0a1f50a1d8
+master sky130_fd_sc_hd__o2111ai_1 15 d86a5e137e5c595ac9e79708b96d7fba234879158ee056a07eed0a0324e73d70
+master sky130_fd_sc_hd__o2111ai_2 3 c2ded9cee833e58085ebe7b66fd1bff3e194658aeea6900f1d937b5254728df0
+master sky130_fd_sc_hd__o211a_1 5 a820334c4745264c85e808bf0688a3a3d0b9b4f06c72ca01451c38a444c39b8d
+master sky130_fd_sc_hd__o211ai_1 40 c920490e79fbcc06ab47639eb46b33e57e9eca5b90f8c1ed40f159ad97845c54
+master sky130_fd_sc_hd__o211ai_2 1 1b40e0c7a1afd1b476b719ceb50e1a48f8d8ed9315c0eb6d87865b8b61ed8d6d
+master sky130_fd_sc_hd__o21a_1 64 1d44fc60e91368d283ec279a9a0d239496f94912091448614ba8a4e99728846b
+master sky130_fd_sc_hd__o21a_2 3 e34831ddaec46d31dd6bd18332b5372c965b13b55f0dbbcc4efd7a6ad63e8291
+master sky130_fd_sc_hd__o21ai_0 773 765392391733dc5ab7bc9e1fecb8a536a03f8f4617c7db7699efb6d8ee5a8941
+master sky130_fd_sc_hd__o21ai_1 562 5dc69ab981dea776cb3e47e26d58b705846bc3770968fad069e9fc2c4369265e
+master sky130_fd_sc_hd__o21ai_2 72 676656d223f50fac7fc1d75f347c4d67f420399e2eddb4ff2dcea378dcb0f91f
 master sky130_fd_sc_hd__o21ai_4 1 7e7d158d8e3c7d45de85c5cfdffd514a6156f2b19a969bb80722d78f71a43f66
-master sky130_fd_sc_hd__o21bai_1 12 8342079da635baf47a0744f8adb2299e3457ecc81e6704899f24b6d20d0ea293
-master sky130_fd_sc_hd__o221a_1 6 4ee1f31ac71513a07ad011e5dda92b4ae35da3aa08eeb260c7eac3a1b75e31f2
-master sky130_fd_sc_hd__o221a_2 3 f980c373cb46595fcf4c241275171ac8c0c529b29a00dcfba17bac5aaf09f25b
-master sky130_fd_sc_hd__o221a_4 1 29db3cdb93d2f3388ae33c6d62d4c7236cbf3ac7a5340783dea94f8e949a44bc
-master sky130_fd_sc_hd__o221ai_1 1266 f91f68a03613c8a81ee12d9d76527eb16e482cf1dd0da4025357175e8e04d580
-master sky130_fd_sc_hd__o221ai_2 34 fb9c52197ddca102c1fce6f6f997f4068c8f6810afda7a8693bdaf22c0f878a6
-master sky130_fd_sc_hd__o22a_1 81 22d2f100377eb9cefb8df4755b7b0b5c5c95adde5d3aa96bfd25aa9483fc96cf
-master sky130_fd_sc_hd__o22a_2 1 5230dc0db7ce6809decc2b631fe08947c432bdff2755a2bd3585a28abeb4b052
-master sky130_fd_sc_hd__o22ai_1 852 ed3b85993b771f6958127d4e9127d5c1faf152dd576319f31b022f791b3b2ac2
-master sky130_fd_sc_hd__o22ai_2 39 977a173d23f36d4c51d9e0b8299820eca2f145323c4b71ffcb82585df267d98d
-master sky130_fd_sc_hd__o2bb2a_1 12 e4349ff31cbab289068fc0b5c9d79806139b5a8bb4da7f41d6fe9609bb7eafbc
-master sky130_fd_sc_hd__o2bb2a_2 2 3a35833ad9ad8449f0ab790be98971315a8d44269b78c61c3ec07d1339ca1373
-master sky130_fd_sc_hd__o2bb2ai_1 126 71063c7db728e5b46634b2172be87f1fc58ff4dc8700f88af633ac5aacfa312a
-master sky130_fd_sc_hd__o2bb2ai_2 2 2d1a92625d0f67d1c725208e7af63bd06e9a6cabcb0047587957522d7206a668
-master sky130_fd_sc_hd__o311ai_1 1 747eadc32d0975c0dd655b45776ce81a1474968a7344ff896eda1ad0aba3182c
-master sky130_fd_sc_hd__o31a_1 2 48591c396ca8a44ccb506deb0cfaf1ccd077af8c86222d068f8ff3edb54a6acb
-master sky130_fd_sc_hd__o31ai_1 3 7185894d4e774bc887da05c2f779aeeef341957bfd2e9b30ae941c80bd092d4a
-master sky130_fd_sc_hd__o31ai_2 1 5367e4b2cf403c33d98ce87b6fa8f0ec11f7f37019359dc81dfd430755dc55d1
-master sky130_fd_sc_hd__o32a_1 2 da9d1d097ff88cdf9c206f0d4747c3d8696102472ce8007f2e31757cc5e26538
-master sky130_fd_sc_hd__o32ai_1 5 84e73616e6ded6e1fce8ac581262b0c13631ea309977bd41125a236dbe519858
-master sky130_fd_sc_hd__or2_0 37 c15653d16acfbc93c9fbbd1e8f97b2b1c8af351a8c0b8a1b298c8acf0b80aae2
-master sky130_fd_sc_hd__or2_1 26 a074b233b419c06865b8c327b57002e0c95082af213c63ae23b5416084170615
-master sky130_fd_sc_hd__or2_2 23 dad576aad83e2f3b241cafc00c66ad6c8e9514f1d00ea5e6293eb7791a848a82
-master sky130_fd_sc_hd__or2_4 15 04d3d1285d879acddd6670d9d3755bba7ed83fae90bf827b8e4281bc88d49a4e
-master sky130_fd_sc_hd__or2b_1 10 2712317e5df286c8ebfaa318d5d7a73c0366e552af3b21e4075eefa6aaf74ea7
-master sky130_fd_sc_hd__or2b_2 2 21f345e0e3d2f45e53c85748115dcb2a680640d51b75cbd1f5f86c806166ad5c
-master sky130_fd_sc_hd__or2b_4 1 cf9a062b34ea6ed9bccfa3a534cc0f13cc9dd0cf3eaaec27e1b2f5b9b50c9445
-master sky130_fd_sc_hd__or3_1 69 8f3afd927ea1d2012be905f3daef53614cf8d70dadc26323e894a309dada485b
-master sky130_fd_sc_hd__or3_2 34 87f748d1f74036945dca51e9323688853af580ccaf88281f97ef11e5613139c6
-master sky130_fd_sc_hd__or3_4 8 2b65b9db9cddeb1c8547efdeebc7b3325be362191db6ad6e05257ebea19b7d41
-master sky130_fd_sc_hd__or3b_1 12 0e2d194a93c54e7bd12732caef1fc36bd2647f9c2e30b21811f0e58074154b09
-master sky130_fd_sc_hd__or3b_2 10 c48fd91e86ed77db802004749730b0a4479b0422a22f1892630f1583c237e651
-master sky130_fd_sc_hd__or3b_4 8 3abb38eb0d4261b70dcba074fb4deb05868c3d9241f775a112157ad0113f5ddb
-master sky130_fd_sc_hd__or4_1 24 45453be376b6767dcfb1719ad948b2b64ce4eef7f1db5b977049b396697e5c78
-master sky130_fd_sc_hd__or4_2 2 dd57db78bf76d76c78119a6b24516c944c33869162d7c7e021b67e2fd86712cd
-master sky130_fd_sc_hd__or4_4 7 e6a9863dbd905d9cf5eaf60e578c31fe8fedd27744948307a0dcc4ad90ba522c
-master sky130_fd_sc_hd__or4b_1 9 b006f7235c0b44e9a7b3f4ce3bc492a4b0fa1db815cf300df13892b71b3cfea9
-master sky130_fd_sc_hd__or4b_2 1 5cb0d12ea0b8cba85a1fc8516317449a63043ebe909fc9ae7a6a8a4aa6f5a013
-master sky130_fd_sc_hd__or4b_4 1 04a4a8fd265f06cc5d9e0f15dffccc474426aeeba760db87b576bde060ac884f
-master sky130_fd_sc_hd__sdfrtp_1 1589 e55f6a00024e0dd5409393a89b7f44313f9996ad569904898d57f796f59ec636
-master sky130_fd_sc_hd__sdfrtp_2 138 5a98e0e8dbec052ac0c62a8e3681df4b48bef111c6f6167fb02532acb4fc25b5
-master sky130_fd_sc_hd__sdfrtp_4 13 66b2aa58028e4122083a14899b8c8b81488c64465c2740a7aed4e0f9399645cb
-master sky130_fd_sc_hd__sdfstp_1 126 b62c3654877fcfa7409c32c9f87a809e180e58b3a53196b9d72ef7d9b8eb59da
-master sky130_fd_sc_hd__sdfstp_2 18 6d65f2fe7aa4e4729f6112c3be0ed5577fb8ec5999499a0eec7cee7641a11f60
-master sky130_fd_sc_hd__sdfstp_4 4 e275e21e78b35ee4705631e9ff6e3f1ae921c38fbf3605a8624d7d31c1bf3775
-master sky130_fd_sc_hd__sdfxtp_1 5300 990d7e84882fc711f9a481de28f62a4b4bbac84207dc5c7d2cb16e0c5bf8b656
-master sky130_fd_sc_hd__sdfxtp_2 426 ce29b59b40eaadf48982d5a3a271d80e6c29704f8d1cc3cd635f66ae619a5f1b
-master sky130_fd_sc_hd__sdfxtp_4 29 772fd7fed5da70e4373ece5ce641b5ab92e77b87b1a7aa071e72255cd8752940
-master sky130_fd_sc_hd__sdlclkp_4 747 dfead7944d7155dc3eeb4e698450371ca076c082bbe14b7a364af55c7f789605
+master sky130_fd_sc_hd__o21bai_1 12 00fc1815d791d7097b7c9fd5978ee97fe934620a8b70ace59a60f0aeca99c146
+master sky130_fd_sc_hd__o221a_1 6 134b0b52156eddebfdbe1d6f0b0f6a3e995cc37e46cf7129bf8abd3176828524
+master sky130_fd_sc_hd__o221a_2 4 a484bfe7ffe278460904e9a48d65077acb2267d98083d5e6cfbf616aadf5df7c
+master sky130_fd_sc_hd__o221ai_1 1262 f59ef6e2cbc164ff2063ce37f0368a3d31b17a1c3e1565d8ea57db9fb7947266
+master sky130_fd_sc_hd__o221ai_2 38 041bd22e41a9d26b53361646f75b761ea14f88b8d9f660ed762d6e7d4ec40249
+master sky130_fd_sc_hd__o22a_1 81 42266b7b92e6a9e3e079e808f6a1d766f1bef492d647800e527dc8bf9467eb0e
+master sky130_fd_sc_hd__o22a_2 1 68b33b07c6ca14866d30c6d4382b637e8a7acefdb166bfdec8de620d236e3874
+master sky130_fd_sc_hd__o22ai_1 852 dfaff9faa69654e0cd6867bb1a7e1c0a98e2143f5428a1ae7b7f51ad30a082e2
+master sky130_fd_sc_hd__o22ai_2 39 63a1fb75f20ae1ed487f0eebbb96b516229053437de41ba36a628203516871f3
+master sky130_fd_sc_hd__o2bb2a_1 12 c425c1698e0873ab0b864edd8490d071060d7aa48f07fda079a3649a01f7dd1b
+master sky130_fd_sc_hd__o2bb2a_2 1 29deeb38fea230902ee155a620c28697c32feef0c71206ab47815254b81c3a35
+master sky130_fd_sc_hd__o2bb2a_4 1 dd22738e5cc9d5391ef2c0bbf4223f5d4242b0ace97e1a23fde9b86826b67ae5
+master sky130_fd_sc_hd__o2bb2ai_1 126 eeaf18fd315923b54d374b5e9839b543d79377e9cdd69f80e785117be44dc35a
+master sky130_fd_sc_hd__o2bb2ai_2 2 0dab4c1ff428ba797358338f48708404d725019f33af74ae9ecc872d33f5079e
+master sky130_fd_sc_hd__o311ai_1 1 f25a48bebb6f79be3e3596374f7e5dbbe99d7865e48142259aea0b0f483e71f1
+master sky130_fd_sc_hd__o31a_1 2 aa74ccd47b0dc0525a15789a6a1a4d1f8c5d3cf140415964327cbccd1c3f95dc
+master sky130_fd_sc_hd__o31ai_1 3 2ec83821c73bea4239e043679a124b8f7c74ddab485dcbd1f16dec41082053fb
+master sky130_fd_sc_hd__o31ai_2 1 9a59feb40a08ead48731282d1c1d664c751130105f45c2edaedf6416bc2b50c2
+master sky130_fd_sc_hd__o32a_1 2 9d9bc31a47360347a2e2e297b2a386e7e6713cad9d81a29965fd7c53766ca509
+master sky130_fd_sc_hd__o32ai_1 5 f3f2e56be09870eca82d9d62e36e533572d68be124114f16a1c93a21281dcf8d
+master sky130_fd_sc_hd__or2_0 36 b325c378bccaea90f1854a0bcd6eb3e4d691015fbcde725d6c3c2e98a77b2047
+master sky130_fd_sc_hd__or2_1 25 d4eca6f73668dfebee033d570e0ea02d7a026437cfec603956c1a20de2293b81
+master sky130_fd_sc_hd__or2_2 25 7382b2d668f53d4bdfca674f8b4cdd3afe441c8c7a128e5414a2836dede60beb
+master sky130_fd_sc_hd__or2_4 15 d656b3165cb698aabec9f09a96b5d63abea3915d3cd61808855dd23d54a15f12
+master sky130_fd_sc_hd__or2b_1 10 9b0ae9c8b0a215710333e02ec41361f55133c62df05d3caec945e889591e4d83
+master sky130_fd_sc_hd__or2b_2 2 a2d46f63246113fca7c3085ed46263f6c9a8e32054c6cbe7be2b6d4292b2366d
+master sky130_fd_sc_hd__or2b_4 1 b50e23cba0d3e2baec46c1719c309f33cd13c773c43f51538f48b2dd3e5d50b8
+master sky130_fd_sc_hd__or3_1 68 3a83a56bf632b128b755353eacb7266cb1ea35aba248734b206e85c26b980359
+master sky130_fd_sc_hd__or3_2 35 f22dc34d51c48f55a8991f9cc2c5ac716dba478730a4bc28aabb71b796586de7
+master sky130_fd_sc_hd__or3_4 8 a92fafba5ed30147ce087314eb989ece618227a655a75c6753a3093efab3d5e3
+master sky130_fd_sc_hd__or3b_1 12 ff0366e4520ee56aad771ae035b07b7ce2fd5329668bacf319e86f5a2adc14a2
+master sky130_fd_sc_hd__or3b_2 13 a3dfa154156fb83c7dd0cbe732bc0498f3b543465b0251bc7ab0eb9b76a6d8ba
+master sky130_fd_sc_hd__or3b_4 5 d544dab8d243eb310f81429ac103cfc6d5d28aa800cf17b0060f749a293a911b
+master sky130_fd_sc_hd__or4_1 24 7f719ee008abc41976f99ef639a7696c6bba24da7b1ca91fdc895b235b53d305
+master sky130_fd_sc_hd__or4_2 2 2310c632c2759fe617240fed134af9be4a89b9b3e994a68464be041a16294213
+master sky130_fd_sc_hd__or4_4 7 cd5808bc67e2117465977e6a8438591597e191c6182be661ca6078de3051d034
+master sky130_fd_sc_hd__or4b_1 9 2011968bf9e8c5d95696d370e45f756f1ccf30474bca715dee04d72d693ce99d
+master sky130_fd_sc_hd__or4b_2 1 dff2f4817719478e693f0d185b056641b79b8eaf4d496d65b462ae5e17f28973
+master sky130_fd_sc_hd__or4b_4 1 2dfa2a3b9fb3cd1b5d4d9c54a60f4e73d4d14f101430c7f249e56b76b96df07f
+master sky130_fd_sc_hd__sdfrtp_1 1604 bd4984bc6d13dd39be94fe1a4b1b3877bfb5b3dc332118abbf1d2c0f71fa7dd5
+master sky130_fd_sc_hd__sdfrtp_2 124 1cc4950ddee38de87df794b58a1364ec5dcc4a097090b0246382a8c58579613a
+master sky130_fd_sc_hd__sdfrtp_4 12 c02637aef45a5211aab749381b8e34a8b97573d090ea9643194bf250b24ea107
+master sky130_fd_sc_hd__sdfstp_1 127 57f5a07774fcf972712d9568ce35b5a48944e520a95d2d145a999f86d69a6ae1
+master sky130_fd_sc_hd__sdfstp_2 17 3dac28a17eef1bcdc314a5ced5dba4fa2347e32d46ab56dcd45d24b24286230e
+master sky130_fd_sc_hd__sdfstp_4 4 1731e1f809ea3c10218246804c8a063ab357312d1789c105be76a6140f642185
+master sky130_fd_sc_hd__sdfxtp_1 5324 6b0bd32ea021ce7daeaebb6c6984c175c1084767492fd0ff4354da170d956f05
+master sky130_fd_sc_hd__sdfxtp_2 404 c6f74a286e003eaf13cb0774f7d2a7f116aff75ca028a556498b25b5a85fb7f6
+master sky130_fd_sc_hd__sdfxtp_4 27 a9c3f3b932d3c8d2416d9d66444fc4b07cdba8733c8c1a736924e3b4f007d869
+master sky130_fd_sc_hd__sdlclkp_1 8 0b51bc0c9409fd6534d5712090052eb33c33fb6a03a7ca676addb65a12ffdb81
+master sky130_fd_sc_hd__sdlclkp_2 739 ecba68ee1d659adca8c6f032f836c185d2c7c03a855a0fcea730f1d9155c559b
 master sky130_fd_sc_hd__tapvpwrvgnd_1 11669 66d22c4e859e5f014df59a7254817117b411607d0022c2ab013316060625f221
-master sky130_fd_sc_hd__xnor2_1 103 5fea229b32d6cf133d534b2508994315382c565dfb8f217ac5eb412e5259a1e0
-master sky130_fd_sc_hd__xnor2_2 2 a6a6493fe8fb66e4ee13ae16b0e38c1593386f15f9badaedf2451dccc5eb4528
-master sky130_fd_sc_hd__xnor3_4 1 29387b920fa7f53fefc6868fcd81c5d8fbe6fb2ecc8c6aab8df7b6865fd9fe61
-master sky130_fd_sc_hd__xor2_1 262 8615b504fa1b3790a3ac4d45df60ff45e12cd365183359ecfd3901e52702aa70
-master sky130_fd_sc_hd__xor2_2 5 a53b2ac09de66207e8609229ecc8eefb48f7793b3cd31b7c5066abc5cb0266bf
+master sky130_fd_sc_hd__xnor2_1 103 b1f3fc720562cc35a3fc66ff1736c30a48516bab8f3f88283c1e07f3d6695737
+master sky130_fd_sc_hd__xnor2_2 2 2b9fdd67b360edb63363ccacc391a7fa949115e0ecea4459a50f58c0c689fff9
+master sky130_fd_sc_hd__xnor3_4 1 682bd4d268151f2924f32a5ef1dc9c698888c9786263a7faa91ebae8bf332dcc
+master sky130_fd_sc_hd__xor2_1 261 8a09009870de81dfbec0a934f01bf79a1eab22cbddbaeba698814215c0686417
+master sky130_fd_sc_hd__xor2_2 6 35d4fc73c19277e0216125bc951e065c85660248cb734bca4a1b40e95c391d1a
 master sky130_sram_1kbyte_1rw1r_32x256_8 6 85d13c31c4f76d31850e956ebbebf24ef00b89fa1a246fb77f9b8461ceec8644
 master sky130_sram_2kbyte_1rw1r_32x512_8 2 9c792421d4a8158393ca795e8b1f379c37d12aff136dd5e9b72acebb6686b505
-layer 4/5 14675 ffcdaa2784047b06e247a4e08bca9470b63304db09353eac84777e68266cff04
+layer 4/5 13184 abd4bdad498630e0d291739fe865964e75335ee192c1eafac0977a922b57816e
 layer 14/0 21 5a218ac3585b91cc32fcf4d88f17814d0b866c5fdbda5e1501223f2d7802cf5e
 layer 15/0 2 a56dd6245026611ddbc13ca38a5fbdf443ea3f3032cc17e3349edf25e01b8521
 layer 22/21 2371264 184bf078d05841786a5f7779ed259e3734addf45760c17a5494bd3d9c8f95665
 layer 22/22 682240 678396628079571cf4b9ef6713657b740a16e3e2ae97e4e877e85bd46bf1011a
 layer 33/42 8232640 de0aada680084b3adf9cee2d18ceffb80b3759a6e28972b7210c494607e3693c
 layer 33/43 10125440 539ac9832ee923df77be5c899bc968fb4309dc82e918c10522a3f3d4b4a06c0e
-layer 64/5 233097 9efebbf8ce0e99c604d321af3ddbbdc97208d0128eda9fef54ffba35f854da3b
-layer 64/16 240199 91de332292e1282b556fdd63b4db741eaa69034a817f505a9dc0c1a5e4bc3f02
+layer 64/5 232223 6cda9ccfa1891a2cf5e63155a31bb6aa0f93d8b926f0cf9980c7b313b2aef385
+layer 64/16 239331 872924ffedd02417935f0687a640c800c1290a45b2ca097bfdde10e47d4ad57d
 layer 64/18 8 f9642fcf4c05c2d3099d11741952585a293585c288fec654c6371cbd65a2b545
-layer 64/20 356532 b687a37cf731a45d7a851574609fe03524584b2c5d25b1976fa4cdf20e0c23ad
-layer 64/59 233097 d73765dfcfa32450a2646df211ef7b55d265b43da1b04113c4e0c872af5c0c6a
+layer 64/20 356051 80aa3e14c49ae52506b6ac4971263639111a399d90272400919fc919867ae4ef
+layer 64/59 232223 e4582bbb79e5f8fdd34f68810df3aba9f1b5bbd4228ae1cae65e8e724c021924
 layer 65/5 288 acf0a80ce8a9fbb385bbfde25c692dfeec129c004f417014a9500f59001ff8fc
-layer 65/20 1613894 41fc08090e318668b6b9328bffd7d7754dc464d14e5ca414f6d61af3eb9d4fe6
+layer 65/20 1614010 6140d6524e01d991f8edc629b6940c611cc246c995de686b39bd487beb23c31a
 layer 65/44 582842 54d46bf679e77fc232f4a33350b730cb3ed72f3894a04b85d2dea6e7941d56fb
 layer 66/5 19648 1155c373bbf3cb48d1a5559171a1602c4963e276eee516d0e13d43579e686be3
-layer 66/15 710 50f70f50760165d200a00320b441d7cd0b5ece37dd7dc30fb6cf9914e2ab5935
-layer 66/20 3280300 4a92ff9c2268027b58de8bd5c3dc9ede943e5db4095052399a8e448570b76692
-layer 66/44 8165416 24bb88699cb482449f3f91df446e5cef3a29e35b10389dc769cb70b0a9bcbd07
+layer 66/15 710 c21525b5247590655d6f6d49d2e904a4de340b0db39505f01493c4ceb7469bda
+layer 66/20 3280333 943e438f5aa63c61003a89d074f87c6544b2bce3edbc4d25b5d206ecfacde5b1
+layer 66/44 8166711 81db2309fbc09298081ef6f79b4e690fbabba2dafecd09e6ca10d94d0cd1173d
 layer 66/83 3059712 d277d2c788cdf7d98cee483668a36c3a728975180fcd2b1e2c97c1bb8f3ab156
-layer 67/5 566429 655e1ee2036e8b7a5df383b1d5e380893d7f8d3d25eaa3bacfdfe44dd599594b
-layer 67/16 729304 5c2b60d88f5696e170f0f56e126c278b5b1c79af3e6ec311344cb76f82651843
-layer 67/20 6701680 198452f99343a96213e583d4aa560a20d6fdf9aaac7458432e6a711336a12dc5
-layer 67/48 16415 28be4302e1be4f063b4b24729023639677759be98582ea26497f80876236d7b5
-layer 78/44 290309 70d6f32821389d2a18407e263a2eded6473da65b109ff0429ce5e7d96e217851
+layer 67/5 562459 d02b1af5ac71ede9b00134366d523379e9ccf85a150f993092b438b21ffbeec5
+layer 67/16 723405 bf5cf9d9eb38fb9d6959a88f641280e2b8abd4088bd428ad5a39700100635c72
+layer 67/20 6701079 1b7ef8129d4f4cd5f689ec2649100b6278c3573f5776cfdf6ac7b814fb0a9cd6
+layer 67/48 14927 3cec0d848d6aae951b142db72aa98a9ea1a118fca404d07834c283b983135456
+layer 78/44 289806 d7daecd83922d78c9abfba3a085e67c7054e48a410614bf234d415768c89482f
 layer 81/2 174720 b2c7240cb48bd70520c40795349705d0a6db219bcf2842b54bd4214bff58f527
-layer 81/4 391906 509f1d26e49e9df1474b956236e1f72a24c9a52126d695707572fc240a416113
-layer 81/23 130 6ba14dc40be2deac105bd3130d6ada4f6d2ab7525dcd4109196d2c9e320feca5
-layer 83/44 4385111 fd6fb553390ae3e7f958dd8e468fbd6cc38ca594806b19219c5980fbf6593282
-layer 93/44 1063321 e67d17e0d1f80165124d3fb3c3e803f36600a0f97dc6c0b214a8f0ce5f36658e
-layer 94/20 721033 97edc994be3340a6cf8777d1d4eb75ca28897bb0c215dd1220ea24a76184f0d5
-layer 95/20 969218 57d9f36d19eee55485b8ab0d63dc8190a790b880311e6c0480b526e1ad7303c4
-layer 122/16 236719 50df144899ddbc01bb03d95152eec9ea8ca22424f51cf063e30a7bc263ff0f2c
+layer 81/4 391425 04bfe8e019783eb0c2d1c6fd6fc5d7aab7f684748e7cad0f04506c84006150e3
+layer 81/23 150 f80e5ffed1d2f8d8c28623fa0d8b3d9c6b92a408ca3ddef974e459a4da2ced72
+layer 83/44 4384630 0b6a6d4492f1a8de6a2d1a18b394b411fc79905d839ff9253ece12af8d146a9b
+layer 93/44 1062840 ac953e9c10b6f58aec5c36cbe180d38048666002520e0afb28420db54c5be9ec
+layer 94/20 720552 832b80b420b817b81177a849413f7d2ecfade87e08e85080f2999cc9381c615f
+layer 95/20 969324 bf8af641cc5aee43296d226ca4d056ba7e1f4b6c450c4246c5e743b716f2a236
+layer 122/16 235851 472a7914e87c3ba3f38e1b70cd485cec01e9b7132bdd151b54d73a8599d06e19
 layer 235/0 1023360 143fb03b7a3a73c732c78bb591f4e932acdb901851d21cded1cb0666a2c17eee
-layer 235/4 576395 e9f17f08e302a9d11173a9629e29dc282b8d4a91e40fdd1de4c2faac387426da
-layer 236/0 43239 26ad4963aa79531d9c75cdc6768b0b52d595a04558293983afec1c78936c1fe0
+layer 235/4 575914 5956eb252eaf66f13304ceea7268a63f08f04837ec060752526f3de709e03a66
+layer 236/0 43364 6e5be5f974a5f21e6af73392bf4c1c260b66e7eb1f3a90b258e3e20ab046f543
