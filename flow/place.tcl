@@ -252,8 +252,14 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set root_clock [[$block findBTerm clk] getNet]
 set core_flops [dict get $flops clk]
 set scan_out_gates {}
+# Timing-driven placement may have buffered a scan output, so each gate is
+# found behind the repeaters.
 foreach index {0 1 2 3 4 5 6 7} {
-  lappend scan_out_gates [[[[$block findBTerm "scan_out\[$index\]"] getNet] getFirstOutput] getInst]
+  set gate [[[[$block findBTerm "scan_out\[$index\]"] getNet] getFirstOutput] getInst]
+  while {[is_repeater $gate]} {
+    set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
+  }
+  lappend scan_out_gates $gate
 }
 set spare_cells {}
 set spare_area 0.0
