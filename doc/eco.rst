@@ -144,22 +144,24 @@ and two shared buffers drove the data pins of window start bits 2 and 3
 directly. The script takes such data pins into its boundary as well, so it
 moved five pins onto the clamp and copied eight shared gates, and one clamp
 output that ``maj3_4`` could not drive went to a ``buf_8`` beside it. On
-the base of release 1.4's frozen RTL (Runs, r37) synthesis shares three
+the base of release 1.4's frozen RTL (Runs, r38) synthesis shares three
 gates of the cone, and the same script gives:
 
 =========================== ======================================
 Cells added                 11: the clamp (``maj3_1``, ``inv_1``,
-                            ``inv_4``), three copies of shared gates
+                            ``inv_2``), three copies of shared gates
                             (``buf_6``, ``o22ai_2``, ``xnor2_1``),
-                            five source buffers
+                            four source buffers and an antenna
+                            diode
 Cells removed               0
 Cells resized               0
 Cells moved                 0
-Added and moved             11 of 200
-Fill                        492 fill cells out, 481 in
+Added and moved             11 of 200 (the sign-off counts 10, the
+                            diode aside)
+Fill                        413 fill cells out, 410 in
 Router violations           0
 Antenna violations          0
-Clamp paths                 setup +7.62 ns, hold +0.64 ns (global route)
+Clamp paths                 setup +7.18 ns, hold +0.86 ns (global route)
 =========================== ======================================
 
 On this base the patched synthesis is equivalent to the patched RTL, and
@@ -314,21 +316,21 @@ ECO and metal-only folders that make was given.
 Metal-only results
 ~~~~~~~~~~~~~~~~~~
 
-On the base of release 1.4's frozen RTL (Runs, r37) the clamp copies a
+On the base of release 1.4's frozen RTL (Runs, r38) the clamp copies a
 ``buf_6``, an ``o22ai_2`` and an ``xnor2_1``. The spare table holds
 neither of the last two, so each is composed of spares, and the strip
 inputs are buffered by the clamp's pins.
 
 ======================= ===================================================
-Spares used             24: the ``maj3_1`` and two inverters of the clamp,
+Spares used             25: the ``maj3_1`` and two inverters of the clamp,
                         three copies in 8 spares (the ``o22ai`` of 5 and
                         the ``xnor2`` of 2), five source buffers, five
-                        feeds, two repeaters and one output buffer
+                        feeds, three repeaters and one output buffer
 Cells added or moved    0 of 200 (none removed or resized)
-Nets rerouted           63 (47 with changed pins, 16 moved by the router)
+Nets rerouted           95 (49 with changed pins, 46 moved by the router)
 Router violations       0
 Antenna violations      0
-Clamp paths             setup +6.91 ns, hold +0.99 ns (global route)
+Clamp paths             setup +6.92 ns, hold +0.96 ns (global route)
 Masks changed           mcon, met1, via, met2, via2, met3, via3 and met4
 ======================= ===================================================
 

@@ -566,19 +566,19 @@ leaf        ``clkbuf_2`` to ``clkbuf_16``;     at most 25 registers within 100 u
   same bounds, so that the mean and with it the port window move little.
   The stage count does not change (Runs, r36).
 
-Stage delays at ss on the base, from the tree stage's global route:
+Stage delays on the base, from the tree stage's global route (Runs, r38):
 
 =========== ======= ======= ======= ======= ======= ======= ======= =========
 Corner      Root    Lead    Segment Feed    Section Gate    Leaf    Sum
 =========== ======= ======= ======= ======= ======= ======= ======= =========
-ss          0.343   0.362   0.431   0.562   0.480   0.365   0.279   2.823
-tt          0.201   0.194   0.257   0.327   0.271   0.179   0.159   1.588
-ff          0.133   0.123   0.174   0.209   0.170   0.107   0.107   1.023
+ss          0.350   0.359   0.439   0.571   0.484   0.370   0.272   2.845
+tt          0.206   0.201   0.263   0.332   0.275   0.188   0.154   1.619
+ff          0.136   0.128   0.177   0.211   0.173   0.115   0.103   1.044
 =========== ======= ======= ======= ======= ======= ======= ======= =========
 
 The figures are means over each level in ns. With the port's own input
-transition the register mean on the global route is 2.936 ns at ss, and
-3.034 ns in the clock check after extraction.
+transition the register mean on the global route is 2.961 ns at ss, and
+3.056 ns in the clock check after extraction.
 
 - Insertion delay must stay at or below 3.5 ns at ss and ff for both
   clocks, where the chip balances the ADC block and the serializers. Our
@@ -588,12 +588,12 @@ transition the register mean on the global route is 2.936 ns at ss, and
   registers within 0.05 ns of the ``clk`` mean at every corner.
   ``make clock-check`` measures all of these per clock on the extracted
   layout, with the stage count and the spare flops' paths.
-- Release 1.4's gated base meets every one of these targets (Runs, r37):
-  3.242 ns at ss and 1.183 ns at ff for ``clk``, 0.683 and 0.260 ns for
-  ``reg_clk``, a ``clk`` skew of 0.279 ns at ss, 0.473 ns at the slowest
-  pin of the tree, 0.144 ns at register clock pins at tt, and the port
-  registers from -0.050 to +0.049 ns of the mean at ss, -0.031 to +0.035
-  ns at tt and -0.023 to +0.025 ns at ff.
+- Release 1.4's gated base meets every one of these targets (Runs, r38):
+  3.216 ns at ss and 1.176 ns at ff for ``clk``, 0.685 and 0.260 ns for
+  ``reg_clk``, a ``clk`` skew of 0.283 ns at ss, 0.467 ns at the slowest
+  pin of the tree, 0.140 ns at register clock pins at tt, and the port
+  registers from -0.044 to +0.040 ns of the mean at ss, -0.026 to +0.033
+  ns at tt and -0.022 to +0.025 ns at ff.
 - Release 1.3's base met every one of these targets: 3.206 ns at ss and 1.162 ns
   at ff for ``clk``, 0.789 and 0.301 ns for ``reg_clk``, a ``clk`` skew of
   0.276 ns at ss (0.357 ns before the trim), 0.476 ns at the slowest pin
@@ -956,8 +956,8 @@ Enable timing
 ~~~~~~~~~~~~~
 
 The gate's clock leads its registers by the gate and leaf stages, about
-0.69 ns at ss (0.362 and 0.326 ns, the means over the base's gates and
-leaves, Runs, r38). An enable flop is clocked with the registers, so its
+0.69 ns at ss (0.362 and 0.326 ns, the means over the gates and leaves
+of the extracted base, Runs, r38). An enable flop is clocked with the registers, so its
 path to ``GATE`` has the period less that lead, the setup uncertainty
 and the gate's setup. The ``GATE`` setup of ``sdlclkp_2`` at ss is 0.34
 to 0.44 ns for a falling enable and 0.19 to 0.26 ns for a rising one,
@@ -1016,22 +1016,24 @@ Measured on release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off power of the gated base before and after the leaf trim of
-r36 (Runs, r34 and r36), and of the base of the frozen RTL (Runs, r37),
-at tt on the same workload, against run r28. The released base is r37's.
-Its tree holds 747 gate positions (690 in r36), and the queue manager's
-12-bit ages add 48 registers clocked every cycle.
+r36 (Runs, r34 and r36), and of the base of the frozen RTL with
+``sdlclkp_4`` and with ``sdlclkp_2`` positions (Runs, r37 and r38), at tt
+on the same workload, against run r28. The released base is r38's. Its
+tree holds 747 gate positions (690 in r36), and the queue manager's
+12-bit ages add 48 registers clocked every cycle. The ECO revisions add
+about 0.06 mW in the registers.
 
-============================ ========== ========== ========== ========== =========
-Component (mW)               r28        r34        r36        r37        Goal
-============================ ========== ========== ========== ========== =========
-clock tree                   15.85      12.85      13.02      13.59
-registers                    21.65      13.24      13.24      13.38
-clock and registers          37.49      26.09      26.26      26.97      27
-combinational logic          11.89      11.07      11.07      11.01
-logic (total less macros)    49.39      37.15      37.33      37.98      39
-macros                       67.42      67.43      67.43      67.43
-total                        116.81     104.58     104.76     105.41
-============================ ========== ========== ========== ========== =========
+============================ ========== ========== ========== ========== ========== =========
+Component (mW)               r28        r34        r36        r37        r38        Goal
+============================ ========== ========== ========== ========== ========== =========
+clock tree                   15.85      12.85      13.02      13.59      13.06
+registers                    21.65      13.24      13.24      13.38      13.38
+clock and registers          37.49      26.09      26.26      26.97      26.44      27
+combinational logic          11.89      11.07      11.07      11.01      11.07
+logic (total less macros)    49.39      37.15      37.33      37.98      37.51      39
+macros                       67.42      67.43      67.43      67.43      67.43
+total                        116.81     104.58     104.76     105.41     104.94
+============================ ========== ========== ========== ========== ========== =========
 
 ================ ========= ============ =========== =========================
 Unit             Gated     Mean enable  Registers   Positions and leaves
@@ -1056,10 +1058,10 @@ for leaves and positions: the tree holds 690 positions against 580, since
 the gated groups' registers are placed by their data and fill their
 leaves less than the ungated groups did, and every position's gate is
 clocked in every cycle. The trunk rose from 3.30 to 3.73 mW with the
-positions. On the base of the frozen RTL (r37) the tree holds 747
+positions. On the base of the frozen RTL (r38) the tree holds 747
 positions, 212 tied gate cells remain (329 on release 1.3), and the worst
 slack at the enable pins of the 535 gates whose enable is not tied is
-+3.92 ns for setup and +0.41 ns for hold.
++3.53 ns for setup and +0.41 ns for hold.
 
 Sign-off configuration
 ----------------------

@@ -86,6 +86,9 @@ r36  a4afc3f,  trim splits, metal  +1.036    0       +0.063    1 edge, with 0   
 r37  4bdd748,  mended RTL, sign-   +1.120    0       +0.081    0            0        471,214 um2
      19ef8de   off of three (ECOs:
                power goal)
+r38  865402b,  sdlclkp_2           +1.207    0       +0.082    0            0        470,985 um2
+     7a3abd7   positions, sign-off
+               of three, all PASS
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
@@ -129,6 +132,7 @@ Records:
 - `r35: mutants drawn again on the gated RTL <r35_mutants_gated.rst>`_
 - `r36: early leaf splits in the trim, the metal-only clamp from composed spares, and sign-off of the three revisions <r36_trim_metal_signoff.rst>`_
 - `r37: two RTL defects mended, the mutant check back in CI, and the three revisions laid out and signed off again <r37_mended_signoff.rst>`_
+- `r38: clock positions on sdlclkp_2, and all three revisions signed off <r38_gate_cells_signoff.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, written by ``signoff run --record``. Release 1.0's figures
@@ -137,4 +141,4 @@ are those of r10 and r11 (commit c1ffc20), release 1.1's those of r15
 release 1.3's those of r23 (commit 921d572), the trimmed base's those
 of r25 (commit 86ed750), the matched base's those of r28 (commit 1026cd1),
 release 1.4's gated base before the trim those of r34, release 1.4's
-trimmed base those of r36, and release 1.4's frozen RTL those of r37.
+trimmed base those of r36, and release 1.4's frozen RTL those of r38.
