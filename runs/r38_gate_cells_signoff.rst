@@ -194,3 +194,15 @@ gating-controls``, both ECO proofs (18,063 points, none differing), the
 metal cone (34,642 points, the four window start data inputs alone
 different), the supply wiring and the mask list (mcon, met1 to met4, via
 to via3).
+
+Release run
+-----------
+
+``signoff run --release`` in the clean clone after ``make signoff``, one
+at a time, each with the record compared:
+
+- ``cfeb``: SIGNOFF PASS, 30 checks (17 min).
+- ``cfeb-eco``: SIGNOFF PASS, 31 checks (20 min).
+- ``cfeb-metal``: SIGNOFF PASS, 31 checks (20 min).
+
+CI (``.ci/run``) passed on a clean clone of ``978d949`` in 309 s.
