@@ -230,11 +230,11 @@ Data. The 2880 data bits are a stream, least significant bit first, of
 layer 0 to 5, in each layer strip position 0 to 4 (strip w+i). Bit b of
 the stream is bit b mod 32 of data word b / 32. A value is the charge
 less the pedestal of its layer and strip, saturated at 0, and 0 for a
-position outside strips 0 to 7. The formatter subtracts up to 12 words
+position outside strips 0 to 7. The formatter subtracts up to 13 words
 ahead of the port. A value uses a pedestal that the bank held in some
 cycle from the later of the event's match and the end of its capture,
-and no earlier than the transfer of the 12th word before the word that
-holds the value's first bit.
+and no earlier than the transfer of the 14th word before the word that
+holds the value's first bit, counting the words of the event before.
 
 Trailer: bits 31:28 are 4'hF, bits 27:16 are 0 and bits 15:0 are the
 CRC-16 of the header and the 90 data words. The CRC has polynomial

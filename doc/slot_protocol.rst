@@ -164,10 +164,12 @@ The interface note (Thulite-CFEB interface, section Slots and L1A match)
 leaves these points open. The models take them as follows, and the
 specification should state them.
 
-- An unmatched slot is closed at the first cycle of every crossing in
-  which its age is at least ``L1A_LATENCY + L1A_WINDOW``, not only in the
-  crossing where it equals that sum. Once closed it stays closed, and is
-  freed when its capture ends, even if the registers are raised meanwhile.
+- An unmatched slot is closed in every crossing in which its age is at
+  least ``L1A_LATENCY + L1A_WINDOW``, not only in the crossing where it
+  equals that sum. The model closes it in the crossing's first cycle, and
+  the design in the cycle after, with the L1A. Once closed it stays
+  closed, and is freed when its capture ends, even if the registers are
+  raised meanwhile.
   A closed slot is never matched.
 - A write of ``L1A_LATENCY`` or ``L1A_WINDOW`` applies to slots already
   open, from the next cycle.
@@ -183,10 +185,12 @@ specification should state them.
   after ``capture_end`` at the earliest. A closed, unmatched slot is freed
   in the ``capture_end`` cycle itself, and a close in that same cycle frees
   it too.
-- The take sees every free of its own cycle. Only ``rq_done`` can fall in
-  a take cycle, because takes are in the second cycle of crossing B,
-  window closes are in first cycles, and a capture end free happens while
-  ``capture_busy`` is still 1.
+- The take sees every free of its own cycle. In the model only
+  ``rq_done`` can fall in a take cycle, because its takes are in the
+  second cycle of crossing B, its window closes in first cycles, and a
+  capture end free happens while ``capture_busy`` is still 1. In the
+  design, frames out of period can also put a window close in a take
+  cycle.
 - A matched slot is pushed at the end of the match cycle, and a queue head
   whose capture has not ended holds back the slots behind it.
 - The ready indication of a slot never overtakes its push into the queue.
