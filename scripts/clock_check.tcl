@@ -5,6 +5,10 @@ if {[info exists ::env(BUILD_DIR)]} {
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set modes {func constraints/cfeb_func.sdc shift constraints/cfeb_shift.sdc}
 set clocks {clk reg_clk}
+set rc_rules [dict create \
+  ss_100C_1v60 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  tt_025C_1v80 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+  ff_n40C_1v95 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 
 # Tcl takes Inf and NaN as doubles, and an unreached pin reads as -INF.
 proc is_number {value} {
@@ -53,7 +57,16 @@ if {[info exists ::env(CLOCK_CHECK_CORNER)]} {
   }
   set ::clock_tree_built 1
   read_sdc [dict get $modes $mode]
-  read_spef $build_dir/6_final_$corner.spef
+  # PARASITICS
+  # The layout is extracted here by OpenROAD with the corner's rules, as the
+  # sign-off and the leaf trim extract it. The router's own extraction of the
+  # same layout finds 15 to 18% less capacitance on the band feeds and reads
+  # their slew up to 0.075 ns lower at ss.
+  set extracted $build_dir/clock_check/$corner.spef
+  file mkdir [file dirname $extracted]
+  extract_parasitics -ext_model_file [dict get $rc_rules $corner]
+  write_spef $extracted
+  read_spef $extracted
 
   # STAGES FROM THE CLOCK PORT
   # A clock gate whose GATE input is tied high is the matched delay of an
