@@ -36,7 +36,7 @@ INPUTS_cts = $(BUILD_DIR)/2_place.odb flow/cts.tcl $(FLOW_COMMON)
 SETTINGS_place = $(if $(SPARE_GRID),SPARE_GRID=$(SPARE_GRID)) $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY))
 INPUTS_groute = $(BUILD_DIR)/3_cts.odb flow/groute.tcl tools/route_messages.tcl $(FLOW_COMMON)
 INPUTS_route = $(BUILD_DIR)/4_groute.odb flow/route.tcl $(FLOW_COMMON)
-INPUTS_trim = $(BUILD_DIR)/5_route.odb flow/trim.tcl $(FLOW_COMMON)
+INPUTS_trim = $(BUILD_DIR)/5_route.odb flow/trim.tcl scripts/extract_layout.tcl $(FLOW_COMMON)
 INPUTS_final = $(BUILD_DIR)/5_trim.odb flow/final.tcl $(FLOW_COMMON)
 INPUTS_gds = $(BUILD_DIR)/6_final.def scripts/gds_merge.py $(VIEW_FILES)
 

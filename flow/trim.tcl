@@ -37,11 +37,34 @@ foreach corner $trim_corners {
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+# The layout is extracted by OpenROAD from a DEF of the moment, one process
+# for each corner side by side, as the sign-off and the clock check extract
+# it. The router's own extraction finds 15 to 18% less capacitance on the band
+# feeds, and register clock arrivals at ss that differ from it by -0.05 to
+# +0.09 ns on the same layout.
 proc extract_all {} {
-  global trim_corners rc_rules stage_reports
+  global trim_corners rc_rules stage_reports macro_lefs
+  set layout $stage_reports/extract.def
+  write_def $layout
+  set jobs {}
   foreach corner $trim_corners {
-    extract_parasitics -ext_model_file [dict get $rc_rules $corner]
-    write_spef $stage_reports/$corner.spef
+    set ::env(EXTRACT_DEF) $layout
+    set ::env(EXTRACT_LEFS) $macro_lefs
+    set ::env(EXTRACT_RULES) [dict get $rc_rules $corner]
+    set ::env(EXTRACT_SPEF) $stage_reports/$corner.spef
+    file delete $stage_reports/$corner.spef
+    lappend jobs $corner [open "|openroad -no_init -threads 1 -exit scripts/extract_layout.tcl 2>@1" r]
+  }
+  set failed {}
+  foreach {corner channel} $jobs {
+    set output [read $channel]
+    if {[catch {close $channel}] || ![file exists $stage_reports/$corner.spef]} {
+      puts $output
+      lappend failed $corner
+    }
+  }
+  if {[llength $failed]} { error "extraction failed at $failed" }
+  foreach corner $trim_corners {
     read_spef -corner $corner $stage_reports/$corner.spef
   }
 }
