@@ -17,7 +17,7 @@ set leaf_size 25             ;# registers under one leaf buffer
 set port_leaf_size 4         ;# port registers under one leaf buffer
 set strip_width 60           ;# um, the column's strips
 set section_length 300       ;# um of a strip or band that one driver takes
-set feed_sections 5          ;# sections that one band feed drives
+set feed_sections 4          ;# sections that one band feed drives
 set driver_master sky130_fd_sc_hd__clkbuf_16
 set position_master sky130_fd_sc_hd__sdlclkp_2   ;# drives one leaf input, where an _4 is no faster
 set leaf_master sky130_fd_sc_hd__clkbuf_8
@@ -297,6 +297,19 @@ set crest_lead [trunk_driver clock_crest_lead $root_net [expr {$spine_x + 8 * $d
 set segments [dict create \
   band [trunk_driver clock_spine $spine_lead $spine_x [expr {$root_y - 16 * $dbu}]] \
   strip [trunk_driver clock_crest $crest_lead [expr {$spine_x + 16 * $dbu}] $crest_y]]
+# The spine is cut at the crest. Its driver under the root takes the feeds of
+# the bands north of the crest, and a second driver at the mouth of the
+# northernmost band south of it takes the rest, both on the spine lead's net.
+# A single spine driver carries 1,380 um of wide wire and the inputs of every
+# band feed, near and far, which reads 0.49 ns of slew at ss.
+set south_y ""
+foreach band $bands {
+  set middle [expr {([lindex $band 0] + [lindex $band 1]) / 2.0}]
+  if {$middle < $crest_y && ($south_y eq "" || $middle > $south_y)} { set south_y $middle }
+}
+if {$south_y ne ""} {
+  dict set segments band_south [trunk_driver clock_spine_south $spine_lead $spine_x [expr {$south_y + 8 * $dbu}]]
+}
 set pocket_x $column_x0
 foreach row $macro_rows { set pocket_x [expr {min($pocket_x, [lindex $row 2])}] }
 set pocket_x [expr {($pocket_x + $column_x0) / 2.0}]
@@ -320,7 +333,9 @@ foreach region [lsort -dictionary [dict keys $region_positions]] {
     set feed_x $spine_x
     set feed_y [expr {($low + $high) / 2.0}]
   }
-  set feed [trunk_driver clock_feed_$region [dict get $segments $kind] $feed_x $feed_y]
+  set segment $kind
+  if {$kind eq "band" && $feed_y < $crest_y} { set segment band_south }
+  set feed [trunk_driver clock_feed_$region [dict get $segments $segment] $feed_x $feed_y]
   set along [lmap point $points { lindex $point $axis }]
   set low_end [tcl::mathfunc::min {*}$along]
   set length [expr {[tcl::mathfunc::max {*}$along] - $low_end}]
@@ -328,13 +343,15 @@ foreach region [lsort -dictionary [dict keys $region_positions]] {
   set pitch [expr {max(1.0, $length / double($sections))}]
   dict set branch_sections $region [list $axis $low_end $pitch $sections]
   set used [lsort -unique -integer [lmap value $along { expr {min($sections - 1, int(($value - $low_end) / $pitch))} }]]
-  # A band feed with more than five sections reaches the 0.5 ns slew limit at
-  # its far end, so the farthest third of its sections takes a second feed
-  # from the mouth. An even split left the near feed with half the wire and
-  # 0.12 ns ahead of the others, more than its sections could take up.
+  # A band feed with five sections of clkbuf_16 inputs reads 0.51 to 0.54 ns
+  # of slew at its far end at ss, over the 0.5 ns limit, so a band feed with
+  # more than four sections gives the farthest third of them (at least one) a
+  # second feed from the mouth. An even split left the near feed with half
+  # the wire and 0.12 ns ahead of the others, more than its sections could
+  # take up.
   set far_feed ""
   if {$kind eq "band" && [llength $used] > $feed_sections} {
-    set far_feed [trunk_driver clock_feed_${region}_far [dict get $segments $kind] $feed_x [expr {$feed_y + 4 * $dbu}]]
+    set far_feed [trunk_driver clock_feed_${region}_far [dict get $segments $segment] $feed_x [expr {$feed_y + 4 * $dbu}]]
     set far_sections [lrange $used 0 [expr {[llength $used] / 3 - 1}]]
   }
   foreach section $used {
@@ -351,8 +368,16 @@ foreach region [lsort -dictionary [dict keys $region_positions]] {
 # costs more than its resistance saves: with the rule on them the slowest pin
 # of the tree came to 0.491 ns at ss against 0.456 ns without (Runs, r20).
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
-foreach net {clock_root clock_spine_lead clock_crest_lead clock_spine clock_crest} {
+foreach net {clock_root clock_spine_lead clock_crest_lead clock_spine clock_spine_south clock_crest} {
   assign_ndr -ndr clock_trunk -net $net
+}
+# The feeds keep the normal width at three times the spacing on met3 and
+# met4, which takes 3 to 12% of capacitance off their long runs.
+create_ndr -name clock_feed -spacing {met3:met4 *3}
+foreach net [$block getNets] {
+  if {[string match clock_feed_* [$net getName]]} {
+    assign_ndr -ndr clock_feed -net [$net getName]
+  }
 }
 
 proc section_of {region x y} {
@@ -810,7 +835,7 @@ foreach corner $corners {
       set level 1_root
     } elseif {$name in {clock_spine_lead_buffer clock_crest_lead_buffer}} {
       set level 2_lead
-    } elseif {$name in {clock_spine_buffer clock_crest_buffer}} {
+    } elseif {$name in {clock_spine_buffer clock_spine_south_buffer clock_crest_buffer}} {
       set level 3_segment
     } elseif {[string match clock_feed_*_buffer $name]} {
       set level 4_feed

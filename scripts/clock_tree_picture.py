@@ -59,7 +59,7 @@ if die is None or units is None or not macros or "clock_spine" not in nets:
 
 
 def level(name):
-    if name in ("clock_root", "clock_spine_lead", "clock_crest_lead", "clock_spine", "clock_crest"):
+    if name in ("clock_root", "clock_spine_lead", "clock_crest_lead", "clock_spine", "clock_spine_south", "clock_crest"):
         return 4
     if name.startswith("clock_feed_"):
         return 3
