@@ -4,9 +4,9 @@ create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
 
 # CLOCK SLEW
 # The trees are built to this slew at the slow corner. Their leaves aim at
-# 0.18 to 0.22 ns and their inner nets reach about 0.45 ns. The tree builder
-# gets its own aims and does not see the limit, because with it in view the
-# tree came out 0.3 to 0.7 ns later.
+# 0.18 to 0.22 ns and their inner nets reach up to about 0.48 ns on the
+# sign-off's parasitics. The tree builder gets its own aims and does not see
+# the limit, because with it in view the tree came out 0.3 to 0.7 ns later.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_max_transition 0.50 -clock_path [all_clocks]
 }
