@@ -233,12 +233,13 @@ foreach inst $created {
 
 # SOURCE BUFFERS
 # The clamp's inputs hang a branch from each strip copy to the reserve. Where
-# that branch takes the slew at a clamp input over the target, a buffer beside
-# the copy's driver takes over the clamp's pins, so that the driver sees one
-# short load and the buffer drives the branch. The first sign-off of the ECO
+# that branch is longer than 100 um or takes the slew at a clamp input over
+# the target, a buffer beside the copy's driver takes over the clamp's pins,
+# so that the driver sees one short load and the buffer drives the branch. The first sign-off of the ECO
 # found 1.9 ns at the majority cell's input without it.
 set source_buffers {}
 set near_load [expr {40 * $dbu}]
+set long_branch [expr {100 * $dbu}]
 foreach inst $created {
   foreach iterm [$inst getITerms] {
     if {![is_signal $iterm] || [$iterm isOutputSignal]} {
@@ -251,7 +252,19 @@ foreach inst $created {
     }
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
     if {![info exists source_copy([$net getName])]} {
-      if {[get_property $pin slew_max] <= $slew_target} {
+      # The branch is the distance from the clamp cell to the nearest other
+      # pin of the net. On a long branch the placement estimate is no guide:
+      # a copy's input 175 um beyond its net's nearest pin read 0.481 ns here
+      # and 0.782 ns on the sign-off's parasitics, over the 0.75 ns limit, as
+      # its net went from 0.09 to 0.16 pF of wire.
+      lassign [$inst getLocation] inst_x inst_y
+      set branch 1e12
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        lassign [[$other getInst] getLocation] other_x other_y
+        set branch [expr {min($branch, abs($other_x - $inst_x) + abs($other_y - $inst_y))}]
+      }
+      if {$branch <= $long_branch && [get_property $pin slew_max] <= $slew_target} {
         continue
       }
       set index [llength $source_buffers]
