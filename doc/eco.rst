@@ -130,10 +130,14 @@ cone, but those copies are still far from the reserve. In the first ECO
 sign-off run the branch to the reserve gave 1.914 ns of slew at the
 majority cell's input and 148.8 fF on a strip flop's output, against
 0.75 ns and 115.4 fF. The script now puts a ``buf_8`` beside the driver of
-each strip copy whose branch would be slower than 0.5 ns at the clamp
-input, and moves the clamp's pins onto it. These three buffers stand
-beside the strip flops, not in the reserve, because their job is to
-carry the long branch from there.
+each net whose branch to a clamp input is longer than 100 um, or would be
+slower than 0.5 ns at that input by the placement estimate, and moves the
+clamp's far pins onto it. These buffers stand beside the drivers, not in
+the reserve, because their job is to carry the long branch from there.
+The estimate alone is no guide on a long branch: on the base of r39 the
+copy of a shared ``o22ai`` took an input 175 um beyond its net's nearest
+pin, which the estimate read at 0.481 ns and the sign-off at 0.782 ns,
+over the limit, with the net's wire up from 0.09 to 0.16 pF (Runs, r39).
 
 Results
 -------
@@ -144,24 +148,21 @@ and two shared buffers drove the data pins of window start bits 2 and 3
 directly. The script takes such data pins into its boundary as well, so it
 moved five pins onto the clamp and copied eight shared gates, and one clamp
 output that ``maj3_4`` could not drive went to a ``buf_8`` beside it. On
-the base of release 1.4's frozen RTL (Runs, r38) synthesis shares three
-gates of the cone, and the same script gives:
+the released base of release 1.4's frozen RTL (Runs, r39) synthesis shares
+three gates of the cone, and the same script gives:
 
 =========================== ======================================
-Cells added                 11: the clamp (``maj3_1``, ``inv_1``,
-                            ``inv_2``), three copies of shared gates
-                            (``buf_6``, ``o22ai_2``, ``xnor2_1``),
-                            four source buffers and an antenna
-                            diode
+Cells added                 13: the clamp (``maj3_1``, ``inv_1``,
+                            ``inv_4``), three copies of shared gates
+                            (``buf_6``, ``o22ai_1``, ``xnor2_1``) and
+                            seven source buffers
 Cells removed               0
 Cells resized               0
 Cells moved                 0
-Added and moved             11 of 200 (the sign-off counts 10, the
-                            diode aside)
-Fill                        413 fill cells out, 410 in
+Added and moved             13 of 200
 Router violations           0
 Antenna violations          0
-Clamp paths                 setup +7.18 ns, hold +0.86 ns (global route)
+Clamp paths                 setup +7.41 ns, hold +0.68 ns
 =========================== ======================================
 
 On this base the patched synthesis is equivalent to the patched RTL, and
@@ -316,21 +317,21 @@ ECO and metal-only folders that make was given.
 Metal-only results
 ~~~~~~~~~~~~~~~~~~
 
-On the base of release 1.4's frozen RTL (Runs, r38) the clamp copies a
-``buf_6``, an ``o22ai_2`` and an ``xnor2_1``. The spare table holds
-neither of the last two, so each is composed of spares, and the strip
-inputs are buffered by the clamp's pins.
+On the released base of release 1.4's frozen RTL (Runs, r39) the clamp
+copies a ``buf_6``, an ``o22ai_1`` and an ``xnor2_1``. The spare table
+holds neither of the last two, so each is composed of spares, and the
+strip inputs are buffered by the clamp's pins.
 
 ======================= ===================================================
-Spares used             25: the ``maj3_1`` and two inverters of the clamp,
+Spares used             22: the ``maj3_1`` and two inverters of the clamp,
                         three copies in 8 spares (the ``o22ai`` of 5 and
-                        the ``xnor2`` of 2), five source buffers, five
-                        feeds, three repeaters and one output buffer
+                        the ``xnor2`` of 2), four source buffers, four
+                        feeds, two repeaters and one output buffer
 Cells added or moved    0 of 200 (none removed or resized)
-Nets rerouted           95 (49 with changed pins, 46 moved by the router)
+Nets rerouted           84 (43 with changed pins, 41 moved by the router)
 Router violations       0
 Antenna violations      0
-Clamp paths             setup +6.92 ns, hold +0.96 ns (global route)
+Clamp paths             setup +6.87 ns, hold +1.00 ns
 Masks changed           mcon, met1, via, met2, via2, met3, via3 and met4
 ======================= ===================================================
 

@@ -220,34 +220,37 @@ them.
 Release 1.4 keeps the designed tree of release 1.3, with the gated groups
 on positions of their own, and its leaves are sized again on the routed
 layout: heavy early leaves are split, and the port registers are matched to
-the ``clk`` mean (Runs, r24, r27, r31, r36 and r38). On its base (flow of the
-release commit) the clock check gives, from the driving cell's input to the
-register and SRAM clock pins (ns):
+the ``clk`` mean (Runs, r24, r27, r31, r36, r38 and r39). On its base
+(flow of the release commit) the clock check gives, on OpenROAD's
+extraction as the sign-off reads the layout, from the driving cell's input
+to the register and SRAM clock pins (ns):
 
 ============== ======== ========== ======== ========== ========
 Corner         Clock    Earliest   Mean     Latest     Skew
 ============== ======== ========== ======== ========== ========
-ss_100C_1v60   clk      2.933      3.056    3.216      0.283
-tt_025C_1v80   clk      1.603      1.687    1.781      0.179
-ff_n40C_1v95   clk      1.055      1.114    1.176      0.122
-ss_100C_1v60   reg_clk  0.637      0.667    0.685      0.048
-tt_025C_1v80   reg_clk  0.357      0.375    0.386      0.029
-ff_n40C_1v95   reg_clk  0.239      0.252    0.260      0.022
+ss_100C_1v60   clk      2.861      2.997    3.151      0.290
+tt_025C_1v80   clk      1.585      1.670    1.775      0.190
+ff_n40C_1v95   clk      1.053      1.110    1.179      0.126
+ss_100C_1v60   reg_clk  0.652      0.680    0.697      0.045
+tt_025C_1v80   reg_clk  0.367      0.383    0.394      0.027
+ff_n40C_1v95   reg_clk  0.245      0.257    0.265      0.020
 ============== ======== ========== ======== ========== ========
 
 Earliest, mean and skew are over the registers; latest is over the
-registers and SRAM clock pins. Release 1.3's ``clk`` came to 3.206 ns at
-ss and 1.162 ns at ff at its latest sink, so a chip tree balanced to
-release 1.3 must be balanced again, by 0.010 ns at ss and 0.014 ns at ff.
+registers and SRAM clock pins. Earlier bases were read on the router's own
+extraction, whose arrivals differ from these by up to 0.09 ns (release
+1.3's ``clk`` read 3.206 ns at ss and 1.162 ns at ff at its latest sink
+there), so a chip tree balanced to an earlier base must be balanced again
+to the figures above.
 
-The latest sink moved by 0.077 ns at ss over three placements of the same
-scripts (Runs, r36). The ECO revisions keep the base's tree. The clamp adds
+The latest sink moved by 0.027 ns at ss over three placements of the same
+scripts (Runs, r39). The ECO revisions keep the base's tree. The clamp adds
 no register, so no sink is added.
 
 Once ``clk`` is balanced this way, the port budgets above count from the
 same clock edge as the neighbours' registers: the 221 port registers lie
-within -0.044 to +0.040 ns of the ``clk`` mean at ss, -0.026 to +0.033 ns
-at tt and -0.022 to +0.025 ns at ff (Runs, r38). A block clocked early or
+within -0.045 to +0.034 ns of the ``clk`` mean at ss, -0.031 to +0.028 ns
+at tt and -0.027 to +0.019 ns at ff (Runs, r39). A block clocked early or
 late shifts every ``clk`` budget by the same amount.
 
 ``reg_clk`` needs no balancing. Its ports are budgeted against ``reg_clk``
@@ -297,10 +300,10 @@ strap ends within the part of the 3% that the block leaves. The block's
 measured share is in the results table of the README.
 
 The sign-off's power estimate at tt on the workload, with 5 mW for each
-SRAM macro as the limits state, is 104.94 mW for the release 1.4 base:
-67.43 mW in the macros, 13.06 mW in the clock tree, 13.38 mW in the
-registers and 11.07 mW in other logic (Runs, r38). Release 1.3's base came
-to 116.81 mW, 11.87 mW more, almost all of it in the registers and the
+SRAM macro as the limits state, is 105.28 mW for the release 1.4 base:
+67.43 mW in the macros, 13.33 mW in the clock tree, 13.39 mW in the
+registers and 11.14 mW in other logic (Runs, r39). Release 1.3's base came
+to 116.81 mW, 11.53 mW more, almost all of it in the registers and the
 tree that clock gating now stops. The ECO revisions differ by less than
 0.4 mW. The macro figures rest on the SRAMs' typical views, so all of
 these are estimates, and a chip budget should keep a margin on them.

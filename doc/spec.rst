@@ -436,11 +436,12 @@ Every ``clk`` register and SRAM pin is seven cells from the port:
 Level       Cell                               Drives
 =========== ================================== ===================================================
 root        ``clkbuf_16`` under the pin        the two leads
-lead        ``clkbuf_16`` (spine),             the spine driver, or the crest driver
-            ``clkdlybuf4s15_2`` (crest)
+lead        ``clkbuf_16`` (spine),             the two spine drivers, or the crest driver
+            ``clkdlybuf4s18_2`` (crest)
 segment     ``clkbuf_16``                      the spine down the column's west edge past the
-                                               bands' mouths, or the crest across the column's
-                                               middle
+                                               mouths of the northern bands, or from band 1's
+                                               mouth past the southern ones, or the crest
+                                               across the column's middle
 feed        ``clkbuf_16`` or smaller           one net the length of a band (from its mouth) or of
                                                a column strip (from the crest), with its sections
 section     ``clkbuf_2`` to ``clkbuf_16``      one net of about 300 um with every position in it
@@ -465,9 +466,16 @@ leaf        ``clkbuf_2`` to ``clkbuf_16``;     at most 25 registers within 100 u
   each cluster. Port registers take leaves of their own of at most four,
   so that their trim has cells fine enough within the slew bound
   (Runs, r31).
-- A band feed with more than five sections gives the farthest third of
-  them a second feed from the mouth, since six ``clkbuf_16`` inputs over
-  1,376 um took a feed to 0.519 ns at ss.
+- A band feed with more than four sections gives the farthest third of
+  them, at least one, a second feed from the mouth. On the sign-off's
+  parasitics, five ``clkbuf_16`` inputs over about 1,380 um of met3 took
+  the feeds of bands 1 and 3 to 0.51 and 0.54 ns at ss (Runs, r39). The
+  far feed of a band runs its whole length to a single section and is the
+  slowest net of the tree, 0.478 ns at ss at band 3.
+- The spine is cut at the crest: the spine driver under the root takes the
+  feeds of bands 2 and 3, and a second spine driver at the mouth of band
+  1, on the spine lead's net, those of bands 0 and 1. One spine driver for
+  all eight band feeds read 0.49 ns at ss (Runs, r39).
 - The tree stage repairs the input ports' paths with 0.15 ns of hold to
   spare, so that the trim can move early port leaves later.
 - Every leaf hangs under a position, and every position is an
@@ -488,7 +496,10 @@ leaf        ``clkbuf_2`` to ``clkbuf_16``;     at most 25 registers within 100 u
 - The root, lead, spine and crest nets carry a rule of twice the width and
   spacing on met3 and met4. Feeds and sections carry their positions along
   their length, where the wider wire's capacitance costs more than its
-  resistance saves, so they are drawn at the default rule (Runs, r20).
+  resistance saves, so they keep the default width (Runs, r20). Feeds
+  carry three times the default spacing on met3 and met4, which took 3 to
+  12% of capacitance off them; twice the width and three times the spacing
+  on the spine read the same as twice both (Runs, r39).
 - Drivers are sized once, level by level from the root, from arrivals at
   ss on a global route of the whole design. The two leads take the pair
   of cells that brings the strips' section drivers to the bands' on
@@ -509,7 +520,11 @@ leaf        ``clkbuf_2`` to ``clkbuf_16``;     at most 25 registers within 100 u
   measured on its own (R19).
 - The global route foretells a single leaf's arrival only to within -0.075
   to +0.115 ns of extraction, so a trim stage after routing sizes the
-  leaves again on the extracted layout (``flow/trim.tcl``). Each ``clk``
+  leaves again on the extracted layout (``flow/trim.tcl``). The trim, the
+  clock check and the sign-off read the same extraction, OpenROAD's with
+  the corner's rules; the router's own extraction finds 15 to 18% less
+  capacitance on the band feeds, and register arrivals at ss 0.05 ns
+  earlier to 0.09 ns later (Runs, r39). Each ``clk``
   leaf that drives only registers takes the cell of the leaf list
   (``clkbuf_1`` to ``clkbuf_16``, ``clkdlybuf4s15`` to ``s50``) whose
   latest register comes nearest to a target 0.10 ns below the latest
@@ -566,19 +581,19 @@ leaf        ``clkbuf_2`` to ``clkbuf_16``;     at most 25 registers within 100 u
   same bounds, so that the mean and with it the port window move little.
   The stage count does not change (Runs, r36).
 
-Stage delays on the base, from the tree stage's global route (Runs, r38):
+Stage delays on the base, from the tree stage's global route (Runs, r39):
 
 =========== ======= ======= ======= ======= ======= ======= ======= =========
 Corner      Root    Lead    Segment Feed    Section Gate    Leaf    Sum
 =========== ======= ======= ======= ======= ======= ======= ======= =========
-ss          0.350   0.359   0.439   0.571   0.484   0.370   0.272   2.845
-tt          0.206   0.201   0.263   0.332   0.275   0.188   0.154   1.619
-ff          0.136   0.128   0.177   0.211   0.173   0.115   0.103   1.044
+ss          0.346   0.443   0.415   0.534   0.465   0.365   0.270   2.838
+tt          0.203   0.256   0.240   0.314   0.266   0.185   0.153   1.617
+ff          0.135   0.164   0.157   0.203   0.168   0.113   0.102   1.042
 =========== ======= ======= ======= ======= ======= ======= ======= =========
 
 The figures are means over each level in ns. With the port's own input
-transition the register mean on the global route is 2.961 ns at ss, and
-3.056 ns in the clock check after extraction.
+transition the register mean on the global route is 2.938 ns at ss, and
+2.997 ns in the clock check after extraction.
 
 - Insertion delay must stay at or below 3.5 ns at ss and ff for both
   clocks, where the chip balances the ADC block and the serializers. Our
@@ -586,15 +601,22 @@ transition the register mean on the global route is 2.961 ns at ss, and
   register clock pins, 0.50 ns of slew at every pin of the tree in every
   corner and mode, 0.15 ns at register clock pins at tt, and the 221 port
   registers within 0.05 ns of the ``clk`` mean at every corner.
-  ``make clock-check`` measures all of these per clock on the extracted
-  layout, with the stage count and the spare flops' paths.
-- Release 1.4's gated base meets every one of these targets (Runs, r38):
-  3.216 ns at ss and 1.176 ns at ff for ``clk``, 0.685 and 0.260 ns for
-  ``reg_clk``, a ``clk`` skew of 0.283 ns at ss, 0.467 ns at the slowest
-  pin of the tree, 0.140 ns at register clock pins at tt, and the port
-  registers from -0.044 to +0.040 ns of the mean at ss, -0.026 to +0.033
-  ns at tt and -0.022 to +0.025 ns at ff.
-- Release 1.3's base met every one of these targets: 3.206 ns at ss and 1.162 ns
+  ``make clock-check`` measures all of these per clock on the layout as
+  OpenROAD extracts it with each corner's rules, as the sign-off does,
+  with the stage count and the spare flops' paths.
+- Release 1.4's gated base meets every one of these targets (Runs, r39):
+  3.151 ns at ss and 1.179 ns at ff for ``clk``, 0.697 and 0.265 ns for
+  ``reg_clk``, a ``clk`` skew of 0.290 ns at ss, 0.478 ns at the slowest
+  pin of the tree, 0.142 ns at register clock pins at tt, and the port
+  registers from -0.045 to +0.034 ns of the mean at ss, -0.031 to +0.028
+  ns at tt and -0.027 to +0.019 ns at ff.
+- The base of r38 read 0.467 ns at the slowest pin of the tree and a skew
+  of 0.283 ns in the clock check of the time, which read the router's own
+  extraction. On OpenROAD's extraction of the same layout its band 1 and
+  band 3 feeds reach 0.50 to 0.54 ns, over the limit, and its skew 0.378
+  ns (Runs, r39).
+- As the clock check then read them, on the router's own extraction,
+  release 1.3's base met every one of these targets: 3.206 ns at ss and 1.162 ns
   at ff for ``clk``, 0.789 and 0.301 ns for ``reg_clk``, a ``clk`` skew of
   0.276 ns at ss (0.357 ns before the trim), 0.476 ns at the slowest pin
   of the tree, 0.143 ns at register clock pins at tt, and the port
@@ -1017,23 +1039,25 @@ Measured on release 1.4
 
 The sign-off power of the gated base before and after the leaf trim of
 r36 (Runs, r34 and r36), and of the base of the frozen RTL with
-``sdlclkp_4`` and with ``sdlclkp_2`` positions (Runs, r37 and r38), at tt
-on the same workload, against run r28. The released base is r38's. Its
-tree holds 747 gate positions (690 in r36), and the queue manager's
-12-bit ages add 48 registers clocked every cycle. The ECO revisions add
-about 0.06 mW in the registers.
+``sdlclkp_4`` and with ``sdlclkp_2`` positions (Runs, r37 and r38), and
+with the far feeds and the cut spine of r39, at tt on the same workload,
+against run r28. The released base is r39's. Its tree holds 747 gate
+positions (690 in r36), and the queue manager's 12-bit ages add 48
+registers clocked every cycle. With the three new far feeds and the
+second spine driver the tree reads 0.27 mW more than r38's. The ECO
+revisions add about 0.06 mW in the registers.
 
-============================ ========== ========== ========== ========== ========== =========
-Component (mW)               r28        r34        r36        r37        r38        Goal
-============================ ========== ========== ========== ========== ========== =========
-clock tree                   15.85      12.85      13.02      13.59      13.06
-registers                    21.65      13.24      13.24      13.38      13.38
-clock and registers          37.49      26.09      26.26      26.97      26.44      27
-combinational logic          11.89      11.07      11.07      11.01      11.07
-logic (total less macros)    49.39      37.15      37.33      37.98      37.51      39
-macros                       67.42      67.43      67.43      67.43      67.43
-total                        116.81     104.58     104.76     105.41     104.94
-============================ ========== ========== ========== ========== ========== =========
+============================ ========== ========== ========== ========== ========== ========== =========
+Component (mW)               r28        r34        r36        r37        r38        r39        Goal
+============================ ========== ========== ========== ========== ========== ========== =========
+clock tree                   15.85      12.85      13.02      13.59      13.06      13.33
+registers                    21.65      13.24      13.24      13.38      13.38      13.39
+clock and registers          37.49      26.09      26.26      26.97      26.44      26.71      27
+combinational logic          11.89      11.07      11.07      11.01      11.07      11.14
+logic (total less macros)    49.39      37.15      37.33      37.98      37.51      37.85      39
+macros                       67.42      67.43      67.43      67.43      67.43      67.43
+total                        116.81     104.58     104.76     105.41     104.94     105.28
+============================ ========== ========== ========== ========== ========== ========== =========
 
 ================ ========= ============ =========== =========================
 Unit             Gated     Mean enable  Registers   Positions and leaves
@@ -1058,10 +1082,10 @@ for leaves and positions: the tree holds 690 positions against 580, since
 the gated groups' registers are placed by their data and fill their
 leaves less than the ungated groups did, and every position's gate is
 clocked in every cycle. The trunk rose from 3.30 to 3.73 mW with the
-positions. On the base of the frozen RTL (r38) the tree holds 747
-positions, 212 tied gate cells remain (329 on release 1.3), and the worst
-slack at the enable pins of the 535 gates whose enable is not tied is
-+3.53 ns for setup and +0.41 ns for hold.
+positions. On the released base (r39) the tree holds 747 positions, 212
+tied gate cells remain (329 on release 1.3), and the worst slack at the
+enable pins of the 535 gates whose enable is not tied is +3.59 ns for
+setup at ss and +0.40 ns for hold at ff, on OpenROAD's extraction.
 
 Sign-off configuration
 ----------------------
