@@ -89,6 +89,9 @@ r37  4bdd748,  mended RTL, sign-   +1.120    0       +0.081    0            0   
 r38  865402b,  sdlclkp_2           +1.207    0       +0.082    0            0        470,985 um2
      7a3abd7   positions, sign-off
                of three, all PASS
+r39  aec1b26,  clock slew fix,     +1.125    0       +0.044    0            0        473,692 um2
+     61cc51a,  sign-off of three,
+     55df8b5   all PASS
 ==== ========= =================== ========= ======= ========= ============ ======== ============
 
 r04 was built before ``and2_0`` was barred, which 6ee3d90 also contains.
@@ -133,6 +136,7 @@ Records:
 - `r36: early leaf splits in the trim, the metal-only clamp from composed spares, and sign-off of the three revisions <r36_trim_metal_signoff.rst>`_
 - `r37: two RTL defects mended, the mutant check back in CI, and the three revisions laid out and signed off again <r37_mended_signoff.rst>`_
 - `r38: clock positions on sdlclkp_2, and all three revisions signed off <r38_gate_cells_signoff.rst>`_
+- `r39: clock slew on the sign-off's parasitics, and the three revisions signed off again <r39_clock_slew_signoff.rst>`_
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, written by ``signoff run --record``. Release 1.0's figures
@@ -141,4 +145,6 @@ are those of r10 and r11 (commit c1ffc20), release 1.1's those of r15
 release 1.3's those of r23 (commit 921d572), the trimmed base's those
 of r25 (commit 86ed750), the matched base's those of r28 (commit 1026cd1),
 release 1.4's gated base before the trim those of r34, release 1.4's
-trimmed base those of r36, and release 1.4's frozen RTL those of r38.
+trimmed base those of r36, release 1.4's frozen RTL those of r38, and
+release 1.4's base with the clock slew fix those of r39 (base and
+``cfeb-metal`` at commit 61cc51a, ``cfeb-eco`` at 55df8b5).
