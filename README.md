@@ -26,16 +26,21 @@ differ.
 clocks each register group only in the cycles in which its next value can
 differ (doc/spec.rst, Power consumption). Two defects found at the ports
 are mended, and the RTL is frozen at `4bdd748`. The layout figures below
-come from commit `7a3abd7` (flow of `865402b`, base record at `da8a2cd`,
-run r38). `make signoff` on a clean checkout of `7a3abd7` with the lock
-beside it gave SIGNOFF PASS for `cfeb`, `cfeb-eco` and `cfeb-metal`
-(29, 30 and 30 checks). make exited 2 because one control of `make
-gating-proofs` gave no answer within its time limit; run again alone in
-the clone, the target passed, and every other own check passed in the
-run. `signoff run --release` in the same clone gave SIGNOFF PASS on all three (30, 31 and 31 checks, the record compared). Commit `978d949` changes
-only how a spare flop finds a scan chain's output gate; with it the
-base's placement is rebuilt byte for byte. The mutant check runs in CI
-(26 of 30). CI (`.ci/run`) passed on a clean clone of `978d949` in 309 s. Release
+come from run r39: the base at commit `61cc51a` (flow of `aec1b26`, base
+record at `8191f79`) and the all-layer ECO at `55df8b5`. The clock tree's
+inner nets now meet the SDC's 0.50 ns clock-path slew limit on the
+sign-off's parasitics, which r38's base did not (0.543 ns at
+`clock_band_3_0_buffer/A`), and the clock check and the leaf trim read the
+same extraction as the sign-off. `make signoff` on a clean checkout of
+`61cc51a` with the lock beside it gave SIGNOFF PASS for `cfeb` and
+`cfeb-metal` (29 and 30 checks) and every own check passed, but
+`cfeb-eco` failed electrical: a clamp input on a long branch read 0.782
+ns against the 0.75 ns data slew limit. With the source buffer change of
+`55df8b5`, `make eco-equiv eco-signoff` in the same checkout gave SIGNOFF
+PASS for `cfeb-eco` (30 checks). `signoff run --release` in the same clone gave SIGNOFF PASS on all three
+(30, 31 and 31 checks, the record compared). CI (`.ci/run`) is run on
+the commit that adds this README; its result is in the run's CI record.
+Release
 1.3 (commit `1026cd1`, RTL `38b5103`, runs r19 to r29), release 1.2
 (commit `88b421a`) and release 1.1 (commit `7dc4d8d`) remain buildable
 from their commits.
@@ -46,38 +51,38 @@ Runs are described in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off of `cfeb` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in `make signoff` with `--record` on a clean checkout; `--release` SIGNOFF PASS, 30 checks, the record compared | r38 |
-| Sign-off of `cfeb-eco` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in `make signoff` with `--record` on a clean checkout: setup +1.206 ns, hold +0.082 ns, clock and register power 26.50 mW, 10 ECO cells as the sign-off counts them, mutants of the patched RTL 27 of 30 and 16 of 20; `--release` SIGNOFF PASS, 31 checks, the record compared | r38 |
-| Sign-off of `cfeb-metal` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in `make signoff` with `--record` on a clean checkout: 0 cells, 25 spares; setup +1.207 ns, hold +0.082 ns, clock and register power 26.50 mW, mutants of the patched RTL 28 of 30 and 16 of 20; `--release` SIGNOFF PASS, 31 checks, the record compared | r38 |
-| All-layer ECO cells added and moved | <= 200 | 11 added (clamp, three copies of shared gates, four source buffers, an antenna diode; the sign-off counts 10, the diode aside), 0 moved; proved equal to the patched synthesis (18,063 points, none differing) | r38 |
-| Metal-only ECO | 0 cells, metal and via masks only | 25 spares rewired (two copies composed of several spares), 0 cells added, removed, resized or moved; proved equal to the patched synthesis (18,063 points, none differing); only the window start data inputs differ from the base; supply wiring unchanged; masks changed: mcon, met1 to met4, via to via3 | r38 |
-| Clock and register power at tt on the workload | <= 27 mW (ours) | base 26.44 mW: clock 13.06, registers 13.38; `cfeb-eco` 26.50 mW, `cfeb-metal` 26.50 mW (release 1.3: 37.49, 15.85 and 21.65) (*estimate*) | r38 |
-| Logic power (total less macros) at tt | <= 39 mW (ours) | base 37.51 mW: clock 13.06, registers 13.38, combinational 11.07 (release 1.3: 49.39) (*estimate*) | r38 |
-| Total power on the workload, tt | none | 104.9 mW, of which 67.4 mW in the macros (release 1.3: 116.8 mW) (*estimate*) | r38 |
+| Sign-off of `cfeb` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in `make signoff` with `--record` on a clean checkout; `--release` SIGNOFF PASS, 30 checks, the record compared | r39 |
+| Sign-off of `cfeb-eco` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with `--record` on the same clean checkout after the source buffer change (`55df8b5`; in `make signoff` at `61cc51a` it failed electrical, below): setup +1.125 ns, hold +0.044 ns, clock and register power 26.77 mW, 13 ECO cells, mutants of the patched RTL 28 of 30 and 16 of 20; `--release` SIGNOFF PASS, 31 checks, the record compared | r39 |
+| Sign-off of `cfeb-metal` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in `make signoff` with `--record` on a clean checkout: 0 cells, 22 spares; setup +1.125 ns, hold +0.044 ns, clock and register power 26.77 mW, mutants of the patched RTL 28 of 30 and 16 of 20; `--release` SIGNOFF PASS, 31 checks, the record compared | r39 |
+| All-layer ECO cells added and moved | <= 200 | 13 added (clamp, three copies of shared gates, seven source buffers), 0 moved; proved equal to the patched synthesis (18,063 points, none differing) | r39 |
+| Metal-only ECO | 0 cells, metal and via masks only | 22 spares rewired (two copies composed of several spares), 0 cells added, removed, resized or moved; proved equal to the patched synthesis (18,063 points, none differing); only the window start data inputs differ from the base (34,622 points compared); supply wiring unchanged; masks changed: mcon, met1 to met4, via to via3 | r39 |
+| Clock and register power at tt on the workload | <= 27 mW (ours) | base 26.71 mW: clock 13.33, registers 13.39; `cfeb-eco` 26.77 mW, `cfeb-metal` 26.77 mW (release 1.3: 37.49, 15.85 and 21.65) (*estimate*) | r39 |
+| Logic power (total less macros) at tt | <= 39 mW (ours) | base 37.85 mW: clock 13.33, registers 13.39, combinational 11.14 (release 1.3: 49.39) (*estimate*) | r39 |
+| Total power on the workload, tt | none | 105.3 mW, of which 67.4 mW in the macros (release 1.3: 116.8 mW) (*estimate*) | r39 |
 | Gated registers, mean enable duty on the workload | reported | packer 1,008 (0.249), hit finder 1,010 (0.254), pattern finder 793 (0.254), pretrigger 507 (0.381 with the 16 flag registers that the mend removed), register file 97 (0.007), SRAM read data 256 (0.23); duties measured on the RTL before the mends | r34, r37 |
-| Tied gate cells | reported | 212 (release 1.3: 329); 747 positions (580), 739 on `sdlclkp_2` and 8 port gates on `sdlclkp_1` after the trim | r38 |
+| Tied gate cells | reported | 212 (release 1.3: 329); 747 positions (580), 742 on `sdlclkp_2` and 5 port gates on `sdlclkp_1` after the trim | r39 |
 | Cycle equivalence with release 1.3, apart from the two mends | every port, every cycle | release 1.3's testbench passed unchanged on the gated RTL (12 runs, four-state, gate simulation); hold and enable assertions in every run, each kind failing on an enable moved by one cycle; port proofs of the packer, hit finder, pattern finder, pretrigger, register file and both memory wrappers against their release 1.3 copies (the pretrigger's copy with the same mend), each beside a failing control; the joined packer and trigger unit unproved | r32, r37 |
-| Die area | <= 2,940,000 um2 | 2029.06 x 1447.04 um, 2,936,131 um2 (release 1.3's outline) | r38 |
-| Start utilization by the specification's definition | 46% (own check: within two points) | 45.9% without spares, 46.6% with them | r38 |
-| Cell area | not above 477,727 um2 (ours) | 470,985 um2; 28,150 synthesized cells, 43,364 placed | r38 |
-| Global route before detailed routing, edges over the adjusted capacity | at most 3, none as the aim | 0 (release 1.3: 3) | r38 |
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.2 ns uncertainty, 12.475 ns | slack >= 0 | base +1.207 ns func; TNS 0 | r38 |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | base +0.082 ns | r38 |
-| Slack at the gates' enable pins | reported | setup +3.53 ns, hold +0.41 ns at the 535 enable pins of gates whose enable is not tied (timing session on the final DEF, flow's extraction at ss and ff) | r38 |
-| `clk` latest sink (own clock check) | <= 3.5 ns at ss and ff; aim 3.3 ns at ss | 3.216 ns at ss, 1.781 ns at tt, 1.176 ns at ff | r38 |
-| `clk` skew over its register clock pins (own clock check) | <= 0.30 ns at ss (ours) | 0.283 ns at ss, 0.179 ns at tt, 0.122 ns at ff | r38 |
-| Port registers about the `clk` mean (own clock check) | within 0.05 ns at every corner (ours) | -0.044 to +0.040 ns at ss, -0.026 to +0.033 ns at tt, -0.022 to +0.025 ns at ff | r38 |
-| Cells from the port to every `clk` register (own clock check) | all equal | 7 for all 7,595 registers and 16 SRAM pins | r38 |
-| Spare flops with a clock gate in their clock path | none | 0 of 24 | r38 |
-| Latest `clk` sink at ss over three placements, through the trim | within 0.10 ns, every tree pin <= 0.50 ns | base 3.216, spare grid 3.236 and density 0.60 3.223 ns, 0.020 ns apart; tree pins 0.467, 0.461 and 0.459 ns; the clock check passes on the base only: the other two miss our skew target (0.337 and 0.362 ns) and the spare grid also the port window at ss (-0.053 ns) | r38 |
-| Clock slew at any pin of the tree (own clock check) | <= 0.50 ns at every corner and mode | 0.467 ns at ss, 0.299 ns at tt, 0.210 ns at ff | r38 |
-| Clock slew at register clock pins (own clock check, sign-off) | <= 0.150 ns at tt | 0.140 ns; sign-off 136.4 ps | r38 |
-| Trigger latency, capture, readout | <= 14, <= 64, <= 128 cycles | 10, 55 and 100 cycles | r38 (bench) |
-| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.27% (*estimate*) | r38 |
-| DRC and LVS | clean | 0 DRC markers, 213 of 213 LVS items on the base | r38 |
-| Line and branch coverage | >= 90% | 100% and 99.3% | r38 |
-| Hand-off views read back (`make handoff-check handoff-check-eco handoff-check-metal`) | pass | pass on all three revisions, largest difference 11.7 ps (tolerance 5 ps plus 0.5%) | r38 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%) and 16 of 20 (80%) in CI and in `make signoff` on a clean checkout, with `charge_history.sv:31` a survivor; 7 of the 8 survivors proved equal at their ports, and `queue_manager.sv:324` argued unable to differ at the ports, without proof | r38 |
+| Die area | <= 2,940,000 um2 | 2029.06 x 1447.04 um, 2,936,131 um2 (release 1.3's outline) | r39 |
+| Start utilization by the specification's definition | 46% (own check: within two points) | 45.9% without spares, 46.6% with them | r39 |
+| Cell area | not above 477,727 um2 (ours) | 473,692 um2; 28,150 synthesized cells, 43,554 placed | r39 |
+| Global route before detailed routing, edges over the adjusted capacity | at most 3, none as the aim | 0 (release 1.3: 3) | r39 |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.2 ns uncertainty, 12.475 ns | slack >= 0 | base +1.125 ns func; TNS 0 | r39 |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | base +0.044 ns (shift), +0.079 ns (func) | r39 |
+| Slack at the gates' enable pins | reported | setup +3.59 ns, hold +0.40 ns at the 535 enable pins of gates whose enable is not tied (timing session on the final DEF, OpenROAD's extraction at ss and ff) | r39 |
+| `clk` latest sink (own clock check) | <= 3.5 ns at ss and ff; aim 3.3 ns at ss | 3.151 ns at ss, 1.775 ns at tt, 1.179 ns at ff | r39 |
+| `clk` skew over its register clock pins (own clock check) | <= 0.30 ns at ss (ours) | 0.290 ns at ss, 0.190 ns at tt, 0.126 ns at ff | r39 |
+| Port registers about the `clk` mean (own clock check) | within 0.05 ns at every corner (ours) | -0.045 to +0.034 ns at ss, -0.031 to +0.028 ns at tt, -0.027 to +0.019 ns at ff | r39 |
+| Cells from the port to every `clk` register (own clock check) | all equal | 7 for all 7,595 registers and 16 SRAM pins | r39 |
+| Spare flops with a clock gate in their clock path | none | 0 of 24 | r39 |
+| Latest `clk` sink at ss over three placements, through the trim | within 0.10 ns, every tree pin <= 0.50 ns | base 3.151, spare grid 3.174 and density 0.60 3.178 ns, 0.027 ns apart; tree pins 0.478, 0.478 and 0.430 ns; the clock check passes on all three (skew 0.290, 0.299 and 0.275 ns at ss) | r39 |
+| Clock slew at any pin of the tree (own clock check, on OpenROAD's extraction as the sign-off reads it) | <= 0.50 ns at every corner and mode (the SDC's clock-path limit) | 0.478 ns at ss, 0.318 ns at tt, 0.223 ns at ff; with the sign-off's parasitics 0.478 ns at ss (`clock_band_3_0_buffer/A`) | r39 |
+| Clock slew at register clock pins (own clock check, sign-off) | <= 0.150 ns at tt | 0.142 ns; sign-off 142.4 ps | r39 |
+| Trigger latency, capture, readout | <= 14, <= 64, <= 128 cycles | 10, 55 and 100 cycles | r39 (bench) |
+| Static IR drop per rail, 5 mW per SRAM | <= 3% | 0.27% (*estimate*) | r39 |
+| DRC and LVS | clean | 0 DRC markers, 211 of 211 LVS items on the base | r39 |
+| Line and branch coverage | >= 90% | 100% and 99.3% | r39 |
+| Hand-off views read back (`make handoff-check handoff-check-eco handoff-check-metal`) | pass | pass on all three revisions, largest difference 11.4 ps (tolerance 5 ps plus 0.5%) | r39 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%) and 16 of 20 (80%) in `make signoff` on a clean checkout, with `charge_history.sv:31` a survivor; 7 of the 8 survivors proved equal at their ports, and `queue_manager.sv:324` argued unable to differ at the ports, without proof | r39 |
 
 Figures marked *estimate* rest on the SRAMs' typical-only timing views,
 which carry a 10% derate at every corner.
@@ -119,36 +124,51 @@ Closed:
   pass again (r37).
 - Both power goals are met on all three revisions. Every clock position
   is an `sdlclkp_2`, which at its one leaf input is no slower than the
-  `sdlclkp_4` and took 0.50 mW off the tree, so clock and registers read
-  26.44 mW on the base, 26.50 mW on `cfeb-eco` and 26.50 mW on
-  `cfeb-metal`, against our goal of 27 mW (r38).
+  `sdlclkp_4` and took 0.50 mW off the tree (r38), so clock and registers
+  read 26.71 mW on the base, 26.77 mW on `cfeb-eco` and 26.77 mW on
+  `cfeb-metal`, against our goal of 27 mW (r39).
 - The all-layer ECO is reapplied with the same patch and signs off. On the
   gated base synthesis shares window start logic with other loads, and
   the clamp copies shared gates up to the start register's data pins
-  (doc/eco.rst, r34, r38).
+  (doc/eco.rst, r34, r38). A clamp input more than 100 um from the nearest
+  other pin of its net takes a source buffer whatever the placement
+  estimate reads, since on r39's base one such input read 0.481 ns there
+  and 0.782 ns on the sign-off's parasitics (r39).
+- The `clk` tree meets the SDC's 0.50 ns clock-path slew limit on the
+  sign-off's parasitics at every pin, in both modes and at every corner:
+  0.478 ns at ss at worst (`clock_band_3_0_buffer/A`), where r38's base
+  read 0.543 ns there and ten more pins over the limit. A band feed with
+  more than four sections gives its farthest sections a second feed, the
+  feeds carry three times the default spacing, and the spine is cut at
+  the crest into two drivers on the spine lead (r39).
+- The clock check and the leaf trim extract the layout with OpenROAD, as
+  the sign-off does. The router's own extraction finds 15 to 18% less
+  capacitance on the band feeds, and the clock check, which read it,
+  had put r38's slowest tree pin at 0.467 ns (r39).
 - The tree keeps seven cells from the port to every register, and the
   gated groups take over positions that had a tied-on gate (212 tied
   cells left). The leaf grouping cuts a group at its widest gap, port
   registers take leaves of their own, a long band feed gives its far
   third a second feed, and the input paths are repaired with 0.15 ns of
   hold to spare (r31).
-- Our clock check passes on the base (r38). The leaf trim cuts heavy
+- Our clock check passes on the base (r39). The leaf trim cuts heavy
   early leaves into parts of at most five under the same gate, each aimed
   at the register mean, a port leaf whose registers all lie outside on
   one side hands its smaller half to a new leaf, a port leaf alone under
   its tied gate may resize that gate where no leaf cell comes within the
-  bound, and two rounds at the end only choose cells (skew 0.283 ns, port
-  window -0.044 to +0.040 ns at ss).
+  bound, and two rounds at the end only choose cells (skew 0.290 ns, port
+  window -0.045 to +0.034 ns at ss, r39).
 - The three placements of the frozen RTL ran through routing and the
-  trim: latest sinks at ss 0.020 ns apart and every tree pin under 0.50
-  ns (r38). The density 0.60 placement first stopped at the spare flops'
+  trim, and our clock check passes on all three: latest sinks at ss 0.027
+  ns apart, every tree pin under 0.50 ns, skews of 0.290, 0.299 and 0.275
+  ns at ss (r39). The density 0.60 placement first stopped at the spare flops'
   scan links, because placement had buffered a scan output; the link
   search now finds the chain's output gate behind repeaters (`978d949`).
 - The metal-only revision is built on this base and signs off: copies of
   gate functions that the spare table lacks are composed of several
   spares (on this base `o22ai` and `xnor2`; `o21ai`, `o221ai` and `or3`
   on the base of `a616789`, r36), and its strip inputs are buffered by
-  the clamp (r38, doc/eco.rst).
+  the clamp (r39, doc/eco.rst).
 - The outline, macros, pins and spare table of release 1.3 stay; start
   utilization is 46.6% with spares.
 
@@ -175,17 +195,22 @@ Open, and known weaknesses:
   out. The space test's first write cannot show the defect at the pins,
   because every outcome it gives is allowed for some sample boundary; its
   write back does.
-- Of the three placements of the frozen RTL, only the base passes our
-  clock check. The spare grid 4 x 12 and the density 0.60 placements miss
-  our skew target (0.337 and 0.362 ns at ss), because an early leaf (five
-  registers on a `clkbuf_4` at 2.898 ns, seven on the copy gate's leaf at
-  2.862 ns) found no cell and gap for its split parts within the bounds,
-  and the spare grid's port window reaches -0.053 ns at ss (r38).
+- The margins left by the slew fix are small: the slowest tree pin reads
+  0.478 ns at ss against 0.50 ns (the band 3 far feed, which runs the
+  band's 1,380 um alone), the spare grid placement's skew 0.299 ns against
+  our 0.30 ns, and the register clock pins 142.4 ps against the sign-off's
+  150 ps at tt. Hold at ff is +0.044 ns in the shift mode, down from
+  +0.082 ns in r38 (r39).
+- Only the sign-off, the clock check and the trim read OpenROAD's
+  extraction. The other layout stages, the flow's final SPEF and the
+  hand-off views still rest on the router's own extraction, which finds
+  15 to 18% less capacitance on the band feeds; the sign-off's timing is
+  what is signed off.
 - `make gating-proofs` failed once in the clean run of r38, because
   `pattern_finder_control` gave no answer within its 600 s; run again
   alone in the same clone it passed, with that control found different in
-  210 s. Why the search time varies was not found, so the target can fail
-  on time alone.
+  210 s, and it passed in the clean run of r39. Why the search time
+  varies was not found, so the target can fail on time alone.
 - The joined proof of the packer and trigger unit gives no answer; the
   trigger unit's own wiring rests on a line-by-line copy check and the
   bench (r32).
